@@ -1,0 +1,190 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below came with a worked case that
+fails. The plan in :doc:`plan` carries every fix. R1 to R17 come from the first
+reading, S1 to S6 from a second reading of the same plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With one engine per pass type a lane is held to its busiest engine.
+       Symbol counts per pass of Laplacian blocks gave ceilings of 1.68, 1.55
+       and 1.13 symbols per cycle, below the target of 2.
+     - serious
+     - Two engine sets per lane on alternate planes, six engines in a ring, and
+       one cycle for a column with nothing to code.
+     - model throughput run; bench run workload (FIGURE
+       lane_symbols_per_kcycle against 2000)
+   * - R2
+     - A 1x1 block with P = 3 deadlocks while SP waits for a column to its
+       right that does not exist. A 32x32 block followed by a 4x4 block in one
+       lane lets SP read the old block's state.
+     - serious
+     - Links carry words in column order and pair write jobs with read jobs,
+       and an engine waits for the right-hand column only where the stripe has
+       one.
+     - bench run sizes (1x1, 2x4, 3x4, 32x1, 1x32, a 32x32 block followed by a
+       small one in the same lane)
+   * - R3
+     - Lengths of 10, 6 and 6 words with cb_last two words early leave the MR
+       reader waiting for words that never come, and every later block waits
+       behind it.
+     - serious
+     - The loader pads an early end with 0xFFFFFFFF and drops words past a late
+       one. The verdict goes to the order FIFO at cb_last and the output unit
+       sends zeros for a bad block.
+     - bench run bad (cb_last early, late and on time, then good traffic)
+   * - R4
+     - A BIST start on seg_mr0 in mid-traffic makes lane 0 decode March data
+       as segments. A start on bitplane0 during readout sends March data out.
+     - serious
+     - A start takes the lane out of rotation and waits until the lane has no
+       code-block in decoding or readout. Ports are idle for a cycle around
+       each BIST_EN change.
+     - bench runs bist_ahb and bist_tap
+   * - R5
+     - An AHB BIST start in the 20 to 40 ns after rst_n falls gets OKAY and is
+       lost. A TAP start during rst_n is lost silently.
+     - serious
+     - clk-domain accesses use a request and acknowledge handshake and end with
+       ERROR while the clk domain is in reset. The TAP shows CORE_RESET and
+       REFUSED.
+     - bench run reset_core
+   * - R6
+     - A stream alternating large and small blocks sends the large ones to lane
+       0 while lane 1 idles, at about 0.6 of one lane's rate.
+     - serious
+     - Each block goes to the next lane in turn whose rings have room for its
+       declared lengths, else to the lane with the most free ring words.
+     - model two-lane run; bench run workload
+   * - R7
+     - A flip-flop beside bitplane0 driving A_DIN misses hold by 0.42 ns at
+       the slow corner even with the SRAM clock 0.35 ns early. One delay cell
+       on every SRAM input is 7.1% of cell area.
+     - serious
+     - Keep the clock advance, tie DIN and BM on read-only ports and BM on
+       whole-word ports, drive BIST busses from two nets each, and budget one
+       delay cell per toggling SRAM input.
+     - hold-buffer area against 8% after routing; hold slack in every mode
+       (full flow, not run yet)
+   * - R8
+     - Counting the SRAM clock pins in the register skew gives 0.35 ns plus the
+       register spread, and the 0.6 ns limit fails.
+     - serious
+     - Register skew is measured over register clock pins per domain, and the
+       SRAM pins are reported as their own offset window (0.35 ns within
+       0.1 ns).
+     - insertion delay and skew script on the routed database (not run yet)
+   * - R9
+     - A core sized from the synthesized area reads about 59% once scan, the
+       clock tree and repair are added.
+     - serious
+     - The outline is set from the placed area of the first full pass.
+     - floorplan check in CI; utilisation_pct at sign-off
+   * - R10
+     - A chain crossing the center rows makes one hop of at least 443 um.
+     - serious
+     - The center rows hold only the state and bit-plane SRAMs, leaving logic
+       columns at both ends for chains to cross.
+     - scan chain script (lengths within 1%, no hop over 250 um)
+   * - R11
+     - MR segments of large lossless blocks reach 209 to 404 words, so a ring
+       holds one block, not two.
+     - minor
+     - Segments are limited to 80 words and the rings are streaming buffers.
+       The model counts loader stalls.
+     - model throughput run
+   * - R12
+     - The plan claimed no contention for the single-port bit-plane SRAM.
+     - minor
+     - Writes go first, readout takes free cycles, and the longest pause is
+       stated.
+     - bench runs workload and backpressure
+   * - R13
+     - The FIFO depth was both fixed and to be set from measurement.
+     - minor
+     - The model picks the smallest depth that meets the target, at most 34.
+     - model throughput run
+   * - R14
+     - A 6-bit size field admits 33 to 63.
+     - minor
+     - Sizes outside 1 to 32 make the block bad.
+     - bench run bad
+   * - R15
+     - Missing passes ran as pass-through, and a zero-pass block skipped its
+       first-plane write.
+     - minor
+     - A block ends after its last coded pass, CU of the last plane always
+       runs, and its first-plane write is issued with no pass.
+     - bench run passes (zero and one pass)
+   * - R16
+     - rst_n alone in mid-block makes the loader read a segment word as a
+       header.
+     - minor
+     - rst_n is tied to the resets of the parser and the dequantizer, so the
+       first word after it is a header.
+     - bench run reset_core
+   * - R17
+     - "Mirrored" lanes contradicted the table of the south row.
+     - minor
+     - Lane 1 is flipped to face north and keeps the table's x order.
+     - floorplan check in CI
+   * - S1
+     - A block truncated after MR(3), where SP(3) makes a sample significant at
+       8 and MR(3) refines one at 16 with a 1, reads out 0 and 16 instead of 8
+       and 24, because only CU writes the bit-plane SRAM and CU(3) never ran.
+     - serious
+     - The column word carries the magnitude bit of the current plane. On the
+       last plane the passes that truncation removed run in forward mode, and
+       CU always issues the bit-plane writes.
+     - bench run passes (truncation after SP and after MR, and this case)
+   * - S2
+     - A corrupt block declaring a 400-word SP segment fills the ring while CU
+       waits for its own later segment, so cb_last is never taken and both
+       lanes stop.
+     - serious
+     - Header and length faults are found before a lane is chosen, and such a
+       block goes to no lane. The output unit sends its zeros without a lane.
+     - bench run bad (oversized segment, then good traffic)
+   * - S3
+     - Bits 4 and 5 of a segment SRAM bridged, or a stuck-on mask bit of
+       u_bitplane, pass a March test whose data bits and mask bits are all
+       equal.
+     - serious
+     - BIST data and mask busses come from two nets each, March C- runs with a
+       solid and an alternating background, and the bit-plane SRAM gets a mask
+       test.
+     - BIST unit tests with a bridged bit and a stuck mask bit; bench run
+       bist_all
+   * - S4
+     - After hresetn is released, a NONSEQ write at the next edge is lost
+       behind a release synchronizer. After trst_n, tms = 0,1,1,0,0 misses
+       Shift-IR.
+     - serious
+     - hresetn and trst_n reset the AHB slave and the TAP directly. hresetn is
+       released synchronously and timed as recovery, and tms is high at the
+       trst_n release.
+     - bench runs reset_ahb and reset_tap
+   * - S5
+     - The CORE_RESET flag, set directly by rst_n, changes at an hclk edge
+       inside the AHB response logic and can give a one-cycle ERROR.
+     - serious
+     - The flag passes through two more hclk flip-flops that rst_n does not
+       touch, and a waiting access ends with the two-cycle ERROR.
+     - bench run reset_core; crossings at sign-off
+   * - S6
+     - Scaling the decode drop to the heavier BIST power misses that BIST draws
+       its current at the macros, far from the supply taps.
+     - serious
+     - A second static drop analysis with the per-instance power of the
+       all-macro BIST run, against the same limit at 1.25 times that power.
+     - own IR script on the routed database (not built yet)

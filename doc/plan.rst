@@ -1,0 +1,593 @@
+GANDER-T1D specification
+========================
+
+GANDER-T1D is the tier-1 (EBCOT) code-block decoder of the medical image
+decoder chip. It takes JPEG 2000 code-blocks from the tier-2 parser on a 32-bit
+valid/ready stream, decodes each one in one of two lanes, and sends
+sign-magnitude coefficients to the dequantizer on a 64-bit valid/ready stream.
+An AHB-Lite slave on the fabric clock carries configuration and status, and an
+IEEE 1149.1 TAP gives the tester access to memory BIST. The block is one flat
+level, ``gander_t1d``, in IHP SG13G2 at 115 MHz with ten SRAM macros.
+
+What is seen at the ports and registers is specified in
+:doc:`interface`. This document covers the decoding method, the units, the
+memories, clocking and reset, test, floorplan and budgets. The review table is
+in :doc:`design_review`.
+
+Decoding method
+---------------
+
+The encoder of the imaging system sets three code-block style options: reset
+of the context states at every pass (RESET), termination of every pass
+(TERMALL) and stripe-causal context formation (VCAUSAL). Every pass is then an
+MQ codeword of its own that starts from the initial context states, and no
+context looks at the stripe below. That is what lets the significance
+propagation (SP), magnitude refinement (MR) and cleanup (CU) passes of one
+code-block run at the same time, each a short distance behind the pass before
+it.
+
+A code-block is 1 to 32 samples wide and high. It is coded in stripes of four
+rows, so it has at most 8 stripes and 256 stripe columns. The first coded
+plane P is 0 to 14, and the passes come in the order CU(P), SP(P-1),
+MR(P-1), CU(P-1) and so on down to CU(0), possibly truncated after any pass.
+A code-block with N passes therefore covers the planes P down to
+P - ceil((N-1)/3), and N is at most 3P + 1. N may be zero.
+
+The contexts are those of the JPEG 2000 standard (ISO/IEC 15444-1, Annex D):
+nine zero-coding contexts chosen by the subband orientation, five sign
+contexts with their XOR bit, three refinement contexts, the run-length context
+and the uniform context. The MQ decoder is that of Annex C, with its 47-state
+probability table. Stripe-causal formation treats every sample of the stripe
+below as insignificant. The reference model in ``model/`` is the executable
+form of these rules, and the RTL and the testbench are held to it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - job
+   * - loader
+     - 1
+     - parses and checks headers, picks a lane, writes each segment into that
+       lane's ring for its pass type, pushes the verdict to the order FIFO
+   * - order FIFO
+     - 1
+     - holds the lane, verdict and size of each code-block in arrival order
+   * - lane
+     - 2
+     - decodes code-blocks with two engine sets and holds their coefficients
+   * - engine set
+     - 2 per lane
+     - one SP, one MR and one CU engine; set 0 takes the even planes and set 1
+       the odd ones
+   * - SP, MR, CU engine
+     - 6 per lane
+     - context formation, its own MQ decoder and its own context states
+   * - handoff FIFO
+     - 5 per lane
+     - carries column words from one engine to the next
+   * - state link
+     - 1 per lane
+     - carries column words from CU1 to SP0 through the state SRAM
+   * - segment reader
+     - 3 per lane
+     - streams one ring to the two engines of its pass type
+   * - lane controller
+     - 1 per lane
+     - turns each code-block into plane jobs for the six engines
+   * - bit-plane writer
+     - 1 per lane
+     - merges the writes of CU0 and CU1 into the bit-plane SRAM
+   * - readout
+     - 1 per lane
+     - reads finished code-blocks from the bit-plane SRAM
+   * - memory BIST
+     - 1 per macro
+     - March C- and the background and mask tests through the BIST port
+   * - output unit
+     - 1
+     - sends beats in code-block arrival order, and zeros for a bad block
+   * - AHB-Lite slave and registers
+     - 1
+     - configuration, status, interrupt, BIST control
+   * - TAP
+     - 1
+     - IDCODE, BYPASS, BIST control and status
+
+LANES is the sizing parameter of the top, 2 by default. Each lane carries two
+engine sets because one engine per pass type cannot reach the throughput
+target (see Throughput).
+
+Column words and the engine ring
+--------------------------------
+
+The six engines of a lane form a ring in pass order: SP0, MR0, CU0, SP1,
+MR1, CU1 and back to SP0, since CU(p) feeds SP(p-1), which belongs to the
+other set. Each link carries one column word per stripe column, in column
+order (stripe 0 columns 0 to W-1, then stripe 1, and so on). A column word is
+20 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning for row r of the stripe column (r = 0 to 3)
+   * - 4r
+     - significant
+     - the sample is significant
+   * - 4r+1
+     - sign
+     - its sign, 1 for negative
+   * - 4r+2
+     - refined
+     - it has had a refinement symbol
+   * - 4r+3
+     - visited
+     - it was coded by SP in this plane
+   * - 16+r
+     - magnitude bit
+     - its magnitude bit in the current plane
+
+SP sets the magnitude bit of a sample that becomes significant, MR sets it to
+the refinement symbol, and CU sets it for a sample that becomes significant.
+CU clears the visited bits and the magnitude bits on output. Five links are
+handoff FIFOs of 20-bit words. The sixth, from CU1 to SP0, is the state
+SRAM: CU1 writes the 16-bit state of column i at address i, and SP0 reads
+address i. The magnitude bits are not needed there, since CU1 has already
+issued its bit-plane write.
+
+Each engine holds a window of three column words of its current stripe (the
+columns to the left and right of the column being coded) and a line buffer of
+32 entries with the significance and sign of row 3 of the stripe above, taken
+from its own output. An engine codes a column once it holds that column and,
+if the stripe has one, the column to its right. The window fill comes from the
+upstream link in order, so the upstream position is the interlock: a FIFO word
+exists only once the upstream engine has finished that column. The state link
+counts columns that CU1 has written and SP0 has not read, and presents the
+SRAM to SP0 as a FIFO. CU1's writes for plane p and SP0's reads for plane p-1
+pair off in order, one write job with one read job, so the count compares
+positions within one (code-block, plane) pair and never mixes code-blocks. A
+state word written by one engine is usable by the next within five cycles
+(FIFO: two cycles; state link: four cycles from the write to the captured read
+data). Every FIFO and each SRAM port has exactly one writer and one reader.
+
+Because CU(p) at column i needs CU(p+1) at column i+1 or later, through the
+three links between them, CU1 can overwrite address i only after SP0 has read
+it. An assertion in the state link checks this.
+
+Plane jobs
+----------
+
+The lane controller turns each code-block into one job for each engine and
+each plane that the code-block covers on that engine's set. A job holds the
+width, height, orientation, plane, the half of the bit-plane SRAM, and a
+mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - used for
+     - the engine
+   * - decode
+     - a coded pass
+     - decodes its segment and updates the column words
+   * - zero
+     - SP of the first plane P
+     - sends W x ceil(H/4) zero words, reads no input and no segment
+   * - forward
+     - MR of the first plane, a pass that truncation removed from the last
+       plane, and CU(P) when N = 0
+     - passes the column words through, reads no segment
+
+A job also has a drop flag, set on every engine of the last plane whose output
+has no reader. CU of the last plane always runs (in decode or forward mode),
+so the bit-plane writes of that plane are always issued, and truncation after
+an SP or MR pass keeps the coefficients that pass decoded. CU drops its output
+words on the last plane, and nothing else is dropped, so no stale word is left
+in a link. A code-block with no pass runs CU(P) in forward mode on zero words,
+which issues the first-plane writes of zero.
+
+Engines take jobs in order, and a lane may hold jobs of two code-blocks at
+once: the engines of the next code-block start as soon as they have finished
+their part of the last one, since every link carries words in order.
+
+Engines
+-------
+
+An engine runs its pass over the column words as the standard describes,
+with the MQ decoder deciding one symbol per cycle, renormalization and byte
+input included. SP codes each insignificant sample with a significant
+neighbour (zero coding, then a sign symbol for a sample that becomes
+significant) and sets visited on each one it codes. MR codes each sample that
+is significant and not visited. CU codes each sample that is neither
+significant nor visited, using run-length mode for a full four-row column whose
+samples are all insignificant, not visited and without a significant neighbour.
+The neighbours of row 0 in the stripe above come from the line buffer, those to
+the left from the window after this pass's updates, and those to the right from
+the window before them. Samples outside the code-block, and every sample of the
+stripe below, count as insignificant.
+
+The decoder keeps the context states (index, Qe and the MPS) in registers
+reset to the initial states of the standard at each job. Qe and its
+renormalization shift are kept beside each state index, so the symbol loop
+needs no table read after the decision. Both possible next contexts are
+prepared before the decision is known, and the decision picks one. Renormalization
+shifts up to 15 bits in one cycle and takes in up to two bytes, from a byte
+queue filled by the segment reader. After the segment's last word the reader
+sends 0xFFFFFFFF, which the decoder reads as a marker, as the standard
+requires at the end of a codeword. A column with nothing to code costs one
+cycle, and the engines never idle between two symbols of consecutive columns
+when the window holds the next column.
+
+Segment rings and readers
+-------------------------
+
+Each lane has a ring of 256 32-bit words per pass type, in a two-port SRAM.
+The loader writes port A, and the segment reader reads port B. Segments of one
+type lie in the ring in stream order, each starting where the last ended. A
+segment is at most 80 words, so three always fit. The reader serves the
+engines of both sets, each through a two-word buffer, one read per cycle.
+Reads never pass the loader's written pointer, which is a 9-bit position with
+a wrap bit. Past its declared length a segment reads as 0xFFFFFFFF without an
+SRAM access.
+
+A segment's words are freed when its engine ends the pass, and passes of one
+type end in ring order, since SP(p-1) is always behind SP(p). The loader then
+counts the segment's length back into its free count for that ring. Each word
+is freed only after its read data was captured, and a word is written only
+into free space, so the two ports never meet on one address in one cycle. An
+assertion in the ring wrapper checks that.
+
+Deadlock freedom follows from the write order. The loader blocks only when a
+ring holds at least three segments of one type, for planes p, p-1 and p-2. The
+six passes in flight then all come before SP(p-2) or its equal in the stream,
+so all their segments are written and each of them can finish.
+
+Bit-plane SRAM
+--------------
+
+Each lane has one single-port 512 x 64 SRAM, in two halves of 256 words, one
+for each of two code-blocks. Word s*32 + c of a half holds the stripe column
+at stripe s and column c: coefficient row r in bits 16r+15 to 16r, with the
+sign in bit 15 and the magnitude in bits 14 to 0. For plane P, CU writes the
+whole word of every column, zero bits included. For a later plane p, it writes
+only columns with a magnitude bit set, with the bit mask selecting bit p of
+those rows and their sign bits.
+
+The bit-plane writer takes the writes of CU0 and CU1 through two queues of four
+entries, round robin, and builds data and mask. Readout uses the port only in a
+cycle with no write. Since CU0 and CU1 each write at most one word per column,
+the writes use at most two cycles in three on a busy lane, and readout of a
+32 x 32 code-block finishes within 768 cycles of its start. Readout can wait
+behind a run of writes for at most 256 cycles.
+
+The lane controller starts a code-block only when one half is free, and a
+half is free once its readout has ended. A lane therefore decodes into one
+half while the other is read out.
+
+Loader and lane choice
+----------------------
+
+The loader reads the header and the length words, checks them, and only then
+picks a lane. A code-block goes to the next lane in turn, after the one that
+took the last code-block, whose three rings each have room for the sum of its
+declared segment lengths of that type. If no lane has room, it goes to the
+lane with the most free ring words in total, lower index first on a tie, and
+the loader waits for room segment by segment. A lane taken out of rotation by
+a BIST start is skipped.
+
+A code-block is bad if any of these holds:
+
+- RESET, TERMALL or VCAUSAL is clear, or BYPASS or SEGSYM is set;
+- the width or height is outside 1 to 32;
+- the first plane is above 14;
+- the pass count is above 3P + 1;
+- a segment is longer than 80 words;
+- cb_last comes before or after the word that the lengths declare last.
+
+The first five are found in the header and length words. Such a code-block goes
+to no lane: the loader takes its words up to cb_last and drops them. Its
+engines never start, so a corrupt length cannot fill a ring. The last is found
+at cb_last, after the code-block was given to a lane. If cb_last comes early,
+the loader writes 0xFFFFFFFF for every declared word still missing, so the
+engines finish. If it comes late, the loader drops the extra words. The verdict
+and the declared size go to the order FIFO when cb_last is taken, and for an
+early cb_last after the padding. The output unit waits for each verdict and
+sends an all-zero code-block for a bad one.
+
+Output unit
+-----------
+
+The output unit takes the order FIFO in arrival order. For a good code-block it
+sends the lane's readout beats as they come. For a bad one decoded by a lane,
+it reads the lane's half out as usual and sends zeros in its place. For a bad
+one that went to no lane, it sends zeros of the declared size. Beat counts are
+given in :doc:`interface`.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance (per lane)
+     - macro
+     - size um
+     - port A
+     - port B
+   * - u_seg_sp, u_seg_mr, u_seg_cu
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.8 x 137.0
+     - loader writes the ring
+     - segment reader reads
+   * - u_state
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - 420.0 x 137.0
+     - CU1 writes column state
+     - SP0 reads column state
+   * - u_bitplane
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.5 x 191.3
+     - bit-plane writer and readout
+     - none
+
+Every macro sits behind a wrapper module, and every macro output is registered
+in the wrapper before any logic, the BIST compare included. Read-only ports tie
+DIN and BM, and write-only ports tie REN low. The state SRAM ties BM on, since
+every write is a whole word. A_DLY and B_DLY are tied to 1, as the macro
+datasheet requires.
+
+The BIST port of each macro is driven by its own controller. Data and mask
+busses of a BIST port are driven from two nets each, one for the even bits and
+one for the odd bits, so that a bridge between neighbouring bits is found and
+few SRAM inputs toggle.
+
+Memory BIST
+-----------
+
+Each macro has a controller with its own start, done and fail bits. A run has
+three phases through port A's BIST inputs, with reads taken after the output
+register:
+
+1. March C- with a solid background: up w0; up r0 w1; up r1 w0; down r0 w1;
+   down r1 w0; down r0.
+2. March C- again with the alternating background (even bits 0, odd bits 1 for
+   "0").
+3. Bit-plane SRAM only, the mask test: write 0 everywhere with all mask bits
+   on; write ones with only the even mask bits on and read back 0x5555...;
+   write ones with only the odd mask bits on and read back all ones. Each mask
+   bit stuck on or off then reads wrong.
+
+For the two-port macros a fourth step reads every word through port B's BIST
+inputs and compares with the last value written. A run takes about 21,000
+cycles for a 512-word macro and 10,800 for a 256-word one.
+
+A start takes the macro's lane out of the loader's rotation. The controller
+waits until the lane has no code-block in decoding or readout, then raises
+BIST_EN. The wrapper holds both functional and BIST ports idle for one cycle on
+each side of a BIST_EN change, as the datasheet requires. After the run the
+lane's rings and state link restart empty and the lane returns to the rotation
+once no BIST of its macros is pending. All ten controllers can run at once.
+A start that comes while that macro's run is pending or running is merged with
+it, so AHB-Lite and the TAP asking together give one run, seen by both.
+
+Throughput
+----------
+
+Each MQ decoder decides at most one symbol per cycle, so a lane is held to the
+share of its busiest engine. With two engine sets, two passes of one type run
+at once on alternate planes. The reference model counts cycles for the loader,
+both lanes and the output unit, with the rules above, on a lossless workload
+that mixes subbands of several decomposition levels. The target is 2 symbols
+per cycle per lane, measured from the first accepted word to the last beat.
+
+.. include:: model_figures.rst
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - domain
+   * - clk
+     - 8.695 ns (115 MHz)
+     - chip spine, southwest corner
+     - loader, lanes, output unit, BIST
+   * - hclk
+     - 20 ns (50 MHz)
+     - fabric
+     - AHB-Lite slave and registers
+   * - tck
+     - 40 ns (25 MHz)
+     - tester
+     - TAP
+
+The three clocks are asynchronous to each other. Every crossing goes through a
+synchronizer wrapper (two flip-flops) or is held data qualified by a
+synchronized request or acknowledge. Setup uncertainty is 3% of each period and
+hold uncertainty 50 ps.
+
+rst_n is asserted asynchronously and released through a reset synchronizer in
+the clk domain. hresetn and trst_n reset the AHB-Lite slave and the TAP
+directly, so that neither loses the first access after release. The fabric
+releases hresetn synchronously to hclk, and the tester holds tms high while it
+releases trst_n. The release of hresetn is timed as recovery against hclk, and
+trst_n is released with the TAP in Test-Logic-Reset and tms high, so it
+changes nothing at the next edge.
+
+What each reset alone does is given in :doc:`interface`. In short, rst_n
+clears all decoding and BIST state and makes the hclk side answer ERROR to
+accesses that need the clk domain. hresetn and trst_n reset only their own
+port's logic and never stop decoding or a BIST run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks
+     - what is timed
+   * - func
+     - 0
+     - 0
+     - clk, hclk, tck as above
+     - decoding, AHB-Lite, TAP
+   * - shift
+     - 1
+     - 1
+     - clk and hclk at 40 ns from the tester, in phase
+     - scan chains and lockup latches
+   * - capture
+     - 1
+     - 0
+     - functional periods
+     - at-speed capture, resets taken from the pins
+   * - mbist
+     - 0
+     - 0
+     - functional periods
+     - BIST controllers on the macros' BIST ports at 115 MHz
+   * - jtag
+     - 0
+     - 0
+     - functional periods
+     - TAP access to BIST control and status
+
+Test
+----
+
+Every clk and hclk flip-flop is on a scan chain. The TAP's own registers are
+not, and are tested in jtag mode. There are 16 chains, stitched by placement,
+equal in length within 1%, with no hop over 250 um between consecutive
+elements, scan ports included. A lockup latch (sg13g2_dllrq_1) sits at each
+change of clock domain in a chain. Clock gates are sg13g2_slgcp_1 behind a
+wrapper, with scan_en on the test enable. In test_mode the reset synchronizer
+passes rst_n straight through. The RTL declares scan_in, scan_out, scan_en and
+test_mode, with scan_out tied low, and scan insertion swaps flip-flops and
+stitches chains after placement. Equivalence holds scan_en and test_mode at 0.
+
+Floorplan
+---------
+
+The block is a rectangle of 1.5 to 1, long east-west, at 53% utilization,
+where utilization counts the placed cells, taps and macros over the core, as
+sign-off does. The macros cover 0.993 mm2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - area um2
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist (702.8 x 137.0)
+     - 6
+     - 577,700
+   * - RM_IHPSG13_2P_256x16_c2_bm_bist (420.0 x 137.0)
+     - 2
+     - 115,080
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist (784.5 x 191.3)
+     - 2
+     - 300,150
+
+Scan, the clock tree and repair add about 30% to the synthesized cell area. We
+expect about 1.15 mm2 of placed cells, so the core is about
+(0.99 + 1.15) / 0.53 = 4.04 mm2, or 2460 x 1640 um. The outline is fixed at RTL
+freeze from the placed area of the first full pass.
+
+Lane 0 takes the north half and lane 1 the south half:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row, north to south
+     - macros, west to east
+     - pins face
+   * - north edge
+     - seg_sp0, seg_mr0, seg_cu0; AHB-Lite logic in the northeast corner
+     - south, into band 0
+   * - band 0
+     - lane 0 engines, FIFOs and BIST
+     -
+   * - center row 0
+     - loader logic; state0, bitplane0; output logic
+     - north, into band 0
+   * - center row 1
+     - loader logic; state1, bitplane1; output logic
+     - south, into band 1
+   * - band 1
+     - lane 1 engines, FIFOs and BIST
+     -
+   * - south edge
+     - clock entry, TAP and test logic in the southwest corner; seg_sp1,
+       seg_mr1, seg_cu1
+     - north, into band 1
+
+Lane 1's macros are flipped to face north but keep the table's x order. The
+north row is 3 x 702.8 = 2108 um wide, which leaves 350 um for the AHB-Lite
+logic. The center rows hold only the state and bit-plane SRAMs, 1205 um wide
+with their halo, so logic columns of about 610 um remain at both ends. The
+loader fills the west column beside the code-block pins and the output unit the
+east column beside the coefficient pins. These columns join the two bands,
+and scan chains and band-to-band wires cross there through placed cells.
+Macro rows take 2 x 137.0 + 2 x 191.3 = 657 um of height and their 30 um halos
+on pin edges another 120 um, which leaves two bands of about 430 um. Each
+engine sits between its segment ring and its lane's state and bit-plane SRAMs.
+
+Clock tree
+----------
+
+The clock enters at the southwest corner. A trunk of placed buffers on Metal5
+and TopMetal1, at double width and spacing, runs through band 1 to a tap at
+its middle and crosses the center rows on TopMetal1 to a tap at the middle of
+band 0. The tree is built below the taps. Insertion delay is at most 3.0 ns and
+register skew at most 0.6 ns per domain at the slow corner. The SRAM clock pins
+are 0.35 ns (within 0.1 ns) ahead of the register mean. This useful skew
+halves the hold delay that the SRAM inputs need, and it is reported on its own,
+outside the register skew.
+
+Power grid
+----------
+
+Signals route on Metal1 to TopMetal1. TopMetal2 belongs to the chip. The grid
+has Metal1 rails, horizontal Metal5 straps that cross the SRAMs' Metal4 supply
+pins, vertical TopMetal1 straps and a core ring. VDD and VSS each enter at
+five TopMetal1 pins, three on the north edge and two on the south edge, whose
+positions are fixed at RTL freeze and are the supply sources of the drop
+analysis. The static drop must stay within 2% per rail at 1.25 times peak
+power, where peak is the heavier of full-rate decoding and BIST on every macro
+at once. Sign-off holds the decode workload to 1.6% (2% / 1.25). A second
+analysis with the per-instance power of the all-macro BIST run is held to the
+same limit, because BIST draws its current at the macros, in the center rows
+far from the taps.
+
+Budgets
+-------
+
+- MQ symbol loop: 8.695 ns less 0.26 ns of uncertainty, the scan flop's clock
+  to output and setup (about 0.6 ns) and 5% derates leave about 7.3 ns of
+  logic for decision, interval update, renormalization, byte input and the
+  choice of the next context.
+- SRAM reads: 6.42 ns (512 x 64), 5.25 ns (256 x 32) and 5.07 ns (256 x 16)
+  clock to output at the slow corner. The wrapper's output register keeps
+  1.2 to 1.5 ns of slack after derates, uncertainty and the scan flop's setup.
+- SRAM hold: about 1.05 ns on DIN and BM and 0.97 ns on the address at the
+  slow corner. After the 0.35 ns clock advance each toggling SRAM input needs
+  about one delay cell. With the tied pins that is about 900 cells, near 2% of
+  the cell area, inside the 8% hold-buffer limit.
+- Port budgets count from the mean clock arrival at the registers: 3.9 ns in
+  and 3.5 ns out on the streams, 11 ns on AHB-Lite, 40% of the period on the
+  TAP and scan ports. Stream ports are registered next to their pins.
+- Placed timing at the slow corner in func mode, with scan flops, clock gates,
+  derates and uncertainty, must be within 5% of the period (worst slack no
+  worse than -0.43 ns) before the first full run.
