@@ -171,14 +171,18 @@ Bad code-blocks
 A code-block is bad if any of these holds: a style bit differs from the values
 in the header table; W or H is outside 1 to 32; P is above 14; N is above
 3P + 1; a length is above 80; or cb_last is not on the word that the lengths
-declare last. For each bad code-block, STATUS.BAD is set, BAD_COUNT counts
-one, and the interrupt follows if enabled. Decoding of every other code-block
+declare last. For each bad code-block, STATUS.BAD is set and BAD_COUNT counts
+one when the output unit starts sending its zeros, and the interrupt follows
+if enabled. Decoding of every other code-block
 is unaffected.
 
 - A header or length fault: the words up to cb_last are taken at full rate
   and dropped.
-- cb_last early: cb_ready goes low for one cycle per missing word while the
-  decoder pads the segments.
+- cb_last early: the loader spends one cycle per missing word while it pads
+  the segments, and cb_ready goes low for up to that many cycles (two fewer
+  words are held in its input buffer).
+- cb_last before the length words are complete: the lengths are unknown, so
+  the code-block goes to no lane.
 - cb_last late: the words after the declared last one are taken at full rate
   and dropped up to cb_last.
 
@@ -248,13 +252,15 @@ Macro m is lane m/5, and within the lane 0 seg_sp, 1 seg_mr, 2 seg_cu,
 macro, and at the end sets DONE, sets FAIL if a compare missed, and clears
 BUSY.
 
-An access to a clk-domain register waits (hreadyout low) while a request
-crosses to clk and its acknowledge comes back, six to ten hclk cycles. It
+Every access to 0x020 to 0x02C, a read of BIST_START included, is a
+clk-domain access. It waits (hreadyout low) while a request crosses to clk and
+its acknowledge comes back, four to six hclk cycles. It
 ends with OKAY once the clk domain has done it, or with the two-cycle ERROR
 response if the clk domain is in reset when the access starts or enters reset
 before it ends. A write that ended with ERROR had no effect. STATUS.CORE_RESET
-is set by rst_n within one hclk cycle plus two synchronizer cycles and is
-cleared two hclk cycles after the clk domain leaves reset.
+is set by rst_n within three hclk cycles and is cleared four to six hclk cycles
+after the clk domain leaves reset. A request still open when rst_n was asserted
+is never carried out after the release.
 
 TAP
 ---
@@ -282,8 +288,10 @@ register. Capture-IR loads 0b0001.
      - 0b1111 and every other code
      - 1 bit
 
-A BIST start from the TAP while the clk domain is in reset has no effect and
-sets REFUSED. The next BIST_START update that is accepted clears it.
+A BIST start from the TAP while the clk domain is in reset, or one that rst_n
+cuts off before the clk domain took it, has no effect and sets REFUSED. The
+next BIST_START update that is accepted clears it. Capture-DR of BIST_START
+loads 0.
 tdo_en is high in Shift-IR and Shift-DR, from the falling edge after
 entering the state to the falling edge after leaving it.
 
@@ -304,8 +312,9 @@ Requests that meet
        no code-block in decoding or readout; every code-block given to the lane
        before the start is decoded and sent correctly
    * - BIST starts on every macro of both lanes
-     - the loader holds cb_ready low once both lanes are out of the rotation,
-       and resumes when either lane's BIST runs have all ended
+     - the loader takes the header and length words of up to two more
+       code-blocks and at most two more words into its input buffer, then
+       holds cb_ready low until either lane's BIST runs have all ended
    * - bit-plane writes against readout on the one SRAM port
      - writes go first; readout waits at most 256 cycles; beats keep their
        order

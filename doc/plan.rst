@@ -156,9 +156,14 @@ state word written by one engine is usable by the next within five cycles
 (FIFO: two cycles; state link: four cycles from the write to the captured read
 data). Every FIFO and each SRAM port has exactly one writer and one reader.
 
-Because CU(p) at column i needs CU(p+1) at column i+1 or later, through the
-three links between them, CU1 can overwrite address i only after SP0 has read
-it. An assertion in the state link checks this.
+Within one code-block, CU(p) at column i needs CU(p+1) at column i+1 or later
+through the three links between them, so CU1 can overwrite a word only after
+SP0 has read it. Across code-blocks this does not hold. The first plane of a
+code-block reads no input, so with P odd CU1 can run ahead while SP0 still
+reads the last plane of the code-block before. The state link therefore holds
+CU1 back while the SRAM holds 256 unread words, and an assertion checks that it
+never holds more. This cannot deadlock, because what SP0 still has to do then
+feeds only MR0 and CU0 of the last plane, whose output is dropped.
 
 Plane jobs
 ----------
@@ -237,9 +242,12 @@ Reads never pass the loader's written pointer, which is a 9-bit position with
 a wrap bit. Past its declared length a segment reads as 0xFFFFFFFF without an
 SRAM access.
 
-A segment's words are freed when its engine ends the pass, and passes of one
-type end in ring order, since SP(p-1) is always behind SP(p). The loader then
-counts the segment's length back into its free count for that ring. Each word
+A segment's words are freed when its engine ends the pass. Within a
+code-block, passes of one type end in ring order, since SP(p-1) is always
+behind SP(p). The first CU pass of a code-block can end before the last CU pass
+of the code-block before it, so the reader holds each set's free until it is
+the oldest and reports frees in ring order. The loader then counts the
+segment's length back into its free count for that ring. Each word
 is freed only after its read data was captured, and a word is written only
 into free space, so the two ports never meet on one address in one cycle. An
 assertion in the ring wrapper checks that.
@@ -365,8 +373,9 @@ register:
    bit stuck on or off then reads wrong.
 
 For the two-port macros a fourth step reads every word through port B's BIST
-inputs and compares with the last value written. A run takes about 21,000
-cycles for a 512-word macro and 10,800 for a 256-word one.
+inputs and compares with the last value written. A run does one operation per
+cycle and takes 12,808 cycles for the 512-word macro and 5,384 for a 256-word
+one.
 
 A start takes the macro's lane out of the loader's rotation. The controller
 waits until the lane has no code-block in decoding or readout, then raises

@@ -1,0 +1,322 @@
+`timescale 1ns/1ps
+// Whole lane with its engines on code-blocks coded by the reference model, with a BIST run in traffic.
+module tb_lane;
+
+  import gander_pkg::*;
+
+  localparam int MAX_BLOCKS = 400;
+  localparam int MAX_WORDS  = 400000;
+  localparam int MAX_BEATS  = 200000;
+  localparam int TIMEOUT    = 5000000;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #4 clk = !clk;
+
+  logic        blk_valid;
+  logic        blk_ready;
+  block_t      blk;
+  logic        sdesc_valid;
+  logic        sdesc_ready;
+  pass_e       sdesc_type;
+  logic        sdesc_set;
+  logic [8:0]  sdesc_start;
+  logic [6:0]  sdesc_len;
+  logic        ring_wr_en;
+  pass_e       ring_wr_type;
+  logic [7:0]  ring_wr_addr;
+  logic [31:0] ring_wr_data;
+  logic [8:0]  ring_wr_ptr [3];
+  logic [2:0]  ring_free_valid;
+  logic [6:0]  ring_free_len [3];
+  logic        beat_valid;
+  logic        beat_ready;
+  logic [63:0] beat_data;
+  logic        beat_last;
+  logic [4:0]  bist_start;
+  logic [4:0]  bist_done;
+  logic [4:0]  bist_fail;
+  logic [4:0]  bist_busy;
+  logic        loader_active;
+  logic        in_rotation;
+  logic        symbol_count_inc [6];
+
+  lane #(.FIFO_DEPTH (8)) u_lane (
+    .clk (clk), .rst_n (rst_n), .test_mode (1'b0), .scan_en (1'b0),
+    .blk_valid (blk_valid), .blk_ready (blk_ready), .blk (blk),
+    .sdesc_valid (sdesc_valid), .sdesc_ready (sdesc_ready), .sdesc_type (sdesc_type), .sdesc_set (sdesc_set),
+    .sdesc_start (sdesc_start), .sdesc_len (sdesc_len),
+    .ring_wr_en (ring_wr_en), .ring_wr_type (ring_wr_type), .ring_wr_addr (ring_wr_addr),
+    .ring_wr_data (ring_wr_data), .ring_wr_ptr (ring_wr_ptr),
+    .ring_free_valid (ring_free_valid), .ring_free_len (ring_free_len),
+    .beat_valid (beat_valid), .beat_ready (beat_ready), .beat_data (beat_data), .beat_last (beat_last),
+    .bist_start (bist_start), .bist_done (bist_done), .bist_fail (bist_fail), .bist_busy (bist_busy),
+    .loader_active (loader_active), .in_rotation (in_rotation), .symbol_count_inc (symbol_count_inc)
+  );
+
+  // CASES
+  int          blocks;
+  int          block_width [MAX_BLOCKS];
+  int          block_height [MAX_BLOCKS];
+  int          block_orient [MAX_BLOCKS];
+  int          block_plane [MAX_BLOCKS];
+  int          block_passes [MAX_BLOCKS];
+  int          segment_len [MAX_BLOCKS][44];
+  int          segment_offset [MAX_BLOCKS][44];
+  logic [31:0] words [MAX_WORDS];
+  int          word_count;
+  logic [64:0] expected [MAX_BEATS];
+  int          expected_count;
+  int          symbols_total;
+
+  task automatic load(string path);
+    int fd;
+    int fields;
+    int beats;
+    int symbols;
+    int last;
+    string tag;
+    logic [63:0] data;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("FAIL tb_lane: cannot open %s", path);
+      $finish;
+    end
+    fields = $fscanf(fd, "%d", blocks);
+    if (fields != 1 || blocks < 1 || blocks > MAX_BLOCKS) begin
+      $display("FAIL tb_lane: bad block count in %s", path);
+      $finish;
+    end
+    for (int b = 0; b < blocks; b++) begin
+      fields = $fscanf(fd, "%s %d %d %d %d %d %d %d", tag, block_width[b], block_height[b], block_orient[b],
+                       block_plane[b], block_passes[b], beats, symbols);
+      if (fields != 8 || tag != "B") begin
+        $display("FAIL tb_lane: bad block line in %s", path);
+        $finish;
+      end
+      symbols_total += symbols;
+      for (int k = 0; k < block_passes[b]; k++) begin
+        fields = $fscanf(fd, "%d", segment_len[b][k]);
+      end
+      for (int k = 0; k < block_passes[b]; k++) begin
+        segment_offset[b][k] = word_count;
+        for (int i = 0; i < segment_len[b][k]; i++) begin
+          fields = $fscanf(fd, "%h", words[word_count]);
+          word_count++;
+        end
+      end
+      for (int i = 0; i < beats; i++) begin
+        fields = $fscanf(fd, "%d %h", last, data);
+        if (fields != 2) begin
+          $display("FAIL tb_lane: bad beat line in %s", path);
+          $finish;
+        end
+        expected[expected_count] = {last[0], data};
+        expected_count++;
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  // LOADER
+  // One action per cycle: the block descriptor, then per pass its segment descriptor and words.
+  typedef enum {L_IDLE, L_BLOCK, L_DESCRIPTOR, L_WORDS} loader_e;
+
+  loader_e     loader;
+  int          block;
+  int          pass_index;
+  int          word_index;
+  logic [8:0]  position [3];
+  int          used [3];
+  int          load_rate;
+  int          beat_rate;
+  int          errors;
+  int          cycles;
+  int          beats;
+  int          symbols;
+  int          first_cycle;
+  int          last_cycle;
+
+  function automatic int type_of(int k);
+    return (k == 0) ? 2 : (k - 1) % 3;
+  endfunction
+
+  function automatic int plane_of(int b, int k);
+    return block_plane[b] - (k + 2) / 3;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      cycles <= cycles + 1;
+      for (int e = 0; e < 6; e++) begin
+        symbols += int'(symbol_count_inc[e]);
+      end
+      for (int t = 0; t < 3; t++) begin
+        if (ring_free_valid[t]) begin
+          used[t] -= int'(ring_free_len[t]);
+        end
+      end
+
+      if (blk_valid && blk_ready) begin
+        blk_valid <= 1'b0;
+        loader     = L_DESCRIPTOR;
+        pass_index = 0;
+        if (first_cycle < 0) begin
+          first_cycle = cycles;
+        end
+      end else if (sdesc_valid && sdesc_ready) begin
+        sdesc_valid <= 1'b0;
+        loader       = L_WORDS;
+        word_index   = 0;
+      end
+
+      ring_wr_en <= 1'b0;
+      case (loader)
+        L_IDLE: begin
+          if (block < blocks && in_rotation && $urandom_range(99) < load_rate) begin
+            loader_active   <= 1'b1;
+            blk_valid       <= 1'b1;
+            blk.width       <= 6'(block_width[block]);
+            blk.height      <= 6'(block_height[block]);
+            blk.orient      <= 2'(block_orient[block]);
+            blk.first_plane <= 4'(block_plane[block]);
+            blk.passes      <= 6'(block_passes[block]);
+            loader           = L_BLOCK;
+          end else begin
+            loader_active <= 1'b0;
+          end
+        end
+        L_DESCRIPTOR: begin
+          if (pass_index == block_passes[block]) begin
+            loader = L_IDLE;
+            block++;
+          end else if (!sdesc_valid && $urandom_range(99) < load_rate) begin
+            sdesc_valid <= 1'b1;
+            sdesc_type  <= pass_e'(type_of(pass_index));
+            sdesc_set   <= plane_of(block, pass_index) & 1;
+            sdesc_start <= position[type_of(pass_index)];
+            sdesc_len   <= 7'(segment_len[block][pass_index]);
+          end
+        end
+        L_WORDS: begin
+          int t;
+          t = type_of(pass_index);
+          if (word_index == segment_len[block][pass_index]) begin
+            loader = L_DESCRIPTOR;
+            pass_index++;
+          end else if (used[t] < 256 && $urandom_range(99) < load_rate) begin
+            ring_wr_en     <= 1'b1;
+            ring_wr_type   <= pass_e'(t);
+            ring_wr_addr   <= position[t][7:0];
+            ring_wr_data   <= words[segment_offset[block][pass_index] + word_index];
+            position[t]     = position[t] + 1'b1;
+            ring_wr_ptr[t] <= position[t];
+            used[t]++;
+            word_index++;
+          end
+        end
+        default: begin
+        end
+      endcase
+
+      // beats against the reference model
+      if (beat_valid && beat_ready) begin
+        if (beats >= expected_count) begin
+          $display("ERROR beat %0d not expected", beats);
+          errors++;
+        end else if ({beat_last, beat_data} !== expected[beats]) begin
+          if (errors < 10) begin
+            $display("ERROR beat %0d: %b %h, expected %h", beats, beat_last, beat_data, expected[beats]);
+          end
+          errors++;
+        end
+        beats++;
+        last_cycle = cycles;
+      end
+      beat_ready <= ($urandom_range(99) < beat_rate);
+    end
+  end
+
+  // BIST IN TRAFFIC
+  // The start is driven at the falling edge, because the controllers run on gated clocks.
+  initial begin
+    int bist_cycle;
+    bist_start = '0;
+    if (!$value$plusargs("bist_cycle=%d", bist_cycle)) bist_cycle = 20000;
+    wait (rst_n);
+    repeat (bist_cycle) @(negedge clk);
+    bist_start = 5'b11111;
+    @(negedge clk);
+    bist_start = '0;
+    @(negedge clk);
+    if (in_rotation) begin
+      $display("ERROR lane still in rotation after a BIST start");
+      errors++;
+    end
+    wait (bist_busy == '0);
+    $display("BIST ended at cycle %0d: done %b fail %b", cycles, bist_done, bist_fail);
+    if (bist_done != 5'b11111 || bist_fail != '0) begin
+      errors++;
+    end
+  end
+
+  initial begin
+    string path;
+    errors         = 0;
+    cycles         = 0;
+    beats          = 0;
+    symbols        = 0;
+    symbols_total  = 0;
+    word_count     = 0;
+    expected_count = 0;
+    first_cycle    = -1;
+    last_cycle     = 0;
+    loader         = L_IDLE;
+    block          = 0;
+    blk_valid      = 1'b0;
+    blk            = '0;
+    sdesc_valid    = 1'b0;
+    sdesc_type     = PASS_SP;
+    sdesc_set      = 1'b0;
+    sdesc_start    = '0;
+    sdesc_len      = '0;
+    ring_wr_en     = 1'b0;
+    ring_wr_type   = PASS_SP;
+    ring_wr_addr   = '0;
+    ring_wr_data   = '0;
+    beat_ready     = 1'b0;
+    loader_active  = 1'b0;
+    for (int t = 0; t < 3; t++) begin
+      position[t]    = '0;
+      used[t]        = 0;
+      ring_wr_ptr[t] = '0;
+    end
+    if (!$value$plusargs("cases=%s", path)) path = "lane_cases.txt";
+    if (!$value$plusargs("load_rate=%d", load_rate)) load_rate = 100;
+    if (!$value$plusargs("beat_rate=%d", beat_rate)) beat_rate = 100;
+    load(path);
+
+    repeat (3) @(posedge clk);
+    rst_n = 1'b1;
+    wait (beats == expected_count || cycles == TIMEOUT);
+    repeat (20) @(posedge clk);
+
+    if (beats != expected_count) begin
+      $display("ERROR %0d of %0d beats after %0d cycles", beats, expected_count, cycles);
+      errors++;
+    end
+    if (symbols != symbols_total) begin
+      $display("ERROR %0d symbols counted, %0d coded", symbols, symbols_total);
+      errors++;
+    end
+    $display("%0d blocks, %0d beats, %0d symbols in %0d cycles, %0d symbols per kcycle", blocks, beats, symbols,
+             last_cycle - first_cycle, (symbols * 1000) / (last_cycle - first_cycle + 1));
+    if (errors == 0) begin
+      $display("PASS tb_lane");
+    end else begin
+      $display("FAIL tb_lane: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule

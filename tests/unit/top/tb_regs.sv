@@ -1,0 +1,523 @@
+`timescale 1ps/1ps
+module tb_regs;
+
+  localparam int MACROS = 10;
+  localparam logic [11:0] ADDR_ID         = 12'h000;
+  localparam logic [11:0] ADDR_IRQ_EN     = 12'h004;
+  localparam logic [11:0] ADDR_STATUS     = 12'h008;
+  localparam logic [11:0] ADDR_BAD_COUNT  = 12'h00C;
+  localparam logic [11:0] ADDR_BIST_START = 12'h020;
+  localparam logic [11:0] ADDR_BIST_DONE  = 12'h024;
+  localparam logic [11:0] ADDR_BIST_FAIL  = 12'h028;
+  localparam logic [11:0] ADDR_BIST_BUSY  = 12'h02C;
+  localparam int BIST_CYCLES = 300;
+  localparam int FAILING_MACRO = 8;
+
+  // A bad input for the check of the checks: +break=N corrupts expectation N.
+  int break_case;
+  int errors;
+
+  logic clk = 0;
+  logic hclk = 0;
+  logic tck = 0;
+  logic rst_n = 0;
+  logic hresetn = 0;
+  logic trst_n = 0;
+  logic test_mode = 0;
+
+  always #4348 clk = !clk;
+  always #10000 hclk = !hclk;
+  always #20000 tck = !tck;
+
+  // DUT
+  logic              core_rst_n;
+  logic              hsel;
+  logic [11:0]       haddr;
+  logic [1:0]        htrans;
+  logic              hwrite;
+  logic [31:0]       hwdata;
+  logic [31:0]       hrdata;
+  logic              hreadyout;
+  logic              hresp;
+  logic              irq;
+  logic              tms;
+  logic              tdi;
+  logic              tdo;
+  logic              tdo_en;
+  logic              ahb_req;
+  logic [1:0]        ahb_sel;
+  logic              ahb_write;
+  logic [MACROS-1:0] ahb_wdata;
+  logic              ahb_ack;
+  logic [MACROS-1:0] ahb_rdata;
+  logic              ahb_ready;
+  logic              tap_req;
+  logic [MACROS-1:0] tap_start;
+  logic              tap_ack;
+  logic              tap_ready;
+  logic              snap_req;
+  logic [3*MACROS-1:0] snap_data;
+  logic              snap_ack;
+  logic              bad_event = 0;
+  logic [3:0]        bad_gray;
+  logic              done_toggle;
+  logic [MACROS-1:0] bist_start;
+  logic [MACROS-1:0] bist_done;
+  logic [MACROS-1:0] bist_fail;
+  logic [MACROS-1:0] bist_busy;
+
+  reset_sync u_rst_sync (.clk(clk), .rst_n_in(rst_n), .test_mode(test_mode), .rst_n_out(core_rst_n));
+
+  core_regs #(.MACROS(MACROS)) u_core_regs (
+    .clk(clk), .rst_n(core_rst_n),
+    .ahb_req(ahb_req), .ahb_sel(ahb_sel), .ahb_write(ahb_write), .ahb_wdata(ahb_wdata),
+    .ahb_ack(ahb_ack), .ahb_rdata(ahb_rdata), .ahb_ready(ahb_ready),
+    .tap_req(tap_req), .tap_start(tap_start), .tap_ack(tap_ack), .tap_ready(tap_ready),
+    .snap_req(snap_req), .snap_data(snap_data), .snap_ack(snap_ack),
+    .bad_event(bad_event), .bad_gray(bad_gray), .done_toggle(done_toggle),
+    .bist_start(bist_start), .bist_done(bist_done), .bist_fail(bist_fail), .bist_busy(bist_busy));
+
+  ahb_regs #(.MACROS(MACROS)) u_ahb (
+    .hclk(hclk), .hresetn(hresetn), .hsel(hsel), .haddr(haddr), .htrans(htrans), .hwrite(hwrite),
+    .hwdata(hwdata), .hready(hreadyout), .hrdata(hrdata), .hreadyout(hreadyout), .hresp(hresp),
+    .irq(irq), .core_rst_n(core_rst_n), .core_ready(ahb_ready), .core_req(ahb_req),
+    .core_sel(ahb_sel), .core_write(ahb_write), .core_wdata(ahb_wdata), .core_ack(ahb_ack),
+    .core_rdata(ahb_rdata), .bad_gray(bad_gray), .done_toggle(done_toggle));
+
+  tap #(.MACROS(MACROS)) u_tap (
+    .tck(tck), .trst_n(trst_n), .tms(tms), .tdi(tdi), .tdo(tdo), .tdo_en(tdo_en),
+    .core_rst_n(core_rst_n), .core_ready(tap_ready), .start_req(tap_req), .start_bits(tap_start),
+    .start_ack(tap_ack), .snap_req(snap_req), .snap_data(snap_data), .snap_ack(snap_ack));
+
+  // BIST MODEL
+  // A start while a run is pending or running is merged with it, as the lane's controllers do.
+  int busy_count [MACROS];
+  int runs [MACROS];
+
+  always @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bist_done <= '0;
+      bist_fail <= '0;
+      bist_busy <= '0;
+      for (int m = 0; m < MACROS; m++) busy_count[m] = 0;
+    end else begin
+      for (int m = 0; m < MACROS; m++) begin
+        if (bist_start[m] && !bist_busy[m]) begin
+          bist_busy[m] <= 1;
+          bist_done[m] <= 0;
+          bist_fail[m] <= 0;
+          busy_count[m] = BIST_CYCLES;
+          runs[m]++;
+        end else if (bist_busy[m]) begin
+          busy_count[m]--;
+          if (busy_count[m] == 0) begin
+            bist_busy[m] <= 0;
+            bist_done[m] <= 1;
+            bist_fail[m] <= (m == FAILING_MACRO);
+          end
+        end
+      end
+    end
+  end
+
+  // CHECKS
+  int check_index;
+
+  task automatic expect_equal(input string what, input logic [31:0] got, input logic [31:0] want);
+    check_index++;
+    if (check_index == break_case) want = want ^ 32'h1;
+    if (got !== want) begin
+      errors++;
+      $display("FAIL %0d %s: got %h, expected %h at %0t", check_index, what, got, want, $time);
+    end
+  endtask
+
+  // AHB-LITE MASTER
+  // One transfer at a time unless pipelined: the next address phase goes out in the data phase.
+  task automatic ahb_idle();
+    hsel   = 0;
+    htrans = 2'b00;
+    hwrite = 0;
+    haddr  = '0;
+  endtask
+
+  task automatic ahb_address(input logic [11:0] addr, input logic write);
+    hsel   = 1;
+    htrans = 2'b10;
+    hwrite = write;
+    haddr  = addr;
+  endtask
+
+  // Waits for the end of the current data phase; returns the response and the wait states.
+  task automatic ahb_finish(output logic [31:0] rdata, output logic error, output int waits);
+    waits = 0;
+    forever begin
+      @(negedge hclk);
+      if (hreadyout) break;
+      waits++;
+    end
+    rdata = hrdata;
+    error = hresp;
+    @(posedge hclk);
+    #1;
+  endtask
+
+  task automatic ahb_access(input logic [11:0] addr, input logic write, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error, output int waits);
+    ahb_address(addr, write);
+    @(posedge hclk);
+    #1;
+    ahb_idle();
+    hwdata = wdata;
+    ahb_finish(rdata, error, waits);
+  endtask
+
+  task automatic ahb_read_check(input string what, input logic [11:0] addr, input logic [31:0] want,
+                                input logic want_error = 0);
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    ahb_access(addr, 0, '0, rdata, error, waits);
+    expect_equal({what, " response"}, 32'(error), 32'(want_error));
+    if (!want_error) expect_equal(what, rdata, want);
+  endtask
+
+  task automatic ahb_write_check(input string what, input logic [11:0] addr, input logic [31:0] data,
+                                 input logic want_error = 0);
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    ahb_access(addr, 1, data, rdata, error, waits);
+    expect_equal({what, " response"}, 32'(error), 32'(want_error));
+  endtask
+
+  // TAP MASTER
+  // tms and tdi change on the falling edge, tdo is sampled on the rising edge.
+  task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_moves(input logic [15:0] moves, input int count);
+    logic unused;
+    for (int i = 0; i < count; i++) tap_step(moves[i], 0, unused);
+  endtask
+
+  // From Shift-IR or Shift-DR: shifts count bits and leaves through Exit1 and Update to Run-Test/Idle.
+  task automatic tap_shift(input logic [63:0] data_in, input int count, output logic [63:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    for (int i = 0; i < count; i++) begin
+      tap_step(i == count - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+    tap_moves(16'b01, 2);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] instruction, output logic [3:0] captured);
+    logic [63:0] out;
+    tap_moves(16'b0011, 4);
+    tap_shift(64'(instruction), 4, out);
+    captured = out[3:0];
+  endtask
+
+  task automatic tap_dr(input logic [63:0] data_in, input int count, output logic [63:0] data_out);
+    tap_moves(16'b001, 3);
+    tap_shift(data_in, count, data_out);
+  endtask
+
+  task automatic tap_status(output logic [31:0] status);
+    logic [3:0] captured;
+    logic [63:0] out;
+    tap_ir(4'b1001, captured);
+    tap_dr('0, 32, out);
+    status = out[31:0];
+  endtask
+
+  task automatic tap_bist_start(input logic [9:0] macros);
+    logic [3:0] captured;
+    logic [63:0] out;
+    tap_ir(4'b1000, captured);
+    tap_dr(64'(macros), 10, out);
+  endtask
+
+  // tdo_en must be high exactly in the shift states, seen on the falling edge after entering them.
+  always @(negedge tck) begin
+    #1;
+    if (trst_n && tdo_en !== (u_tap.state == u_tap.SHIFT_IR || u_tap.state == u_tap.SHIFT_DR)) begin
+      errors++;
+      $display("FAIL tdo_en %b in TAP state %0d at %0t", tdo_en, u_tap.state, $time);
+    end
+  end
+
+  task automatic wait_hclk(input int n);
+    repeat (n) @(posedge hclk);
+    #1;
+  endtask
+
+  // TESTS
+  logic [31:0] rdata;
+  logic        error;
+  int          waits;
+  int          max_waits;
+  int          min_waits;
+  logic [31:0] status;
+  logic [3:0]  captured;
+  logic [63:0] out;
+
+  initial begin
+    if (!$value$plusargs("break=%d", break_case)) break_case = -1;
+    errors = 0;
+    check_index = 0;
+    ahb_idle();
+    hwdata = '0;
+    tms = 1;
+    tdi = 0;
+    for (int m = 0; m < MACROS; m++) runs[m] = 0;
+
+    // Power-on: rst_n first, then hresetn released synchronously, first access in the next cycle.
+    #100000;
+    rst_n = 1;
+    #200000;
+    @(posedge hclk);
+    #1;
+    hresetn = 1;
+    ahb_read_check("ID in the first cycle after hresetn", ADDR_ID, 32'h4754_3144);
+
+    // Local registers
+    ahb_read_check("STATUS after reset", ADDR_STATUS, 32'h0);
+    ahb_write_check("IRQ_EN write", ADDR_IRQ_EN, 32'hFFFF_FFFF);
+    ahb_read_check("IRQ_EN", ADDR_IRQ_EN, 32'h3);
+    ahb_read_check("BAD_COUNT after reset", ADDR_BAD_COUNT, 32'h0);
+    ahb_read_check("unlisted 0x010", 12'h010, 32'h0);
+    ahb_read_check("unlisted 0xFFC", 12'hFFC, 32'h0);
+    ahb_write_check("ID write ignored", ADDR_ID, 32'h1234_5678);
+    ahb_read_check("ID", ADDR_ID, 32'h4754_3144);
+
+    // Write then read in the next cycle (pipelined address phase)
+    ahb_address(ADDR_IRQ_EN, 1);
+    @(posedge hclk);
+    #1;
+    hwdata = 32'h1;
+    ahb_address(ADDR_IRQ_EN, 0);
+    @(posedge hclk);
+    #1;
+    ahb_idle();
+    ahb_finish(rdata, error, waits);
+    expect_equal("IRQ_EN read right after its write", rdata, 32'h1);
+
+    // BIST through AHB-Lite: start, busy, done, fail, STATUS.BIST_DONE and irq
+    max_waits = 0;
+    ahb_access(ADDR_BIST_START, 1, 32'h0000_0301, rdata, error, waits);
+    expect_equal("BIST_START response", 32'(error), 0);
+    if (waits > max_waits) max_waits = waits;
+    ahb_access(ADDR_BIST_BUSY, 0, '0, rdata, error, waits);
+    expect_equal("BIST_BUSY during the runs", rdata, 32'h301);
+    if (waits > max_waits) max_waits = waits;
+    ahb_read_check("BIST_START reads 0", ADDR_BIST_START, 32'h0);
+    ahb_read_check("BIST_DONE during the runs", ADDR_BIST_DONE, 32'h0);
+    expect_equal("irq before the runs end", 32'(irq), 0);
+    wait_hclk(BIST_CYCLES / 2 + 20);
+    ahb_read_check("BIST_BUSY after the runs", ADDR_BIST_BUSY, 32'h0);
+    ahb_read_check("BIST_DONE after the runs", ADDR_BIST_DONE, 32'h301);
+    ahb_read_check("BIST_FAIL after the runs", ADDR_BIST_FAIL, 32'h100);
+    ahb_read_check("STATUS.BIST_DONE", ADDR_STATUS, 32'h2);
+    expect_equal("irq with IRQ_EN.BAD only", 32'(irq), 0);
+    ahb_write_check("IRQ_EN both", ADDR_IRQ_EN, 32'h3);
+    expect_equal("irq on BIST_DONE", 32'(irq), 1);
+    ahb_write_check("STATUS W1C of BAD only", ADDR_STATUS, 32'h1);
+    ahb_read_check("STATUS.BIST_DONE kept", ADDR_STATUS, 32'h2);
+    ahb_write_check("STATUS W1C of BIST_DONE", ADDR_STATUS, 32'h2);
+    ahb_read_check("STATUS cleared", ADDR_STATUS, 32'h0);
+    expect_equal("irq cleared", 32'(irq), 0);
+    ahb_write_check("write to a read-only clk register", ADDR_BIST_DONE, 32'h3FF);
+    ahb_read_check("BIST_DONE unchanged", ADDR_BIST_DONE, 32'h301);
+
+    // Bad code-block events: a burst at full clk rate and single ones
+    @(posedge clk);
+    bad_event <= 1;
+    repeat (5) @(posedge clk);
+    bad_event <= 0;
+    repeat (7) begin
+      repeat (13) @(posedge clk);
+      bad_event <= 1;
+      @(posedge clk);
+      bad_event <= 0;
+    end
+    wait_hclk(6);
+    ahb_read_check("BAD_COUNT after 12 events", ADDR_BAD_COUNT, 32'd12);
+    ahb_read_check("STATUS.BAD", ADDR_STATUS, 32'h1);
+    expect_equal("irq on BAD", 32'(irq), 1);
+    ahb_write_check("BAD_COUNT clear", ADDR_BAD_COUNT, 32'h0);
+    ahb_read_check("BAD_COUNT cleared", ADDR_BAD_COUNT, 32'd0);
+    ahb_write_check("STATUS W1C of BAD", ADDR_STATUS, 32'h1);
+    ahb_read_check("STATUS cleared again", ADDR_STATUS, 32'h0);
+
+    // BAD_COUNT saturates
+    @(posedge clk);
+    bad_event <= 1;
+    repeat (65540) @(posedge clk);
+    bad_event <= 0;
+    wait_hclk(6);
+    ahb_read_check("BAD_COUNT saturated", ADDR_BAD_COUNT, 32'hFFFF);
+    ahb_write_check("BAD_COUNT clear after saturation", ADDR_BAD_COUNT, 32'h5);
+    ahb_read_check("BAD_COUNT cleared after saturation", ADDR_BAD_COUNT, 32'd0);
+    ahb_write_check("STATUS W1C", ADDR_STATUS, 32'h3);
+
+    // TAP right after trst_n release: tms 0,1,1,0,0 reaches Shift-IR, Capture-IR loads 0b0001
+    @(negedge tck);
+    tms = 1;
+    #5000;
+    trst_n = 1;
+    tms = 0;
+    tap_moves(16'b00110, 5);
+    tap_shift(64'b0001, 4, out);
+    expect_equal("Capture-IR value", 32'(out[3:0]), 32'b0001);
+    tap_dr('0, 32, out);
+    expect_equal("IDCODE", out[31:0], 32'h0A7D_1001);
+
+    // IDCODE after Test-Logic-Reset without an IR scan
+    tap_moves(16'b11111, 5);
+    tap_moves(16'b0, 1);
+    tap_dr(64'hFFFF_FFFF, 32, out);
+    expect_equal("IDCODE after Test-Logic-Reset", out[31:0], 32'h0A7D_1001);
+
+    // BYPASS, for 1111 and for an unused code
+    tap_ir(4'b1111, captured);
+    tap_dr(64'h0000_0000_0000_00B5, 9, out);
+    expect_equal("BYPASS shifts through one bit", 32'(out[8:0]), 32'h16A);
+    tap_ir(4'b0110, captured);
+    tap_dr(64'h0000_0000_0000_0003, 3, out);
+    expect_equal("unused code is BYPASS", 32'(out[2:0]), 32'h6);
+
+    // BIST from the TAP, with AHB-Lite starting the same macro in the same window
+    tap_bist_start(10'h012);
+    ahb_write_check("BIST_START of macro 1 beside the TAP", ADDR_BIST_START, 32'h002);
+    tap_status(status);
+    expect_equal("BIST_STATUS busy", status, {1'b0, 1'b0, 10'h012, 10'h100, 10'h301});
+    wait_hclk(BIST_CYCLES / 2 + 40);
+    tap_status(status);
+    expect_equal("BIST_STATUS done", status, {1'b0, 1'b0, 10'h000, 10'h100, 10'h313});
+    expect_equal("one run of macro 1 for two starts", 32'(runs[1]), 1);
+    expect_equal("one run of macro 4", 32'(runs[4]), 1);
+    ahb_read_check("STATUS.BIST_DONE after the TAP runs", ADDR_STATUS, 32'h2);
+    ahb_write_check("STATUS W1C", ADDR_STATUS, 32'h3);
+
+    // rst_n alone: ERROR from the clk registers, local registers kept, TAP start refused
+    ahb_write_check("IRQ_EN before rst_n", ADDR_IRQ_EN, 32'h1);
+    @(posedge hclk);
+    #1;
+    ahb_address(ADDR_BIST_START, 1);
+    rst_n = 0;
+    @(posedge hclk);
+    #1;
+    ahb_idle();
+    hwdata = 32'h3FF;
+    ahb_finish(rdata, error, waits);
+    expect_equal("BIST_START open when rst_n falls", 32'(error), 1);
+    ahb_read_check("STATUS in rst_n", ADDR_STATUS, 32'h100);
+    ahb_read_check("IRQ_EN kept in rst_n", ADDR_IRQ_EN, 32'h1);
+    ahb_read_check("BIST_DONE in rst_n", ADDR_BIST_DONE, 32'h0, 1);
+    ahb_write_check("BIST_START in rst_n", ADDR_BIST_START, 32'h3FF, 1);
+    tap_bist_start(10'h3FF);
+    tap_status(status);
+    expect_equal("BIST_STATUS in rst_n", status, {1'b1, 1'b1, 30'h0});
+
+    // First accesses after the rst_n release: ERROR until CORE_RESET clears, then OKAY
+    @(posedge clk);
+    #1;
+    rst_n = 1;
+    waits = 0;
+    do begin
+      ahb_access(ADDR_BIST_DONE, 0, '0, rdata, error, max_waits);
+      waits++;
+    end while (error && waits < 20);
+    expect_equal("BIST_DONE after rst_n, not ERROR", 32'(error), 0);
+    expect_equal("BIST_DONE lost in rst_n", rdata, 32'h0);
+    if (waits > 4) begin
+      errors++;
+      $display("FAIL clk registers answered ERROR for %0d accesses after rst_n", waits);
+    end
+    ahb_read_check("BIST_BUSY after rst_n, nothing started", ADDR_BIST_BUSY, 32'h0);
+    ahb_read_check("STATUS after rst_n", ADDR_STATUS, 32'h0);
+    tap_status(status);
+    expect_equal("REFUSED kept after rst_n", status, {1'b1, 1'b0, 30'h0});
+    tap_bist_start(10'h001);
+    tap_status(status);
+    expect_equal("REFUSED cleared by an accepted start", status, {1'b0, 1'b0, 10'h001, 10'h000, 10'h000});
+    wait_hclk(BIST_CYCLES / 2 + 40);
+
+    // hresetn alone as a BIST_START is raised: not taken, and the first access after it works
+    ahb_address(ADDR_BIST_START, 1);
+    @(posedge hclk);
+    #1;
+    ahb_idle();
+    hwdata = 32'h004;
+    @(posedge hclk);
+    #1;
+    hresetn = 0;
+    #3000;
+    hresetn = 1;
+    ahb_read_check("BIST_BUSY in the first cycle after hresetn", ADDR_BIST_BUSY, 32'h000);
+    ahb_read_check("IRQ_EN after hresetn", ADDR_IRQ_EN, 32'h0);
+    expect_equal("start dropped by hresetn did not run", 32'(runs[2]), 0);
+
+    // hresetn alone once the clk domain has taken the start: the run goes on
+    ahb_address(ADDR_BIST_START, 1);
+    @(posedge hclk);
+    #1;
+    ahb_idle();
+    hwdata = 32'h004;
+    @(posedge hclk);
+    #35000;
+    hresetn = 0;
+    @(posedge hclk);
+    #1;
+    hresetn = 1;
+    ahb_read_check("BIST_BUSY in the first cycle after a later hresetn", ADDR_BIST_BUSY, 32'h004);
+    wait_hclk(BIST_CYCLES / 2 + 40);
+    expect_equal("start taken before hresetn ran once", 32'(runs[2]), 1);
+    ahb_read_check("BIST_DONE after hresetn", ADDR_BIST_DONE, 32'h005);
+
+    // trst_n alone once the start has been handed over: the run goes on
+    tap_ir(4'b1000, captured);
+    tap_dr(64'h008, 10, out);
+    #60000;
+    trst_n = 0;
+    tms = 1;
+    #50000;
+    trst_n = 1;
+    wait_hclk(5);
+    ahb_read_check("TAP start handed over before trst_n", ADDR_BIST_BUSY, 32'h008);
+    wait_hclk(BIST_CYCLES / 2 + 40);
+    expect_equal("TAP start before trst_n ran once", 32'(runs[3]), 1);
+
+    // Wait states of clk-domain accesses, single and back to back, over many clock phases
+    max_waits = 0;
+    min_waits = 100;
+    for (int i = 0; i < 200; i++) begin
+      ahb_access(i % 2 ? ADDR_BIST_FAIL : ADDR_BIST_DONE, 0, '0, rdata, error, waits);
+      if (waits > max_waits) max_waits = waits;
+      if (waits < min_waits) min_waits = waits;
+      if (i % 3 == 0) #(1000 + 997 * i % 17000);
+    end
+    $display("wait states of a clk-domain access: %0d to %0d", min_waits, max_waits);
+    if (max_waits > 9) begin
+      errors++;
+      $display("FAIL a clk-domain access waited %0d cycles", max_waits);
+    end
+
+    if (errors != 0) $fatal(1, "tb_regs: %0d checks failed", errors);
+    $display("tb_regs PASS: %0d checks", check_index);
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $fatal(1, "tb_regs: time-out");
+  end
+
+endmodule
