@@ -48,6 +48,7 @@ def sizes_blocks():
         stream.make_block(_crop(high_high, 0, 32, 5, 7), HH, name='7x5'),
         stream.make_block(_crop(low_high, 32, 32, 4, 4), LH, name='4x4_same_lane'),
         stream.make_block(_crop(bands[0], 0, 0, 9, 11), LL, reserved=3, name='11x9_LL'),
+        stream.make_block(_crop(shifted, 60, 70, 16, 1), LL, name='1x16_LL'),
     ]
     assert blocks[6]['first_plane'] == 14
     return blocks
@@ -102,6 +103,10 @@ def bad_blocks():
     early = good('last_early', 8, 8, 12, 10, low_high, LH)
     early['last_shift'] = -2
     blocks += [early, good('good_b', 16, 0, 4, 16, high_high, HH)]
+
+    odd_early = good('last_early_odd', 12, 4, 8, 6, high_high, HH)
+    odd_early['last_shift'] = -1
+    blocks += [odd_early, good('good_h', 20, 20, 4, 4, low_high, LH)]
 
     late = good('last_late', 0, 16, 8, 12)
     late['last_shift'] = 2
