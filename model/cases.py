@@ -49,6 +49,8 @@ def sizes_blocks():
         stream.make_block(_crop(low_high, 32, 32, 4, 4), LH, name='4x4_same_lane'),
         stream.make_block(_crop(bands[0], 0, 0, 9, 11), LL, reserved=3, name='11x9_LL'),
         stream.make_block(_crop(shifted, 60, 70, 16, 1), LL, name='1x16_LL'),
+        stream.make_block(_crop(shifted, 40, 90, 32, 1), LL, name='1x32_LL'),
+        stream.make_block(_crop(shifted, 70, 20, 13, 1), LL, name='1x13_LL'),
     ]
     assert blocks[6]['first_plane'] == 14
     return blocks
