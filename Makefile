@@ -1,0 +1,80 @@
+# Physical flow of gander_t1d, from RTL to a placed database. Each stage reruns only when the
+# content of its inputs has changed (flow/stage.py); build output goes to build/flow.
+
+BUILD := build/flow
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export BUILD_DIR := $(BUILD)
+export RTL_FILES ?= rtl/gander_pkg.sv $(filter-out rtl/gander_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export CELL_LIB := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export MACRO_LIBS := $(foreach sram,$(SRAMS),$(SRAM_LIBS)/$(sram)_slow_1p08V_125C.lib)
+export CLOCK_PS := 8695
+export TMPDIR := /tmp
+
+STAGE := python3 flow/stage.py
+OPENROAD := openroad -no_init -no_splash -exit
+SDC := $(sort $(wildcard constraints/*.sdc))
+MODES := func shift capture mbist jtag
+
+.PHONY: synth floorplan global place flow-ci flow-checks flow-checks-fault check-floorplan check-floorplan-fault layout-image clean-flow
+
+# STAGES
+synth:
+	@mkdir -p $(BUILD)/reports
+	@$(STAGE) synth $(BUILD) --inputs flow/synth.tcl flow/abc.script $(RTL_FILES) \
+	  --outputs $(BUILD)/1_synth.v -- yosys -c flow/synth.tcl
+
+floorplan: synth
+	@$(STAGE) floorplan $(BUILD) --inputs $(BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/power_grid.tcl $(SDC) \
+	  --outputs $(BUILD)/2_floorplan.odb -- $(OPENROAD) flow/floorplan.tcl
+
+global: floorplan
+	@$(STAGE) global $(BUILD) --inputs $(BUILD)/2_floorplan.odb flow/setup.tcl flow/global_place.tcl flow/scan.tcl flow/scan_order.py flow/report.tcl $(SDC) \
+	  --outputs $(BUILD)/3_1_global.odb $(BUILD)/3_1_global.scan -- $(OPENROAD) flow/global_place.tcl
+
+place: global
+	@$(STAGE) place $(BUILD) --inputs $(BUILD)/3_1_global.odb flow/setup.tcl flow/place.tcl flow/scan.tcl flow/report.tcl $(SDC) \
+	  --outputs $(BUILD)/3_place.odb $(BUILD)/3_place.scan -- $(OPENROAD) flow/place.tcl
+
+# CHECKS
+# flow-ci holds the globally placed, stitched database to the constraints and the floorplan.
+CHECK_DB ?= $(BUILD)/3_1_global.odb
+export CHECK_DB
+
+flow-checks: global
+	@for mode in $(MODES); do CHECK_MODE=$$mode $(OPENROAD) flow/checks.tcl > $(BUILD)/logs/checks_$$mode.log 2>&1 \
+	  || { grep FAIL $(BUILD)/logs/checks_$$mode.log; echo "checks $$mode: see $(BUILD)/logs/checks_$$mode.log"; exit 1; }; \
+	  tail -1 $(BUILD)/logs/checks_$$mode.log; done
+	@sort $(foreach mode,$(MODES),$(BUILD)/reports/untimed_$(mode).txt) | uniq -c | awk '$$1 == $(words $(MODES))' \
+	  > $(BUILD)/reports/untimed.txt
+	@if [ -s $(BUILD)/reports/untimed.txt ]; then echo "untimed in every mode:"; head -20 $(BUILD)/reports/untimed.txt; exit 1; fi
+	@echo "every endpoint and register is timed in some mode"
+
+# Each fault must make the checks fail.
+flow-checks-fault: global
+	@for fault in name exception macro supply; do \
+	  if CHECK_MODE=func FLOW_FAULT=$$fault $(OPENROAD) flow/checks.tcl > $(BUILD)/logs/checks_fault_$$fault.log 2>&1; \
+	  then echo "checks passed the fault $$fault"; exit 1; \
+	  else echo "fault $$fault: $$(grep -m1 FAIL $(BUILD)/logs/checks_fault_$$fault.log)"; fi; done
+	@if FLOW_FAULT=budget $(MAKE) --no-print-directory flow-checks > $(BUILD)/logs/checks_fault_budget.log 2>&1; \
+	  then echo "checks passed the fault budget"; exit 1; \
+	  else echo "fault budget: $$(grep -A1 'untimed in every mode' $(BUILD)/logs/checks_fault_budget.log | tail -1)"; fi
+
+check-floorplan: global
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must reject a floorplan with a port moved off its edge segment.
+check-floorplan-fault: global
+	@if FLOORPLAN_FAULT=moved_pin $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/reports/check_floorplan_fault.txt 2>&1; \
+	  then echo "check_floorplan passed a moved pin"; exit 1; \
+	  else grep "FAIL" $(BUILD)/reports/check_floorplan_fault.txt; fi
+
+flow-ci: flow-checks check-floorplan
+
+layout-image: place
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+
+clean-flow:
+	rm -rf $(BUILD)

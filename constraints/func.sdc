@@ -1,0 +1,10 @@
+source constraints/clocks.sdc
+
+# MODE
+# Functional use holds both test controls low.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/electrical.sdc
+source constraints/interfaces.sdc
+source constraints/crossings.sdc

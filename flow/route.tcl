@@ -1,0 +1,78 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+source $flow_dir/figures.tcl
+
+set ::clock_tree_built 1
+read_stage $build/4_cts.odb
+set block [ord::get_db_block]
+set started [clock seconds]
+
+# Signals stay off Metal1, which carries the rails and the cell pins, and clocks off Metal2 as well, for its resistance.
+set_routing_layers -signal Metal2-$max_routing_layer -clock Metal3-$max_routing_layer
+
+# SRAM ANTENNAS
+# The SRAM abstracts carry no antenna values, so check_antennas passes nets across their edges that the
+# GDS deck fails. A diode goes beside every SRAM input, outside its keep-out, and beside every gate that an SRAM drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  global block diode_master diodes
+  set diode [odb::dbInst_create $block $diode_master sram_antenna_$diodes]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+
+set clearance [ord::microns_to_dbu [expr {$pin_halo + 4.0}]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} {
+      set driver [driver_of $net]
+      if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {abs([$pin yMin] - [$box yMin]) < abs([$pin yMax] - [$box yMax]) ? [$box yMin] - $clearance : [$box yMax] + $clearance}]
+      add_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        add_diode $net {*}[[$load getInst] getLocation]
+      }
+    }
+  }
+}
+puts "FLOW sram_antenna_diodes $diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_1_congestion.rpt -allow_congestion -verbose
+puts "FLOW global_route_s [expr {[clock seconds] - $started}]"
+estimate_parasitics -global_routing
+report_figures 5_1_grt
+write_db $build/5_1_grt.odb
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_antennas -report_file $build/reports/5_1_antennas.rpt
+
+# FILL
+# Plain fill only, since the decap cells break M1.b.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/reports/5_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $max_routing_layer -verbose 1
+puts "FLOW detailed_route_s [expr {[clock seconds] - $started}]"
+check_antennas -report_file $build/reports/5_route_antennas.rpt
+write_db $build/5_route.odb

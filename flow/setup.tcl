@@ -1,0 +1,75 @@
+set design gander_t1d
+set build $::env(BUILD_DIR)
+set flow_dir [file dirname [info script]]
+
+# KIT
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set sram_corner_names {slow slow_1p08V_125C fast fast_1p32V_m55C}
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1}
+
+# The flow repeats exactly only at a fixed thread count.
+set_thread_count 8
+
+proc read_kit {} {
+  global platform sram_views sram_masters corner_names sram_corner_names
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  foreach master $sram_masters {
+    read_lef $sram_views/lef/$master.lef
+  }
+  define_corners {*}[dict keys $corner_names]
+  dict for {corner name} $corner_names {
+    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$name.lib
+    foreach master $sram_masters {
+      read_liberty -corner $corner $sram_views/lib/${master}_[dict get $sram_corner_names $corner].lib
+    }
+  }
+}
+
+proc read_stage {odb {mode func}} {
+  global platform dont_use
+  read_kit
+  read_db $odb
+  read_sdc constraints/$mode.sdc
+  source $platform/setRC.tcl
+  set_dont_use $dont_use
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_routing_layer-$::max_routing_layer
+}
+
+# FLOORPLAN
+set target_utilization 0.53             ;# cells and SRAMs over the core, as placed
+set core_width 2916.0                    ;# 3.00 mm2 placed in the first full pass, at 53% and 1.5 to 1
+set core_height 1944.0
+set core_margin 60.0                     ;# room for the core ring
+set pin_pitch 8.64                      ;# test access pins on the south edge
+set pin_halo 40.0                       ;# keep-out on an SRAM's pin edge
+set side_halo 10.0                      ;# keep-out on its other edges
+set center_gap 20.0                     ;# between the state and bit-plane SRAMs of a center row, covered by their keep-outs
+
+# ROUTING
+set min_routing_layer Metal1
+set max_routing_layer TopMetal1         ;# TopMetal2 belongs to the chip
+
+# POWER GRID
+set rail_width 0.44
+set strap_width 16.0                    ;# TopMetal1, vertical
+set strap_pitch 60.0
+set cross_strap_width 2.6               ;# Metal5, horizontal, between two rails of every fourth row
+set cross_strap_pitch 15.12
+set sram_strap_width 6.0                ;# Metal5, horizontal, over the SRAMs
+set sram_strap_pitch 30.0
+set ring_width 24.0
+set ring_spacing 3.0
+set ring_offset 3.0
+# Strap centres in um where each supply enters; sign-off takes these pins as the grid's sources.
+set supply_taps {
+  VDD {north {525.00 1545.00 2505.00} south {765.00 2265.00}}
+  VSS {north {555.00 1575.00 2535.00} south {795.00 2295.00}}
+}
+
+# PLACEMENT
+set density_margin 0.05                  ;# target density over the cells' share of the free area
+set scan_chains 16

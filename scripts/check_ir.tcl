@@ -1,0 +1,104 @@
+source scripts/check_common.tcl
+
+# TYPICAL CORNER
+# Drop is judged at the typical corner, as sign-off judges power.
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach master $sram_masters { read_lef $sram_views/lef/$master.lef }
+define_corners typ
+read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+foreach master $sram_masters { read_liberty $sram_views/lib/${master}_typ_1p20V_25C.lib }
+read_db $::env(CHECK_ODB)
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set supply 1.2
+set limit_pct 2.0
+set margin 1.25
+set runs {workload bist_all}
+set output $::env(CHECK_OUTPUT)
+
+# SOURCES
+# The grid is fed only at the block pins of each rail, which the flow puts on TopMetal1 at the supply taps.
+# CHECK_FAULT=one_tap keeps only the first of them, and the drop must then exceed the limit.
+foreach net {VDD VSS} {
+  set bterm [$block findBTerm $net]
+  set pins [expr {$bterm eq "NULL" ? {} : [$bterm getBPins]}]
+  if {$fault eq "one_tap"} {
+    foreach pin [lrange $pins 1 end] { odb::dbBPin_destroy $pin }
+    set pins [lrange $pins 0 0]
+  }
+  set places [lmap pin $pins { format "%.1f,%.1f" {*}[center [$pin getBBox]] }]
+  note "$net fed at [llength $pins] pins: $places"
+  verdict [expr {[llength $pins] == 5}] "$net has five supply taps"
+}
+
+# PARASITICS
+if {$::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+  note "parasitics from $::env(CHECK_SPEF)"
+} else {
+  estimate_parasitics -placement
+  note "parasitics estimated from placement"
+}
+
+# POWER OF EACH RUN
+# Every pin should take its activity from the run; the rest fall back to the default input activity.
+proc read_activity {run} {
+  read_saif -scope power_dump/bench/dut $::env(CHECK_SAIF_$run)
+  set annotated 0
+  set total 0
+  foreach pin [get_pins -hierarchical *] {
+    incr total
+    if {[lindex [get_property $pin activity] 2] eq "saif"} { incr annotated }
+  }
+  return [expr {100.0 * $annotated / $total}]
+}
+
+foreach run $runs {
+  set coverage [read_activity $run]
+  lassign [sta::design_power [sta::cmd_scene]] internal switching leakage total
+  dict set power $run $total
+  figure power_${run}_mw [format %.2f [expr {1e3 * $total}]]
+  figure activity_${run}_annotated_pct [format %.1f $coverage]
+  verdict [expr {$coverage >= 90.0}] "$run activity on [format %.1f $coverage]% of the pins"
+}
+set peak [tcl::mathfunc::max {*}[dict values $power]]
+figure power_peak_mw [format %.2f [expr {1e3 * $peak}]]
+
+# DROP
+# Static drop is linear in the currents, so each analysis runs at the run's own power and its drop is scaled:
+# the workload's distribution to 1.25 times the peak power, the BIST run's to 1.25 times its own.
+proc worst_drop {file net} {
+  global supply
+  set handle [open $file]
+  if {[gets $handle] ne "Instance,Terminal,Layer,X location,Y location,Voltage"} { error "unknown header in $file" }
+  set worst 0.0
+  set where {}
+  while {[gets $handle line] >= 0} {
+    set fields [split $line ,]
+    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} { error "unread line in $file: $line" }
+    set voltage [lindex $fields 5]
+    set drop [expr {$net eq "VSS" ? $voltage : $supply - $voltage}]
+    if {$drop > $worst} { lassign [list $drop [lrange $fields 0 4]] worst where }
+  }
+  close $handle
+  return [list $worst $where]
+}
+
+foreach run $runs {
+  read_activity $run
+  set scale [expr {$margin * ($run eq "workload" ? $peak : [dict get $power $run]) / [dict get $power $run]}]
+  foreach net {VDD VSS} {
+    set file $output/$run.$net.csv
+    file delete $file
+    analyze_power_grid -net $net -corner typ -voltage_file $file
+    lassign [worst_drop $file $net] drop where
+    set pct [expr {100 * $scale * $drop / $supply}]
+    figure ir_${run}_${net}_mv [format %.1f [expr {1e3 * $drop}]]
+    figure ir_${run}_${net}_scaled_pct [format %.2f $pct]
+    verdict [expr {$pct <= $limit_pct}] \
+      "$run $net drop [format %.1f [expr {1e3 * $drop}]] mV, [format %.2f $pct]% at [format %.2f $scale] times its power, worst at [join $where { }]"
+  }
+}
+puts DONE
