@@ -23,7 +23,7 @@ MODES := func shift capture mbist jtag
 # STAGES
 synth:
 	@mkdir -p $(BUILD)/reports
-	@$(STAGE) synth $(BUILD) --inputs flow/synth.tcl flow/abc.script $(RTL_FILES) \
+	@$(STAGE) synth $(BUILD) --inputs flow/synth.tcl $(RTL_FILES) \
 	  --outputs $(BUILD)/1_synth.v -- yosys -c flow/synth.tcl
 
 floorplan: synth
@@ -54,13 +54,10 @@ flow-checks: global
 
 # Each fault must make the checks fail.
 flow-checks-fault: global
-	@for fault in name exception macro supply; do \
+	@for fault in name exception budget macro supply; do \
 	  if CHECK_MODE=func FLOW_FAULT=$$fault $(OPENROAD) flow/checks.tcl > $(BUILD)/logs/checks_fault_$$fault.log 2>&1; \
 	  then echo "checks passed the fault $$fault"; exit 1; \
 	  else echo "fault $$fault: $$(grep -m1 FAIL $(BUILD)/logs/checks_fault_$$fault.log)"; fi; done
-	@if FLOW_FAULT=budget $(MAKE) --no-print-directory flow-checks > $(BUILD)/logs/checks_fault_budget.log 2>&1; \
-	  then echo "checks passed the fault budget"; exit 1; \
-	  else echo "fault budget: $$(grep -A1 'untimed in every mode' $(BUILD)/logs/checks_fault_budget.log | tail -1)"; fi
 
 check-floorplan: global
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -78,3 +75,74 @@ layout-image: place
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# MODEL, BENCH AND SIGN-OFF
+SIGNOFF := signoff run signoff/gander_t1d.toml
+
+.PHONY: model model-check unit bench signoff-rtl signoff-early ci
+
+model:
+	python3 model/run.py
+
+model-check:
+	python3 model/run.py --check
+
+unit:
+	tests/unit/engines/run.sh
+	tests/unit/lane/run.sh
+	tests/unit/top/run
+
+bench:
+	$(SIGNOFF) --only lock,design,bench
+
+signoff-rtl:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
+
+signoff-early: global
+	$(SIGNOFF) --early $(BUILD)/3_1_global.odb
+
+ci: model-check signoff-rtl flow-ci signoff-early
+
+# OWN CHECKS
+# The placed database until the routed one exists; OWN_SPEF adds sign-off's extracted parasitics.
+OWN_DB ?= $(BUILD)/3_place.odb
+OWN_SPEF ?=
+OWN_CHECKS := check-chains check-scan-shift check-four-state check-clock check-hold-buffers check-ir check-outline
+OWN_FAULTS := check_chains:open check_chains:lockup sim_scan_shift:open sim_four_state:noreset \
+  check_clock:skew check_hold_buffers:many check_ir:one_tap check_outline:outline
+
+.PHONY: own-checks own-checks-fault $(OWN_CHECKS)
+
+check-chains:
+	scripts/check_chains $(OWN_DB)
+
+check-scan-shift: check-chains
+	scripts/sim_scan_shift $(OWN_DB)
+
+check-four-state:
+	scripts/sim_four_state $(OWN_DB)
+
+check-clock:
+	scripts/check_clock $(OWN_DB) $(OWN_SPEF)
+
+check-hold-buffers:
+	scripts/check_hold_buffers $(OWN_DB)
+
+check-ir:
+	scripts/check_ir $(OWN_DB) $(OWN_SPEF)
+
+check-outline:
+	scripts/check_outline $(OWN_DB)
+
+# Sign-off first; the own checks then run whatever its verdict, and the target fails if either failed.
+own-checks:
+	@signoff run signoff/gander_t1d.toml; status=$$?; \
+	  $(MAKE) --no-print-directory -k $(OWN_CHECKS) && exit $$status
+
+# Each own check must fail on its damaged input.
+own-checks-fault: check-chains
+	@for pair in $(OWN_FAULTS); do script=$${pair%%:*}; fault=$${pair##*:}; \
+	  out=build/checks/fault_$${script}_$${fault}.txt; \
+	  if CHECK_TREE=estimate CHECK_FAULT=$$fault scripts/$$script $(OWN_DB) > $$out 2>&1; \
+	  then echo "$$script passed the fault $$fault"; exit 1; \
+	  else echo "$$script $$fault: $$(tail -1 $$out)"; fi; done

@@ -36,16 +36,22 @@ foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path}
     lappend ::exceptions [list @ $site $args]
   }]
 }
-read_sdc constraints/$mode.sdc
-
 # A deliberate fault shows that each check below can fail: a misspelt port, an exception over no path, a
 # lost output budget, an SRAM off the core, a cell off its supply.
 set fault [expr {[info exists ::env(FLOW_FAULT)] ? $::env(FLOW_FAULT) : ""}]
+if {$fault eq "budget"} {
+  rename ::set_output_delay ::flow_set_output_delay
+  proc ::set_output_delay {args} {
+    set ports [lmap port [lindex $args end] { if {[get_full_name $port] eq "cf_valid"} continue; set port }]
+    ::flow_set_output_delay {*}[lrange $args 0 end-1] $ports
+  }
+}
+read_sdc constraints/$mode.sdc
+
 set block [ord::get_db_block]
 switch $fault {
   name { get_ports cb_dta }
   exception { lappend exceptions [list set_false_path fault [list -from [::flow_get_ports cf_ready] -to [::flow_get_ports tdo]]] }
-  budget { unset_output_delay [::flow_get_ports cf_valid] }
   macro {
     set sram [lindex [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }] 0]
     $sram setPlacementStatus PLACED
@@ -119,9 +125,32 @@ close $untimed
 foreach finding [sta::check_timing_cmd 0 0 0 0 0 0 1] {
   fail "$mode: generated clock without its master: [lrange $finding 1 end]"
 }
+# A port needs a delay in every mode, unless it is held constant, bounded by an exception from it, or an
+# input whose every load drives a constant.
+set bounded {}
+foreach exception $exceptions {
+  set arguments [lindex $exception 2]
+  set at [lsearch -exact $arguments -from]
+  if {$at >= 0} { foreach object [lindex $arguments [expr {$at + 1}]] { catch { lappend bounded [get_full_name $object] } } }
+}
+proc blocked {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { return 1 }
+  foreach iterm [[$bterm getNet] getITerms] {
+    foreach output [[$iterm getInst] getITerms] {
+      if {![$output isOutputSignal]} continue
+      if {[sta::pin_sim_logic_value [sta::find_pin "[[$iterm getInst] getName]/[[$output getMTerm] getName]"]] ni {0 1}} { return 0 }
+    }
+  }
+  return 1
+}
 foreach {kind flags} {"input without a delay" {1 0 0 0 0 0 0} "output without a delay" {0 1 0 0 0 0 0}} {
   foreach finding [sta::check_timing_cmd {*}$flags] {
-    puts $report "note: $kind: [lrange $finding 1 end]"
+    foreach name [lrange $finding 1 end] {
+      if {[sta::pin_sim_logic_value [sta::find_pin $name]] in {0 1} || $name in $bounded} continue
+      if {$kind eq "input without a delay" && [blocked $name]} continue
+      fail "$mode: $kind $name"
+    }
   }
 }
 

@@ -112,7 +112,6 @@ proc trunk_points {corners step} {
 
 set south_leg [trunk_points [lrange $corners 0 2] $step]
 set north_leg [trunk_points [lrange $corners 2 3] $step]
-set net [$clock_net getName]
 set input $clock_net
 set index 0
 foreach point [concat $south_leg [list [lindex $corners 2]]] {

@@ -11,7 +11,7 @@ set started [clock seconds]
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v
-write_sdc -no_timestamp $build/6_final.sdc
+write_sdc $build/6_final.sdc
 
 # GDS
 # The .lyt names its LEFs relative to the DEF's folder, so it is written next to the DEF.
@@ -34,7 +34,11 @@ puts "FLOW gds_s [expr {[clock seconds] - $started}]"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 report_figures 6_final
-puts "FLOW router_violations [llength [detailed_route_num_drvs]]"
+set markers 0
+set handle [open $build/reports/5_route_drc.rpt]
+while {[gets $handle line] >= 0} { if {[string match "violation type*" $line]} { incr markers } }
+close $handle
+puts "FLOW router_violations $markers"
 puts "FLOW finish_s [expr {[clock seconds] - $started}]"
 
 # IMAGE

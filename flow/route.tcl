@@ -10,6 +10,16 @@ set started [clock seconds]
 # Signals stay off Metal1, which carries the rails and the cell pins, and clocks off Metal2 as well, for its resistance.
 set_routing_layers -signal Metal2-$max_routing_layer -clock Metal3-$max_routing_layer
 
+# TEST CONTROLS
+# Case analysis on scan_en and test_mode left the scan enable net unbuffered and the shift paths without hold
+# repair, so both are set free for one round of design and hold repair, and held again for the reports.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 8
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+
 # SRAM ANTENNAS
 # The SRAM abstracts carry no antenna values, so check_antennas passes nets across their edges that the
 # GDS deck fails. A diode goes beside every SRAM input, outside its keep-out, and beside every gate that an SRAM drives.
@@ -55,14 +65,13 @@ check_placement -verbose
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
-global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_1_congestion.rpt -allow_congestion -verbose
+global_route -congestion_iterations 15 -congestion_report_file $build/reports/5_1_congestion.rpt -allow_congestion -verbose
 puts "FLOW global_route_s [expr {[clock seconds] - $started}]"
 estimate_parasitics -global_routing
 report_figures 5_1_grt
-write_db $build/5_1_grt.odb
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
 check_antennas -report_file $build/reports/5_1_antennas.rpt
 
 # FILL
@@ -70,9 +79,10 @@ check_antennas -report_file $build/reports/5_1_antennas.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
+write_db $build/5_1_grt.odb
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/reports/5_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $max_routing_layer -verbose 1
+detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1
 puts "FLOW detailed_route_s [expr {[clock seconds] - $started}]"
 check_antennas -report_file $build/reports/5_route_antennas.rpt
 write_db $build/5_route.odb

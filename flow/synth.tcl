@@ -15,7 +15,7 @@ read_slang --top $top --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # GENERIC
-synth -top $top -flatten -extra-map +/choices/kogge-stone.v -run :fine
+synth -top $top -flatten -run :fine
 synth -top $top -run fine:check -noabc
 opt -purge
 
@@ -32,7 +32,9 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell sg13g2_buf_4"
 puts $handle "set_load 6.0"
 close $handle
-abc -script [file join [file dirname [info script]] abc.script] -liberty $liberty {*}$dont_use_args -constr $constraints -D $::env(CLOCK_PS)
+# ABC's own delay script with the clock target. The area-recovery script with Kogge-Stone adders gave 110,000
+# logic cells, over the size limit of 93,000.
+abc -liberty $liberty {*}$dont_use_args -constr $constraints -D $::env(CLOCK_PS)
 
 setundef -zero
 splitnets

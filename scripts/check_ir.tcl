@@ -20,7 +20,7 @@ set output $::env(CHECK_OUTPUT)
 
 # SOURCES
 # The grid is fed only at the block pins of each rail, which the flow puts on TopMetal1 at the supply taps.
-# CHECK_FAULT=one_tap keeps only the first of them, and the drop must then exceed the limit.
+# CHECK_FAULT=one_tap keeps only the first of them, so that the tap count fails and the drop rises.
 foreach net {VDD VSS} {
   set bterm [$block findBTerm $net]
   set pins [expr {$bterm eq "NULL" ? {} : [$bterm getBPins]}]
@@ -43,20 +43,16 @@ if {$::env(CHECK_SPEF) ne ""} {
 }
 
 # POWER OF EACH RUN
-# Every pin should take its activity from the run; the rest fall back to the default input activity.
-proc read_activity {run} {
-  read_saif -scope power_dump/bench/dut $::env(CHECK_SAIF_$run)
+# Nearly every pin must take its activity from the run; the timer propagates the rest.
+set scope power_dump/bench/dut
+foreach run $runs {
+  read_saif -scope $scope $::env(CHECK_SAIF_$run)
   set annotated 0
-  set total 0
-  foreach pin [get_pins -hierarchical *] {
-    incr total
+  set pins [get_pins -hierarchical *]
+  foreach pin $pins {
     if {[lindex [get_property $pin activity] 2] eq "saif"} { incr annotated }
   }
-  return [expr {100.0 * $annotated / $total}]
-}
-
-foreach run $runs {
-  set coverage [read_activity $run]
+  set coverage [expr {100.0 * $annotated / [llength $pins]}]
   lassign [sta::design_power [sta::cmd_scene]] internal switching leakage total
   dict set power $run $total
   figure power_${run}_mw [format %.2f [expr {1e3 * $total}]]
@@ -87,7 +83,7 @@ proc worst_drop {file net} {
 }
 
 foreach run $runs {
-  read_activity $run
+  read_saif -scope $scope $::env(CHECK_SAIF_$run)
   set scale [expr {$margin * ($run eq "workload" ? $peak : [dict get $power $run]) / [dict get $power $run]}]
   foreach net {VDD VSS} {
     set file $output/$run.$net.csv

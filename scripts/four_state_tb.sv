@@ -18,7 +18,7 @@ module four_state_tb;
 
   // DESIGN
   logic rst_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic hresetn;
   logic trst_n = 1'b0;
   logic hsel = 1'b0;
   logic [11:0] haddr = '0;
@@ -60,12 +60,10 @@ module four_state_tb;
   end
 
   // SEQUENCE
-  // CHECK_FAULT=noreset leaves hresetn inactive (+skip_hresetn), and the AHB-Lite outputs must then be seen unknown.
+  // +skip_hresetn (CHECK_FAULT=noreset) never asserts hresetn, so that the AHB-Lite registers start unknown.
   initial begin
     int total;
-    bit skip_hresetn;
-    skip_hresetn = $test$plusargs("skip_hresetn");
-    if (skip_hresetn) hresetn = 1'b1;
+    hresetn = $test$plusargs("skip_hresetn") ? 1'b1 : 1'b0;
     #(10 * TCK_PERIOD);
     watching = 1'b1;
 

@@ -44,3 +44,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added after placement; functional mode holds the test controls at 0"
+
+# PORT BUDGETS BEYOND THE LOCKED ONES
+# hresetn comes from the fabric master, released synchronously to hclk, so it has the AHB-Lite budget.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func", "capture", "mbist", "jtag"]
+input_ns = [0.0, 11.0]
+
+# In shift mode the tester drives and samples every port at the shift clock, with the scan ports' 40%.
+[[timing.port]]
+name = ["cb_*", "cf_*", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hrdata*", "hreadyout", "hresp", "irq", "hresetn", "tms", "tdi", "tdo", "tdo_en"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
