@@ -1,6 +1,3 @@
-# Physical flow of gander_t1d, from RTL to a placed database. Each stage reruns only when the
-# content of its inputs has changed (flow/stage.py); build output goes to build/flow.
-
 BUILD := build/flow
 KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -21,6 +18,7 @@ MODES := func shift capture mbist jtag
 .PHONY: synth floorplan global place flow-ci flow-checks flow-checks-fault check-floorplan check-floorplan-fault layout-image clean-flow
 
 # STAGES
+# A stage reruns only when the content of its inputs has changed.
 synth:
 	@mkdir -p $(BUILD)/reports
 	@$(STAGE) synth $(BUILD) --inputs flow/synth.tcl $(RTL_FILES) \
@@ -44,9 +42,10 @@ CHECK_DB ?= $(BUILD)/3_1_global.odb
 export CHECK_DB
 
 flow-checks: global
+	@rm -f $(BUILD)/reports/untimed_*.txt
 	@for mode in $(MODES); do CHECK_MODE=$$mode $(OPENROAD) flow/checks.tcl > $(BUILD)/logs/checks_$$mode.log 2>&1 \
 	  || { grep FAIL $(BUILD)/logs/checks_$$mode.log; echo "checks $$mode: see $(BUILD)/logs/checks_$$mode.log"; exit 1; }; \
-	  tail -1 $(BUILD)/logs/checks_$$mode.log; done
+	  tail -1 $(BUILD)/logs/checks_$$mode.log; test -f $(BUILD)/reports/untimed_$$mode.txt || exit 1; done
 	@sort $(foreach mode,$(MODES),$(BUILD)/reports/untimed_$(mode).txt) | uniq -c | awk '$$1 == $(words $(MODES))' \
 	  > $(BUILD)/reports/untimed.txt
 	@if [ -s $(BUILD)/reports/untimed.txt ]; then echo "untimed in every mode:"; head -20 $(BUILD)/reports/untimed.txt; exit 1; fi

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below came with a worked case that
 fails. The plan in :doc:`plan` carries every fix. R1 to R17 come from the first
-reading, S1 to S6 from a second reading of the same plan.
+reading, S1 to S6 from a second reading of the same plan, and S7 from the
+work on the BIST controller.
 
 .. list-table::
    :header-rows: 1
@@ -187,4 +188,13 @@ reading, S1 to S6 from a second reading of the same plan.
      - serious
      - A second static drop analysis with the per-instance power of the
        all-macro BIST run, against the same limit at 1.25 times that power.
-     - own IR script on the routed database (not built yet)
+     - scripts/check_ir, run on the placed database (0.28% per rail at the
+       BIST run's power); the routed database is open
+   * - S7
+     - The port-B read step of a two-port macro's BIST reads one background
+       only. An odd bit of port B's read path stuck at 1, or an even bit stuck
+       at 0, is not detected.
+     - minor
+     - Open. A port-B read after the solid March would catch both for 256 more
+       cycles a macro.
+     - none yet

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set mode $::env(CHECK_MODE)
-set odb $::env(CHECK_DB)
+set odb [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/3_1_global.odb"}]
 set failures {}
 file mkdir $build/reports
 set report [open $build/reports/checks_$mode.txt w]
@@ -36,6 +36,7 @@ foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path}
     lappend ::exceptions [list @ $site $args]
   }]
 }
+
 # A deliberate fault shows that each check below can fail: a misspelt port, an exception over no path, a
 # lost output budget, an SRAM off the core, a cell off its supply.
 set fault [expr {[info exists ::env(FLOW_FAULT)] ? $::env(FLOW_FAULT) : ""}]

@@ -81,8 +81,3 @@ global_connect
 check_placement -verbose
 write_db $build/5_1_grt.odb
 
-# DETAILED ROUTE
-detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1
-puts "FLOW detailed_route_s [expr {[clock seconds] - $started}]"
-check_antennas -report_file $build/reports/5_route_antennas.rpt
-write_db $build/5_route.odb

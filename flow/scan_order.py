@@ -1,13 +1,3 @@
-"""Orders placed scan flops into chains that start and end at the scan ports.
-
-The placeable area is a ring around the centre SRAMs. Each chain owns one band of that ring,
-taken by depth from the outer edge, and walks it once around. Both ends of every chain reach
-the scan ports through a shared corridor from the ports to the centre block, where the chains
-run side by side. Flops of other clock domains join one chain as a block, behind lockup latches.
-
-Usage: scan_order.py FLOORPLAN CHAINS ORDER
-"""
-
 import heapq
 import math
 import sys
@@ -203,6 +193,8 @@ def mend_hops(bodies, ports, domain):
 
 
 def main():
+    if len(sys.argv) != 4:
+        sys.exit("usage: scan_order.py FLOORPLAN CHAINS ORDER")
     floorplan, chains, order = sys.argv[1], int(sys.argv[2]), sys.argv[3]
     core, macros, ports, flops = read(floorplan)
     if sorted(ports) != list(range(chains)):

@@ -41,9 +41,9 @@ proc read_stage {odb {mode func}} {
 
 # FLOORPLAN
 set target_utilization 0.53             ;# cells and SRAMs over the core, as placed
-set core_width 2916.0                    ;# 3.00 mm2 placed in the first full pass, at 53% and 1.5 to 1
+set core_width 2916.0                   ;# 3.00 mm2 placed in the first full pass, at 53% and 1.5 to 1
 set core_height 1944.0
-set core_margin 60.0                     ;# room for the core ring
+set core_margin 60.0                    ;# room for the core ring
 set pin_pitch 8.64                      ;# test access pins on the south edge
 set pin_halo 40.0                       ;# keep-out on an SRAM's pin edge
 set side_halo 10.0                      ;# keep-out on its other edges
@@ -64,12 +64,12 @@ set sram_strap_pitch 30.0
 set ring_width 24.0
 set ring_spacing 3.0
 set ring_offset 3.0
-# Strap centres in um where each supply enters; sign-off takes these pins as the grid's sources.
+# Each supply enters at the centres of these straps, in um. Sign-off takes the pins as the grid's sources.
 set supply_taps {
   VDD {north {525.00 1545.00 2505.00} south {765.00 2265.00}}
   VSS {north {555.00 1575.00 2535.00} south {795.00 2295.00}}
 }
 
 # PLACEMENT
-set density_margin 0.05                  ;# target density over the cells' share of the free area
+set density_margin 0.05                 ;# target density over the cells' share of the free area
 set scan_chains 16

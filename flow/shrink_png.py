@@ -1,8 +1,3 @@
-"""Rewrites an RGB(A) PNG with a small palette, so that a layout picture stays small in the repository.
-
-Usage: shrink_png.py IN OUT
-"""
-
 import struct
 import sys
 import zlib
@@ -51,6 +46,8 @@ def rows(path):
 
 
 def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: shrink_png.py IN OUT")
     palette, lines, width = {}, [], 0
     for width, pixels in rows(sys.argv[1]):
         line = bytearray([0])

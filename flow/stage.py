@@ -1,12 +1,3 @@
-"""Runs one flow stage when the content of its inputs has changed.
-
-The stage's hash covers every input file, the command and the settings passed in the
-environment. A stage whose hash matches its last successful run, and whose outputs
-exist, is skipped.
-
-Usage: stage.py NAME BUILD --inputs FILE... --outputs FILE... -- COMMAND...
-"""
-
 import hashlib
 import os
 import subprocess
@@ -17,6 +8,8 @@ SETTINGS = ("RTL_FILES", "CELL_LIB", "MACRO_LIBS", "CLOCK_PS", "BUILD_DIR")
 
 
 def main():
+    if len(sys.argv) < 5 or "--" not in sys.argv:
+        sys.exit("usage: stage.py NAME BUILD --inputs FILE... --outputs FILE... -- COMMAND...")
     name, build = sys.argv[1], sys.argv[2]
     rest = sys.argv[3:]
     split = rest.index("--")

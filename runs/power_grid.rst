@@ -35,9 +35,10 @@ Metal5.
      -
    * - as above, with Metal5 2.6 um at 15.12 um between rails
      - 12.7 mV
-     - see the run table
+     - 15.0 mV VDD, 17.1 mV VSS (14.5 and 16.5 mV at 398 mW)
 
-The model and PSM agree within a few percent on the first grid, so we sized the rest with the model.
+The model and PSM agree within a few percent on the first grid, so we sized the rest with the model. On the
+final grid PSM reads 20% to 35% above the model, so the model's margins should not be taken at face value.
 
 Choice
 ------
@@ -52,8 +53,9 @@ Choice
 - A ring of 24 um, Metal5 on the north and south sides and TopMetal1 on the east and west sides, in a
   60 um margin.
 
-At 412 mW the model gives 12.7 mV (1.06%), and 15.4 mV at 500 mW. Widening the TopMetal1 straps to 20 um
-would take another 1 mV off, at 67% TopMetal1 density.
+With the latest RTL, at 398 mW, PSM reads 1.21% on VDD and 1.38% on VSS. That leaves some 15% of power
+in hand before VSS reaches 1.6%. Widening the TopMetal1 straps to 20 um would take about another 1 mV off,
+at 67% TopMetal1 density.
 
 Supply taps
 -----------

@@ -12,7 +12,7 @@ proc verdict {ok what} {
 }
 
 read_kit
-read_db $::env(CHECK_DB)
+read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/3_1_global.odb"}]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]

@@ -1,0 +1,67 @@
+Runs
+====
+
+Physical runs of gander_t1d, oldest first. Timing is setup at the slow corner in functional mode with ideal
+clocks. Hold, global-route overflow and DRC wait for the clock tree and routing. Area is the placed area of
+cells and SRAMs, with the utilization of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - state
+     - stage reached
+     - WNS ns
+     - TNS ns
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - 1, first full pass (:doc:`outline`)
+     - RTL as first synthesized, 114,713 cells without buffers; core 2460 x 1640 um
+     - place, no timing repair
+     - -6.21
+     - -13148
+     - --
+     - --
+     - --
+     - 3.00 mm2, 74%
+   * - 2, outline from run 1
+     - same RTL; core 2916 x 1943 um, target density 0.62
+     - place, no timing repair
+     - -8.10
+     - -14944
+     - --
+     - --
+     - --
+     - 3.00 mm2, 53.1%
+   * - 3, spread placement (:doc:`scan_chains`)
+     - RTL of 111,528 cells; target density 0.47, chains by lanes and corridor
+     - global
+     - -7.02
+     - -17057
+     - --
+     - --
+     - --
+     - 2.93 mm2, 51.8%
+   * - 4, grid and repair (:doc:`power_grid`, :doc:`placement_timing`)
+     - same RTL; TopMetal1 16 um and Metal5 2.6 um straps; repair_timing with chained buffers removed
+     - place
+     - -0.21
+     - -1.6
+     - --
+     - --
+     - --
+     - 2.94 mm2, 51.9%
+   * - 5, ABC delay script
+     - RTL of 90,959 cells without buffers, mapped with ABC's default script
+     - place
+     - -0.32
+     - -45.0
+     - --
+     - --
+     - --
+     - 2.89 mm2, 51.0%
+
+.. image:: 3_place.png
+   :alt: placed gander_t1d, SRAMs hatched, cells grey

@@ -10,25 +10,29 @@ the fabric clock carries configuration and status, and an IEEE 1149.1 TAP
 starts and reads the memory BIST. The block is one flat level, `gander_t1d`,
 in IHP SG13G2 at 115 MHz with ten SRAM macros.
 
-![placed layout](doc/layout.png)
+![placed layout](runs/3_place.png)
 
-**Status: not signed off.** The design is placed; clock tree, routing and the
-full sign-off run are open. Figures below come from commit `HEAD` unless a row
-names another run.
+**Status: not signed off.** The design is synthesized, scan-inserted and
+placed, and the RTL bench, coverage and mutants pass under the sign-off
+command. The clock tree, routing and the full sign-off run in every mode are
+open. The figures come from commit `HEAD` of this file's revision; the physical
+ones are from run 5 in [runs/README.rst](runs/README.rst).
 
-| target | limit | measured | run |
+| target | limit | measured | from |
 |---|---|---|---|
-| throughput, symbols per lane per 1000 cycles | at least 2000 | 2115 | bench workload (signoff bench) |
-| bench runs | all pass | 12 of 12 | signoff bench |
+| throughput, symbols per lane per 1000 cycles | at least 2000 | 2115 | signoff bench, workload run |
+| bench runs on the RTL | all pass | 12 of 12 | signoff bench |
 | coverage, lines and branches | 90% | pass | signoff coverage |
-| mutants | 26 of 30, 14 of 20 | pass | signoff mutants |
-| synthesized cells, buffers and ties aside | at most 93,000 | see runs/ | flow synth |
-| setup and hold, every mode | met | open | |
-| static IR drop per rail | 2% at 1.25 x peak | open | |
-| insertion delay / skew | 3.0 ns / 0.6 ns | open | |
-| scan chains | within 1%, hop 250 um | open | |
+| mutants caught | 26 of 30, 14 of 20 | pass | signoff mutants |
+| synthesized cells, buffers and ties aside | at most 93,000 | 89,504 | flow synthesis |
+| placed utilization | 53% | 51.0% | run 5, placed |
+| placed setup slack, slow corner, func | no worse than -0.43 ns before the first full run | -0.32 ns | run 5, placed |
+| early sign-off (lock, sdc, constrained, exceptions) | pass | pass, every mode | signoff --early on the placed database |
+| scan chains | 16, lengths within 1%, hops up to 250 um | 16, 0.10%, 213 um | run 5 |
+| setup and hold in every mode, routed | met | open | |
+| static IR drop per rail | 2% at 1.25 x peak | 0.48% (placed, estimate) | scripts/check_ir on run 4 |
+| insertion delay / register skew | 3.0 ns / 0.6 ns | open | |
 | hold buffers | under 8% of cell area | open | |
-| utilization | 53% | see runs/ | flow place |
 
 ## Layout of the repository
 
