@@ -75,6 +75,30 @@ layout-image: place
 clean-flow:
 	rm -rf $(BUILD)
 
+# LAYOUT
+# The layout stages work on a copy of the placed database in build/route.
+ROUTE := build/route
+
+.PHONY: cts route detail-route finish
+
+cts: place
+	@mkdir -p $(ROUTE)
+	@cp $(BUILD)/3_place.odb $(BUILD)/3_place.scan $(ROUTE)/
+	@BUILD_DIR=$(ROUTE) $(STAGE) cts $(ROUTE) --inputs $(ROUTE)/3_place.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/cts.tcl $(SDC) \
+	  --outputs $(ROUTE)/4_cts.odb -- $(OPENROAD) flow/cts.tcl
+
+route: cts
+	@BUILD_DIR=$(ROUTE) $(STAGE) route $(ROUTE) --inputs $(ROUTE)/4_cts.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/route.tcl $(SDC) \
+	  --outputs $(ROUTE)/5_1_grt.odb -- $(OPENROAD) flow/route.tcl
+
+detail-route: route
+	@BUILD_DIR=$(ROUTE) $(STAGE) detail_route $(ROUTE) --inputs $(ROUTE)/5_1_grt.odb flow/setup.tcl flow/detail_route.tcl \
+	  --outputs $(ROUTE)/5_route.odb -- $(OPENROAD) flow/detail_route.tcl
+
+finish: detail-route
+	@BUILD_DIR=$(ROUTE) QT_QPA_PLATFORM=offscreen $(STAGE) finish $(ROUTE) --inputs $(ROUTE)/5_route.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/finish.tcl $(SDC) \
+	  --outputs $(ROUTE)/6_final.odb $(ROUTE)/6_final.gds -- $(OPENROAD) flow/finish.tcl
+
 # MODEL, BENCH AND SIGN-OFF
 SIGNOFF := signoff run signoff/gander_t1d.toml
 
@@ -145,3 +169,9 @@ own-checks-fault: check-chains
 	  if CHECK_TREE=estimate CHECK_FAULT=$$fault scripts/$$script $(OWN_DB) > $$out 2>&1; \
 	  then echo "$$script passed the fault $$fault"; exit 1; \
 	  else echo "$$script $$fault: $$(tail -1 $$out)"; fi; done
+
+# FULL SIGN-OFF
+# Rebuilds every stage whose inputs changed, then runs the sign-off command and the own checks.
+.PHONY: signoff
+signoff: finish
+	$(MAKE) --no-print-directory own-checks OWN_DB=$(ROUTE)/6_final.odb

@@ -215,8 +215,8 @@ proc pin_arrival {pins} {
 
 proc hang_branch {name inst pins source feed_location location} {
   global block
-  set feed [odb::dbNet_create $block ${name}_feed]
-  set last [odb::dbNet_create $block ${name}_0]
+  set feed [odb::dbNet_create $block ${name}_feed_net]
+  set last [odb::dbNet_create $block ${name}_net_0]
   foreach net [list $feed $last] { $net setSigType CLOCK }
   add_buffer ${name}_feed sg13g2_buf_16 {*}$feed_location $source $feed
   add_buffer ${name}_0 sg13g2_buf_8 {*}$location $feed $last
@@ -229,7 +229,7 @@ proc hang_branch {name inst pins source feed_location location} {
 
 proc lengthen_branch {name stage inst pins last location gap} {
   global block
-  set next [odb::dbNet_create $block ${name}_$stage]
+  set next [odb::dbNet_create $block ${name}_net_$stage]
   $next setSigType CLOCK
   foreach pin $pins {
     [$inst findITerm $pin] disconnect

@@ -84,6 +84,22 @@ module state_link (
   assign idle     = (stored == 9'd0) && (outstanding == 3'd0);
 
   // CHECKS
+  // Cycles in which the link holds a word that SP0 cannot see yet. A word written by CU1 must be
+  // usable by SP0 within five cycles, so this count never reaches five.
+  logic [2:0] handoff_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      handoff_wait <= '0;
+    end else if (idle || out_valid) begin
+      handoff_wait <= '0;
+    end else begin
+      handoff_wait <= handoff_wait + 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) handoff_wait < 3'd5);
+
   // The SRAM never holds more than 256 unread words, so CU1 never overwrites one SP0 still needs.
   assert property (@(posedge clk) disable iff (!rst_n) stored <= 9'd256);
   assert property (@(posedge clk) disable iff (!rst_n) !(write_en && stored == 9'd256));

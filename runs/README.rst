@@ -18,7 +18,7 @@ cells and SRAMs, with the utilization of the core.
      - DRC
      - area
    * - 1, first full pass (:doc:`outline`)
-     - RTL as first synthesized, 114,713 cells without buffers; core 2460 x 1640 um
+     - before the first flow commit; RTL as first synthesized, 114,713 cells without buffers; core 2460 x 1640 um
      - place, no timing repair
      - -6.21
      - -13148
@@ -54,7 +54,7 @@ cells and SRAMs, with the utilization of the core.
      - --
      - 2.94 mm2, 51.9%
    * - 5, ABC delay script
-     - RTL of 90,959 cells without buffers, mapped with ABC's default script
+     - 8c1b361; RTL of 90,959 cells without buffers, mapped with ABC's default script
      - place
      - -0.32
      - -45.0
@@ -62,6 +62,15 @@ cells and SRAMs, with the utilization of the core.
      - --
      - --
      - 2.89 mm2, 51.0%
+   * - 6, first pass to GDS (:doc:`first_full_pass`)
+     - placed database of run 4 before its last repair round; own clock trunk
+     - detailed route, stopped; GDS
+     - -2.06 at global route
+     - -986
+     - -0.24 slow, -0.07 fast
+     - 9
+     - 30,677 router violations
+     - 3.15 mm2, 55.6%
 
 .. image:: 3_place.png
    :alt: placed gander_t1d, SRAMs hatched, cells grey

@@ -48,3 +48,30 @@ architecture budgets at 7.3 ns of logic. The recovery paths from the core reset 
 also sit near zero until the reset tree is built.
 
 Not checked: hold, which waits for the clock tree, and timing after global routing.
+
+RTL fixes before placement
+--------------------------
+
+Two long paths were fixed in the engines' RTL while they were timed alone against the slow Liberty
+(Yosys and OpenSTA, ideal wires):
+
+- The MQ decoder added the carry of a byte that follows 0xFF with a 31-bit ripple increment of the code
+  register, 5 to 8 ns over. The decoder now applies that carry at the time BYTEIN would, when the bits
+  between the carry and the code register are known to be the rest of the 0xFF byte, which leaves two
+  cheap cases.
+- CU decided whether a column needs a bit-plane write (first plane, or a magnitude bit set) before
+  loading its request register, at the end of the column's last decision. It now loads every column and
+  decides from the registered request.
+
+After these, each engine alone had 1.5 to 2.2 ns of slack before placement.
+
+Run 5
+-----
+
+Run 5 maps with ABC's own delay script instead of the area-recovery script with Kogge-Stone adders, which
+had given 110,073 logic cells against the size limit of 93,000; the new netlist has 89,504. Placed timing
+at the slow corner in func mode is -0.32 ns (TNS -45 ns), inside the 0.43 ns allowed before the first full
+run. The worst path starts at a job-queue counter of lane 0's controller and ends at the pending-bit
+register of CU0's MQ decoder: job_valid fans out through four sg13g2_buf_1 stages of about 1 ns each to
+the decoder's start logic. The next RTL change registers the job start inside the engine, so that the
+fan-out starts at a flip-flop.

@@ -14,8 +14,9 @@ in IHP SG13G2 at 115 MHz with ten SRAM macros.
 
 **Status: not signed off.** The design is synthesized, scan-inserted and
 placed, and the RTL bench, coverage and mutants pass under the sign-off
-command. The clock tree, routing and the full sign-off run in every mode are
-open. The figures come from commit `HEAD` of this file's revision; the physical
+command. A first pass reached GDS with detailed routing stopped at about
+30,700 violations (runs/first_full_pass.rst), so routing, timing after
+extraction and the full sign-off run in every mode are open. The figures come from commit `HEAD` of this file's revision; the physical
 ones are from run 5 in [runs/README.rst](runs/README.rst).
 
 | target | limit | measured | from |
@@ -31,8 +32,8 @@ ones are from run 5 in [runs/README.rst](runs/README.rst).
 | scan chains | 16, lengths within 1%, hops up to 250 um | 16, 0.10%, 213 um | run 5 |
 | setup and hold in every mode, routed | met | open | |
 | static IR drop per rail | 2% at 1.25 x peak | 0.48% (placed, estimate) | scripts/check_ir on run 4 |
-| insertion delay / register skew | 3.0 ns / 0.6 ns | open | |
-| hold buffers | under 8% of cell area | open | |
+| insertion delay / register skew, clk | 3.0 ns / 0.6 ns | 2.81 ns / 0.79 ns at global route | run 6 |
+| hold buffers | under 8% of cell area | 1.04% | run 6 |
 
 ## Layout of the repository
 
