@@ -16,8 +16,10 @@ in IHP SG13G2 at 115 MHz with ten SRAM macros.
 placed, and the RTL bench, coverage and mutants pass under the sign-off
 command. A first pass reached GDS with detailed routing stopped at about
 30,700 violations (runs/first_full_pass.rst), so routing, timing after
-extraction and the full sign-off run in every mode are open. The figures come from commit `HEAD` of this file's revision; the physical
-ones are from run 5 in [runs/README.rst](runs/README.rst).
+extraction and the full sign-off run in every mode are open. The bench,
+coverage and mutant figures come from commit f0028f9, the placed ones from
+run 5 (commit 8c1b361) and the routed ones from run 6, both in
+[runs/README.rst](runs/README.rst).
 
 | target | limit | measured | from |
 |---|---|---|---|
