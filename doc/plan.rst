@@ -484,7 +484,10 @@ change of clock domain in a chain. Clock gates are sg13g2_slgcp_1 behind a
 wrapper, with scan_en on the test enable. In test_mode the reset synchronizer
 passes rst_n straight through. The RTL declares scan_in, scan_out, scan_en and
 test_mode, with scan_out tied low, and scan insertion swaps flip-flops and
-stitches chains after placement. Equivalence holds scan_en and test_mode at 0.
+stitches chains after placement. Equivalence holds scan_en and test_mode at 0,
+and clock gates are proved as enables, as "Logic equivalence checking in
+signoff" (section Setup that decides the result) sets out for scan and clock
+gating, so the scanned netlist stays provable against the RTL.
 
 Floorplan
 ---------
