@@ -175,3 +175,30 @@ own-checks-fault: check-chains
 .PHONY: signoff
 signoff: finish
 	$(MAKE) --no-print-directory own-checks OWN_DB=$(ROUTE)/6_final.odb
+
+# VIEWS
+# Hand-off views of the finished block. With VIEWS_DB set to another database the layout stages are not run,
+# and VIEWS_PARASITICS=placement lets a placed database through, without SPEF.
+VIEWS_DIR ?= build/views
+VIEWS_DB ?= $(ROUTE)/6_final.odb
+VIEWS_GDS ?= $(ROUTE)/6_final.gds
+VIEWS_PARASITICS ?= extract
+VIEWS_CORNERS := slow fast
+
+.PHONY: views
+
+# The corners come first, because the modes read their SPEFs.
+views: $(if $(filter $(ROUTE)/6_final.odb,$(VIEWS_DB)),finish)
+	@for input in $(VIEWS_DB) $(VIEWS_GDS); do test -s $$input || { echo "views: $$input is missing"; exit 1; }; done
+	@mkdir -p $(VIEWS_DIR)/logs
+	@rm -f $(VIEWS_DIR)/gander_t1d* $(VIEWS_DIR)/logs/*.log
+	@cp $(VIEWS_GDS) $(VIEWS_DIR)/gander_t1d.gds
+	@for step in $(VIEWS_CORNERS) abstract $(MODES); do \
+	  log=$(VIEWS_DIR)/logs/$$step.log; \
+	  VIEWS_STEP=$$step VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
+	    $(OPENROAD) flow/views.tcl > $$log 2>&1 \
+	  || { grep -m1 "^Error\|ERROR" $$log; echo "views: $$step failed, see $$log"; exit 1; }; done
+	@scripts/check_chains $(VIEWS_DB) > $(VIEWS_DIR)/logs/chains.log 2>&1 || tail -1 $(VIEWS_DIR)/logs/chains.log
+	@test -s build/checks/chains.txt || { echo "views: no chain description from $(VIEWS_DB)"; exit 1; }
+	@cp build/checks/chains.txt $(VIEWS_DIR)/gander_t1d_chains.txt
+	@find $(VIEWS_DIR) -maxdepth 1 -type f -name "gander_t1d*" -printf "%p %s bytes\n" | sort

@@ -571,9 +571,13 @@ outside the register skew.
 Power grid
 ----------
 
-Signals route on Metal1 to TopMetal1. TopMetal2 belongs to the chip. The grid
-has Metal1 rails, horizontal Metal5 straps that cross the SRAMs' Metal4 supply
-pins, vertical TopMetal1 straps and a core ring. VDD and VSS each enter at
+Signals route on Metal2 to TopMetal1, and clocks on Metal3 to TopMetal1.
+Metal1 carries the rails and the cell pins. TopMetal2 belongs to the chip. The
+grid has Metal1 rails, vertical TopMetal1 straps, horizontal Metal5 straps
+between the rails and over the SRAMs, and a core ring. The rails reach the
+Metal5 straps through 2 um Metal4 stripes under the middle of each TopMetal1
+strap, so that the via stacks from the rails stay narrow and leave Metal2 to
+Metal4 free for signals under the straps. VDD and VSS each enter at
 five TopMetal1 pins, three on the north edge and two on the south edge, whose
 positions are fixed at RTL freeze and are the supply sources of the drop
 analysis. The static drop must stay within 2% per rail at 1.25 times peak

@@ -14,6 +14,7 @@ set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_lead 0.35                      ;# SRAM clock pins ahead of the register mean
 set sram_window 0.05
 set half_tolerance 0.05                 ;# north against south register mean
+set gate_window 0.05                    ;# gated against free register mean
 
 # TAP POSITIONS
 # The taps sit in the middle of each band, between the edge and centre rows of SRAMs.
@@ -237,6 +238,101 @@ proc lengthen_branch {name stage inst pins last location gap} {
   }
   add_buffer ${name}_$stage [expr {$gap > 0.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}] {*}$location $last $next
   return $next
+}
+
+# GATED BRANCHES
+# The tree builder balances each listed net on its own, so the registers behind a clock gate come later than
+# the free ones by the gate and the tree below it. A gate whose registers' mean lags the free registers' mean
+# takes its clock from an early branch off its half's tap, lengthened until its registers' mean meets the free mean.
+# The dummy loads that the tree builder adds (clkload) have no output net and are passed over.
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} { lappend sinks {*}[tree_sinks $output] }
+    } else {
+      lappend sinks [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}] }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
+# Tree buffers left without loads once a gate leaves its leaf net are taken out, up to the first shared one.
+proc prune_branch {net} {
+  while {$net ne "NULL" && ![llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clock_t* [$inst getName]]} break
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set gates {}
+set gated {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+  set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
+  dict set gates [$inst getName] $sinks
+  foreach pin $sinks { dict set gated [get_full_name $pin] 1 }
+}
+set free_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {![dict exists $gated [get_full_name $pin]]} { lappend free_pins $pin }
+}
+set free_mean [mean_arrival $free_pins]
+puts "FLOW gated_branches gates [dict size $gates] gated_registers [dict size $gated] free_registers [llength $free_pins] free_mean_ns [format %.3f $free_mean]"
+
+set gate_branches {}
+set number 0
+dict for {name sinks} $gates {
+  set lag [expr {[mean_arrival $sinks] - $free_mean}]
+  puts "FLOW gate $name registers [llength $sinks] lag_ns [format %.3f $lag]"
+  if {$lag <= $gate_window} continue
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set tap [expr {([$box yMin] + [$box yMax]) / 2 < $middle ? "south" : "north"}]
+  set tap_box [[$block findInst clock_tap_${tap}_buffer] getBBox]
+  set location [$inst getLocation]
+  set leaf [[$inst findITerm CLK] getNet]
+  set last [hang_branch gate_clock_$number $inst CLK [$block findNet clock_tap_$tap] [list [$tap_box xMin] [$tap_box yMax]] $location]
+  prune_branch $leaf
+  lappend gate_branches [dict create name gate_clock_$number inst $inst pins CLK last $last location $location measure $sinks]
+  incr number
+}
+estimate_parasitics -placement
+for {set stage 1} {$stage < 12} {incr stage} {
+  set changed 0
+  foreach index [lsearch -all $gate_branches *] {
+    set branch [lindex $gate_branches $index]
+    set gap [expr {$free_mean - [mean_arrival [dict get $branch measure]]}]
+    if {$gap <= $gate_window} continue
+    dict with branch {
+      set last [lengthen_branch $name $stage $inst $pins $last $location $gap]
+    }
+    lset gate_branches $index $branch
+    incr changed
+  }
+  puts "FLOW gated_branches round $stage lengthened $changed"
+  if {!$changed} break
+  estimate_parasitics -placement
+}
+foreach branch $gate_branches {
+  puts "FLOW gate_branch [dict get $branch name] [[dict get $branch inst] getName] mean_ns [format %.3f [mean_arrival [dict get $branch measure]]]\
+    target_ns [format %.3f $free_mean]"
 }
 
 lassign [clock_arrivals clk] low register_mean high count

@@ -17,7 +17,13 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pit
 # are narrow and run between rails. Extended to the ring they leave pdngen no room for those vias either.
 add_pdn_stripe -grid core -layer Metal5 -width $cross_strap_width -pitch $cross_strap_pitch \
   -spacing [expr {$cross_strap_pitch / 2 - $cross_strap_width}] -offset [expr {$row_height / 2}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The rails reach TopMetal1 through narrow Metal4 stripes and the Metal5 straps. Rails joined straight to the
+# 16 um straps gave via stacks as wide as the straps, which blocked Metal2 to Metal5 under half of the core,
+# and the first detailed route stalled on Metal2 and Metal3 shorts there.
+add_pdn_stripe -grid core -layer Metal4 -width $rail_strap_width -pitch $strap_pitch \
+  -spacing [expr {$strap_pitch / 2 - $rail_strap_width}] -offset [expr {($strap_pitch / 2 + $strap_width - $rail_strap_width) / 2}]
+add_pdn_connect -grid core -layers {Metal1 Metal4}
+add_pdn_connect -grid core -layers {Metal4 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID

@@ -7,7 +7,7 @@ CORRIDOR_UM = 120.0     # half width of the corridor from the ports to the centr
 WINDOW = 30             # reach of the 2-opt passes along a chain
 HOP_UM = 200.0          # longest hop that a spoke or a 2-opt move may make
 HUB_UM = 300.0          # reach of the corridor around the scan pins
-LIMIT_UM = 220.0        # longest hop allowed between neighbours in a chain, the scan pins included
+LIMIT_UM = 235.0        # longest hop allowed between neighbours in a chain, the scan pins included
 HOP_COST_UM = 60.0      # extra length counted for each hop of a spoke, so that spokes leave flops to the others
 
 

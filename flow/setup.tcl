@@ -12,6 +12,7 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 
 # The flow repeats exactly only at a fixed thread count.
 set_thread_count 8
+set route_threads 12                     ;# detailed routing runs alone
 
 proc read_kit {} {
   global platform sram_views sram_masters corner_names sram_corner_names
@@ -57,6 +58,7 @@ set max_routing_layer TopMetal1         ;# TopMetal2 belongs to the chip
 set rail_width 0.44
 set strap_width 16.0                    ;# TopMetal1, vertical
 set strap_pitch 60.0
+set rail_strap_width 2.0                ;# Metal4, vertical, under the middle of each TopMetal1 strap
 set cross_strap_width 2.6               ;# Metal5, horizontal, between two rails of every fourth row
 set cross_strap_pitch 15.12
 set sram_strap_width 6.0                ;# Metal5, horizontal, over the SRAMs

@@ -82,3 +82,30 @@ better, so they sit at a sixth, a half and five sixths on the north edge and at 
 quarters on the south edge.
 
 Not checked: the drop at the real workload's power, which sign-off measures, and current density.
+
+Narrow rail stacks
+------------------
+
+In the first pass to GDS (:doc:`first_full_pass`) the rails met the TopMetal1 straps directly, so pdngen
+built every rail's via stack as wide as the 16 um strap. Those stacks covered Metal2 to Metal5 at every
+other rail under half of the core, and detailed routing stalled near 30,700 violations, mostly Metal2 and
+Metal3 shorts. The grid now joins the rails to a 2 um Metal4 stripe under the middle of each strap, and the
+stripes to the Metal5 straps that already cross every fourth row.
+
+From the floorplan database of run 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail stack
+     - Via1 to Via3 per rail
+     - stack size
+   * - rail to TopMetal1 (run 6)
+     - 10,006 on VDD
+     - 16.0 x 0.44 um on Metal2 to Metal5
+   * - rail to Metal4 stripe (run 7)
+     - 10,006 on VDD
+     - 2.0 x 0.44 um on Metal2 and Metal3
+
+Each stack carries the current of about 450 um2 of cells, some 30 uA at the decode power, through five cuts
+a level, so the added drop is under 1 mV a rail. The drop on the routed database is sign-off's figure.
