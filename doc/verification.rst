@@ -33,9 +33,51 @@ Unit testbenches
        controller against the model, and a whole lane on model code-blocks with
        BIST in mid-traffic; nine fault-injected cases that must fail
    * - ``tests/unit/top/run``
-     - the registers in two- and four-state simulation, the TAP after trst_n,
-       every bad code-block class in the loader, the lane choice against a
+     - the registers in two- and four-state simulation, BIST completions
+       close together, the TAP after trst_n, every bad code-block class in the loader, the lane choice against a
        model of the rule, the output unit, and the top with the real lanes
+
+BIST completions close together
+-------------------------------
+
+Completions reach STATUS.BIST_DONE through the Gray count ``done_gray``, which
+core_regs steps on every rising bist_done bit and ahb_regs samples in hclk.
+``tb_regs`` raises bist_done of two different macros 0, 1 and 2 clk cycles
+apart. The first rise is placed at 40 offsets after a rising hclk edge, in
+500 ps steps over the hclk period. After each pair the testbench reads STATUS
+over AHB-Lite and expects BIST_DONE set and irq high (IRQ_EN.BIST_DONE only),
+then clears the bit with a write of 1. STATUS must read 0 after the two bits
+fall again, before the next pair.
+
+We also ran the test on the earlier register block, in which core_regs
+flipped a single ``done_toggle`` on each completion. Two flips within one hclk
+period were then missed unless an hclk edge fell between them. The table gives
+the offsets at which STATUS.BIST_DONE was set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rises apart
+     - done_toggle, two-state
+     - done_toggle, four-state
+     - done_gray, both
+   * - 0 clk cycles
+     - 40 of 40
+     - 40 of 40
+     - 40 of 40
+   * - 1 clk cycle
+     - 17 of 40
+     - 18 of 40
+     - 40 of 40
+   * - 2 clk cycles
+     - 35 of 40
+     - 35 of 40
+     - 40 of 40
+
+The old counts follow the share of the 20 ns hclk period during which the
+toggle stayed flipped (8.7 ns and 17.4 ns). The old block fails ``tb_regs``
+with 56 failed checks in Verilator and 54 in Icarus Verilog, and the current
+one passes in both.
 
 Top-level testbench
 -------------------

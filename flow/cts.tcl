@@ -15,6 +15,7 @@ set sram_lead 0.35                      ;# SRAM clock pins ahead of the register
 set sram_window 0.05
 set half_tolerance 0.05                 ;# north against south register mean
 set gate_window 0.05                    ;# gated against free register mean
+set routing_margin 0.2                  ;# setup margin for the wires still to come
 
 # TAP POSITIONS
 # The taps sit in the middle of each band, between the edge and centre rows of SRAMs.
@@ -402,7 +403,8 @@ read_sdc constraints/func.sdc
 estimate_parasitics -placement
 report_figures 4_1_tree
 repair_design
-repair_timing -setup -repair_tns 20 -sequence "unbuffer,sizeup,swap,buffer,clone"
+# The margin stands in for the repair on global routes, which took over half an hour at this size.
+repair_timing -setup -setup_margin $routing_margin -repair_tns 20 -sequence "unbuffer,sizeup,swap,buffer,clone"
 set chained {}
 foreach inst [$block getInsts] {
   if {![string match rebuffer* [$inst getName]]} continue
@@ -413,7 +415,7 @@ puts "FLOW chained_repair_buffers [llength $chained]"
 if {[llength $chained]} {
   remove_buffers {*}$chained
   estimate_parasitics -placement
-  repair_timing -setup -repair_tns 20 -skip_buffering
+  repair_timing -setup -setup_margin $routing_margin -repair_tns 20 -skip_buffering
 }
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 8
 detailed_placement

@@ -3,7 +3,7 @@ source $flow_dir/scan.tcl
 source $flow_dir/figures.tcl
 
 set ::clock_tree_built 1
-read_stage $build/5_route.odb
+read_stage $build/5_2_eco.odb
 set started [clock seconds]
 
 # FINAL VIEWS
@@ -35,7 +35,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 report_figures 6_final
 set markers 0
-set handle [open $build/reports/5_route_drc.rpt]
+set handle [open $build/reports/5_2_eco_drc.rpt]
 while {[gets $handle line] >= 0} { if {[string match "violation type*" $line]} { incr markers } }
 close $handle
 puts "FLOW router_violations $markers"

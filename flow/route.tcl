@@ -68,21 +68,6 @@ set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 global_route -congestion_iterations 15 -congestion_report_file $build/reports/5_1_congestion.rpt -allow_congestion -verbose
 puts "FLOW global_route_s [expr {[clock seconds] - $started}]"
 estimate_parasitics -global_routing
-report_figures 5_1_grt_before_repair
-
-# REPAIR ON ROUTED ESTIMATES
-# Setup reads worse on global routes than on placement estimates, and the weak cells on long nets show only
-# here. The repaired and moved nets are routed again incrementally.
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 20 -sequence "unbuffer,sizeup,swap,buffer"
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 8
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt -allow_congestion
-puts "FLOW global_route_repair_s [expr {[clock seconds] - $started}]"
-estimate_parasitics -global_routing
 report_figures 5_1_grt
 
 # ANTENNAS

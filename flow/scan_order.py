@@ -385,6 +385,13 @@ def main():
             if not body[back].first and body[back].domain == body[-1].domain:
                 body.append(body.pop(back))
                 break
+        # Nor does a lockup latch follow one, since the latch would load the first stage.
+        for i in range(1, len(body)):
+            if body[i].domain != body[i - 1].domain and body[i - 1].first:
+                for back in range(i - 2, -1, -1):
+                    if not body[back].first and body[back].domain == body[i - 1].domain:
+                        body[back], body[i - 1] = body[i - 1], body[back]
+                        break
         first = point(body[0])
         lines.append(f"{j} start - {(scan_in[0] + first[0]) / 2:.2f} {max(core[1] + 2.0, (scan_in[1] + first[1]) / 2):.2f}")
         lockups = 0

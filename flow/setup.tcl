@@ -11,8 +11,9 @@ set sram_corner_names {slow slow_1p08V_125C fast fast_1p32V_m55C}
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1}
 
 # The flow repeats exactly only at a fixed thread count.
-set_thread_count 8
-set route_threads 12                     ;# detailed routing runs alone
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+set_thread_count $threads
+set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 12}]
 
 proc read_kit {} {
   global platform sram_views sram_masters corner_names sram_corner_names

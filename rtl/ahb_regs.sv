@@ -24,7 +24,7 @@ module ahb_regs #(
   input  logic              core_ack,
   input  logic [MACROS-1:0] core_rdata,
   input  logic [3:0]        bad_gray,
-  input  logic              done_toggle
+  input  logic [2:0]        done_gray
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4754_3144;
@@ -69,8 +69,8 @@ module ahb_regs #(
 
   logic [3:0]  bad_gray_seen;
   logic [3:0]  bad_last;
-  logic        done_seen;
-  logic        done_last;
+  logic [2:0]  done_seen;
+  logic [2:0]  done_last;
   logic [2:0]  events_armed;
   logic        events_valid;
   logic [3:0]  bad_delta;
@@ -132,12 +132,14 @@ module ahb_regs #(
     );
   end
 
-  sync_2ff u_done_sync (
-    .clk   (hclk),
-    .rst_n (hresetn),
-    .d     (done_toggle),
-    .q     (done_seen)
-  );
+  for (genvar b = 0; b < 3; b++) begin : g_done_sync
+    sync_2ff u_sync (
+      .clk   (hclk),
+      .rst_n (hresetn),
+      .d     (done_gray[b]),
+      .q     (done_seen[b])
+    );
+  end
 
   // Events count only once both samples of a difference are real, and never while the clk domain
   // is in reset, since its counters then jump to zero.
@@ -150,7 +152,7 @@ module ahb_regs #(
     if (!hresetn) begin
       events_armed <= '0;
       bad_last     <= '0;
-      done_last    <= 1'b0;
+      done_last    <= '0;
     end else begin
       events_armed <= {events_armed[1:0], 1'b1};
       bad_last     <= bad_gray_seen;

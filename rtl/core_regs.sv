@@ -24,7 +24,7 @@ module core_regs #(
   // events for STATUS and BAD_COUNT
   input  logic                bad_event,
   output logic [3:0]          bad_gray,
-  output logic                done_toggle,
+  output logic [2:0]          done_gray,
   // BIST controllers
   output logic [MACROS-1:0]   bist_start,
   input  logic [MACROS-1:0]   bist_done,
@@ -43,6 +43,8 @@ module core_regs #(
   logic [MACROS-1:0] done_last;
   logic [3:0]        bad_count;
   logic [3:0]        bad_count_next;
+  logic [2:0]        done_count;
+  logic [2:0]        done_count_next;
 
   // REQUEST ENDPOINTS
   handshake_sink u_ahb_sink (
@@ -107,15 +109,18 @@ module core_regs #(
 
   // EVENTS
   // Bad code-blocks can come one per cycle, faster than hclk samples, so they are counted in
-  // Gray code and the hclk side adds up the difference.
-  assign bad_count_next = bad_count + 1'b1;
+  // Gray code and the hclk side adds up the difference. BIST completions of two macros can fall
+  // within one hclk period, where a toggle would flip back unseen, so they are counted the same way.
+  assign bad_count_next  = bad_count + 1'b1;
+  assign done_count_next = done_count + 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bad_count   <= '0;
       bad_gray    <= '0;
       done_last   <= '0;
-      done_toggle <= 1'b0;
+      done_count  <= '0;
+      done_gray   <= '0;
     end else begin
       if (bad_event) begin
         bad_count <= bad_count_next;
@@ -123,7 +128,8 @@ module core_regs #(
       end
       done_last <= bist_done;
       if (|(bist_done & ~done_last)) begin
-        done_toggle <= !done_toggle;
+        done_count <= done_count_next;
+        done_gray  <= done_count_next ^ (done_count_next >> 1);
       end
     end
   end

@@ -104,7 +104,7 @@ module gander_t1d
   logic [3*MACROS-1:0] snap_data;
   logic                snap_ack;
   logic [3:0]          bad_gray;
-  logic                done_toggle;
+  logic [2:0]          done_gray;
 
   // RESET
   reset_sync u_rst_sync (
@@ -248,7 +248,7 @@ module gander_t1d
     .snap_ack    (snap_ack),
     .bad_event   (bad_event),
     .bad_gray    (bad_gray),
-    .done_toggle (done_toggle),
+    .done_gray   (done_gray),
     .bist_start  (bist_start),
     .bist_done   (bist_done),
     .bist_fail   (bist_fail),
@@ -279,7 +279,7 @@ module gander_t1d
     .core_ack    (ahb_ack),
     .core_rdata  (ahb_rdata),
     .bad_gray    (bad_gray),
-    .done_toggle (done_toggle)
+    .done_gray   (done_gray)
   );
 
   // TAP

@@ -25,8 +25,11 @@ module tb_regs;
   logic trst_n = 0;
   logic test_mode = 0;
 
-  always #4348 clk = !clk;
-  always #10000 hclk = !hclk;
+  localparam int CLK_HALF  = 4348;
+  localparam int HCLK_HALF = 10000;
+
+  always #CLK_HALF clk = !clk;
+  always #HCLK_HALF hclk = !hclk;
   always #20000 tck = !tck;
 
   // DUT
@@ -60,7 +63,7 @@ module tb_regs;
   logic              snap_ack;
   logic              bad_event = 0;
   logic [3:0]        bad_gray;
-  logic              done_toggle;
+  logic [2:0]        done_gray;
   logic [MACROS-1:0] bist_start;
   logic [MACROS-1:0] bist_done;
   logic [MACROS-1:0] bist_fail;
@@ -74,7 +77,7 @@ module tb_regs;
     .ahb_ack(ahb_ack), .ahb_rdata(ahb_rdata), .ahb_ready(ahb_ready),
     .tap_req(tap_req), .tap_start(tap_start), .tap_ack(tap_ack), .tap_ready(tap_ready),
     .snap_req(snap_req), .snap_data(snap_data), .snap_ack(snap_ack),
-    .bad_event(bad_event), .bad_gray(bad_gray), .done_toggle(done_toggle),
+    .bad_event(bad_event), .bad_gray(bad_gray), .done_gray(done_gray),
     .bist_start(bist_start), .bist_done(bist_done), .bist_fail(bist_fail), .bist_busy(bist_busy));
 
   ahb_regs #(.MACROS(MACROS)) u_ahb (
@@ -82,7 +85,7 @@ module tb_regs;
     .hwdata(hwdata), .hready(hreadyout), .hrdata(hrdata), .hreadyout(hreadyout), .hresp(hresp),
     .irq(irq), .core_rst_n(core_rst_n), .core_ready(ahb_ready), .core_req(ahb_req),
     .core_sel(ahb_sel), .core_write(ahb_write), .core_wdata(ahb_wdata), .core_ack(ahb_ack),
-    .core_rdata(ahb_rdata), .bad_gray(bad_gray), .done_toggle(done_toggle));
+    .core_rdata(ahb_rdata), .bad_gray(bad_gray), .done_gray(done_gray));
 
   tap #(.MACROS(MACROS)) u_tap (
     .tck(tck), .trst_n(trst_n), .tms(tms), .tdi(tdi), .tdo(tdo), .tdo_en(tdo_en),
@@ -91,8 +94,11 @@ module tb_regs;
 
   // BIST MODEL
   // A start while a run is pending or running is merged with it, as the lane's controllers do.
+  // done_drop and done_raise override the model's done bits of idle macros at a chosen clk edge.
   int busy_count [MACROS];
   int runs [MACROS];
+  logic [MACROS-1:0] done_drop = '0;
+  logic [MACROS-1:0] done_raise = '0;
 
   always @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -116,6 +122,8 @@ module tb_regs;
             bist_fail[m] <= (m == FAILING_MACRO);
           end
         end
+        if (done_drop[m]) bist_done[m] <= 0;
+        if (done_raise[m]) bist_done[m] <= 1;
       end
     end
   end
@@ -258,6 +266,73 @@ module tb_regs;
     #1;
   endtask
 
+  // BIST COMPLETIONS CLOSE TOGETHER
+  localparam int PHASES = 40;
+
+  longint hclk_rise = 0;
+  always @(posedge hclk) hclk_rise = $time;
+
+  // Two idle macros finish spacing clk cycles apart, the first in step phase of the hclk period.
+  task automatic bist_done_pair(input int phase, input int spacing, output logic seen);
+    int first;
+    int second;
+    logic [MACROS-1:0] first_mask;
+    logic [MACROS-1:0] second_mask;
+    longint offset;
+    int tries;
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    string what;
+
+    first  = phase % MACROS;
+    second = (first + 1 + phase % (MACROS - 1)) % MACROS;
+    first_mask  = '0;
+    second_mask = '0;
+    first_mask[first]   = 1;
+    second_mask[second] = 1;
+
+    // Falling done bits
+    @(posedge clk);
+    done_drop <= first_mask | second_mask;
+    @(posedge clk);
+    done_drop <= '0;
+    wait_hclk(6);
+    ahb_read_check("STATUS after bist_done falls", ADDR_STATUS, 32'h0);
+
+    // The model takes done_raise on the next clk edge, so the offset is that of the next edge.
+    tries = 0;
+    do begin
+      @(posedge clk);
+      offset = ($time + 2 * CLK_HALF - hclk_rise) % (2 * HCLK_HALF);
+      tries++;
+    end while (offset * PHASES / (2 * HCLK_HALF) != phase && tries < 1000);
+    if (tries == 1000) begin
+      errors++;
+      $display("FAIL no clk edge found at phase %0d of %0d", phase, PHASES);
+    end
+
+    // Rising done bits
+    for (int cycle = 0; cycle <= spacing; cycle++) begin
+      if (cycle > 0) @(posedge clk);
+      done_raise <= (cycle == 0 ? first_mask : '0) | (cycle == spacing ? second_mask : '0);
+    end
+    @(posedge clk);
+    done_raise <= '0;
+
+    // Status, irq and clear
+    wait_hclk(6);
+    ahb_access(ADDR_STATUS, 0, '0, rdata, error, waits);
+    seen = rdata[1];
+    what = $sformatf("STATUS.BIST_DONE for macros %0d and %0d, %0d clk apart at %0d ps",
+                     first, second, spacing, offset);
+    expect_equal(what, rdata, 32'h2);
+    expect_equal({what, ", irq"}, 32'(irq), 1);
+    ahb_write_check("STATUS W1C of BIST_DONE", ADDR_STATUS, 32'h2);
+    ahb_read_check("STATUS cleared after the pair", ADDR_STATUS, 32'h0);
+    expect_equal("irq cleared after the pair", 32'(irq), 0);
+  endtask
+
   // TESTS
   logic [31:0] rdata;
   logic        error;
@@ -267,6 +342,8 @@ module tb_regs;
   logic [31:0] status;
   logic [3:0]  captured;
   logic [63:0] out;
+  logic        seen;
+  int          seen_count;
 
   initial begin
     if (!$value$plusargs("break=%d", break_case)) break_case = -1;
@@ -508,6 +585,19 @@ module tb_regs;
     if (max_waits > 9) begin
       errors++;
       $display("FAIL a clk-domain access waited %0d cycles", max_waits);
+    end
+
+    // BIST completions of two macros 0, 1 and 2 clk cycles apart, over the hclk phase
+    ahb_write_check("STATUS W1C before the pairs", ADDR_STATUS, 32'h3);
+    ahb_write_check("IRQ_EN BIST_DONE only", ADDR_IRQ_EN, 32'h2);
+    for (int spacing = 0; spacing <= 2; spacing++) begin
+      seen_count = 0;
+      for (int phase = 0; phase < PHASES; phase++) begin
+        bist_done_pair(phase, spacing, seen);
+        if (seen) seen_count++;
+      end
+      $display("STATUS.BIST_DONE set for completions %0d clk apart: %0d of %0d phases",
+               spacing, seen_count, PHASES);
     end
 
     if (errors != 0) $fatal(1, "tb_regs: %0d checks failed", errors);

@@ -1,0 +1,77 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+source $flow_dir/figures.tcl
+
+set ::clock_tree_built 1
+read_stage $build/5_route.odb
+set block [ord::get_db_block]
+set started [clock seconds]
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+report_figures 5_2_eco_before
+
+# A routed database that already meets timing goes through unchanged.
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts "FLOW eco_needed setup_wns_ns [format %.3f $setup] hold_wns_ns [format %.3f $hold]"
+if {$setup >= 0.0 && $hold >= 0.0} {
+  write_db $build/5_2_eco.odb
+  file copy -force $build/reports/5_route_drc.rpt $build/reports/5_2_eco_drc.rpt
+  exit
+}
+
+# SNAPSHOT
+# Every instance with its master and place, so that the nets of new, resized or moved cells can be found after the repair.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# REPAIR
+# Setup at the slow corner and hold at both, on the extracted wires. The test controls are free for the hold
+# repair, as at the earlier stages, so that shift paths keep their margin.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -sequence "sizeup,swap,buffer" -setup_margin 0.02
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 8
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+check_placement -verbose
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+set removed 0
+dict for {name inst} $before {
+  if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+puts "FLOW eco_touched_nets [dict size $touched] removed_cells $removed"
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -congestion_report_file $build/reports/5_2_eco_congestion.rpt -allow_congestion
+
+# ROUTE AND FILL
+# The touched nets are routed again; the rest of the routing stays.
+set_thread_count $route_threads
+detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_antennas -report_file $build/reports/5_2_eco_antennas.rpt
+puts "FLOW eco_s [expr {[clock seconds] - $started}]"
+write_db $build/5_2_eco.odb
+
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+report_figures 5_2_eco
