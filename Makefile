@@ -92,16 +92,16 @@ route: cts
 	  --outputs $(ROUTE)/5_1_grt.odb -- $(OPENROAD) flow/route.tcl
 
 detail-route: route
-	@BUILD_DIR=$(ROUTE) $(STAGE) detail_route $(ROUTE) --inputs $(ROUTE)/5_1_grt.odb flow/setup.tcl flow/detail_route.tcl \
+	@BUILD_DIR=$(ROUTE) $(STAGE) detail_route $(ROUTE) --inputs $(ROUTE)/5_1_grt.odb flow/setup.tcl flow/antennas.tcl flow/detail_route.tcl \
 	  --outputs $(ROUTE)/5_route.odb -- $(OPENROAD) flow/detail_route.tcl
 
 # The last timing misses are repaired on the routed database, with only the touched nets routed again.
 eco: detail-route
-	@BUILD_DIR=$(ROUTE) $(STAGE) eco $(ROUTE) --inputs $(ROUTE)/5_route.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/eco.tcl $(SDC) \
+	@BUILD_DIR=$(ROUTE) $(STAGE) eco $(ROUTE) --inputs $(ROUTE)/5_route.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/antennas.tcl flow/extract.tcl flow/eco.tcl $(SDC) \
 	  --outputs $(ROUTE)/5_2_eco.odb -- $(OPENROAD) flow/eco.tcl
 
 finish: eco
-	@BUILD_DIR=$(ROUTE) QT_QPA_PLATFORM=offscreen $(STAGE) finish $(ROUTE) --inputs $(ROUTE)/5_2_eco.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/finish.tcl $(SDC) \
+	@BUILD_DIR=$(ROUTE) QT_QPA_PLATFORM=offscreen $(STAGE) finish $(ROUTE) --inputs $(ROUTE)/5_2_eco.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/extract.tcl flow/finish.tcl $(SDC) \
 	  --outputs $(ROUTE)/6_final.odb $(ROUTE)/6_final.gds -- $(OPENROAD) flow/finish.tcl
 
 # MODEL, BENCH AND SIGN-OFF

@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below came with a worked case that
 fails. The plan in :doc:`plan` carries every fix. R1 to R17 come from the first
-reading, S1 to S6 from a second reading of the same plan, and S7 from the
-work on the BIST controller.
+reading, S1 to S6 from a second reading of the same plan, S7 from the
+work on the BIST controller, and S8 and S9 from the crossings check on the
+first netlist with a clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +199,20 @@ work on the BIST controller.
      - Open. A port-B read after the solid March would catch both for 256 more
        cycles a macro.
      - none yet
+   * - S8
+     - BIST completions reach hclk as a one-bit toggle. Two macros that finish
+       one or two clk cycles apart flip it twice within one hclk period, so
+       STATUS.BIST_DONE and the interrupt can stay clear.
+     - serious
+     - The completions are counted in a 3-bit Gray code, synchronized bit by
+       bit into hclk, and any change of the count sets STATUS.BIST_DONE.
+     - tests/unit/top/tb_regs.sv, completions 0, 1 and 2 cycles apart at 40
+       phases (17 and 35 of 40 set before the fix, 40 of 40 after); crossings
+       at sign-off
+   * - S9
+     - The scan order put a lockup latch behind the first stage of the AHB
+       acknowledge synchronizer, so the first stage fed a second flip-flop.
+     - serious
+     - The scan order swaps a first stage ahead of any domain change with its
+       neighbour, as it already does at the end of a chain.
+     - crossings at sign-off

@@ -229,16 +229,18 @@ proc hang_branch {name inst pins source feed_location location} {
   return $last
 }
 
+# Delay goes in ahead of the branch's last buffer, so that a delay cell never drives the pins. One that did
+# gave the SRAM clock pins a 0.42 ns edge and put them behind the registers once routed.
 proc lengthen_branch {name stage inst pins last location gap} {
   global block
+  set driver [$block findInst ${name}_0]
+  set input [[$driver findITerm A] getNet]
   set next [odb::dbNet_create $block ${name}_net_$stage]
   $next setSigType CLOCK
-  foreach pin $pins {
-    [$inst findITerm $pin] disconnect
-    [$inst findITerm $pin] connect $next
-  }
-  add_buffer ${name}_$stage [expr {$gap > 0.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}] {*}$location $last $next
-  return $next
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect $next
+  add_buffer ${name}_$stage [expr {$gap > 0.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}] {*}$location $input $next
+  return $last
 }
 
 # GATED BRANCHES

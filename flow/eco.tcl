@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
 source $flow_dir/figures.tcl
+source $flow_dir/antennas.tcl
+source $flow_dir/extract.tcl
 
 set ::clock_tree_built 1
 read_stage $build/5_route.odb
@@ -8,8 +10,7 @@ set block [ord::get_db_block]
 set started [clock seconds]
 
 # EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+extract_routed $build/5_route.spef
 report_figures 5_2_eco_before
 
 # A routed database that already meets timing goes through unchanged.
@@ -23,10 +24,18 @@ if {$setup >= 0.0 && $hold >= 0.0} {
 }
 
 # SNAPSHOT
-# Every instance with its master and place, so that the nets of new, resized or moved cells can be found after the repair.
+# Every instance with its master, place, orientation and pin connections, so that the nets of new, resized,
+# moved or rewired cells can be found after the repair. A net left with wires to a pin that moved stops the
+# router (DRT-1010, non-orthogonal wire).
+proc inst_state {inst} {
+  set pins [lmap iterm [$inst getITerms] { set net [$iterm getNet]; expr {$net eq "NULL" ? "-" : [$net getName]} }]
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $pins
+}
+
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[string match sg13g2_fill* [[$inst getMaster] getName]]} continue
+  dict set before [$inst getName] [inst_state $inst]
 }
 
 # REPAIR
@@ -45,15 +54,14 @@ check_placement -verbose
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [inst_state $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
 set removed 0
-dict for {name inst} $before {
+dict for {name state} $before {
   if {[$block findInst $name] eq "NULL"} { incr removed }
 }
 puts "FLOW eco_touched_nets [dict size $touched] removed_cells $removed"
@@ -69,9 +77,9 @@ detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-check_antennas -report_file $build/reports/5_2_eco_antennas.rpt
+repair_routed_antennas $build/reports/5_2_eco_antennas.rpt $build/reports/5_2_eco_drc.rpt 2
 puts "FLOW eco_s [expr {[clock seconds] - $started}]"
 write_db $build/5_2_eco.odb
 
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+extract_routed $build/5_2_eco.spef
 report_figures 5_2_eco

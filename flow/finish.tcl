@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
 source $flow_dir/figures.tcl
+source $flow_dir/extract.tcl
 
 set ::clock_tree_built 1
 read_stage $build/5_2_eco.odb
@@ -31,8 +32,7 @@ puts "FLOW gds_s [expr {[clock seconds] - $started}]"
 
 # FIGURES
 # Parasitics extracted with the platform's rules, at the slow and fast corners alike.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+extract_routed $build/6_final.spef
 report_figures 6_final
 set markers 0
 set handle [open $build/reports/5_2_eco_drc.rpt]

@@ -1,4 +1,5 @@
 source scripts/check_common.tcl
+source flow/extract.tcl
 
 read_kit
 read_db $::env(CHECK_ODB)
@@ -35,19 +36,11 @@ if {$widest > 64} {
 }
 
 # PARASITICS
-proc routed {} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} { return 1 }
-  }
-  return 0
-}
-
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef -corner slow $::env(CHECK_SPEF)
   note "parasitics from $::env(CHECK_SPEF)"
 } elseif {[routed]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  extract_routed build/checks/[file rootname [file tail $::env(CHECK_ODB)]].spef
   note "parasitics extracted from the routing"
 } else {
   estimate_parasitics -placement

@@ -7,6 +7,13 @@ proc note {text} { puts "note: $text" }
 proc verdict {ok text} { puts "[expr {$ok ? {PASS} : {FAIL}}] $text" }
 proc um {value} { ord::dbu_to_microns $value }
 
+proc routed {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} { return 1 }
+  }
+  return 0
+}
+
 proc center {box} {
   list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

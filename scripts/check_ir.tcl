@@ -37,6 +37,10 @@ foreach net {VDD VSS} {
 if {$::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
   note "parasitics from $::env(CHECK_SPEF)"
+} elseif {[routed]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  note "parasitics extracted from the routing"
 } else {
   estimate_parasitics -placement
   note "parasitics estimated from placement"
