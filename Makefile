@@ -97,11 +97,11 @@ detail-route: route
 
 # The last timing misses are repaired on the routed database, with only the touched nets routed again.
 eco: detail-route
-	@BUILD_DIR=$(ROUTE) $(STAGE) eco $(ROUTE) --inputs $(ROUTE)/5_route.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/antennas.tcl flow/extract.tcl flow/eco.tcl $(SDC) \
+	@BUILD_DIR=$(ROUTE) $(STAGE) eco $(ROUTE) --inputs $(ROUTE)/5_route.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/antennas.tcl flow/extract.tcl flow/extract_spef.tcl flow/eco.tcl $(SDC) \
 	  --outputs $(ROUTE)/5_2_eco.odb -- $(OPENROAD) flow/eco.tcl
 
 finish: eco
-	@BUILD_DIR=$(ROUTE) QT_QPA_PLATFORM=offscreen $(STAGE) finish $(ROUTE) --inputs $(ROUTE)/5_2_eco.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/extract.tcl flow/finish.tcl $(SDC) \
+	@BUILD_DIR=$(ROUTE) QT_QPA_PLATFORM=offscreen $(STAGE) finish $(ROUTE) --inputs $(ROUTE)/5_2_eco.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/extract.tcl flow/extract_spef.tcl flow/finish.tcl $(SDC) \
 	  --outputs $(ROUTE)/6_final.odb $(ROUTE)/6_final.gds -- $(OPENROAD) flow/finish.tcl
 
 # MODEL, BENCH AND SIGN-OFF
@@ -163,8 +163,10 @@ check-outline:
 	scripts/check_outline $(OWN_DB)
 
 # Sign-off first; the own checks then run whatever its verdict, and the target fails if either failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 own-checks:
-	@signoff run signoff/gander_t1d.toml; status=$$?; \
+	@signoff run signoff/gander_t1d.toml $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) --no-print-directory -k $(OWN_CHECKS) && exit $$status
 
 # Each own check must fail on its damaged input.

@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 set started [clock seconds]
 
 # EXTRACTED TIMING
-extract_routed $build/5_route.spef
+extract_routed $build/5_route.odb $build/5_route.spef
 report_figures 5_2_eco_before
 
 # A routed database that already meets timing goes through unchanged.
@@ -41,8 +41,11 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Setup at the slow corner and hold at both, on the extracted wires. The test controls are free for the hold
 # repair, as at the earlier stages, so that shift paths keep their margin.
+# The smallest buffer stays out of the repair: on the routed database repair_design split long nets with
+# chains of buf_1, which cost the worst path 0.35 ns once routed.
 remove_fillers
 global_route -start_incremental
+set_dont_use sg13g2_buf_1
 repair_design
 repair_timing -setup -repair_tns 100 -sequence "sizeup,swap,buffer" -setup_margin 0.02
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -60,6 +63,20 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
+# The router joins SRAM pins and ports, which lie off its grid, with short jogs that it can't read back
+# (DRT-1010, non-orthogonal wire), so those nets are routed afresh as well.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {![$net isSpecial]} { dict set touched [$net getName] $net }
+}
+
 set removed 0
 dict for {name state} $before {
   if {[$block findInst $name] eq "NULL"} { incr removed }
@@ -81,5 +98,16 @@ repair_routed_antennas $build/reports/5_2_eco_antennas.rpt $build/reports/5_2_ec
 puts "FLOW eco_s [expr {[clock seconds] - $started}]"
 write_db $build/5_2_eco.odb
 
-extract_routed $build/5_2_eco.spef
+extract_routed $build/5_2_eco.odb $build/5_2_eco.spef
 report_figures 5_2_eco
+
+# The repair is judged on the new wires. A result worse in setup or hold than the routed database is
+# dropped, and the routed database goes on unchanged.
+set setup_after [sta::worst_slack -max]
+set hold_after [sta::worst_slack -min]
+set kept [expr {$setup_after >= $setup && min($hold_after, 0.0) >= min($hold, 0.0)}]
+puts "FLOW eco_result setup_wns_ns [format %.3f $setup_after] hold_wns_ns [format %.3f $hold_after] kept $kept"
+if {!$kept} {
+  file copy -force $build/5_route.odb $build/5_2_eco.odb
+  file copy -force $build/reports/5_route_drc.rpt $build/reports/5_2_eco_drc.rpt
+}

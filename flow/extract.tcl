@@ -1,9 +1,9 @@
-# Extraction with both corners defined annotates neither of them, so the parasitics go through a SPEF
-# that is read for each corner.
-proc extract_routed {spef} {
-  global platform corner_names
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $spef
+# Extraction with both corners defined annotates neither of them, and it drops the router's patches from the
+# wires in memory. A session of its own extracts the database on disk, and its SPEF is read for each corner.
+proc extract_routed {odb spef} {
+  global corner_names flow_dir
+  file delete $spef
+  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit $flow_dir/extract_spef.tcl >@ stdout 2>@ stderr
+  if {![file exists $spef] || [file size $spef] == 0} { error "extraction of $odb wrote no SPEF" }
   foreach corner [dict keys $corner_names] { read_spef -corner $corner $spef }
 }

@@ -7,7 +7,19 @@ set chains 16
 set max_hop 250.0
 set max_spread_pct 1.0
 set lockup_master sg13g2_dllrq_1
-set scan_enable [[$block findBTerm scan_en] getNet]
+
+# The scan enable as the port drives it and as the buffer tree that repair puts behind the port carries it.
+set scan_enable {}
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  dict set scan_enable $net 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+    set output [[[$iterm getInst] findITerm X] getNet]
+    if {$output ne "NULL" && ![dict exists $scan_enable $output]} { lappend pending $output }
+  }
+}
 
 # CLOCK DOMAINS
 # A clock pin is followed back through buffers, inverters and clock gates to its port.
@@ -54,7 +66,7 @@ proc successors {net inverted} {
       set onward [list [$inst findITerm X] $inverted]
     } elseif {[string match sg13g2_inv_* $master]} {
       set onward [list [$inst findITerm Y] [expr {!$inverted}]]
-    } elseif {$master eq "sg13g2_and2_1" && [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet] eq $scan_enable} {
+    } elseif {[string match sg13g2_and2_* $master] && [dict exists $scan_enable [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]]} {
       set onward [list [$inst findITerm X] $inverted]
     }
     if {[llength $onward] && [[lindex $onward 0] getNet] ne "NULL"} {
