@@ -79,7 +79,7 @@ clean-flow:
 # The layout stages work on a copy of the placed database in build/route.
 ROUTE := build/route
 
-.PHONY: cts route detail-route eco finish
+.PHONY: cts route detail-route eco finish routed-image
 
 cts: place
 	@mkdir -p $(ROUTE)
@@ -103,6 +103,10 @@ eco: detail-route
 finish: eco
 	@BUILD_DIR=$(ROUTE) QT_QPA_PLATFORM=offscreen $(STAGE) finish $(ROUTE) --inputs $(ROUTE)/5_2_eco.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/extract.tcl flow/extract_spef.tcl flow/finish.tcl $(SDC) \
 	  --outputs $(ROUTE)/6_final.odb $(ROUTE)/6_final.gds -- $(OPENROAD) flow/finish.tcl
+
+# The committed picture of the routed block, shrunk from the one that finish writes.
+routed-image: finish
+	python3 flow/shrink_png.py $(ROUTE)/layout.png runs/layout.png
 
 # MODEL, BENCH AND SIGN-OFF
 SIGNOFF := signoff run signoff/gander_t1d.toml

@@ -32,7 +32,7 @@ puts "FLOW gds_s [expr {[clock seconds] - $started}]"
 
 # FIGURES
 # Parasitics extracted with the platform's rules, at the slow and fast corners alike.
-extract_routed $build/6_final.spef
+extract_routed $build/6_final.odb $build/6_final.spef
 report_figures 6_final
 set markers 0
 set handle [open $build/reports/5_2_eco_drc.rpt]

@@ -1,8 +1,9 @@
 Runs
 ====
 
-Physical runs of gander_t1d, oldest first. Timing is setup at the slow corner in functional mode with ideal
-clocks. Hold, global-route overflow and DRC wait for the clock tree and routing. Area is the placed area of
+Physical runs of gander_t1d, oldest first. Timing is setup at the slow corner in functional mode, with ideal
+clocks before the tree and extracted parasitics once routed. Hold, global-route overflow and DRC wait for the
+clock tree and routing. Area is the placed area of
 cells and SRAMs, with the utilization of the core.
 
 .. list-table::
@@ -71,6 +72,24 @@ cells and SRAMs, with the utilization of the core.
      - 9
      - 30,677 router violations
      - 3.15 mm2, 55.6%
+   * - 7, narrow rail stacks (:doc:`routed_pass`)
+     - c20df4f; netlist before the BIST-done change; rails to Metal4 stripes, gated clock branches
+     - detailed route, ECO tried
+     - -0.280 extracted
+     - -2.2
+     - -0.224 slow, -0.061 fast
+     - 0
+     - 0 router violations
+     - 3.09 mm2, 54.5%
+   * - 8, frozen RTL (:doc:`routed_pass`)
+     - 9d3a2f3 and the flow of this record
+     - GDS, full sign-off
+     - -0.945 at sign-off (-0.549 own extraction)
+     - -258.8
+     - 0.020 fast in func; -1.409 slow in shift
+     - 0
+     - 0 router violations; 1,814 M2.b and 262 NW.b1 in the deck
+     - 3.09 mm2, 54.6%
 
-.. image:: 3_place.png
-   :alt: placed gander_t1d, SRAMs hatched, cells grey
+.. image:: layout.png
+   :alt: routed gander_t1d, SRAMs labelled, signal wiring over the cells

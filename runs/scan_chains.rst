@@ -57,3 +57,33 @@ outside shift no functional path reaches a scan pin.
 
 Not checked yet: shift through the chains in simulation, and hold on the lockup latches after the clock
 tree.
+
+Chain starts and lockups
+------------------------
+
+In the placement of run 7 no flop of the main domain lay within 220 um of scan_in[0], which sits at the
+outer end of the pin group, because the southwest corner below the first rows of flops holds only the reset
+synchronizer and logic. The mending pass could not break that hop and left 295 um. We raised the limit that
+the order works to from 220 to 235 um, which still leaves 15 um for legalization below the 250 um target,
+and the longest hop became 232 um.
+
+The crossings check on the first netlist with a clock tree also found a lockup latch behind the first stage
+of the AHB acknowledge synchronizer, so that the stage fed a second flip-flop. The order now swaps a first
+stage ahead of a domain change with an earlier flop of its own domain, as it already did at the end of a
+chain (review row S9 in :doc:`../doc/design_review`).
+
+From the routed database of run 8, by scripts/check_chains. The 15,861 scan flops make five chains of 992
+and eleven of 991.
+
+::
+
+   chain  scan_in       scan_out       length  lockups  inverted
+   0      scan_in[0]    scan_out[0]       992        2         0
+   1      scan_in[1]    scan_out[1]       992        0         0
+   15     scan_in[15]   scan_out[15]      991        0         0
+   FIGURE scan_length_spread_pct 0.10
+   FIGURE scan_longest_hop_um 231.4
+   FIGURE scan_unchained_flops 0
+
+The shift simulation of the routed netlist (scripts/sim_scan_shift) moved 31,771 bits through all 16 chains
+in 2,976 cycles with none wrong.

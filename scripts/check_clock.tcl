@@ -40,7 +40,7 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef -corner slow $::env(CHECK_SPEF)
   note "parasitics from $::env(CHECK_SPEF)"
 } elseif {[routed]} {
-  extract_routed build/checks/[file rootname [file tail $::env(CHECK_ODB)]].spef
+  extract_routed $::env(CHECK_ODB) build/checks/[file rootname [file tail $::env(CHECK_ODB)]].spef
   note "parasitics extracted from the routing"
 } else {
   estimate_parasitics -placement

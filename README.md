@@ -10,32 +10,37 @@ the fabric clock carries configuration and status, and an IEEE 1149.1 TAP
 starts and reads the memory BIST. The block is one flat level, `gander_t1d`,
 in IHP SG13G2 at 115 MHz with ten SRAM macros.
 
-![placed layout](runs/3_place.png)
+![routed layout](runs/layout.png)
 
-**Status: not signed off.** The design is synthesized, scan-inserted and
-placed, and the RTL bench, coverage and mutants pass under the sign-off
-command. A first pass reached GDS with detailed routing stopped at about
-30,700 violations (runs/first_full_pass.rst), so routing, timing after
-extraction and the full sign-off run in every mode are open. The bench,
-coverage and mutant figures come from commit f0028f9, the placed ones from
-run 5 (commit 8c1b361) and the routed ones from run 6, both in
-[runs/README.rst](runs/README.rst).
+**Status: not signed off.** The RTL is frozen at commit 9d3a2f3. Run 8 took
+it through every stage of `make` to GDS, and `signoff run` judged that
+database in every mode (runs/routed_pass.rst). It fails on setup at the slow corner, hold in shift mode, slew, capacitance and fanout, and DRC where the two centre SRAM rows abut; everything else passes, LVS and routing included. The open
+items stand in signoff/pending with their figures. The bench, coverage and
+mutant figures come from commit 9d3a2f3, the layout figures from run 8, both
+listed in [runs/README.rst](runs/README.rst).
 
 | target | limit | measured | from |
 |---|---|---|---|
 | throughput, symbols per lane per 1000 cycles | at least 2000 | 2115 | signoff bench, workload run |
-| bench runs on the RTL | all pass | 12 of 12 | signoff bench |
+| bench runs on the RTL | all pass | 17 of 17 items | signoff bench |
 | coverage, lines and branches | 90% | pass | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 | pass | signoff mutants |
-| synthesized cells, buffers and ties aside | at most 93,000 | 89,504 | flow synthesis |
-| placed utilization | 53% | 51.0% | run 5, placed |
-| placed setup slack, slow corner, func | no worse than -0.43 ns before the first full run | -0.32 ns | run 5, placed |
-| early sign-off (lock, sdc, constrained, exceptions) | pass | pass, every mode | signoff --early on the placed database |
-| scan chains | 16, lengths within 1%, hops up to 250 um | 16, 0.10%, 213 um | run 5 |
-| setup and hold in every mode, routed | met | open | |
-| static IR drop per rail | 2% at 1.25 x peak | 0.48% (placed, estimate) | scripts/check_ir on run 4 |
-| insertion delay / register skew, clk | 3.0 ns / 0.6 ns | 2.81 ns / 0.79 ns at global route | run 6 |
-| hold buffers | under 8% of cell area | 1.04% | run 6 |
+| synthesized cells, buffers and ties aside | at most 93,000 | 90,914 | flow synthesis |
+| utilization, routed | 53% planned | 54.6% (cells 2.10 mm2, SRAMs 0.99 mm2) | run 8 |
+| setup and hold, every mode and corner | met | setup -0.945 ns slow in func, capture, mbist and jtag; hold -1.409 ns in shift (open) | signoff slack, run 8 |
+| clk insertion delay / register skew | 3.0 ns / 0.6 ns | 2.585 ns / 0.405 ns | scripts/check_clock, run 8 |
+| SRAM clock pins ahead of the register mean | 0.35 +/- 0.1 ns | 0.300 to 0.435 ns | scripts/check_clock, run 8 |
+| scan chains | 16, lengths within 1%, hops up to 250 um | 16, 0.10%, 231.4 um; shift simulation clean | scripts/check_chains, run 8 |
+| hold buffers | under 8% of cell area | 0.71% | scripts/check_hold_buffers, run 8 |
+| static IR drop per rail | 2% at 1.25 x peak | 0.59% (own check); sign-off ir pass | scripts/check_ir, run 8 |
+| router violations, DRC, LVS | none | 0 router violations, LVS clean; DRC 1,814 M2.b and 262 NW.b1 where the centre SRAM rows abut | signoff routing, drc, lvs, run 8 |
+
+## RTL freeze
+
+The RTL was frozen at commit 9d3a2f3, after the crossings check on the first
+netlist with a clock tree showed that BIST completions could be lost (review
+row S8 in doc/design_review.rst). From there on an RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -50,8 +55,8 @@ run 5 (commit 8c1b361) and the routed ones from run 6, both in
 | constraints/ | SDC by mode: func, shift, capture, mbist, jtag |
 | flow/ | Tcl flow run by make |
 | scripts/ | own checks for what the sign-off command does not measure |
-| signoff/ | sign-off configuration and the locked limits |
-| runs/ | table of runs and run records |
+| signoff/ | sign-off configuration, the locked limits and the open items |
+| runs/ | table of runs, run records and the layout picture |
 
 ## Tools
 
@@ -60,6 +65,15 @@ OpenROAD and OpenSTA, KLayout, Python 3 with NumPy, the IHP SG13G2 PDK in
 `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`, and the
 `signoff` command, which is the project's sign-off. Only its `SIGNOFF PASS`
 counts as signed off.
+
+## Build and sign-off
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command (below) |
+| `make finish` | synthesis, floorplan, scan, placement, clock tree, routing, ECO and GDS in build/route, each stage rerun only when its inputs change |
+| `make signoff` | `make finish`, then `signoff run signoff/gander_t1d.toml` in full and the own checks in scripts/ on the final database; hours from a clean checkout |
+| `make views` | the hand-off views in build/views: GDS, LEF abstract, Liberty for the slow and fast corners, netlists, SPEF for each corner, SDC for every mode and the scan chain description |
 
 ## Test
 
@@ -70,4 +84,4 @@ make ci
 runs the model's self-checks, `signoff run signoff/gander_t1d.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement with
 its checks, the floorplan check and `signoff run --early` on the placed
-database. `make signoff` is the full run outside CI.
+database.
