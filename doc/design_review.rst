@@ -189,8 +189,8 @@ first netlist with a clock tree.
      - serious
      - A second static drop analysis with the per-instance power of the
        all-macro BIST run, against the same limit at 1.25 times that power.
-     - scripts/check_ir, run on the placed database (0.28% per rail at the
-       BIST run's power); the routed database is open
+     - scripts/check_ir on the routed database of run 8 (0.41% and 0.48% at
+       1.25 times the BIST run's power, 0.56% and 0.59% for decoding)
    * - S7
      - The port-B read step of a two-port macro's BIST reads one background
        only. An odd bit of port B's read path stuck at 1, or an even bit stuck

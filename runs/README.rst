@@ -88,8 +88,11 @@ cells and SRAMs, with the utilization of the core.
      - -258.8
      - 0.020 fast in func; -1.409 slow in shift
      - 0
-     - 0 router violations; 1,814 M2.b and 262 NW.b1 in the deck
+     - 0 router violations, DRC and LVS pass
      - 3.09 mm2, 54.6%
 
 .. image:: layout.png
    :alt: routed gander_t1d, SRAMs labelled, signal wiring over the cells
+
+runs/signoff.csv holds the main figures of the last full sign-off run, as `signoff run --record` wrote
+them; the record check compares later runs with it.

@@ -172,6 +172,18 @@ the routed database that the ECO stage kept), every mode at the slow, typical an
    PASS  sdc          54 of 54 items passed, 1187 s
    PASS  routing      6 of 6 items passed, 1200 s
    PASS  lvs          12 of 12 items passed, 1630 s
+   PASS  drc          3 of 3 items passed, 5549 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL gander_t1d (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The run took 93 minutes, 62 of them in the DRC deck, which reads the SRAMs as black boxes and did not check
+density. That deck, run flat, also marks 1,814 M2.b (Metal2 space) and 262 NW.b1 (PWell width between
+NWells) shapes along y = 1031.94 um, the line where the two lanes' centre SRAM rows abut back to back.
+Sign-off leaves them to the macros, but they point at the abutment, and a gap of a few microns between the
+rows would remove the question. The floorplan has not been changed.
 
 Worst register-to-register slack from the run's timing reports (timing/MODE/CORNER/sta.tsv), in ns. The
 output hold misses of shift mode on hrdata (-1.352 ns slow, -0.660 ns fast) come on top.
