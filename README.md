@@ -16,7 +16,7 @@ in IHP SG13G2 at 115 MHz with ten SRAM macros.
 it through every stage of `make` to GDS, and `signoff run` judged that
 database in every mode (runs/routed_pass.rst). The verdict is SIGNOFF FAIL
 on two checks, slack (setup at the slow corner, hold in shift mode) and
-electrical (slew, capacitance and fanout). The other 27 checks pass, routing,
+electrical (slew, capacitance, fanout and port buffers). The other 27 checks pass, routing,
 DRC and LVS among them. The open items stand in signoff/pending with their
 figures. The bench, coverage and
 mutant figures come from commit 9d3a2f3, the layout figures from run 8, both
@@ -31,7 +31,7 @@ listed in [runs/README.rst](runs/README.rst).
 | synthesized cells, buffers and ties aside | at most 93,000 | 90,914 | flow synthesis |
 | utilization, routed | 53% planned | 54.6% (cells 2.10 mm2, SRAMs 0.99 mm2) | run 8 |
 | setup and hold, every mode and corner | met | setup -0.945 ns slow in func, capture, mbist and jtag; hold -1.409 ns in shift (open) | signoff slack, run 8 |
-| slew, capacitance, fanout | Liberty and SDC limits | 228 slew, 52 capacitance and 4 fanout pins over (open) | signoff electrical, run 8 |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer on every port | 228 slew, 52 capacitance and 4 fanout pins over, 186 ports unbuffered (open) | signoff electrical, run 8 |
 | power on the decode workload | | 161.9 mW at the typical corner | signoff power, run 8 |
 | clk insertion delay / register skew | 3.0 ns / 0.6 ns | 2.585 ns / 0.405 ns | scripts/check_clock, run 8 |
 | SRAM clock pins ahead of the register mean | 0.35 +/- 0.1 ns | 0.300 to 0.435 ns | scripts/check_clock, run 8 |
