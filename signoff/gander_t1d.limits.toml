@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                       # twice the planned 31,000 cells
+cells = 91000                       # planned size of two lanes of six engines, about twice the first estimate
 
 [limits]
 ir_drop_pct = 1.6                   # 2% at 1.25 times peak power, held at the decode workload's power
@@ -75,3 +75,17 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_lane_symbols_per_kcycle"   # FIGURE lane_symbols_per_kcycle of the workload run
 min = 2000
+
+# OUTLINE
+# 53% utilization of 3,093,344 um2 of cells and SRAMs placed at RTL freeze, on a 1.5 to 1 core of
+# 2958.8 x 1972.6 um inside a 60 um ring margin; within 1%.
+[[goal]]
+figure = "die_area_um2"
+min = 6380000
+max = 6510000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.47
+max = 1.53
