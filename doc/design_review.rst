@@ -5,8 +5,9 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below came with a worked case that
 fails. The plan in :doc:`plan` carries every fix. R1 to R17 come from the first
 reading, S1 to S6 from a second reading of the same plan, S7 from the
-work on the BIST controller, and S8 and S9 from the crossings check on the
-first netlist with a clock tree.
+work on the BIST controller, S8 and S9 from the crossings check on the
+first netlist with a clock tree, and S10 from the timing of the first routed
+database (run 8 in :doc:`../runs/routed_pass`).
 
 .. list-table::
    :header-rows: 1
@@ -196,9 +197,14 @@ first netlist with a clock tree.
        only. An odd bit of port B's read path stuck at 1, or an even bit stuck
        at 0, is not detected.
      - minor
-     - Open. A port-B read after the solid March would catch both for 256 more
-       cycles a macro.
-     - none yet
+     - Port B reads the alternating background that the March leaves, port A
+       writes its complement, and port B reads every word again, so each bit
+       of port B is read as 0 and as 1. A two-port run grows by 512 cycles to
+       5,896.
+     - tests/unit/lane/run.sh, mbist_port_b_odd_one and mbist_port_b_even_zero
+       (port B's read bit 9 stuck at 1, bit 2 stuck at 0, on the ring and
+       state macros); both pass unnoticed with the controller of commit
+       9d3a2f3
    * - S8
      - BIST completions reach hclk as a one-bit toggle. Two macros that finish
        one or two clk cycles apart flip it twice within one hclk period, so
@@ -216,3 +222,23 @@ first netlist with a clock tree.
      - The scan order swaps a first stage ahead of any domain change with its
        neighbour, as it already does at the end of a chain.
      - crossings at sign-off
+   * - S10
+     - In run 8 the worst setup path ran from lane 0's BIST busy flag
+       (g_lane[0].u_lane.u_bist_state.busy) through the lane's in_rotation
+       and the loader's lane choice to u_loader.op_queue[36], -0.945 ns at the
+       slow corner and 8.56 ns from clock pin to data pin. 169 of the 1,266
+       failing setup endpoints of the run's func-mode report at the slow
+       corner start at that flag.
+     - serious
+     - The loader registers in_rotation (rotation) ahead of the lane choice.
+       It can then still start a code-block on a lane in the cycle after that
+       lane took a BIST start, so the lane adds rotation_left, a register of
+       !in_rotation, to its idle check. No controller leaves S_WAIT before
+       such a code-block shows in loader_active. The layout has not been run
+       again with this change.
+     - tests/unit/lane/run.sh, lane_model with a BIST start one cycle before,
+       in the same cycle as and one cycle after a code-block start, under the
+       assertion bist_after_loader, and lane_bist_early (the assertion fires
+       without rotation_left, as with lane.sv of commit 9d3a2f3);
+       tests/unit/top/tb_loader.sv with the rotation flags changed in every
+       cycle

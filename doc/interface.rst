@@ -308,9 +308,10 @@ Requests that meet
      - one run if the second start comes while the first is pending or
        running; a start after the end gives a new run
    * - BIST start while the macro's lane is decoding or reading out
-     - the lane leaves the rotation at once; the run starts when the lane has
-       no code-block in decoding or readout; every code-block given to the lane
-       before the start is decoded and sent correctly
+     - the lane leaves the rotation at once, and the loader can still give it
+       a code-block in the cycle after the start; the run starts when the lane
+       has no code-block in decoding or readout; every code-block given to the
+       lane is decoded and sent correctly
    * - BIST starts on every macro of both lanes
      - the loader takes the header and length words of up to two more
        code-blocks and at most two more words into its input buffer, then

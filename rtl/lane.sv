@@ -550,7 +550,20 @@ module lane
   );
 
   // LANE IDLE FOR BIST
-  assign lane_idle = control_idle
+  // The loader sees in_rotation a cycle late, so no BIST leaves its wait until a cycle after the
+  // lane left the rotation, when a code-block started in that cycle shows in loader_active.
+  logic rotation_left;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotation_left <= 1'b0;
+    end else begin
+      rotation_left <= !in_rotation;
+    end
+  end
+
+  assign lane_idle = rotation_left
+                  && control_idle
                   && (&reader_idle)
                   && state_idle
                   && !readout_busy

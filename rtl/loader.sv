@@ -464,8 +464,10 @@ module loader
 
   // LANE CHOICE
   // The next lane in turn whose three rings each hold the declared words of their type, else the
-  // lane with the most free words in total. in_rotation is used as it comes from the lane, so a
-  // lane that has just taken a BIST start sees loader_active in its first idle check.
+  // lane with the most free words in total. A lane's rotation flag is registered here, because it
+  // comes from the far side of the block. The loader can therefore start a code-block on a lane one
+  // cycle after that lane took a BIST start, and the lane holds its BIST back for that cycle.
+  logic [LANES-1:0]     rotation;
   logic [8:0]           free_words [LANES][3];
   logic [8:0]           write_ptr [LANES][3];
   logic [10:0]          block_words [3];
@@ -478,6 +480,14 @@ module loader
   logic [LANE_BITS-1:0] cur_lane;
   logic [11:0]          cur_size;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotation <= '1;
+    end else begin
+      rotation <= in_rotation;
+    end
+  end
+
   // A code-block without passes needs no room. Its start can still wait in the queue while the
   // parser adds up the next code-block's lengths.
   always_comb begin
@@ -485,7 +495,7 @@ module loader
       block_words[t] = (op_data[23:18] == 6'd0) ? 11'd0 : type_words[t];
     end
     for (int l = 0; l < LANES; l++) begin
-      lane_room[l]  = in_rotation[l]
+      lane_room[l]  = rotation[l]
                    && 11'(free_words[l][PASS_SP]) >= block_words[PASS_SP]
                    && 11'(free_words[l][PASS_MR]) >= block_words[PASS_MR]
                    && 11'(free_words[l][PASS_CU]) >= block_words[PASS_CU];
@@ -510,7 +520,7 @@ module loader
     end
     if (!pick_found) begin
       for (int l = 0; l < LANES; l++) begin
-        if (in_rotation[l] && (!pick_found || lane_total[l] > pick_total)) begin
+        if (rotation[l] && (!pick_found || lane_total[l] > pick_total)) begin
           pick_found = 1'b1;
           pick_lane  = LANE_BITS'(l);
           pick_total = lane_total[l];

@@ -138,12 +138,14 @@ module mbist #(
         endcase
       end
 
+      // Port B reads the alternating background that the March left, port A writes its
+      // complement, and port B reads that too, so that every bit of port B is read as 0 and as 1.
       default: begin
-        // port B reads the last background of the alternating March
-        element_last  = 1'b1;
-        op_port_b     = 1'b1;
-        op_value_even = 1'b0;
-        op_value_odd  = 1'b1;
+        element_last  = (element == 3'd2);
+        op_port_b     = (element != 3'd1);
+        op_write      = (element == 3'd1);
+        op_value_even = (element != 3'd0);
+        op_value_odd  = (element == 3'd0);
       end
     endcase
   end

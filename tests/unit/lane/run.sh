@@ -142,6 +142,11 @@ run mbist_mask_escape tb_mbist "+define+NO_MASK_TEST" pass "+expect_fail=000" $M
 inject mbist_port_b sram_seg.sv "dout_b <= mem_dout_b;" "dout_b <= mem_dout_b & ~32'h8;"
 run mbist_port_b tb_mbist "" pass "+expect_fail=001" $MBIST
 
+# Port B reads the March background and then its complement, so a read bit stuck at the value
+# that the background holds there fails too.
+run mbist_port_b_odd_one tb_mbist "" pass "+expect_fail=011 +stuck_one=00000200" $MBIST
+run mbist_port_b_even_zero tb_mbist "" pass "+expect_fail=011 +stuck_zero=00000004" $MBIST
+
 # The bench must report a faulty macro that it was told is good.
 inject mbist_bad_expectation sram_bitplane.sv "dout <= mem_dout;" "dout <= {mem_dout[63:6], mem_dout[5] & mem_dout[4], mem_dout[4:0]};"
 run mbist_bad_expectation tb_mbist "" fail "+expect_fail=000" $MBIST
@@ -208,6 +213,16 @@ if [ -z "$ONLY" ] || [[ lane_model == $ONLY* ]]; then
 fi
 run lane_model tb_lane "$STDCELL_MODELS" pass "+cases=$LANE_CASES +verilator+seed+1" $LANE
 check lane_model pass +cases=$LANE_CASES +verilator+seed+2 +load_rate=40 +beat_rate=30 +bist_cycle=5000
+
+# A BIST start one cycle before, in the same cycle as and one cycle after the loader starts a block
+# on an otherwise empty lane. The loader still sees the lane in rotation one cycle after the start.
+check lane_model pass +cases=$LANE_CASES +verilator+seed+3 +bist_cycle=3000 +bist_offset=-1
+check lane_model pass +cases=$LANE_CASES +verilator+seed+4 +bist_cycle=3000 +bist_offset=0
+check lane_model pass +cases=$LANE_CASES +verilator+seed+5 +bist_cycle=3000 +bist_offset=1
+
+# Without the registered rotation flag in the lane's idle check, a BIST starts under that block.
+inject lane_bist_early lane.sv "rotation_left <= !in_rotation;" "rotation_left <= 1'b1;"
+run lane_bist_early tb_lane "$STDCELL_MODELS" assert "+cases=$LANE_CASES +verilator+seed+3 +bist_cycle=3000 +bist_offset=-1" $LANE
 
 # The state SRAM must hold CU1 back once full, or the next code-block overwrites state SP0 still needs.
 inject lane_state_overrun state_link.sv "assign in_ready   = (stored != 9'd256);" "assign in_ready   = 1'b1;"

@@ -67,6 +67,7 @@ module tb_lane;
   int          word_count;
   logic [64:0] expected [MAX_BEATS];
   int          expected_count;
+  int          beats_after [MAX_BLOCKS];       // beats up to the end of each block
   int          symbols_total;
 
   task automatic load(string path);
@@ -114,12 +115,15 @@ module tb_lane;
         expected[expected_count] = {last[0], data};
         expected_count++;
       end
+      beats_after[b] = expected_count;
     end
     $fclose(fd);
   endtask
 
   // LOADER
   // One action per cycle: the block descriptor, then per pass its segment descriptor and words.
+  // The lane's rotation flag is registered before the choice, as in the loader, so a block can
+  // start one cycle after a BIST start.
   typedef enum {L_IDLE, L_BLOCK, L_DESCRIPTOR, L_WORDS} loader_e;
 
   loader_e     loader;
@@ -136,6 +140,10 @@ module tb_lane;
   int          symbols;
   int          first_cycle;
   int          last_cycle;
+  logic        rotation;
+  logic        hold;                            // directed start only
+  int          start_cycle;
+  int          started_cycle;
 
   function automatic int type_of(int k);
     return (k == 0) ? 2 : (k - 1) % 3;
@@ -173,7 +181,8 @@ module tb_lane;
       ring_wr_en <= 1'b0;
       case (loader)
         L_IDLE: begin
-          if (block < blocks && in_rotation && $urandom_range(99) < load_rate) begin
+          if (block < blocks && rotation && (hold ? cycles == start_cycle : $urandom_range(99) < load_rate)) begin
+            started_cycle    = cycles;
             loader_active   <= 1'b1;
             blk_valid       <= 1'b1;
             blk.width       <= 6'(block_width[block]);
@@ -234,17 +243,44 @@ module tb_lane;
         last_cycle = cycles;
       end
       beat_ready <= ($urandom_range(99) < beat_rate);
+      rotation   <= in_rotation;
     end
   end
 
+  // BIST HELD FOR THE LOADER
+  // No controller may leave its wait while a block descriptor or its transfers are presented.
+  logic [4:0] bist_running;
+
+  assign bist_running[0] = u_lane.g_bist_seg[0].u_bist.state > 3'd1;
+  assign bist_running[1] = u_lane.g_bist_seg[1].u_bist.state > 3'd1;
+  assign bist_running[2] = u_lane.g_bist_seg[2].u_bist.state > 3'd1;
+  assign bist_running[3] = u_lane.u_bist_state.state > 3'd1;
+  assign bist_running[4] = u_lane.u_bist_bitplane.state > 3'd1;
+
+  bist_after_loader: assert property (@(posedge clk) disable iff (!rst_n)
+    !(bist_running != '0 && (loader_active || blk_valid)))
+    else $error("BIST running (%b) with loader_active %b blk_valid %b", bist_running, loader_active, blk_valid);
+
   // BIST IN TRAFFIC
   // The start is driven at the falling edge, because the controllers run on gated clocks.
+  // With +bist_offset the loader is held until the lane is empty, then starts one block at a set
+  // cycle, and the BIST start comes that many cycles after it.
   initial begin
     int bist_cycle;
+    int bist_offset;
+    bit directed;
     bist_start = '0;
     if (!$value$plusargs("bist_cycle=%d", bist_cycle)) bist_cycle = 20000;
+    directed = $value$plusargs("bist_offset=%d", bist_offset);
     wait (rst_n);
     repeat (bist_cycle) @(negedge clk);
+    if (directed) begin
+      hold = 1'b1;
+      wait (loader == L_IDLE && block > 0 && beats == beats_after[block - 1]);
+      repeat (20) @(negedge clk);
+      start_cycle = cycles + 5;
+      while (cycles != start_cycle + bist_offset) @(negedge clk);
+    end
     bist_start = 5'b11111;
     @(negedge clk);
     bist_start = '0;
@@ -257,6 +293,15 @@ module tb_lane;
     $display("BIST ended at cycle %0d: done %b fail %b", cycles, bist_done, bist_fail);
     if (bist_done != 5'b11111 || bist_fail != '0) begin
       errors++;
+    end
+    if (directed) begin
+      $display("held block started at cycle %0d, BIST start at cycle %0d", started_cycle,
+               start_cycle + bist_offset);
+      if (started_cycle != start_cycle) begin
+        $display("ERROR the held block did not start at cycle %0d", start_cycle);
+        errors++;
+      end
+      hold = 1'b0;
     end
   end
 
@@ -286,6 +331,10 @@ module tb_lane;
     ring_wr_data   = '0;
     beat_ready     = 1'b0;
     loader_active  = 1'b0;
+    rotation       = 1'b1;
+    hold           = 1'b0;
+    start_cycle    = -1;
+    started_cycle  = -1;
     for (int t = 0; t < 3; t++) begin
       position[t]    = '0;
       used[t]        = 0;

@@ -54,6 +54,11 @@ module tb_mbist;
   logic [31:0]       seg_dout_b;
   logic [15:0]       state_dout_a;
   logic [15:0]       state_dout_b;
+  logic [31:0]       seg_read_b;
+  logic [15:0]       state_read_b;
+  logic [31:0]       stuck_one;                  // port B read path faults of both two-port macros
+  logic [31:0]       stuck_zero;
+  int                expect_cycles [MACROS];
   logic [63:0]       bp_dout;
 
 `ifdef NO_MASK_TEST
@@ -61,6 +66,10 @@ module tb_mbist;
 `else
   localparam bit BITPLANE_MASK_TEST = 1'b1;
 `endif
+
+  // PORT B READ PATH
+  assign seg_read_b   = (seg_dout_b | stuck_one) & ~stuck_zero;
+  assign state_read_b = (state_dout_b | stuck_one[15:0]) & ~stuck_zero[15:0];
 
   // RING
   sram_seg u_seg (
@@ -81,7 +90,7 @@ module tb_mbist;
     .bist_men_b (men_b[0]), .bist_addr (addr_seg),
     .bist_data_even (data_even[0]), .bist_data_odd (data_odd[0]),
     .bist_mask_even (mask_even[0]), .bist_mask_odd (mask_odd[0]),
-    .bist_dout_a (seg_dout_a), .bist_dout_b (seg_dout_b)
+    .bist_dout_a (seg_dout_a), .bist_dout_b (seg_read_b)
   );
 
   // STATE
@@ -103,7 +112,7 @@ module tb_mbist;
     .bist_men_b (men_b[1]), .bist_addr (addr_state),
     .bist_data_even (data_even[1]), .bist_data_odd (data_odd[1]),
     .bist_mask_even (mask_even[1]), .bist_mask_odd (mask_odd[1]),
-    .bist_dout_a (state_dout_a), .bist_dout_b (state_dout_b)
+    .bist_dout_a (state_dout_a), .bist_dout_b (state_read_b)
   );
 
   // BIT-PLANE
@@ -189,6 +198,10 @@ module tb_mbist;
         $display("ERROR macro %0d result", m);
         errors++;
       end
+      if (run_cycles[m] != expect_cycles[m]) begin
+        $display("ERROR macro %0d run took %0d cycles, expected %0d", m, run_cycles[m], expect_cycles[m]);
+        errors++;
+      end
     end
   endtask
 
@@ -232,6 +245,18 @@ module tb_mbist;
     if (!$value$plusargs("expect_fail=%b", expect_fail)) begin
       expect_fail = '0;
     end
+    if (!$value$plusargs("stuck_one=%h", stuck_one)) begin
+      stuck_one = '0;
+    end
+    if (!$value$plusargs("stuck_zero=%h", stuck_zero)) begin
+      stuck_zero = '0;
+    end
+
+    // Run lengths in cycles per word: 10 for each March C- background, 5 for the mask test and
+    // 3 for the port B step, plus 8 for entry, drain and exit.
+    expect_cycles[0] = 23 * 256 + 8;
+    expect_cycles[1] = 23 * 256 + 8;
+    expect_cycles[2] = (BITPLANE_MASK_TEST ? 25 : 20) * 512 + 8;
     functional_idle();
     start     = '0;
     lane_idle = 1'b0;

@@ -199,11 +199,27 @@ module tb_loader;
   int   start_count;
 
   // Reference lane choice: the next lane in turn with room for each type, else the most free
-  // words in total, lower index first, among the lanes in rotation.
+  // words in total, lower index first, among the lanes in rotation. The loader registers the
+  // rotation flags, so a lane can still be chosen in the cycle that it leaves the rotation.
   int model_last = LANES - 1;
   int picks_in_turn;
   int picks_skipping;
   int picks_by_total;
+  int picks_leaving;
+  logic [LANES-1:0] rotation_seen;
+  bit rotation_random;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) rotation_seen <= '1;
+    else rotation_seen <= in_rotation;
+  end
+
+  always @(posedge clk) begin
+    if (rotation_random) begin
+      #1;
+      in_rotation = LANES'($urandom_range(2 ** LANES - 1));
+    end
+  end
 
   function automatic int model_free(int l, int t);
     int presented_write = ring_wr_en[l] && int'(ring_wr_type[l]) == t;
@@ -218,7 +234,7 @@ module tb_loader;
     foreach (b.lengths[p]) sums[type_of_pass(p)] += b.lengths[p];
     for (int step = 1; step <= LANES; step++) begin
       int l = (model_last + step) % LANES;
-      if (in_rotation[l] && model_free(l, 0) >= sums[0] && model_free(l, 1) >= sums[1]
+      if (rotation_seen[l] && model_free(l, 0) >= sums[0] && model_free(l, 1) >= sums[1]
           && model_free(l, 2) >= sums[2]) begin
         if (step == 1) picks_in_turn++;
         else picks_skipping++;
@@ -227,7 +243,7 @@ module tb_loader;
     end
     for (int l = 0; l < LANES; l++) begin
       int total = model_free(l, 0) + model_free(l, 1) + model_free(l, 2);
-      if (in_rotation[l] && (best < 0 || total > best_total)) begin
+      if (rotation_seen[l] && (best < 0 || total > best_total)) begin
         best = l;
         best_total = total;
       end
@@ -253,6 +269,7 @@ module tb_loader;
         b.given_lane = int'(u_dut.pick_lane);
         expect_equal($sformatf("block %0d lane", b.id), b.given_lane, model_pick(b));
         model_last = b.given_lane;
+        if (!in_rotation[b.given_lane]) picks_leaving++;
         if (b.lane >= 0) expect_equal($sformatf("block %0d lane", b.id), b.given_lane, b.lane);
         lane_queue[b.given_lane].push_back(b);
         block_lane.push_back(b.given_lane);
@@ -616,6 +633,22 @@ module tb_loader;
     drain(2000);
     #1;
     in_rotation = 2'b11;
+
+    // Rotation flags change at random in every cycle while blocks start
+    gap_percent = 0;
+    ready_percent = 100;
+    rotation_random = 1;
+    for (int i = 0; i < 80; i++) begin
+      b = add_block(1 + i % 9, 1 + i % 5, 2 + i % 3, 1 + i % 7);
+      b.build(0, 0, 0, 0);
+      send(b);
+    end
+    drain(20000);
+    rotation_random = 0;
+    #1;
+    in_rotation = 2'b11;
+    $display("blocks given to a lane in the cycle that it left the rotation: %0d", picks_leaving);
+    if (picks_leaving == 0) fail("no block went to a lane in the cycle that it left the rotation");
 
     // Random mix at random pauses, with random frees
     gap_percent = 30;
