@@ -84,7 +84,7 @@ ROUTE := build/route
 cts: place
 	@mkdir -p $(ROUTE)
 	@cp $(BUILD)/3_place.odb $(BUILD)/3_place.scan $(ROUTE)/
-	@BUILD_DIR=$(ROUTE) $(STAGE) cts $(ROUTE) --inputs $(ROUTE)/3_place.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/cts.tcl $(SDC) \
+	@BUILD_DIR=$(ROUTE) $(STAGE) cts $(ROUTE) --inputs $(ROUTE)/3_place.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/cts.tcl flow/shift_hold.tcl $(SDC) \
 	  --outputs $(ROUTE)/4_cts.odb -- $(OPENROAD) flow/cts.tcl
 
 route: cts
@@ -139,9 +139,10 @@ ci: model-check signoff-rtl flow-ci signoff-early
 # The placed database until the routed one exists; OWN_SPEF adds sign-off's extracted parasitics.
 OWN_DB ?= $(BUILD)/3_place.odb
 OWN_SPEF ?=
-OWN_CHECKS := check-chains check-scan-shift check-four-state check-clock check-hold-buffers check-ir check-outline
+OWN_CHECKS := check-chains check-scan-shift check-four-state check-clock check-hold-buffers check-ir check-outline \
+  check-bist
 OWN_FAULTS := check_chains:open check_chains:lockup sim_scan_shift:open sim_four_state:noreset \
-  check_clock:skew check_hold_buffers:many check_ir:one_tap check_outline:outline
+  check_clock:skew check_hold_buffers:many check_ir:one_tap check_outline:outline sim_bist:stuck
 
 .PHONY: own-checks own-checks-fault $(OWN_CHECKS)
 
@@ -165,6 +166,9 @@ check-ir:
 
 check-outline:
 	scripts/check_outline $(OWN_DB)
+
+check-bist:
+	scripts/sim_bist $(OWN_DB)
 
 # Sign-off first; the own checks then run whatever its verdict, and the target fails if either failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
@@ -194,11 +198,12 @@ VIEWS_DIR ?= build/views
 VIEWS_DB ?= $(ROUTE)/6_final.odb
 VIEWS_GDS ?= $(ROUTE)/6_final.gds
 VIEWS_PARASITICS ?= extract
-VIEWS_CORNERS := slow fast
+VIEWS_CORNERS := typ slow fast
 
-.PHONY: views
+.PHONY: views views-fault
 
-# The corners come first, because the modes read their SPEFs.
+# The corners come first, because the modes read their SPEFs, and typ first of them, because slow and fast
+# scale its SPEF.
 views: $(if $(filter $(ROUTE)/6_final.odb,$(VIEWS_DB)),finish)
 	@for input in $(VIEWS_DB) $(VIEWS_GDS); do test -s $$input || { echo "views: $$input is missing"; exit 1; }; done
 	@mkdir -p $(VIEWS_DIR)/logs
@@ -208,8 +213,31 @@ views: $(if $(filter $(ROUTE)/6_final.odb,$(VIEWS_DB)),finish)
 	  log=$(VIEWS_DIR)/logs/$$step.log; \
 	  VIEWS_STEP=$$step VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
 	    $(OPENROAD) flow/views.tcl > $$log 2>&1 \
-	  || { grep -m1 "^Error\|ERROR" $$log; echo "views: $$step failed, see $$log"; exit 1; }; done
+	  || { grep -m1 "^Error\|ERROR\|FAIL" $$log; echo "views: $$step failed, see $$log"; exit 1; }; done
 	@scripts/check_chains $(VIEWS_DB) > $(VIEWS_DIR)/logs/chains.log 2>&1 || tail -1 $(VIEWS_DIR)/logs/chains.log
-	@test -s build/checks/chains.txt || { echo "views: no chain description from $(VIEWS_DB)"; exit 1; }
+	@head -1 build/checks/chains.txt 2>/dev/null | grep -qx "design gander_t1d from $(VIEWS_DB)" \
+	  || { echo "views: build/checks/chains.txt does not describe $(VIEWS_DB)"; exit 1; }
 	@cp build/checks/chains.txt $(VIEWS_DIR)/gander_t1d_chains.txt
+	@scripts/write_bist_description $(VIEWS_DIR)/gander_t1d_bist.txt > $(VIEWS_DIR)/logs/bist.log 2>&1 \
+	  || { cat $(VIEWS_DIR)/logs/bist.log; echo "views: no BIST description"; exit 1; }
 	@find $(VIEWS_DIR) -maxdepth 1 -type f -name "gander_t1d*" -printf "%p %s bytes\n" | sort
+
+# The abstract check must reject a LEF whose TopMetal1 obstruction was moved to TopMetal2, and the BIST
+# description must refuse an RTL tree whose March it cannot read.
+VIEWS_FAULT_DIR := $(VIEWS_DIR)/fault
+views-fault:
+	@test -s $(VIEWS_DIR)/gander_t1d.lef || { echo "views-fault: $(VIEWS_DIR)/gander_t1d.lef is missing, run make views"; exit 1; }
+	@rm -rf $(VIEWS_FAULT_DIR) && mkdir -p $(VIEWS_FAULT_DIR)/rtl
+	@awk '/^ *OBS/ { obstruction = 1 } obstruction && /LAYER TopMetal1 ;/ { sub("TopMetal1", "TopMetal2") } { print }' \
+	  $(VIEWS_DIR)/gander_t1d.lef > $(VIEWS_FAULT_DIR)/open_topmetal1.lef
+	@if VIEWS_STEP=abstract_check VIEWS_LEF=$(VIEWS_FAULT_DIR)/open_topmetal1.lef VIEWS_DIR=$(VIEWS_FAULT_DIR) VIEWS_DB=$(VIEWS_DB) \
+	  VIEWS_PARASITICS=$(VIEWS_PARASITICS) $(OPENROAD) flow/views.tcl > $(VIEWS_FAULT_DIR)/abstract_check.log 2>&1; \
+	  then echo "views-fault: the abstract check passed an open TopMetal1"; exit 1; fi
+	@grep "FAIL TopMetal1 is not obstructed" $(VIEWS_FAULT_DIR)/abstract_check.log \
+	  || { echo "views-fault: the abstract check stopped for another reason, see $(VIEWS_FAULT_DIR)/abstract_check.log"; exit 1; }
+	@cp rtl/*.sv $(VIEWS_FAULT_DIR)/rtl/
+	@sed -i '/element_last *= (element == 3.d2);/d' $(VIEWS_FAULT_DIR)/rtl/mbist.sv
+	@if scripts/write_bist_description --rtl $(VIEWS_FAULT_DIR)/rtl $(VIEWS_FAULT_DIR)/bist.txt > $(VIEWS_FAULT_DIR)/bist.log 2>&1; \
+	  then echo "views-fault: the BIST description read a March with no last element"; exit 1; fi
+	@grep "did not end with DONE" $(VIEWS_FAULT_DIR)/bist.log \
+	  || { echo "views-fault: the BIST description stopped for another reason, see $(VIEWS_FAULT_DIR)/bist.log"; exit 1; }

@@ -17,10 +17,20 @@ source constraints/electrical.sdc
 source /opt/signoff/sdc.tcl
 
 # TESTER PINS
-# The tester drives every data input and strobes every output at 40% of its period, scan ports and functional ports alike.
-set tester_clock [at_mean_arrival clk]
-set tester_inputs [get_ports {cb_valid cb_last cb_data[*] cf_ready hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready tms tdi scan_in[*]}]
-set_input_delay {*}$tester_clock -max 16.0 $tester_inputs
-set_input_delay {*}$tester_clock -min 0.0 $tester_inputs
-set_output_delay {*}$tester_clock -max 16.0 [all_outputs]
-set_output_delay {*}$tester_clock -min 0.0 [all_outputs]
+# The tester drives every data input and strobes every output at 40% of its period, scan ports and functional
+# ports alike. Each interface counts from the clock that launches or captures it there: AHB-Lite from hclk and
+# the rest from clk. The TAP ports stay on clk, because tck is held low and no TAP flop moves while shifting.
+set shift_clock [at_mean_arrival clk]
+set bus_clock [at_mean_arrival hclk]
+set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set ahb_outputs [get_ports {hrdata[*] hreadyout hresp irq}]
+set shift_inputs [get_ports {cb_valid cb_last cb_data[*] cf_ready tms tdi scan_in[*]}]
+set shift_outputs [get_ports {cb_ready cf_valid cf_last cf_data[*] tdo tdo_en scan_out[*]}]
+set_input_delay {*}$shift_clock -max 16.0 $shift_inputs
+set_input_delay {*}$shift_clock -min 0.0 $shift_inputs
+set_output_delay {*}$shift_clock -max 16.0 $shift_outputs
+set_output_delay {*}$shift_clock -min 0.0 $shift_outputs
+set_input_delay {*}$bus_clock -max 16.0 $ahb_inputs
+set_input_delay {*}$bus_clock -min 0.0 $ahb_inputs
+set_output_delay {*}$bus_clock -max 16.0 $ahb_outputs
+set_output_delay {*}$bus_clock -min 0.0 $ahb_outputs

@@ -288,7 +288,9 @@ took the last code-block, whose three rings each have room for the sum of its
 declared segment lengths of that type. If no lane has room, it goes to the
 lane with the most free ring words in total, lower index first on a tie, and
 the loader waits for room segment by segment. A lane taken out of rotation by
-a BIST start is skipped.
+a BIST start is skipped. The loader registers the lanes' rotation flags,
+because they come from the far side of the block, so it sees a lane leave the
+rotation one cycle late.
 
 A code-block is bad if any of these holds:
 
@@ -372,15 +374,19 @@ register:
    write ones with only the odd mask bits on and read back all ones. Each mask
    bit stuck on or off then reads wrong.
 
-For the two-port macros a fourth step reads every word through port B's BIST
-inputs and compares with the last value written. A run does one operation per
-cycle and takes 12,808 cycles for the 512-word macro and 5,384 for a 256-word
-one.
+For the two-port macros a fourth step tests port B's read path. Port B reads
+every word, which holds the alternating background, port A writes the
+complement everywhere, and port B reads every word again. Each bit of port B
+is then read as 0 and as 1. A run does one operation per cycle and takes
+12,808 cycles for the 512-word macro and 5,896 for a 256-word one.
 
 A start takes the macro's lane out of the loader's rotation. The controller
 waits until the lane has no code-block in decoding or readout, then raises
-BIST_EN. The wrapper holds both functional and BIST ports idle for one cycle on
-each side of a BIST_EN change, as the datasheet requires. After the run the
+BIST_EN. Because the loader can still start a code-block on the lane in the
+cycle after the start, the controller also waits until the lane has been out
+of the rotation for a cycle, when such a code-block shows in loader_active.
+The wrapper holds both functional and BIST ports idle for one cycle on each
+side of a BIST_EN change, as the datasheet requires. After the run the
 lane's rings and state link restart empty and the lane returns to the rotation
 once no BIST of its macros is pending. All ten controllers can run at once.
 A start that comes while that macro's run is pending or running is merged with
@@ -513,9 +519,12 @@ sign-off does. The macros cover 0.993 mm2:
      - 300,150
 
 Scan, the clock tree and repair add about 30% to the synthesized cell area. We
-expect about 1.15 mm2 of placed cells, so the core is about
-(0.99 + 1.15) / 0.53 = 4.04 mm2, or 2460 x 1640 um. The outline is fixed at RTL
-freeze from the placed area of the first full pass.
+first expected about 1.15 mm2 of placed cells. The outline was fixed at RTL
+freeze from the first full pass instead, which placed 2.100 mm2 of cells beside
+the 0.993 mm2 of macros. At 53% that asks for a core of 5.836 mm2. With 1.5 to
+1 and whole rows (3.78 um) and sites (0.48 um), the core is 2958.72 x 1969.38
+um (521 rows, aspect 1.502), and the 60 um ring margin gives a die of
+3078.72 x 2090.34 um (6.436 mm2, aspect 1.473).
 
 Lane 0 takes the north half and lane 1 the south half:
 
@@ -546,6 +555,9 @@ Lane 0 takes the north half and lane 1 the south half:
      - north, into band 1
 
 Lane 1's macros are flipped to face north but keep the table's x order. The
+two center rows stand 3.0 um apart. Back to back, the wells and Metal2 of the
+two rows came closer than NW.b1 (1.8 um) and M2.b allow, which a flat run of
+the kit's DRC deck with the macros' layouts showed along the seam. The
 north row is 3 x 702.8 = 2108 um wide, which leaves 350 um for the AHB-Lite
 logic. The center rows hold only the state and bit-plane SRAMs, 1205 um wide
 with their halo, so logic columns of about 610 um remain at both ends. The
@@ -568,6 +580,15 @@ are 0.35 ns (within 0.1 ns) ahead of the register mean. This useful skew
 halves the hold delay that the SRAM inputs need, and it is reported on its own,
 outside the register skew.
 
+hclk and tck enter near their own logic and need short trees, about 0.6 ns.
+In shift mode the tester runs every clock in phase, and the paths between the
+domains then carry hold checks against clk's 2.5 ns tree. Delay cells at the
+hclk and tck pins bring their register means to clk's, so all three domains
+reach their registers together. The chip sees the same insertion on all three
+clocks, which it must balance against its other sinks of hclk and tck. Every
+clock net keeps Liberty's fanout limit of 8: a root or tap that drives more is
+split behind copies of its buffer, and the two halves are balanced again.
+
 Power grid
 ----------
 
@@ -580,7 +601,9 @@ strap, so that the via stacks from the rails stay narrow and leave Metal2 to
 Metal4 free for signals under the straps. VDD and VSS each enter at
 five TopMetal1 pins, three on the north edge and two on the south edge, whose
 positions are fixed at RTL freeze and are the supply sources of the drop
-analysis. The static drop must stay within 2% per rail at 1.25 times peak
+analysis. The outline grew by 42.7 um to the east and 25.4 um to the north
+after the freeze, while the ring margin and the strap pitch stayed, so every
+tap still lies on its strap at the same x position. The static drop must stay within 2% per rail at 1.25 times peak
 power, where peak is the heavier of full-rate decoding and BIST on every macro
 at once. Sign-off holds the decode workload to 1.6% (2% / 1.25). A second
 analysis with the per-instance power of the all-macro BIST run is held to the

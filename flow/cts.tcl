@@ -182,18 +182,22 @@ proc half_means {} {
   return [list [expr {[lindex $sums 0] / max(1, [lindex $counts 0])}] [expr {[lindex $sums 1] / max(1, [lindex $counts 1])}]]
 }
 
-set tap_box [[$block findInst clock_tap_south_buffer] getBBox]
-set tap_location [list [ord::dbu_to_microns [$tap_box xMin]] [ord::dbu_to_microns [expr {[$tap_box yMin] + [ord::microns_to_dbu 8.0]}]]]
-for {set round 0} {$round < 16} {incr round} {
-  lassign [half_means] south north
-  puts "FLOW clock_halves round $round south_mean_ns [format %.3f $south] north_mean_ns [format %.3f $north]"
-  set lag [expr {$north - $south}]
-  if {$lag < $half_tolerance} break
-  set master [expr {$lag > 0.4 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_8"}]
-  insert_buffer -buffer_cell $master -net [[[[$block findInst clock_tap_south_buffer] findITerm A] getNet] getName] \
-    -load_pins [get_pins clock_tap_south_buffer/A] -location $tap_location -buffer_name clock_tap_delay_$round
-  estimate_parasitics -placement
+proc balance_halves {pass} {
+  global block half_tolerance
+  set tap_box [[$block findInst clock_tap_south_buffer] getBBox]
+  set tap_location [list [ord::dbu_to_microns [$tap_box xMin]] [ord::dbu_to_microns [expr {[$tap_box yMin] + [ord::microns_to_dbu 8.0]}]]]
+  for {set round 0} {$round < 16} {incr round} {
+    lassign [half_means] south north
+    puts "FLOW clock_halves $pass round $round south_mean_ns [format %.3f $south] north_mean_ns [format %.3f $north]"
+    set lag [expr {$north - $south}]
+    if {$lag < $half_tolerance} break
+    set master [expr {$lag > 0.4 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_8"}]
+    insert_buffer -buffer_cell $master -net [[[[$block findInst clock_tap_south_buffer] findITerm A] getNet] getName] \
+      -load_pins [get_pins clock_tap_south_buffer/A] -location $tap_location -buffer_name clock_tap_delay_${pass}_$round
+    estimate_parasitics -placement
+  }
 }
+balance_halves tree
 
 foreach clock {clk hclk tck} {
   lassign [clock_arrivals $clock] low mean high count
@@ -395,6 +399,75 @@ foreach branch $branches {
   puts "FLOW early_branch [dict get $branch name] [[dict get $branch inst] getName] arrival_ns [format %.3f [pin_arrival [dict get $branch measure]]]\
     target_ns [format %.3f [dict get $branch target]]"
 }
+
+# FANOUT
+# Liberty's fanout limit of 8 holds on clock nets too. The tree builder's roots and the taps with their early
+# branches drive more, so their loads are split into groups of at most 8 behind copies of the driver. Every
+# load of such a net gains the same stage, and the halves are balanced again after it.
+proc split_fanout {net} {
+  global block
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $loads] <= 8} { return 0 }
+  set driver [driver_of $net]
+  set master [expr {$driver eq "NULL" ? "sg13g2_buf_16" : [[[$driver getInst] getMaster] getName]}]
+  if {![string match sg13g2_buf_* $master]} { set master sg13g2_buf_16 }
+  set loads [lsort -command {apply {{a b} { expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]} }}} $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x 0
+    set y 0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    set location [list [ord::dbu_to_microns [expr {$x / [llength $members]}]] [ord::dbu_to_microns [expr {$y / [llength $members]}]]]
+    set pins [lmap iterm $members { sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]
+    insert_buffer -buffer_cell $master -net [$net getName] -load_pins $pins -location $location \
+      -buffer_name clock_split_${name}_$group -net_name clock_split_${name}_$group
+  }
+  return $groups
+}
+
+set split 0
+set clock_ports [lmap port {clk hclk tck} { [port_net $port] getName }]
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  set tree [expr {$driver ne "NULL" && [string match clk* [[$driver getInst] getName]]}]
+  if {[$net getSigType] ne "CLOCK" && !$tree && [$net getName] ni $clock_ports} continue
+  set groups [split_fanout $net]
+  if {$groups} {
+    puts "FLOW clock_fanout_split [$net getName] groups $groups"
+    incr split
+  }
+}
+estimate_parasitics -placement
+balance_halves split
+
+# TEST AND BUS CLOCKS
+# In shift every clock runs in phase from the tester, and the paths between clk, hclk and tck then carry hold.
+# hclk's and tck's trees are short, so delay goes in at their ports until their register means reach clk's.
+lassign [clock_arrivals clk] low core_mean high count
+foreach clock {hclk tck} {
+  set port [port_net $clock]
+  set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set x [ord::dbu_to_microns [expr {max([$core xMin], min([$core xMax] - [ord::microns_to_dbu 10.0], [$pin_box xMin]))}]]
+  set y [ord::dbu_to_microns [expr {max([$core yMin], min([$core yMax] - [ord::microns_to_dbu 10.0], [$pin_box yMin]))}]]
+  for {set stage 0} {$stage < 12} {incr stage} {
+    lassign [clock_arrivals $clock] low mean high count
+    set gap [expr {$core_mean - $mean}]
+    puts "FLOW clock_balance $clock stage $stage mean_ns [format %.3f $mean] clk_mean_ns [format %.3f $core_mean]"
+    if {$gap < $half_tolerance} break
+    set master [expr {$gap > 0.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_8"}]
+    insert_buffer -buffer_cell $master -net [[port_net $clock] getName] -location [list $x $y] \
+      -buffer_name ${clock}_delay_$stage -net_name ${clock}_delay_$stage
+    estimate_parasitics -placement
+  }
+}
+
 detailed_placement
 puts "FLOW cts_tree_s [expr {[clock seconds] - $started}]"
 
@@ -428,3 +501,4 @@ puts "FLOW cts_s [expr {[clock seconds] - $started}]"
 estimate_parasitics -placement
 write_db $build/4_cts.odb
 report_figures 4_cts
+exec openroad -no_init -no_splash -exit $flow_dir/shift_hold.tcl >@ stdout 2>@ stderr

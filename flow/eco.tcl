@@ -41,11 +41,8 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Setup at the slow corner and hold at both, on the extracted wires. The test controls are free for the hold
 # repair, as at the earlier stages, so that shift paths keep their margin.
-# The smallest buffer stays out of the repair: on the routed database repair_design split long nets with
-# chains of buf_1, which cost the worst path 0.35 ns once routed.
 remove_fillers
 global_route -start_incremental
-set_dont_use sg13g2_buf_1
 repair_design
 repair_timing -setup -repair_tns 100 -sequence "sizeup,swap,buffer" -setup_margin 0.02
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -5,6 +5,7 @@ read_verilog $build/1_synth.v
 link_design $design
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
+scale_rc
 set block [ord::get_db_block]
 
 # The synthesized netlist carries ABC's buffers, which placement would only move apart.
@@ -77,15 +78,17 @@ foreach role {seg_sp seg_mr seg_cu} step {0 1 2} {
   put_macro [dict get $srams 1 $role] [expr {$width - $row_width + $step * ($ring_w + $row_gap)}] 0 MX
 }
 
-# State and bit-plane SRAMs sit back to back on the horizontal center line, each row facing its own band.
+# State and bit-plane SRAMs sit back to back about the horizontal center line, each row facing its own band.
+# Abutted, the two rows' wells and Metal2 broke NW.b1 and M2.b along the seam, so the rows stand apart.
 lassign [macro_size [dict get $srams 0 state]] state_w state_h
 lassign [macro_size [dict get $srams 0 bitplane]] plane_w plane_h
 set center_x [expr {($width - $state_w - $center_gap - $plane_w) / 2}]
-set middle [expr {$height / 2}]
-put_macro [dict get $srams 0 state] $center_x $middle MX
-put_macro [dict get $srams 0 bitplane] [expr {$center_x + $state_w + $center_gap}] $middle MX
-put_macro [dict get $srams 1 state] $center_x [expr {$middle - $state_h}] R0
-put_macro [dict get $srams 1 bitplane] [expr {$center_x + $state_w + $center_gap}] [expr {$middle - $plane_h}] R0
+set upper [expr {($height + $center_row_gap) / 2}]
+set lower [expr {($height - $center_row_gap) / 2}]
+put_macro [dict get $srams 0 state] $center_x $upper MX
+put_macro [dict get $srams 0 bitplane] [expr {$center_x + $state_w + $center_gap}] $upper MX
+put_macro [dict get $srams 1 state] $center_x [expr {$lower - $state_h}] R0
+put_macro [dict get $srams 1 bitplane] [expr {$center_x + $state_w + $center_gap}] [expr {$lower - $plane_h}] R0
 
 # KEEP-OUTS
 # A hard blockage around each SRAM, wider on its pin edge, keeps cells off the pin access.

@@ -29,9 +29,39 @@ global_placement -density $density
 detailed_placement
 scan_stitch $scan_chains $build/3_1_global.scan_order
 
+# SRAM OUTPUTS
+# Each SRAM output drives one buffer just outside the pin-edge keep-out, since a capture register
+# placed far off left the output pins above their 64 fF limit once routed.
+set sram_outputs 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [llength [$net getITerms]] < 2} continue
+    set pin [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set north [expr {abs([$pin yMax] - [$box yMax]) < abs([$pin yMin] - [$box yMin])}]
+    set y [ord::dbu_to_microns [expr {$north ? [$box yMax] : [$box yMin]}]]
+    set y [expr {$north ? $y + $pin_halo + 2.0 : $y - $pin_halo - 6.0}]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -location [list $x $y] \
+      -buffer_name sram_output_buffer_$sram_outputs -net_name sram_output_$sram_outputs
+    incr sram_outputs
+  }
+}
+puts "FLOW sram_output_buffers $sram_outputs"
+
+# PORT BUFFERS
+# Every switching port gets a buffer at its pin. The test controls are set free for it, since buffer_ports
+# passes over inputs under case analysis; the clock ports take the tree's root buffer instead.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # REPAIR AND LEGALIZATION
+# The margins cover the routes' detours around the SRAM keep-outs.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement -verbose
 

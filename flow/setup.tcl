@@ -9,6 +9,10 @@ set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bis
 set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set sram_corner_names {slow slow_1p08V_125C fast fast_1p32V_m55C}
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1}
+# The layout stages keep the smallest buffer out of repair. A buf_1 that repair_design gave each half of an
+# SRAM's BIST mask bus drove it at 1.0 ns once routed, and on the routed database it split long nets into
+# chains that cost the worst path 0.35 ns.
+lappend dont_use sg13g2_buf_1
 
 # The flow repeats exactly only at a fixed thread count.
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
@@ -31,25 +35,49 @@ proc read_kit {} {
   }
 }
 
+# Sign-off scales the nominal extraction's capacitance by 1.12 at the slow corner and 0.88 at the fast one,
+# so the estimates of placement, the tree and global routing take the kit's values scaled alike.
+set cap_scale {slow 1.12 fast 0.88}
+
+proc scale_rc {} {
+  global platform cap_scale
+  set handle [open $platform/setRC.tcl]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  dict for {corner factor} $cap_scale {
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
+        set_layer_rc -corner $corner -layer $layer -resistance $ohms -capacitance [expr {$farads * $factor}]
+      } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind ohms farads]} {
+        set_wire_rc -corner $corner $kind -resistance $ohms -capacitance [expr {$farads * $factor}]
+      } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via ohms]} {
+        set_layer_rc -corner $corner -via $via -resistance $ohms
+      }
+    }
+  }
+}
+
 proc read_stage {odb {mode func}} {
   global platform dont_use
   read_kit
   read_db $odb
   read_sdc constraints/$mode.sdc
   source $platform/setRC.tcl
+  scale_rc
   set_dont_use $dont_use
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_routing_layer-$::max_routing_layer
 }
 
 # FLOORPLAN
 set target_utilization 0.53             ;# cells and SRAMs over the core, as placed
-set core_width 2916.0                   ;# 3.00 mm2 placed in the first full pass, at 53% and 1.5 to 1
-set core_height 1944.0
+set core_width 2958.72                  ;# 3.09 mm2 of cells and SRAMs placed at RTL freeze, at 53% and 1.5 to 1
+set core_height 1969.38                 ;# 521 rows, so that the die stays above 1.47 to 1 with the ring margin
 set core_margin 60.0                    ;# room for the core ring
 set pin_pitch 8.64                      ;# test access pins on the south edge
 set pin_halo 40.0                       ;# keep-out on an SRAM's pin edge
 set side_halo 10.0                      ;# keep-out on its other edges
 set center_gap 20.0                     ;# between the state and bit-plane SRAMs of a center row, covered by their keep-outs
+set center_row_gap 3.0                  ;# between the two center rows, over the 1.8 um that NW.b1 asks between the SRAMs' wells
 
 # ROUTING
 set min_routing_layer Metal1

@@ -13,9 +13,85 @@ proc check_view {path} {
   if {![file exists $path] || [file size $path] == 0} { error "views: $path was not written" }
 }
 
+# ABSTRACT CHECK
+# The chip routes TopMetal2 over the block and must see every layer below it closed, with each pin on
+# the layer it has in the database and the supplies on TopMetal1.
+proc check_abstract {lef} {
+  set handle [open $lef]
+  set lines [split [read $handle] "\n"]
+  close $handle
+
+  set size {}
+  set pin ""
+  set layer ""
+  set in_obs 0
+  set pin_layers {}
+  set obs_layers {}
+  foreach line $lines {
+    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+      set size [list $width $height]
+    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      dict set pin_layers $pin {}
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      if {$pin ne ""} { dict lappend pin_layers $pin $layer }
+    } elseif {$in_obs && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      dict lappend obs_layers $layer [list $x0 $y0 $x1 $y1]
+    }
+  }
+  if {$size eq ""} { error "views: $lef has no SIZE" }
+  if {![dict size $pin_layers]} { error "views: $lef has no pins" }
+
+  set failures {}
+  lassign $size width height
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    set closed 0
+    if {[dict exists $obs_layers $layer]} {
+      foreach rect [dict get $obs_layers $layer] {
+        lassign $rect x0 y0 x1 y1
+        if {$x0 <= 0 && $y0 <= 0 && abs($x1 - $width) < 0.001 && abs($y1 - $height) < 0.001} { set closed 1 }
+      }
+    }
+    if {!$closed} { lappend failures "$layer is not obstructed over the whole block" }
+  }
+  if {[dict exists $obs_layers TopMetal2] || [dict exists $obs_layers TopVia2]} {
+    lappend failures "TopMetal2 or TopVia2 is obstructed"
+  }
+
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {![dict exists $pin_layers $name]} { lappend failures "pin $name is missing"; continue }
+    set expected {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] { lappend expected [[$box getTechLayer] getName] }
+    }
+    set written [lsort -unique [dict get $pin_layers $name]]
+    if {$written ne [lsort -unique $expected]} { lappend failures "pin $name is on $written, not [lsort -unique $expected]" }
+    if {[$bterm getSigType] in {POWER GROUND} && $written ne "TopMetal1"} { lappend failures "supply $name is not on TopMetal1" }
+    dict unset pin_layers $name
+  }
+  if {[dict size $pin_layers]} { lappend failures "pins not in the database: [dict keys $pin_layers]" }
+
+  if {[llength $failures]} {
+    foreach failure $failures { puts "views: FAIL $failure" }
+    error "views: $lef is no abstract for the chip ([llength $failures] failures)"
+  }
+  puts "views: $lef obstructs Metal1 to TopMetal1 and leaves TopMetal2 free"
+}
+
 # KIT AND DATABASE
 # A corner session loads its own corner alone. With both loaded, write_timing_model gives the fast model the
 # slow corner's clock-to-output, which would hide hold misses at the top.
+# The typical corner exists only here, for the hand-off model.
+if {$step eq "typ"} {
+  set corner_names {typ typ_1p20V_25C}
+  set sram_corner_names {typ typ_1p20V_25C}
+}
 set corner [expr {[dict exists $corner_names $step] ? $step : ""}]
 if {$corner ne ""} {
   set corner_names [dict filter $corner_names key $corner]
@@ -26,30 +102,41 @@ read_db $database
 
 if {$corner ne ""} {
   # PARASITICS
-  # extract_parasitics only warns on nets without wires and write_spef then writes nothing or a partial file,
-  # so the routing is checked first and the SPEF counted after.
+  # The typical session extracts at nominal capacitance. Slow and fast take its SPEF with the capacitance
+  # unit scaled as sign-off scales it, so that all three carry the same wires.
   if {$parasitics eq "extract"} {
-    set routed 0
-    set open {}
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-      if {[$net getWire] eq "NULL"} { lappend open [$net getName] } else { incr routed }
-    }
-    if {!$routed} { error "views: $database has no routed wires, so there is nothing to extract" }
-    if {[llength $open]} { error "views: [llength $open] nets of $database have no wires, such as [lrange $open 0 4]" }
-
-    set rules $platform/rcx_patterns.rules
-    if {![file exists $rules]} { error "views: extraction rules $rules are missing" }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules
-
     set spef $views/${design}_$corner.spef
-    write_spef $spef
-    check_view $spef
-    if {[catch {exec grep -c {^\*D_NET} $spef} spef_nets]} { set spef_nets 0 }
-    if {$spef_nets < $routed} { error "views: $spef has $spef_nets nets of the $routed routed" }
-    puts "views: $spef_nets nets in $spef"
+    set nominal $views/${design}_typ.spef
+    if {$corner eq "typ"} {
+      # extract_parasitics only warns on nets without wires and write_spef then writes nothing or a partial
+      # file, so the routing is checked first and the SPEF counted after.
+      set routed 0
+      set open {}
+      foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { lappend open [$net getName] } else { incr routed }
+      }
+      if {!$routed} { error "views: $database has no routed wires, so there is nothing to extract" }
+      if {[llength $open]} { error "views: [llength $open] nets of $database have no wires, such as [lrange $open 0 4]" }
+
+      set rules $platform/rcx_patterns.rules
+      if {![file exists $rules]} { error "views: extraction rules $rules are missing" }
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $rules
+      write_spef $spef
+      check_view $spef
+      if {[catch {exec grep -c {^\*D_NET} $spef} spef_nets]} { set spef_nets 0 }
+      if {$spef_nets < $routed} { error "views: $spef has $spef_nets nets of the $routed routed" }
+      puts "views: $spef_nets nets in $spef"
+    } else {
+      if {![file exists $nominal]} { error "views: $nominal is missing (the typ session writes it)" }
+      set factor [dict get $cap_scale $corner]
+      exec sed "1,40s/^\\*C_UNIT 1 PF\$/*C_UNIT $factor PF/" $nominal > $spef
+      check_view $spef
+      if {[catch {exec head -40 $spef | grep -c "^\\*C_UNIT $factor PF\$"}]} { error "views: no *C_UNIT line to scale in $nominal" }
+      puts "views: $spef is $nominal with *C_UNIT $factor PF"
+    }
     read_spef $spef
     report_parasitic_annotation
   } else {
@@ -74,12 +161,16 @@ if {$corner ne ""} {
   # ABSTRACT
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   check_view $views/$design.lef
+  check_abstract $views/$design.lef
 
   # NETLISTS
   write_verilog $views/$design.v
   check_view $views/$design.v
   write_verilog -include_pwr_gnd $views/${design}_pg.v
   check_view $views/${design}_pg.v
+
+} elseif {$step eq "abstract_check"} {
+  check_abstract $::env(VIEWS_LEF)
 
 } else {
   # PARASITICS

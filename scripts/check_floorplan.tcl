@@ -74,11 +74,14 @@ foreach lane {0 1} {
   foreach role {state bitplane} {
     set inst [dict get $srams $lane $role]
     lassign [box_of $inst] x0 y0 x1 y1
-    set back [expr {$lane ? abs($y1 - $middle) < 1 : abs($y0 - $middle) < 1}]
+    set edge [expr {$lane ? $middle - $center_row_gap / 2 : $middle + $center_row_gap / 2}]
+    set back [expr {$lane ? abs($y1 - $edge) < 1 : abs($y0 - $edge) < 1}]
     verdict [expr {$back && [$inst getOrient] eq $facing}] "lane $lane $role on the center line, pins facing its band ([$inst getOrient])"
   }
   verdict [expr {[lindex [box_of [dict get $srams $lane state]] 2] <= [lindex [box_of [dict get $srams $lane bitplane]] 0]}] "lane $lane state SRAM west of its bit-plane SRAM"
 }
+set seam [expr {[lindex [box_of [dict get $srams 0 state]] 1] - [lindex [box_of [dict get $srams 1 state]] 3]}]
+verdict [expr {$seam >= 1.8}] "center rows [format %.2f $seam] um apart, at least the 1.8 um of NW.b1"
 foreach end {west east} {
   if {$end eq "west"} {
     set column [expr {[lindex [box_of [dict get $srams 0 state]] 0] - [lindex $core_box 0]}]

@@ -4,9 +4,8 @@ read_kit
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set target_pct 53.0
-set tolerance_pct 3.0                   ;# the tree and repairs still add cells after placement
-set target_aspect 1.5
-set aspect_tolerance 0.02               ;# relative
+set target_aspect 1.5                   ;# of the core, inside the ring margin
+set tolerance 0.01                      ;# relative, for both
 
 # A die cut short at the east shows that the check catches a wrong outline (CHECK_FAULT=outline).
 if {$fault eq "outline"} {
@@ -32,10 +31,10 @@ figure die_area_mm2 [format %.3f [expr {$die_width * $die_height / 1e6}]]
 figure core_width_um [format %.2f $core_width]
 figure core_height_um [format %.2f $core_height]
 figure core_aspect [format %.3f [expr {$core_width / $core_height}]]
-set aspect [expr {$die_width / $die_height}]
-figure die_aspect [format %.3f $aspect]
-verdict [expr {abs($aspect / $target_aspect - 1) <= $aspect_tolerance}] \
-  "die [format %.1f $die_width] x [format %.1f $die_height] um, aspect [format %.3f $aspect] within [expr {100 * $aspect_tolerance}]% of $target_aspect"
+figure die_aspect [format %.3f [expr {$die_width / $die_height}]]
+set aspect [expr {$core_width / $core_height}]
+verdict [expr {abs($aspect / $target_aspect - 1) <= $tolerance}] \
+  "core [format %.1f $core_width] x [format %.1f $core_height] um, aspect [format %.3f $aspect] within [expr {100 * $tolerance}]% of $target_aspect"
 
 # The core is the outline fixed in the flow's settings, to within a row, with the margin all round.
 set row [um [[[lindex [$block getRows] 0] getSite] getHeight]]
@@ -66,6 +65,6 @@ set utilization [expr {100 * ($cells + $macros) / ($core_width * $core_height)}]
 figure cell_area_um2 [format %.0f $cells]
 figure macro_area_um2 [format %.0f $macros]
 figure utilization_pct [format %.2f $utilization]
-verdict [expr {abs($utilization - $target_pct) <= $tolerance_pct}] \
-  "placed utilization [format %.2f $utilization]% within $tolerance_pct points of $target_pct%"
+verdict [expr {abs($utilization / $target_pct - 1) <= $tolerance}] \
+  "placed utilization [format %.2f $utilization]% within [expr {100 * $tolerance}]% of $target_pct%"
 puts DONE

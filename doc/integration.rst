@@ -1,0 +1,410 @@
+GANDER-T1D chip integration
+===========================
+
+GANDER-T1D is delivered as one hard block, ``gander_t1d``, for the IHP SG13G2
+chip. It has three clocks of its own (clk, hclk, tck), one supply pair (VDD,
+VSS) entering on TopMetal1 at ten pins, and signal pins on Metal2 and Metal3 at
+the die edge. Everything from Metal1 to TopMetal1 inside the outline belongs to
+the block, and TopMetal2 belongs to the chip. The port protocols and registers
+are in :doc:`interface`, and the design behind the numbers here is in
+:doc:`plan`.
+
+Figures that come from a layout run are given in tables with the run that made
+them. Run 8 (:doc:`../runs/routed_pass`) is the first full pass from frozen RTL
+to GDS and sign-off. The outline changes in the next run, so every figure that
+rests on the run 8 outline will be replaced by the release run's figures.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into build/views from the final database, one
+OpenROAD session per corner, mode or view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - gander_t1d.gds
+     - layout, with the standard cells' and SRAMs' own layouts merged in
+   * - gander_t1d.lef
+     - abstract: size, pins with their layers, obstructions on Metal1 to TopMetal1
+   * - gander_t1d.v, gander_t1d_pg.v
+     - netlist without and with supply pins
+   * - gander_t1d_typ.lib, _slow.lib, _fast.lib
+     - timing models at typ_1p20V_25C, slow_1p08V_125C and fast_1p32V_m40C, in func mode
+   * - gander_t1d_typ.spef, _slow.spef, _fast.spef
+     - extracted parasitics; one extraction at nominal capacitance, with ``*C_UNIT`` 1, 1.12 and 0.88 PF
+   * - gander_t1d_func.sdc, _shift.sdc, _capture.sdc, _mbist.sdc, _jtag.sdc
+     - constraints per mode, with propagated clocks and the port budgets referred to their registers
+   * - gander_t1d_chains.txt
+     - scan chains, element by element (see :doc:`test`)
+   * - gander_t1d_bist.txt
+     - memory BIST per macro, generated from the RTL (see :doc:`test`)
+
+The timing models carry the clocks, case analysis and crossing exceptions of
+func mode. They leave out the port budgets and the driving cells and loads of
+the block's own constraints, so the chip applies its own.
+
+The flow checks the abstract as it writes it. Metal1 to TopMetal1 must each be
+obstructed over the whole outline, TopMetal2 and TopVia2 must be free, every
+pin must be on the layer it has in the database, and the supplies must be on
+TopMetal1. ``make views-fault`` shows that the check rejects an abstract with
+the TopMetal1 obstruction moved to TopMetal2.
+
+Outline
+-------
+
+The block is a rectangle of about 1.5 to 1, long east-west, with the core ring
+in a 60 um margin on every side. The core follows from the placed area at 53%
+utilization, as the plan's Floorplan section derives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - die um
+     - core um
+     - from
+   * - run 8
+     - 3036.0 x 2063.88
+     - 2916.0 x 1942.92
+     - run 8 database
+   * - next run
+     - about 3078.7 x 2090.3
+     - 2958.72 x 1969.38
+     - flow/setup.tcl, placed area of run 8 at 53%
+
+The origin is the lower-left corner of the die. The centre SRAM rows stand 3 um apart in the
+next run, so the rows no longer abut on the horizontal centre line.
+
+Pin map
+-------
+
+Signal pins are 0.2 um wide and reach 1 um into the die from its edge. The
+positions along an edge are set as fractions of the core, so they move with the
+outline. Pins of a group are evenly spaced in the listed order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, in order from south or west
+     - layer
+     - stretch, core fraction
+     - stretch in run 8, um
+   * - west
+     - clk, rst_n, tck, trst_n
+     - Metal3
+     - 0.02 to 0.05
+     - y 99.1 to 157.5
+   * - west
+     - cb_valid, cb_ready, cb_last, cb_data[0] to [31]
+     - Metal3
+     - 0.44 to 0.56
+     - y 915.2 to 1148.3
+   * - east
+     - cf_valid, cf_ready, cf_last, cf_data[0] to [63]
+     - Metal3
+     - 0.40 to 0.60
+     - y 837.5 to 1226.0
+   * - north
+     - hclk, hresetn, hsel, htrans, hwrite, hsize, haddr, hready, hwdata,
+       hrdata, hreadyout, hresp, irq
+     - Metal2
+     - east of the north SRAM row to 0.99
+     - x 2228.2 to 2946.7
+   * - south
+     - tms, tdi, tdo, tdo_en, test_mode, scan_en, scan_in[0] to [15],
+       scan_out[15] to [0]
+     - Metal2
+     - from 0.01, at 8.64 um
+     - x 88.8 to 408.5
+   * - north, south
+     - VDD, VSS
+     - TopMetal1
+     - fixed x, see Supply taps
+     -
+
+Buses are placed in index order (cb_data[0] nearest cb_last). Chain k has its
+scan_in and scan_out k pins from the two ends of the scan group, so the pair of
+chain 15 sits in the middle.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - pin
+     - drives
+   * - clk
+     - 8.695 ns (115 MHz)
+     - west edge, southwest corner
+     - loader, lanes, output unit, BIST, clk side of the registers
+   * - hclk
+     - 20 ns (50 MHz)
+     - north edge, west end of the AHB-Lite group
+     - AHB-Lite slave and its registers
+   * - tck
+     - 40 ns (25 MHz)
+     - west edge, southwest corner
+     - TAP
+
+The three clocks are asynchronous to each other in every mode but shift. The
+block needs no phase or frequency relation between them, and the chip must not
+assume one between the block's ports either: the stream ports belong to clk,
+the AHB-Lite ports and irq to hclk, and the TAP ports to tck. Every crossing
+inside the block is a two-flop synchronizer or data held under a synchronized
+handshake, and the constraints bound each crossing path by one clk period.
+The block was timed at the periods above only. In shift mode the tester
+drives clk and hclk from one 40 ns source, in phase, and holds tck low.
+
+The port budgets below count from the mean clock arrival at the block's
+registers, not from the clock pin. The chip must therefore clock the registers
+that face the block so that they see their edge at that mean arrival, which
+means balancing its own tree against the block's insertion delay below.
+
+.. list-table:: Clock arrival at the registers, measured from the block's clock pin
+   :header-rows: 1
+
+   * - clock
+     - arrival slow / typ / fast ns
+     - insertion / skew, slow, ns
+     - run
+   * - clk
+     - 2.408 / 1.573 / 1.100
+     - 2.585 / 0.405
+     - 8
+   * - hclk
+     - 0.581 / 0.379 / 0.264
+     - 0.618 / 0.072
+     - 8
+   * - tck
+     - 1.333 / 0.873 / 0.606
+     - 1.365 / 0.053
+     - 8
+
+Arrival is sign-off's figure per corner, insertion and skew are those of
+scripts/check_clock at the slow corner. The SRAM clock pins lead the clk
+register mean by 0.300 to 0.435 ns in run 8, by design (the plan's Clock tree
+section), and this lead stays inside the block.
+
+Port timing
+-----------
+
+Each budget is the time that the chip may use outside the block, counted from
+the mean clock arrival at the block's registers of the port's clock. Minimum
+delays are 0 ns, so any hold the chip's registers need is the chip's to add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func, capture, mbist, jtag
+     - shift
+   * - cb_valid, cb_last, cb_data, cf_ready (in)
+     - clk
+     - input delay 3.9 ns
+     - 16 ns against clk at 40 ns
+   * - cb_ready, cf_valid, cf_last, cf_data (out)
+     - clk
+     - output delay 3.5 ns
+     - 16 ns against clk at 40 ns
+   * - hsel, haddr, htrans, hwrite, hsize, hwdata, hready, hresetn (in)
+     - hclk
+     - input delay 11.0 ns
+     - 16 ns against hclk at 40 ns
+   * - hrdata, hreadyout, hresp, irq (out)
+     - hclk
+     - output delay 11.0 ns
+     - 16 ns against hclk at 40 ns
+   * - tms, tdi (in)
+     - tck
+     - input delay 16.0 ns, sampled on the rising edge
+     - 16 ns against clk at 40 ns, TAP idle
+   * - tdo, tdo_en (out)
+     - tck
+     - output delay 16.0 ns, changed on the falling edge
+     - 16 ns against clk at 40 ns
+   * - scan_in, scan_out
+     - shift clock
+     - not used (scan_en low gates them)
+     - 16 ns against clk at 40 ns
+   * - rst_n, trst_n
+     - none
+     - 8.695 ns to the first flop, no hold
+     - held high
+   * - test_mode, scan_en
+     - none
+     - constant 0
+     - constant 1, see Test controls
+
+Stream ports are registered next to their pins inside the block. The block's
+models assume a sg13g2_buf_4 driving each input and 20 fF on each output, with
+5% early and late derates. Setup uncertainty is 3% of each period and hold
+uncertainty 50 ps.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - assertion
+     - release
+   * - rst_n
+     - asynchronous, at any time
+     - at any time; the block's own synchronizer releases the clk domain
+   * - hresetn
+     - asynchronous
+     - synchronous to hclk, inside the 11 ns AHB-Lite input budget (timed as recovery)
+   * - trst_n
+     - asynchronous
+     - with tms held high, so that the TAP stays in Test-Logic-Reset at the next tck edge
+
+Each reset can be asserted and released alone. None of them depends on another
+or on a clock running, and what each one does to the other domains is given in
+the Resets section of :doc:`interface`. The system ties rst_n to the resets of
+the tier-2 parser and the dequantizer, and hresetn to the fabric master's
+reset. trst_n is the tester's or the chip TAP controller's.
+
+In test_mode the reset synchronizer passes rst_n straight through, so in
+capture rst_n behaves as a direct asynchronous reset under the tester's
+control.
+
+Test controls
+-------------
+
+test_mode and scan_en must both be 0 in functional use, with no glitch. They
+are constants in every timing mode, so their transitions are not timed: the
+chip's test controller changes them only with clk and hclk stopped. scan_in
+and scan_out pass AND gates with scan_en, so scan_out reads 0 and scan_in is
+ignored whenever scan_en is low. Every scan_in must still be driven, since an
+input may never float. tdo_en is the output enable for a tdo pad or a shared
+test data line.
+
+Supply taps
+-----------
+
+VDD and VSS each enter at five pins on TopMetal1, three on the north edge and
+two on the south edge. Each pin is a 16 x 10 um end of a vertical TopMetal1
+strap, flush with the die edge. Their x positions are set in die coordinates
+in flow/setup.tcl and stay put when the outline grows, and the floorplan stage
+stops if the grid has no strap under one of them. They are the supply sources
+of the block's drop analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - north edge, x of the pin centre, um
+     - south edge, x of the pin centre, um
+   * - VDD
+     - 525.00, 1545.00, 2505.00
+     - 765.00, 2265.00
+   * - VSS
+     - 555.00, 1575.00, 2535.00
+     - 795.00, 2295.00
+
+The chip connects each pin on TopMetal1 at the die edge, or from TopMetal2
+through TopVia2 onto the pin's own area. All ten pins must be connected.
+
+The current per tap is taken at 1.25 times the peak power, where the peak is
+the heavier of full-rate decoding and BIST on every macro at once, at 1.2 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power, decode workload, sign-off (typical)
+     - 161.9 mW
+     - 8
+   * - power, decode workload, scripts/check_ir
+     - 127.8 mW
+     - 8
+   * - power, BIST on every macro, scripts/check_ir
+     - 102.2 mW
+     - 8
+   * - 1.25 times the heavier (161.9 mW)
+     - 202.3 mW, 168.6 mA per rail
+     - 8
+   * - current per tap, even share of five
+     - 33.7 mA
+     - 8
+
+The split between the five taps of a rail follows the grid and was not
+computed, so a single tap can carry more than the even share. The chip should
+size each tap's connection for the whole rail current shared by the three
+north taps alone (56.2 mA each in run 8) until the split is reported.
+
+IR budget
+---------
+
+The block takes 2% of 1.2 V per rail (24 mV) as its share of the chip's static
+drop, from the tap pins to any cell, at 1.25 times the peak power. Sign-off
+holds the decode workload to 1.6% at its own power, which is the same limit.
+The chip's grid must hold its drop up to the taps within the rest of the chip
+budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - analysis
+     - worst drop
+     - run
+   * - sign-off, decode workload at 161.9 mW
+     - 5.87 mV, 0.49%
+     - 8
+   * - scripts/check_ir, decode at 1.25 times 127.8 mW
+     - 0.56% VDD, 0.59% VSS
+     - 8
+   * - scripts/check_ir, BIST on every macro at 1.25 times 102.2 mW
+     - 0.41% VDD, 0.48% VSS
+     - 8
+
+Both analyses treat the five taps of a rail as ideal sources at one voltage.
+
+Keep-outs and layers
+--------------------
+
+- No chip cell or wire may enter the outline on Metal1 to TopMetal1. The
+  abstract obstructs these layers over the whole die, pins included, so
+  every signal pin is reached from outside the outline on its own layer.
+- TopMetal2 is free over the whole block for the chip's power and signals.
+  TopVia2 may land on the block only on its supply pins.
+- The 60 um margin holds the block's 24 um core ring (Metal5 on the north and
+  south sides, TopMetal1 on the east and west sides), which is part of the
+  block and not a chip routing channel.
+- Signals of the block route on Metal2 to TopMetal1 and clocks on Metal3 to
+  TopMetal1. Nothing of the block lies on TopMetal2.
+
+What the neighbours must balance
+--------------------------------
+
+- The clocks of the registers facing the stream, AHB-Lite and TAP ports arrive
+  at the block's mean register arrival (Clocks above), since every port
+  budget counts from there.
+- The tier-2 parser and the dequantizer register their ends of the streams
+  and keep to the 3.9 ns and 3.5 ns budgets. The fabric keeps to 11 ns on
+  AHB-Lite.
+- The ten supply pins are fed at one voltage per rail. A difference between
+  taps adds to the block's own drop, which was analysed with equal taps.
+- Port hold is left to the chip, because the block's minimum budgets are 0 ns.
+
+Open points
+-----------
+
+- Run 8 is not signed off. Setup at the slow corner misses by 0.945 ns in
+  func, capture, mbist and jtag, and shift misses hold by 1.409 ns (slow) and
+  on hrdata by 1.352 ns. The electrical check failed as well.
+- DRC of run 8 read the SRAMs as black boxes and did not check density.
+- The per-tap current split has not been computed from the grid solution.
+- The figures of this note rest on run 8 and its outline, and the release run
+  replaces them.

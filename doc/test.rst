@@ -1,0 +1,513 @@
+GANDER-T1D test
+===============
+
+GANDER-T1D is tested in two ways. Every flip-flop of the clk and hclk domains
+sits on one of 16 scan chains, which the tester loads and unloads through
+dedicated ports on the south edge. The ten SRAM macros are tested by their own
+memory BIST controllers, which the tester starts and reads through the IEEE
+1149.1 TAP, and the system through AHB-Lite. The TAP itself is off the chains.
+
+Two generated files from ``make views`` go with this note:
+
+- build/views/gander_t1d_chains.txt lists every chain element by element, from
+  scan_in to scan_out, with its clock and place.
+- build/views/gander_t1d_bist.txt describes each macro's BIST, from the RTL
+  parameters and the register map, with run lengths from a simulation of the
+  controller.
+
+Scan
+----
+
+.. list-table:: Test ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - use
+   * - test_mode
+     - in
+     - 1 for shift and capture, 0 otherwise
+   * - scan_en
+     - in
+     - 1 to shift, 0 to capture
+   * - scan_in[15:0]
+     - in
+     - chain k starts at scan_in[k]
+   * - scan_out[15:0]
+     - out
+     - chain k ends at scan_out[k]
+   * - clk, hclk
+     - in
+     - shift clock, both from one tester source
+   * - tck
+     - in
+     - held low in shift and capture
+
+Each chain is made of mux-D scan flip-flops (sg13g2_sdfrbpq and sg13g2_sdfrbp)
+with scan_en on their scan enable. scan_in and scan_out pass AND gates with
+scan_en, so scan_out reads 0 whenever scan_en is low. The first bit shifted in
+leaves scan_out after as many shift cycles as the chain has flip-flops, and no
+chain inverts.
+
+Chains are stitched after placement, so their order and lengths change with
+every layout run. The table is that of run 8.
+
+.. list-table:: Chains of run 8, scan_in[k] to scan_out[k]
+   :header-rows: 1
+
+   * - chain
+     - flip-flops
+     - lockup latches
+     - first element (next to scan_in)
+     - last element (next to scan_out)
+   * - 0
+     - 992
+     - 2
+     - ``u_rst_sync.released$_DFF_PN0_``
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[8\]$_DFFE_PN0P_``
+   * - 1
+     - 992
+     - 0
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.tail_byte\[0\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[1\]$_DFFE_PN0P_``
+   * - 2
+     - 992
+     - 0
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.tail_byte\[3\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[25\]$_DFFE_PN0P_``
+   * - 3
+     - 992
+     - 0
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.tail_byte\[5\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[33\]$_DFFE_PN0P_``
+   * - 4
+     - 992
+     - 0
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.tail_byte\[1\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[40\]$_DFFE_PN0P_``
+   * - 5
+     - 991
+     - 0
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.tail_byte\[6\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[49\]$_DFFE_PN0P_``
+   * - 6
+     - 991
+     - 0
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.tail_byte\[2\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[59\]$_DFFE_PN0P_``
+   * - 7
+     - 991
+     - 0
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.tail_marker$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[17\]$_DFFE_PN0P_``
+   * - 8
+     - 991
+     - 0
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.tail_byte\[7\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[41\]$_DFFE_PN0P_``
+   * - 9
+     - 991
+     - 0
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.byte_count\[1\]$_DFF_PN0_``
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[3\]$_DFFE_PN0P_``
+   * - 10
+     - 991
+     - 0
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.read_pointer\[2\]$_DFF_PN0_``
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[35\]$_DFFE_PN0P_``
+   * - 11
+     - 991
+     - 0
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.read_pointer\[1\]$_DFF_PN0_``
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[9\]$_DFFE_PN0P_``
+   * - 12
+     - 991
+     - 0
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending\[3\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[18\]$_DFFE_PN0P_``
+   * - 13
+     - 991
+     - 0
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.read_pointer\[0\]$_DFF_PN0_``
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[51\]$_DFFE_PN0P_``
+   * - 14
+     - 991
+     - 0
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending\[5\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[19\]$_DFFE_PN0P_``
+   * - 15
+     - 991
+     - 0
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[43\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[11\]$_DFFE_PN0P_``
+
+The names are those of the netlist, with the brackets escaped as in the chain
+description. In run 8 the chains hold 15,861 flip-flops, the longest hop
+between two elements is 231.4 um and the lengths spread by 0.10%.
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+In run 8 the 92 hclk flip-flops form one block inside chain 0, between two lockup
+latches (sg13g2_dllrq_1, transparent while its clock is low). Each latch is
+clocked by the domain of the flip-flop before it, so the bit it passes on is
+held through the next rising edge. No other chain changes clock domain.
+
+.. list-table:: Lockup latches of run 8
+   :header-rows: 1
+
+   * - latch
+     - chain element
+     - from
+     - to
+   * - ``scan_lockup_0_1``
+     - 434
+     - clk
+     - hclk
+   * - ``scan_lockup_0_2``
+     - 527
+     - hclk
+     - clk
+
+Flops off the chains
+~~~~~~~~~~~~~~~~~~~~
+
+- The 107 flip-flops of the TAP, on tck. The TAP is the access path to the
+  BIST and must keep its state while the chains shift, so tck is held low in
+  shift and capture. The TAP is tested through its own instructions in jtag
+  mode (IDCODE, BYPASS, BIST_START and BIST_STATUS).
+- The SRAM macros. Their outputs are registered in their wrappers, and those
+  registers are on the chains. The macros are tested by BIST.
+
+Shift
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - shift
+     - capture
+   * - test_mode
+     - 1
+     - 1
+   * - scan_en
+     - 1
+     - 0
+   * - clk, hclk
+     - one 25 MHz tester clock (40 ns), in phase
+     - functional periods, 8.695 ns and 20 ns
+   * - tck
+     - 0
+     - 0
+   * - rst_n, hresetn, trst_n
+     - 1
+     - 1, or pulsed by the tester as resets
+   * - scan_in, other inputs
+     - driven and strobed at 40% of the period (16 ns)
+     - held
+
+In shift every clock gate is forced open by scan_en, so every flip-flop sees
+the shift clock. Shift timing is checked in the shift mode of sign-off, with
+the lockup latches covering the clk to hclk hops.
+
+Capture
+~~~~~~~
+
+1. With test_mode at 1 and scan_en at 1, shift the load in for 992 cycles,
+   the length of the longest chain. Shorter chains take leading filler bits.
+2. Stop clk and hclk low, set scan_en to 0 and let it settle. scan_en is a
+   constant in every timing mode, so its change is not timed and must happen
+   with the clocks stopped.
+3. Apply the capture pulses at the functional periods. In test_mode the reset
+   synchronizer passes rst_n straight through, so rst_n, hresetn and trst_n
+   act as direct resets under the tester's control.
+4. Stop the clocks, set scan_en to 1, and shift the response out while the
+   next load shifts in.
+
+clk and hclk are asynchronous in capture timing, and paths between them are
+bounded only by one clk period. A capture that pulses both clocks must
+therefore mask the flip-flops that receive a crossing, or pulse one domain per
+capture.
+
+Memory BIST
+-----------
+
+Each macro has its own controller, driving the macro's BIST inputs, with its
+own start, done and fail bits. Macro m is in lane m/5, and within the lane
+m mod 5 selects seg_sp, seg_mr, seg_cu, state or bitplane. The instance paths
+are those of the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instance
+     - master
+     - words x bits
+     - test
+   * - 0, 5
+     - ``g_lane[0|1].u_lane.u_seg_sp.u_mem``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 256 x 32
+     - March C- twice, port B
+   * - 1, 6
+     - ``g_lane[0|1].u_lane.u_seg_mr.u_mem``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 256 x 32
+     - March C- twice, port B
+   * - 2, 7
+     - ``g_lane[0|1].u_lane.u_seg_cu.u_mem``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 256 x 32
+     - March C- twice, port B
+   * - 3, 8
+     - ``g_lane[0|1].u_lane.u_state.u_mem``
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - 256 x 16
+     - March C- twice, port B
+   * - 4, 9
+     - ``g_lane[0|1].u_lane.u_bitplane.u_mem``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 512 x 64
+     - March C- twice, mask test
+
+Algorithm
+~~~~~~~~~
+
+A run does one operation per clk cycle, with reads compared after the
+wrapper's output register. Data and mask of the BIST port are driven from one
+net for the even bits and one for the odd bits. "0" is the background and "1"
+its complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - macros
+     - background ("0")
+     - elements
+   * - solid
+     - all
+     - all bits 0
+     - up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); down(r0)
+   * - alternating
+     - all
+     - even bits 0, odd bits 1 (0xAAAA...)
+     - up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); down(r0)
+   * - mask
+     - bit-plane
+     - all bits 0
+     - up(w0); up(w1 with only the even mask bits, r 0x5555...);
+       up(w1 with only the odd mask bits, r1)
+   * - port B
+     - two-port
+     - 0xAAAA..., as the alternating phase left it
+     - up(rB0); up(w1); up(rB1)
+
+In the port B phase the reads go through port B's BIST inputs and the write
+through port A's, so that every bit of port B is read as 0 and as 1. A mask bit
+stuck on or off makes a mask test read wrong. A run overwrites the whole
+macro, and the lane's rings and state link restart empty after it.
+
+.. list-table:: Run length with the lane idle, from gander_t1d_bist.txt
+   :header-rows: 1
+
+   * - macros
+     - operations
+     - clk cycles of BUSY
+     - us at 115 MHz
+   * - 256-word, two-port (0 to 3, 5 to 8)
+     - 23 x 256 = 5,888
+     - 5,897
+     - 51.27
+   * - 512-word, single-port (4, 9)
+     - 25 x 512 = 12,800
+     - 12,809
+     - 111.37
+
+BUSY is high for the operations and nine cycles of entry, exit and the wait
+for the lane. A start takes the macro's lane out of the loader's rotation, and
+the run begins only when the lane has no code-block in decoding or readout, so
+on a busy lane BUSY lasts longer by that wait. All ten controllers can run at
+once.
+
+Start and status over AHB-Lite
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - access
+     - bit m
+   * - 0x020
+     - BIST_START
+     - WO
+     - 1 starts macro m
+   * - 0x024
+     - BIST_DONE
+     - RO
+     - the last run of macro m has ended
+   * - 0x028
+     - BIST_FAIL
+     - RO
+     - the last run of macro m found a miscompare
+   * - 0x02C
+     - BIST_BUSY
+     - RO
+     - a run of macro m is pending or running
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - bit 1 BIST_DONE, set when any macro's run ends; bit 8 CORE_RESET
+   * - 0x004
+     - IRQ_EN
+     - RW
+     - bit 1 raises irq on STATUS.BIST_DONE
+
+Registers 0x020 to 0x02C live in the clk domain. Each access waits four to
+six hclk cycles with hreadyout low, and ends with ERROR if the clk domain is
+in reset. A start sets BUSY and clears DONE and FAIL of that macro. The end
+sets DONE, sets FAIL on a miscompare and clears BUSY. To test every macro:
+
+1. Write 0x000003FF to 0x020.
+2. Poll 0x02C until it reads 0, or enable irq with 0x2 in 0x004 and wait
+   for STATUS.BIST_DONE. STATUS.BIST_DONE is set at the first run to end, so
+   BIST_BUSY still decides when all have ended.
+3. Read 0x024, which must be 0x000003FF, and 0x028, where each set bit is a
+   failing macro.
+4. Write 0x2 to 0x008 to clear STATUS.BIST_DONE.
+
+Start and status over the TAP
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - IDCODE
+     - 0b0001, after reset
+     - 32 bits, 0x0A7D1001
+   * - BIST_START
+     - 0b1000
+     - 10 bits, bit m starts macro m at Update-DR; Capture-DR loads 0
+   * - BIST_STATUS
+     - 0b1001
+     - 32 bits, see below
+   * - BYPASS
+     - 0b1111 and every other code
+     - 1 bit
+
+.. list-table:: BIST_STATUS, loaded at Capture-DR
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 9:0
+     - DONE of macros 9 to 0
+   * - 19:10
+     - FAIL of macros 9 to 0
+   * - 29:20
+     - BUSY of macros 9 to 0
+   * - 30
+     - CORE_RESET, 1 while the clk domain is in reset
+   * - 31
+     - REFUSED, a start was lost to rst_n
+
+Data and instructions shift in and out least significant bit first. tdi and
+tms are sampled on the rising edge of tck, and tdo changes on the falling
+edge, so the bit seen at the rising edge of shift step i is bit i of the
+register. The status is a snapshot that the clk domain sends to the TAP
+continuously, a few tck cycles old when captured.
+
+The sequence below starts macros 5 and 6 from Run-Test/Idle, with one tms
+value per rising edge of tck.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edges
+     - tms
+     - tdi
+     - state reached
+   * - 1, 2
+     - 1, 1
+     - x
+     - Select-DR-Scan, Select-IR-Scan
+   * - 3, 4
+     - 0, 0
+     - x
+     - Capture-IR, Shift-IR
+   * - 5 to 8
+     - 0, 0, 0, 1
+     - 0, 0, 0, 1 (0b1000); tdo gives 1, 0, 0, 0
+     - Shift-IR, then Exit1-IR
+   * - 9, 10
+     - 1, 0
+     - x
+     - Update-IR, Run-Test/Idle; BIST_START is the instruction
+   * - 11 to 13
+     - 1, 0, 0
+     - x
+     - Select-DR-Scan, Capture-DR, Shift-DR
+   * - 14 to 23
+     - 0 (nine times), then 1
+     - 0, 0, 0, 0, 0, 1, 1, 0, 0, 0 (0x060)
+     - Shift-DR, then Exit1-DR
+   * - 24, 25
+     - 1, 0
+     - x
+     - Update-DR, where the starts are sent; Run-Test/Idle
+
+Reading the status is the same with code 0b1001 (tdi 1, 0, 0, 1) and a 32-bit
+data scan. After reset and with no other run, it reads 0x06000000 while
+macros 5 and 6 run, and 0x00000060 once both have passed.
+
+Both at once
+~~~~~~~~~~~~
+
+A start that reaches a macro while its run is pending or running is merged
+with it. When AHB-Lite and the TAP start the same macro together, or one of
+them starts it twice, there is one run and both see its DONE and FAIL. A start
+after the end begins a new run. A TAP start that the clk domain cannot take
+because rst_n is asserted is lost and sets REFUSED, which the next accepted
+BIST_START update clears. An AHB-Lite start in that case ends with ERROR and
+has no effect.
+
+Results on the final netlist
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - netlist
+     - result
+     - run
+   * - scripts/sim_scan_shift, shift through all 16 chains
+     - run 8 final netlist
+     - 31,771 bits in 2,976 cycles, none wrong
+     - 8
+   * - scripts/check_chains, chains read back from the database
+     - run 8 final database
+     - 16 chains of 991 and 992, 2 lockup latches, no flip-flop left out
+     - 8
+   * - scripts/sim_bist, BIST of every macro from AHB-Lite and the TAP
+     - final netlist
+     - not yet run
+     -
+   * - scripts/write_bist_description, controller alone against a
+       behavioural memory
+     - RTL (rtl/mbist.sv)
+     - run lengths above; stuck-at cells, stuck port B outputs and an
+       ignored write mask all set FAIL
+     - RTL as of the views run
+
+Shift-mode hold is open. Sign-off of run 8 misses hold in shift mode by
+1.409 ns at the slow corner (0.741 ns fast) and on the hrdata outputs by
+1.352 ns. The BIST description's run lengths come from the controller alone,
+and the BIST simulation of the final netlist has not been run.
