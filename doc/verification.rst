@@ -28,14 +28,75 @@ Unit testbenches
        stalls) and each engine against the model's pass traces on random
        blocks of every size and orientation, truncated ones included
    * - ``tests/unit/lane/run.sh``
-     - BIST on good and faulty macro models (bridged bits, a stuck mask bit, a
-       port-B fault), the segment reader, the state link and the lane
-       controller against the model, and a whole lane on model code-blocks with
-       BIST in mid-traffic; nine fault-injected cases that must fail
+     - BIST on good and faulty macro models (bridged bits, a stuck mask bit,
+       port-B read bits stuck at either value) with the exact run length, the
+       segment reader, the state link and the lane controller against the
+       model, and a whole lane on model code-blocks with BIST in mid-traffic
+       and BIST starts around a code-block start; ten fault-injected cases
+       that must fail
    * - ``tests/unit/top/run``
      - the registers in two- and four-state simulation, BIST completions
-       close together, the TAP after trst_n, every bad code-block class in the loader, the lane choice against a
-       model of the rule, the output unit, and the top with the real lanes
+       close together, the TAP after trst_n, every bad code-block class in the
+       loader, the lane choice against a model of the rule (rotation flags
+       changing in every cycle included), the output unit, and the top with
+       the real lanes
+
+Lane availability and the port-B BIST step
+------------------------------------------
+
+Two RTL changes followed the RTL freeze (commit 9d3a2f3), for rows S7 and
+S10 of :doc:`design_review`.
+
+The loader now registers the lanes' in_rotation flags, so it can start a
+code-block on a lane in the cycle after that lane took a BIST start. The lane
+holds its controllers in S_WAIT for that cycle through rotation_left. The
+lane testbench registers the rotation flag in its loader model in the same
+way. With ``+bist_offset`` it holds its loader until the lane is empty, starts
+one code-block at a set cycle and gives a BIST start on all five macros one
+cycle before, in the same cycle or one cycle after. The assertion
+``bist_after_loader`` fires if any controller is past S_WAIT while
+loader_active or blk_valid is high, and the beats of every code-block are
+compared with the model. ``tb_loader`` checks every lane choice against a
+model that uses the rotation flags of the previous cycle, while the flags
+change at random in every cycle over 80 code-blocks.
+
+The port-B step now reads the alternating background, writes its complement
+through port A and reads again through port B. ``tb_mbist`` places a stuck
+bit in the port-B read data of both two-port macros and checks the run length
+of every macro in cycles.
+
+We ran the new tests against the files of commit 9d3a2f3, copied into a build
+folder, with the rest of the RTL current:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - current RTL
+     - file of commit 9d3a2f3
+   * - lane_model, BIST start one cycle before the code-block start
+     - pass
+     - lane.sv: bist_after_loader fails, all five controllers past S_WAIT
+       with blk_valid high
+   * - lane_model, BIST start in the same cycle and one cycle after
+     - pass
+     - lane.sv: pass
+   * - tb_loader, rotation flags changing in every cycle
+     - pass, 32 code-blocks given to a lane in the cycle that it left the
+       rotation
+     - loader.sv: 54 failed checks, lane choices that differ from the model
+       and no code-block given to a lane in the cycle that it left
+   * - tb_mbist, port-B read bit 9 stuck at 1
+     - fail reported on both two-port macros
+     - mbist.sv: no fail reported
+   * - tb_mbist, port-B read bit 2 stuck at 0
+     - fail reported on both two-port macros
+     - mbist.sv: no fail reported
+   * - tb_mbist, run length of a 256-word two-port macro
+     - 5,896 cycles
+     - mbist.sv: 5,384 cycles, check fails
+
+The timing of the registered flag has not been checked in a layout run yet.
 
 BIST completions close together
 -------------------------------
@@ -104,9 +165,74 @@ the commit that added this file.
 Surviving mutants
 -----------------
 
-Six mutants of the fixed draw survive. Two earlier survivors were answered
-with new vectors (an early cb_last one word short, and one-column LL
-code-blocks). We argue that the rest change no output:
+The same six mutants of the fixed draw survive in
+``signoff run signoff/gander_t1d.toml --only lock,design,bench,mutants``,
+run on the RTL with the three-element port-B BIST step. The mutants check
+meets both of its bars. Two earlier survivors were answered with new vectors
+(an early cb_last one word short, and one-column LL code-blocks).
+
+Three of the survivors need a view inside the design, which the top-level
+testbench cannot have. The design check refuses a ``dut.`` reference or a
+``bind`` in the bench, and mutants and gate-level runs simulate a flat
+netlist in which the RTL hierarchy does not exist. A faulty macro, a gated
+BIST clock and the handoff counter of ``state_link`` are therefore out of
+its reach, and the bench already has the twelve runs that the sign-off
+allows. We answered these mutants at unit level instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - effect
+     - answer
+   * - ``mbist.sv``, ``state == S_RUN`` inverted where the BIST address,
+       data and mask registers load
+     - the registers keep address 0, data 0 and mask 1 through the whole
+       run, so every read expects 0 from address 0 and a good macro passes
+     - caught by ``tb_mbist`` with a faulty macro, not by the top-level
+       testbench
+   * - ``clock_gate.sv``, a BIST controller's gate enable stuck at 1
+     - the controller is clocked while idle
+     - proved to change only port A's BIST write and read enables while the
+       macro takes no BIST access
+   * - ``sp_engine.sv``, ``!out_full`` stuck at 1 in SP1's drain test
+     - the job ends while its last output word may still wait in the output
+       register
+     - open, neither caught nor proved
+
+For the BIST mutant we applied the inversion to a copy of ``mbist.sv`` and
+built ``tb_mbist`` with the ``mbist_port_b`` fault of
+``tests/unit/lane/run.sh`` (ring macro, port-B read data bit 3 forced to 0
+at the output register). The ring macro then ends without fail while a fail
+is expected, and the run fails with 2 errors. Without the mutant the same
+build passes. The mutant also fails the good-macro run of ``tb_mbist``, with
+1 error. A stuck-at-0 bit is the fault to use here, because the mutated
+controller expects 0 from every read and would still report a bit stuck at 1.
+
+For the clock gate, ``tb/formal/bist_gate_idle.sby`` proves on the ring
+controller (32 bits, 256 words, two ports) that, from reset, a clock edge
+taken while busy and start are both low changes none of its registers except
+``bist_wen_a`` and ``bist_ren_a``, and that ``bist_men_a`` and ``bist_men_b``
+are low whenever busy is low. The lane's latch gate passes an edge exactly
+when busy or start was high in the low phase before it, and both come from
+clk-domain registers. The extra edges of the mutant therefore change only
+BIST_WEN and BIST_REN at the macro while BIST_MEN is low, and both are
+loaded again from the same state at the next start. This is the class of
+change on a RAM's idle pins that the sign-off sets aside, which its own
+analysis did not finish on the full design. The ``prove`` task (abc pdr)
+passes in 0.43 s. The ``open_gate`` task counts the start edge as closed as
+well and fails at step 3, as it must. The state and bit-plane controllers
+are other configurations of ``mbist`` and were not proved.
+
+For SP1's drain test we have an argument but no proof. The early
+``job_done`` only moves ``running[3]`` in ``lane_ctrl``, which feeds nothing
+but ``idle``. ``idle`` also needs both halves free, and a half is freed only
+after its coefficients leave, which cannot happen while SP1 still holds a
+word for MR1. A proof on ``sp_engine`` alone cannot settle this, because
+``job_done`` is an output of the unit and does change, and a proof on the
+lane was not attempted.
+
+The other three rest on reading the RTL, not on a proof:
 
 - ``mq_decoder.sv``, ``renormalise`` stuck at 1 in the decision mux. Without
   renormalization the MPS path was taken with ``use_lps`` low, so both arms of
@@ -115,18 +241,76 @@ code-blocks). We argue that the rest change no output:
   one-column block the right tap then comes from the held register instead of
   the centre word's row 3. MR never changes significance, so both hold the same
   bits during an MR pass. The same mutant in SP or CU would show.
-- ``clock_gate.sv``, a BIST controller's gate enable stuck at 1. The clock then
-  runs while the controller is idle, which costs power only.
 - ``loader.sv``, ``cur_lane`` not reset. The first lane after reset differs,
   but code-blocks still leave in arrival order with the same data.
-- ``sp_engine.sv``, ``!out_full`` stuck at 1 in the drain test. The job then
-  ends while its last output word may still wait in the output register. Only
-  CU's job ends are counted by the lane, so we expect no output change, but we
-  have not proved it.
-- ``mbist.sv``, the state test inverted where the BIST address, data and mask
-  registers load. The run then works on stale values. The top-level
-  testbench sees only good macros, where such a run still passes, so this
-  mutant is a blind spot of the testbench, not an equivalent one. The lane's
-  unit testbench covers the BIST compare with faulty macro models.
 
-The first four rest on reading the RTL, not on a proof.
+BIST on the final netlist
+-------------------------
+
+``scripts/sim_bist`` writes the netlist of a database (``build/route/6_final.odb``
+unless another is given) and simulates it in Verilator with the PDK's SRAM
+models and zero-delay cell models from the typical Liberty. Its testbench,
+``scripts/bist_tb.sv``, applies the resets as :doc:`interface` (Resets)
+describes, holds test_mode and scan_en at 0 and drives clk at 8.695 ns, hclk
+at 20 ns and tck at 40 ns. Each macro's BIST is started once by a write to
+BIST_START and once by the TAP instruction BIST_START, one macro at a time.
+BUSY is then polled, and DONE and FAIL are read through the interface that
+gave the start.
+
+At the pins of each macro the testbench counts the clk cycles with BIST_EN
+high, which we report as the run length (``FIGURE bist_cycles_<macro>``), and
+the BIST accesses to every address. A run passes when:
+
+- BUSY shows exactly the started macro after the start, and clears later
+- DONE is set and FAIL is clear
+- every address sees the same number of accesses, and every address of a
+  two-port macro is read through port B
+- BIST_EN is low again at the end
+- the TAP start gives the same run length as the AHB-Lite start
+
+The run length is reported but not compared with a fixed figure, because the
+port-B step grew after the database below was built. In every run we made,
+the length was the access count plus five cycles. With the three-element
+port-B step a two-port macro should therefore take 23 x 256 + 5 = 5,893
+cycles, which has not been run yet.
+
+CHECK_FAULT=stuck forces A_DOUT bit 5 of macro 7 (lane1_seg_cu) to 0, and the
+check must then fail. CHECK_FAULT=stuck_b forces B_DOUT bit 5 of macro 1
+(lane0_seg_mr) to 1. Only a port-B read of the complemented background finds
+that fault, so it stays out of OWN_FAULTS until a database of the current RTL
+exists.
+
+The table gives the runs of ``scripts/sim_bist build/route/6_final.odb`` on
+the final database of the previous RTL, whose port-B step is one read of the
+alternating background.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - exit
+     - result
+   * - clean
+     - 0
+     - 20 of 20 runs pass. Two-port macros 5,381 cycles (5,376 accesses, 21
+       per address), bit-plane macros 12,805 cycles (12,800 accesses, 25 per
+       address)
+   * - CHECK_FAULT=stuck
+     - 1
+     - macro 7 reports FAIL from AHB-Lite and from the TAP, the other 18
+       runs pass
+   * - CHECK_FAULT=stuck_b
+     - 0
+     - no macro reports FAIL, the known miss of the previous port-B step
+
+Each run took 224 to 328 s of wall time, most of it in the Verilator build.
+The simulation covers 142,254 clk cycles in 5 to 24 s.
+
+The check has these limits:
+
+- zero-delay cells and behavioural SRAM models, so no timing is checked
+- one macro runs at a time, and the run of all ten together is left to
+  ``bist_all`` of the top-level testbench on the RTL
+- faults are placed only at the macros' data outputs
+- the macro instance names are written into the testbench, so a renamed
+  instance stops the Verilator build and fails the check
