@@ -34,6 +34,16 @@ Unit testbenches
        model, and a whole lane on model code-blocks with BIST in mid-traffic
        and BIST starts around a code-block start; ten fault-injected cases
        that must fail
+   * - ``tests/unit/lane/run.sh lane_workload``
+     - a whole lane on all 46 workload code-blocks (counts checked against
+       ``tests/cases/workload.meta.hex``), with the handoff wait of the five
+       handoff FIFOs probed from the testbench. A wait runs from the first
+       cycle in which the upstream engine offers a word, or the FIFO holds
+       one, while the downstream engine sees none. Case lane_workload (seed 1,
+       ``build/lane/unit/lane_workload/sim.34.log``) gave a longest wait of
+       1 cycle over 134703 cycles and 223232 handoffs. The run fails if a
+       link sees no handoff, which case lane_workload_dead_probe shows with
+       the probe on a FIFO that is never written
    * - ``tests/unit/top/run``
      - the registers in two- and four-state simulation, BIST completions
        close together, the TAP after trst_n, every bad code-block class in the
@@ -303,7 +313,7 @@ alternating background.
      - 0
      - no macro reports FAIL, the known miss of the previous port-B step
 
-Each run took 224 to 328 s of wall time, most of it in the Verilator build.
+Each run took 196 to 328 s of wall time, most of it in the Verilator build.
 The simulation covers 142,254 clk cycles in 5 to 24 s.
 
 The check has these limits:

@@ -1450,13 +1450,13 @@ module gander_t1d_tb;
           $sformatf("%0d words were taken while both lanes were out of rotation", taken_while_busy));
 
     // A March operation takes a cycle of the one BIST port, so a run lasts at
-    // least 21 N cycles on a two-port macro and 25 N on the bit-plane, less
+    // least 23 N cycles on a two-port macro and 25 N on the bit-plane, less
     // the start hand-off that the start time here already counts. The upper
     // bound is one and a half times 10,800 and 21,000 cycles.
     $display("BIST cycles per macro: %0d %0d %0d %0d %0d, %0d %0d %0d %0d %0d", cleared[0], cleared[1], cleared[2],
              cleared[3], cleared[4], cleared[5], cleared[6], cleared[7], cleared[8], cleared[9]);
     for (int m = 0; m < 10; m++) begin
-      shortest = (m % 5 == 4) ? 25 * 512 * 95 / 100 : 21 * 256 * 95 / 100;
+      shortest = (m % 5 == 4) ? 25 * 512 * 95 / 100 : 23 * 256 * 95 / 100;
       longest = (m % 5 == 4) ? 31500 : 16200;
       check(cleared[m] >= shortest && cleared[m] <= longest,
             $sformatf("BIST of macro %0d took %0d cycles", m, cleared[m]));

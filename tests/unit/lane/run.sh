@@ -220,6 +220,33 @@ check lane_model pass +cases=$LANE_CASES +verilator+seed+3 +bist_cycle=3000 +bis
 check lane_model pass +cases=$LANE_CASES +verilator+seed+4 +bist_cycle=3000 +bist_offset=0
 check lane_model pass +cases=$LANE_CASES +verilator+seed+5 +bist_cycle=3000 +bist_offset=1
 
+# Every workload code-block in one run, with the longest wait on the five handoff FIFOs.
+WORKLOAD_CASES=$BUILD/lane_workload_cases.txt
+if [ -z "$ONLY" ] || [[ lane_workload == $ONLY* ]] || [[ $ONLY == lane_workload* ]]; then
+  python3 $BENCH/lane_cases.py $WORKLOAD_CASES --all-workload || { echo "FAIL lane workload cases"; exit 1; }
+fi
+run lane_workload tb_lane "$STDCELL_MODELS" pass "+cases=$WORKLOAD_CASES +verilator+seed+1" $LANE
+if [ -z "$ONLY" ] || [[ lane_workload == $ONLY* ]]; then
+  figure=$(grep -h -e "^FIGURE handoff_wait_max_cycles [0-9]" -e "^handoff probe: [0-9]" \
+    $BUILD/lane_workload/sim.*.log 2>/dev/null || true)
+  if [ $(echo "$figure" | grep -c .) -eq 2 ]; then
+    echo "$figure"
+  else
+    echo "FAIL lane_workload: no handoff figure in its log"
+    failures=$((failures + 1))
+  fi
+fi
+
+# With the probe on a FIFO that is never written, the run must fail for want of a handoff.
+run lane_workload_dead_probe tb_lane "$STDCELL_MODELS +define+HANDOFF_PROBE_DEAD" fail \
+  "+cases=$WORKLOAD_CASES +verilator+seed+1" $LANE
+if [ -z "$ONLY" ] || [[ lane_workload_dead_probe == $ONLY* ]]; then
+  if ! grep -q "^ERROR no handoff seen on any link" $BUILD/lane_workload_dead_probe/sim.*.log 2>/dev/null; then
+    echo "FAIL lane_workload_dead_probe: the run did not fail for want of a handoff"
+    failures=$((failures + 1))
+  fi
+fi
+
 # Without the registered rotation flag in the lane's idle check, a BIST starts under that block.
 inject lane_bist_early lane.sv "rotation_left <= !in_rotation;" "rotation_left <= 1'b1;"
 run lane_bist_early tb_lane "$STDCELL_MODELS" assert "+cases=$LANE_CASES +verilator+seed+3 +bist_cycle=3000 +bist_offset=-1" $LANE

@@ -98,15 +98,31 @@ module tb_lane;
       symbols_total += symbols;
       for (int k = 0; k < block_passes[b]; k++) begin
         fields = $fscanf(fd, "%d", segment_len[b][k]);
+        if (fields != 1) begin
+          $display("FAIL tb_lane: bad segment length in %s", path);
+          $finish;
+        end
       end
       for (int k = 0; k < block_passes[b]; k++) begin
         segment_offset[b][k] = word_count;
         for (int i = 0; i < segment_len[b][k]; i++) begin
+          if (word_count == MAX_WORDS) begin
+            $display("FAIL tb_lane: more than %0d words in %s", MAX_WORDS, path);
+            $finish;
+          end
           fields = $fscanf(fd, "%h", words[word_count]);
+          if (fields != 1) begin
+            $display("FAIL tb_lane: bad segment word in %s", path);
+            $finish;
+          end
           word_count++;
         end
       end
       for (int i = 0; i < beats; i++) begin
+        if (expected_count == MAX_BEATS) begin
+          $display("FAIL tb_lane: more than %0d beats in %s", MAX_BEATS, path);
+          $finish;
+        end
         fields = $fscanf(fd, "%d %h", last, data);
         if (fields != 2) begin
           $display("FAIL tb_lane: bad beat line in %s", path);
@@ -261,6 +277,94 @@ module tb_lane;
     !(bist_running != '0 && (loader_active || blk_valid)))
     else $error("BIST running (%b) with loader_active %b blk_valid %b", bist_running, loader_active, blk_valid);
 
+  // HANDOFF WAIT
+  // A wait on a handoff FIFO runs from the first cycle in which the upstream engine offers a word,
+  // or the FIFO holds one, while the downstream engine sees none, up to the cycle before it sees
+  // one. The words held are counted at the FIFO ports. The longest wait is taken in every cycle, so
+  // a wait that ends without a handoff, or is still open at the end, counts for the cycles it lasted.
+  localparam int LINKS = 5;
+
+  logic [LINKS-1:0] link_offered;
+  logic [LINKS-1:0] link_pushed;
+  logic [LINKS-1:0] link_visible;
+  logic [LINKS-1:0] link_taken;
+
+`ifdef HANDOFF_PROBE_DEAD
+  // A FIFO that is never written, so that the run must fail for want of a handoff.
+  logic        dead_ready;
+  logic        dead_valid;
+  logic [19:0] dead_data;
+
+  sync_fifo #(.WIDTH (20), .DEPTH (8)) u_dead_link (
+    .clk (clk), .rst_n (rst_n), .in_valid (1'b0), .in_ready (dead_ready), .in_data ('0),
+    .out_valid (dead_valid), .out_ready (1'b1), .out_data (dead_data)
+  );
+`endif
+
+  for (genvar e = 0; e < LINKS; e++) begin : g_probe
+`ifdef HANDOFF_PROBE_DEAD
+    assign link_offered[e] = u_dead_link.in_valid;
+    assign link_pushed[e]  = u_dead_link.in_valid && u_dead_link.in_ready;
+    assign link_visible[e] = u_dead_link.out_valid;
+    assign link_taken[e]   = u_dead_link.out_valid && u_dead_link.out_ready;
+`else
+    assign link_offered[e] = u_lane.g_handoff[e].u_fifo.in_valid;
+    assign link_pushed[e]  = u_lane.g_handoff[e].u_fifo.in_valid && u_lane.g_handoff[e].u_fifo.in_ready;
+    assign link_visible[e] = u_lane.g_handoff[e].u_fifo.out_valid;
+    assign link_taken[e]   = u_lane.g_handoff[e].u_fifo.out_valid && u_lane.g_handoff[e].u_fifo.out_ready;
+`endif
+  end
+
+  int link_words [LINKS];
+  int link_wait [LINKS];
+  int handoffs [LINKS];
+  int wait_max;
+  int waits_dropped;                            // ended without the word becoming visible
+  int probe_cycles;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      probe_cycles++;
+      for (int e = 0; e < LINKS; e++) begin
+        if ((link_offered[e] || link_words[e] != 0) && !link_visible[e]) begin
+          link_wait[e]++;
+          if (link_wait[e] > wait_max) begin
+            wait_max = link_wait[e];
+          end
+        end else begin
+          if (link_wait[e] != 0 && !link_visible[e]) begin
+            waits_dropped++;
+          end
+          link_wait[e] = 0;
+        end
+        if (link_taken[e]) begin
+          handoffs[e]++;
+        end
+        link_words[e] += int'(link_pushed[e]) - int'(link_taken[e]);
+      end
+    end
+  end
+
+  task automatic report_handoffs();
+    int total;
+    total = 0;
+    for (int e = 0; e < LINKS; e++) begin
+      total += handoffs[e];
+      if (handoffs[e] == 0) begin
+        $display("ERROR no handoff on link %0d", e);
+        errors++;
+      end
+    end
+    if (total == 0) begin
+      $display("ERROR no handoff seen on any link");
+      errors++;
+    end
+    $display("FIGURE handoff_wait_max_cycles %0d", wait_max);
+    $display("handoff probe: %0d cycles, %0d cases, %0d handoffs (%0d %0d %0d %0d %0d), %0d waits ended without one",
+             probe_cycles, blocks, total, handoffs[0], handoffs[1], handoffs[2], handoffs[3], handoffs[4],
+             waits_dropped);
+  endtask
+
   // BIST IN TRAFFIC
   // The start is driven at the falling edge, because the controllers run on gated clocks.
   // With +bist_offset the loader is held until the lane is empty, then starts one block at a set
@@ -316,6 +420,14 @@ module tb_lane;
     expected_count = 0;
     first_cycle    = -1;
     last_cycle     = 0;
+    wait_max       = 0;
+    waits_dropped  = 0;
+    probe_cycles   = 0;
+    for (int e = 0; e < LINKS; e++) begin
+      link_words[e] = 0;
+      link_wait[e]  = 0;
+      handoffs[e]   = 0;
+    end
     loader         = L_IDLE;
     block          = 0;
     blk_valid      = 1'b0;
@@ -360,6 +472,7 @@ module tb_lane;
     end
     $display("%0d blocks, %0d beats, %0d symbols in %0d cycles, %0d symbols per kcycle", blocks, beats, symbols,
              last_cycle - first_cycle, (symbols * 1000) / (last_cycle - first_cycle + 1));
+    report_handoffs();
     if (errors == 0) begin
       $display("PASS tb_lane");
     end else begin
