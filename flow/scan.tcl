@@ -249,6 +249,18 @@ proc distance {from to} {
 }
 
 # The chains are read back from the database, from each scan input to its scan output.
+# The output port that a net reaches, perhaps through the port buffer.
+proc port_behind {net} {
+  foreach bterm [$net getBTerms] { return [$bterm getName] }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set found [port_behind [[[$iterm getInst] findITerm X] getNet]]
+      if {$found ne ""} { return $found }
+    }
+  }
+  return ""
+}
+
 proc scan_describe {file} {
   global lockup_master
   set block [ord::get_db_block]
@@ -269,7 +281,7 @@ proc scan_describe {file} {
       lappend elements [list $kind [$inst getName]]
       set net [[$inst findITerm Q] getNet]
     }
-    set out [[lindex [[[$inst findITerm X] getNet] getBTerms] 0] getName]
+    set out [port_behind [[$inst findITerm X] getNet]]
     lappend hops [distance $where [pin_center $out]]
     set flops [llength [lsearch -all -index 0 $elements flop]]
     set lockups [expr {[llength $elements] - $flops}]
