@@ -3,35 +3,12 @@ source $flow_dir/scan.tcl
 source $flow_dir/report.tcl
 
 read_stage $build/2_floorplan.odb
-
-# GLOBAL PLACEMENT
-# The target density stays close to the cells' share of the area outside the SRAM keep-outs, so cells
-# spread over the whole core and the scan chains find flops everywhere.
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set free [expr {double([$core dx]) * [$core dy]}]
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  set free [expr {$free - double([$box getDX]) * [$box getDY]}]
-}
-set cells 0.0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} { set cells [expr {$cells + [[$inst getMaster] getArea]}] }
-}
-set density [expr {$cells / $free + $density_margin}]
-puts "FLOW free_area_um2 [format %.0f [expr {$free / 1e6}]] cell_area_um2 [format %.0f [expr {$cells / 1e6}]] density [format %.3f $density]"
-
-# Timing-driven placement stays off: its repair loop stalls on IHP with the scan flops in place.
-global_placement -density $density
-
-# SCAN CHAINS
-# The chains are ordered on legal positions, and the latches and gates they add are legalized with the repair.
-detailed_placement
-scan_stitch $scan_chains $build/3_1_global.scan_order
 
 # SRAM OUTPUTS
-# Each SRAM output drives one buffer just outside the pin-edge keep-out, since a capture register
-# placed far off left the output pins above their 64 fF limit once routed.
+# Each SRAM output drives one buffer, started just outside the pin-edge keep-out, since a capture register
+# placed far off left the output pins above their 64 fF limit once routed. These buffers and the port buffers
+# go in ahead of placement: put in after it, their legalization moved scanned flops by up to 220 um.
 set sram_outputs 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -58,8 +35,37 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# REPAIR AND LEGALIZATION
-# The margins cover the routes' detours around the SRAM keep-outs.
+# GLOBAL PLACEMENT
+# The target density stays close to the cells' share of the area outside the SRAM keep-outs, so cells
+# spread over the whole core and the scan chains find flops everywhere.
+set core [$block getCoreArea]
+set free [expr {double([$core dx]) * [$core dy]}]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set free [expr {$free - double([$box getDX]) * [$box getDY]}]
+}
+set cells 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { set cells [expr {$cells + [[$inst getMaster] getArea]}] }
+}
+set density [expr {$cells / $free + $density_margin}]
+puts "FLOW free_area_um2 [format %.0f [expr {$free / 1e6}]] cell_area_um2 [format %.0f [expr {$cells / 1e6}]] density [format %.3f $density]"
+
+# Timing-driven placement stays off: its repair loop stalls on IHP with the scan flops in place.
+global_placement -density $density
+
+# REPAIR
+# The margins cover the routes' detours around the SRAM keep-outs. Repair comes before the chains, because
+# legalizing its buffers moved scanned flops by up to 200 um and stretched chain hops past 350 um.
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+
+# SCAN CHAINS
+# The chains are ordered on legal positions. The latches and gates they add are legalized, and their nets
+# repaired, afterwards.
+scan_stitch $scan_chains $build/3_1_global.scan_order
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
