@@ -140,9 +140,10 @@ ci: model-check signoff-rtl flow-ci signoff-early
 OWN_DB ?= $(BUILD)/3_place.odb
 OWN_SPEF ?=
 OWN_CHECKS := check-chains check-scan-shift check-four-state check-clock check-hold-buffers check-ir check-outline \
-  check-bist
+  check-bist check-seam
 OWN_FAULTS := check_chains:open check_chains:lockup sim_scan_shift:open sim_four_state:noreset \
-  check_clock:skew check_hold_buffers:many check_ir:one_tap check_outline:outline sim_bist:stuck
+  check_clock:skew check_hold_buffers:many check_ir:one_tap check_outline:outline sim_bist:stuck \
+  check_seam:abut
 
 .PHONY: own-checks own-checks-fault $(OWN_CHECKS)
 
@@ -169,6 +170,9 @@ check-outline:
 
 check-bist:
 	scripts/sim_bist $(OWN_DB)
+
+check-seam:
+	scripts/check_seam $(OWN_DB)
 
 # Sign-off first; the own checks then run whatever its verdict, and the target fails if either failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.

@@ -2,12 +2,13 @@ source scripts/check_common.tcl
 
 # TYPICAL CORNER
 # Drop is judged at the typical corner, as sign-off judges power.
+set corner $::env(CHECK_CORNER)
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach master $sram_masters { read_lef $sram_views/lef/$master.lef }
 define_corners typ
-read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach master $sram_masters { read_liberty $sram_views/lib/${master}_typ_1p20V_25C.lib }
+read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
+foreach master $sram_masters { read_liberty $sram_views/lib/${master}_$corner.lib }
 read_db $::env(CHECK_ODB)
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
@@ -63,12 +64,29 @@ foreach run $runs {
   figure activity_${run}_annotated_pct [format %.1f $coverage]
   verdict [expr {$coverage >= 90.0}] "$run activity on [format %.1f $coverage]% of the pins"
 }
-set peak [tcl::mathfunc::max {*}[dict values $power]]
+
+# REFERENCE POWER
+# Sign-off counts the whole workload run, in which lane 0's engines are clocked more often than in this
+# check's window. The larger of the two decode powers is taken, and the BIST run is raised by the same ratio.
+set decode [dict get $power workload]
+if {$::env(CHECK_SIGNOFF_MW) ne ""} {
+  set signoff [expr {1e-3 * $::env(CHECK_SIGNOFF_MW)}]
+  set reference [expr {max($decode, $signoff)}]
+  note "decode power [format %.2f [expr {1e3 * $decode}]] mW here, [format %.2f [expr {1e3 * $signoff}]] mW at sign-off"
+} else {
+  set reference $decode
+  note "no sign-off power, the decode power of this check is taken alone"
+}
+set ratio [expr {$reference / $decode}]
+dict set target workload $reference
+dict set target bist_all [expr {$ratio * [dict get $power bist_all]}]
+set peak [tcl::mathfunc::max {*}[dict values $target]]
+figure power_reference_mw [format %.2f [expr {1e3 * $reference}]]
 figure power_peak_mw [format %.2f [expr {1e3 * $peak}]]
 
 # DROP
 # Static drop is linear in the currents, so each analysis runs at the run's own power and its drop is scaled:
-# the workload's distribution to 1.25 times the peak power, the BIST run's to 1.25 times its own.
+# the workload's distribution to 1.25 times the peak power, the BIST run's to 1.25 times its own raised power.
 proc worst_drop {file net} {
   global supply
   set handle [open $file]
@@ -88,7 +106,7 @@ proc worst_drop {file net} {
 
 foreach run $runs {
   read_saif -scope $scope $::env(CHECK_SAIF_$run)
-  set scale [expr {$margin * ($run eq "workload" ? $peak : [dict get $power $run]) / [dict get $power $run]}]
+  set scale [expr {$margin * ($run eq "workload" ? $peak : [dict get $target $run]) / [dict get $power $run]}]
   foreach net {VDD VSS} {
     set file $output/$run.$net.csv
     file delete $file
