@@ -16,6 +16,7 @@ set sram_window 0.05
 set half_tolerance 0.05                 ;# north against south register mean
 set gate_window 0.05                    ;# gated against free register mean
 set routing_margin 0.2                  ;# setup margin for the wires still to come
+set insertion_limit 2.9                 ;# latest register of hclk and tck, 0.1 ns inside the 3.0 ns limit
 
 # TAP POSITIONS
 # The taps sit in the middle of each band, between the edge and centre rows of SRAMs.
@@ -456,15 +457,32 @@ foreach clock {hclk tck} {
   set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
   set x [ord::dbu_to_microns [expr {max([$core xMin], min([$core xMax] - [ord::microns_to_dbu 10.0], [$pin_box xMin]))}]]
   set y [ord::dbu_to_microns [expr {max([$core yMin], min([$core yMax] - [ord::microns_to_dbu 10.0], [$pin_box yMin]))}]]
-  for {set stage 0} {$stage < 12} {incr stage} {
+  # A delay cell's delay follows its load, so each stage tries the longest cell first and takes it out
+  # again if the register mean then passes clk's. One that stayed put tck's insertion at 3.4 ns.
+  # The target stops short of clk's mean where the domain's latest register would pass the insertion limit.
+  for {set stage 0} {$stage < 16} {incr stage} {
     lassign [clock_arrivals $clock] low mean high count
-    set gap [expr {$core_mean - $mean}]
-    puts "FLOW clock_balance $clock stage $stage mean_ns [format %.3f $mean] clk_mean_ns [format %.3f $core_mean]"
-    if {$gap < $half_tolerance} break
-    set master [expr {$gap > 0.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_8"}]
-    insert_buffer -buffer_cell $master -net [[port_net $clock] getName] -location [list $x $y] \
-      -buffer_name ${clock}_delay_$stage -net_name ${clock}_delay_$stage
-    estimate_parasitics -placement
+    set target [expr {min($core_mean, $insertion_limit - ($high - $mean))}]
+    puts "FLOW clock_balance $clock stage $stage mean_ns [format %.3f $mean] target_ns [format %.3f $target] clk_mean_ns [format %.3f $core_mean]"
+    if {$target - $mean < $half_tolerance} break
+    foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_8} {
+      set name ${clock}_delay_$stage
+      insert_buffer -buffer_cell $master -net [[port_net $clock] getName] -location [list $x $y] \
+        -buffer_name $name -net_name $name
+      estimate_parasitics -placement
+      lassign [clock_arrivals $clock] low later high count
+      if {$later <= $target + $half_tolerance || $master eq "sg13g2_buf_8"} break
+      set inst [$block findInst $name]
+      set output [$block findNet $name]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect [port_net $clock]
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+    }
   }
 }
 
