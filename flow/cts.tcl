@@ -472,8 +472,8 @@ foreach clock {hclk tck} {
       estimate_parasitics -placement
       lassign [clock_arrivals $clock] low later high count
       if {$later <= $target + $half_tolerance || $master eq "sg13g2_buf_8"} break
-      set inst [$block findInst $name]
-      set output [$block findNet $name]
+      set inst [[lindex [lmap iterm [[port_net $clock] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getInst]
+      set output [[$inst findITerm X] getNet]
       foreach iterm [$output getITerms] {
         if {[$iterm getInst] eq $inst} continue
         $iterm disconnect
