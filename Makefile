@@ -143,7 +143,7 @@ OWN_CHECKS := check-chains check-scan-shift check-four-state check-clock check-h
   check-bist check-seam
 OWN_FAULTS := check_chains:open check_chains:lockup sim_scan_shift:open sim_four_state:noreset \
   check_clock:skew check_hold_buffers:many check_ir:one_tap check_outline:outline sim_bist:stuck \
-  check_seam:abut
+  sim_bist:stuck_b check_seam:abut
 
 .PHONY: own-checks own-checks-fault $(OWN_CHECKS)
 

@@ -10,9 +10,9 @@ are in :doc:`interface`, and the design behind the numbers here is in
 :doc:`plan`.
 
 Figures that come from a layout run are given in tables with the run that made
-them. Run 8 (:doc:`../runs/routed_pass`) is the first full pass from frozen RTL
-to GDS and sign-off. The outline changes in the next run, so every figure that
-rests on the run 8 outline will be replaced by the release run's figures.
+them. Run 9 (:doc:`../runs/closure_pass`) is the last full pass to GDS and
+sign-off, on the locked outline. It is not signed off, and its open items
+stand in signoff/pending.
 
 Hand-off views
 --------------
@@ -66,17 +66,13 @@ utilization, as the plan's Floorplan section derives it.
      - die um
      - core um
      - from
-   * - run 8
-     - 3036.0 x 2063.88
-     - 2916.0 x 1942.92
-     - run 8 database
-   * - next run
-     - about 3078.7 x 2090.3
-     - 2958.72 x 1969.38
-     - flow/setup.tcl, placed area of run 8 at 53%
+   * - run 9
+     - 3078.72 x 2090.34 (6.436 mm2, aspect 1.473)
+     - 2958.72 x 1969.38 (aspect 1.502)
+     - run 9 database
 
-The origin is the lower-left corner of the die. The centre SRAM rows stand 3 um apart in the
-next run, so the rows no longer abut on the horizontal centre line.
+The origin is the lower-left corner of the die. The centre SRAM rows stand
+3.0 um apart, so they no longer abut on the horizontal centre line.
 
 Pin map
 -------
@@ -92,34 +88,34 @@ outline. Pins of a group are evenly spaced in the listed order.
      - ports, in order from south or west
      - layer
      - stretch, core fraction
-     - stretch in run 8, um
+     - stretch in run 9, um
    * - west
      - clk, rst_n, tck, trst_n
      - Metal3
      - 0.02 to 0.05
-     - y 99.1 to 157.5
+     - y 99.5 to 158.8
    * - west
      - cb_valid, cb_ready, cb_last, cb_data[0] to [31]
      - Metal3
      - 0.44 to 0.56
-     - y 915.2 to 1148.3
+     - y 926.9 to 1163.0
    * - east
      - cf_valid, cf_ready, cf_last, cf_data[0] to [63]
      - Metal3
      - 0.40 to 0.60
-     - y 837.5 to 1226.0
+     - y 848.0 to 1241.9
    * - north
      - hclk, hresetn, hsel, htrans, hwrite, hsize, haddr, hready, hwdata,
        hrdata, hreadyout, hresp, irq
      - Metal2
      - east of the north SRAM row to 0.99
-     - x 2228.2 to 2946.7
+     - x 2228.2 to 2989.0
    * - south
      - tms, tdi, tdo, tdo_en, test_mode, scan_en, scan_in[0] to [15],
        scan_out[15] to [0]
      - Metal2
      - from 0.01, at 8.64 um
-     - x 88.8 to 408.5
+     - x 89.3 to 409.0
    * - north, south
      - VDD, VSS
      - TopMetal1

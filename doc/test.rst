@@ -50,9 +50,9 @@ leaves scan_out after as many shift cycles as the chain has flip-flops, and no
 chain inverts.
 
 Chains are stitched after placement, so their order and lengths change with
-every layout run. The table is that of run 8.
+every layout run. The table is that of run 9, from its chain description.
 
-.. list-table:: Chains of run 8, scan_in[k] to scan_out[k]
+.. list-table:: Chains of run 9, scan_in[k] to scan_out[k]
    :header-rows: 1
 
    * - chain
@@ -63,97 +63,99 @@ every layout run. The table is that of run 8.
    * - 0
      - 992
      - 2
-     - ``u_rst_sync.released$_DFF_PN0_``
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[8\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[9\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.code\[8\]$_DFFE_PN0P_``
    * - 1
      - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.tail_byte\[0\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[1\]$_DFFE_PN0P_``
+     - ``u_rst_sync.released$_DFF_PN0_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.code\[9\]$_DFFE_PN0P_``
    * - 2
      - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.tail_byte\[3\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[25\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[17\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.code\[4\]$_DFFE_PN0P_``
    * - 3
      - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.tail_byte\[5\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[33\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.interval\[1\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending_count\[0\]$_DFFE_PN0P_``
    * - 4
      - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.tail_byte\[1\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[40\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.code\[3\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.code\[6\]$_DFFE_PN0P_``
    * - 5
-     - 991
+     - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.tail_byte\[6\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[49\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending\[5\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending_count\[2\]$_DFFE_PN0P_``
    * - 6
-     - 991
+     - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.tail_byte\[2\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[59\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.code\[1\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.code\[15\]$_DFFE_PN0P_``
    * - 7
-     - 991
+     - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.tail_marker$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[17\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[33\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.head_count\[0\]$_DFF_PN0_``
    * - 8
-     - 991
+     - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.tail_byte\[7\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[41\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[18\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.first_carry$_DFFE_PN0P_``
    * - 9
      - 991
      - 0
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.byte_count\[1\]$_DFF_PN0_``
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[3\]$_DFFE_PN0P_``
+     - ``u_rst_sync.u_release.meta$_DFF_PN0_``
+     - ``g_lane\[1\].u_lane.u_sp1.first_bits\[4\]$_DFFE_PN0P_``
    * - 10
      - 991
      - 0
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.read_pointer\[2\]$_DFF_PN0_``
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[35\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending\[4\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.interval\[0\]$_DFFE_PN0P_``
    * - 11
      - 991
      - 0
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.read_pointer\[1\]$_DFF_PN0_``
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[9\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending\[7\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending_count\[3\]$_DFFE_PN0P_``
    * - 12
      - 991
      - 0
      - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending\[3\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[18\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending\[1\]$_DFFE_PN0P_``
    * - 13
      - 991
      - 0
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.read_pointer\[0\]$_DFF_PN0_``
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[51\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending\[6\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.second_bits\[0\]$_DFFE_PN0P_``
    * - 14
      - 991
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending\[5\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[19\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.code\[2\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending\[0\]$_DFFE_PN0P_``
    * - 15
      - 991
      - 0
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[43\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[11\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.code\[0\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending\[2\]$_DFFE_PN0P_``
 
 The names are those of the netlist, with the brackets escaped as in the chain
-description. In run 8 the chains hold 15,861 flip-flops, the longest hop
-between two elements is 231.4 um and the lengths spread by 0.10%.
+description. In run 9 the chains hold 15,865 flip-flops and the lengths spread
+by 0.10%. The longest hop is 380.5 um, over the 250 um of the plan: ten chains
+start more than 250 um from their scan_in pin, because placement left few
+flip-flops near the south edge under the test pins.
 
 Lockup latches
 ~~~~~~~~~~~~~~
 
-In run 8 the 92 hclk flip-flops form one block inside chain 0, between two lockup
+In run 9 the 92 hclk flip-flops form one block inside chain 0, between two lockup
 latches (sg13g2_dllrq_1, transparent while its clock is low). Each latch is
 clocked by the domain of the flip-flop before it, so the bit it passes on is
 held through the next rising edge. No other chain changes clock domain.
 
-.. list-table:: Lockup latches of run 8
+.. list-table:: Lockup latches of run 9
    :header-rows: 1
 
    * - latch
@@ -161,11 +163,11 @@ held through the next rising edge. No other chain changes clock domain.
      - from
      - to
    * - ``scan_lockup_0_1``
-     - 434
+     - 428
      - clk
      - hclk
    * - ``scan_lockup_0_2``
-     - 527
+     - 521
      - hclk
      - clk
 

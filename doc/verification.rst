@@ -278,40 +278,51 @@ the BIST accesses to every address. A run passes when:
 - BIST_EN is low again at the end
 - the TAP start gives the same run length as the AHB-Lite start
 
-The run length is reported but not compared with a fixed figure, because the
-port-B step grew after the database below was built. In every run we made,
-the length was the access count plus five cycles. With the three-element
-port-B step a two-port macro should therefore take 23 x 256 + 5 = 5,893
-cycles, which has not been run yet.
+The run length is reported but not compared with a fixed figure. In every
+run we made, the length was the access count plus five cycles, so a two-port
+macro takes 23 x 256 + 5 = 5,893 cycles with the three-element port-B step.
 
 CHECK_FAULT=stuck forces A_DOUT bit 5 of macro 7 (lane1_seg_cu) to 0, and the
 check must then fail. CHECK_FAULT=stuck_b forces B_DOUT bit 5 of macro 1
-(lane0_seg_mr) to 1. Only a port-B read of the complemented background finds
-that fault, so it stays out of OWN_FAULTS until a database of the current RTL
-exists.
+(lane0_seg_mr) to 1, which only a port-B read of the complemented background
+finds.
 
-The table gives the runs of ``scripts/sim_bist build/route/6_final.odb`` on
-the final database of the previous RTL, whose port-B step is one read of the
-alternating background.
+The table gives the runs of ``scripts/sim_bist`` on the final databases of
+run 8 (the frozen RTL, whose port-B step is one read of the alternating
+background) and run 9 (commit 9c40fc7).
 
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - database
+     - run
      - exit
      - result
-   * - clean
+   * - run 9
+     - clean
+     - 0
+     - 20 of 20 runs pass. Two-port macros 5,893 cycles, bit-plane macros
+       12,805 cycles
+   * - run 9
+     - CHECK_FAULT=stuck_b
+     - 1
+     - macro 1 reports FAIL from AHB-Lite and from the TAP, the other 18
+       runs pass
+   * - run 8
+     - clean
      - 0
      - 20 of 20 runs pass. Two-port macros 5,381 cycles (5,376 accesses, 21
        per address), bit-plane macros 12,805 cycles (12,800 accesses, 25 per
        address)
-   * - CHECK_FAULT=stuck
+   * - run 8
+     - CHECK_FAULT=stuck
      - 1
      - macro 7 reports FAIL from AHB-Lite and from the TAP, the other 18
        runs pass
-   * - CHECK_FAULT=stuck_b
+   * - run 8
+     - CHECK_FAULT=stuck_b
      - 0
-     - no macro reports FAIL, the known miss of the previous port-B step
+     - no macro reports FAIL, the known miss of the old port-B step
 
 Each run took 196 to 328 s of wall time, most of it in the Verilator build.
 The simulation covers 142,254 clk cycles in 5 to 24 s.

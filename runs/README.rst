@@ -90,6 +90,16 @@ cells and SRAMs, with the utilization of the core.
      - 0
      - 0 router violations, DRC and LVS pass
      - 3.09 mm2, 54.6%
+   * - 9, closure pass (:doc:`closure_pass`)
+     - 9c40fc7 (lane availability registered, S7); locked outline, sign-off's RC scaling, port and SRAM
+       output buffers, clock fanout split, hclk and tck balanced to clk, shift-mode hold repair
+     - GDS, full sign-off
+     - -0.067 at sign-off and in the flow's extraction
+     - -0.54
+     - -0.003 fast in func; -0.029 fast in shift
+     - 0
+     - 0 router violations
+     - 3.15 mm2, 54.1%
 
 .. image:: layout.png
    :alt: routed gander_t1d, SRAMs labelled, signal wiring over the cells
