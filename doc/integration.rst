@@ -185,7 +185,7 @@ means balancing its own tree against the block's insertion delay below.
 
 Arrival is sign-off's figure per corner, insertion and skew are those of
 scripts/check_clock at the slow corner. The SRAM clock pins lead the clk
-register mean by 0.300 to 0.435 ns in run 8, by design (the plan's Clock tree
+register mean by 0.247 to 0.457 ns in run 9, by design (the plan's Clock tree
 section), and this lead stays inside the block.
 
 Port timing
@@ -320,25 +320,25 @@ the heavier of full-rate decoding and BIST on every macro at once, at 1.2 V.
      - value
      - run
    * - power, decode workload, sign-off (typical)
-     - 161.9 mW
-     - 8
+     - 165.5 mW
+     - 9
    * - power, decode workload, scripts/check_ir
-     - 127.8 mW
-     - 8
+     - 150.5 mW
+     - 9
    * - power, BIST on every macro, scripts/check_ir
-     - 102.2 mW
-     - 8
-   * - 1.25 times the heavier (161.9 mW)
-     - 202.3 mW, 168.6 mA per rail
-     - 8
+     - 117.2 mW
+     - 9
+   * - 1.25 times the heavier (165.5 mW)
+     - 206.8 mW, 172.3 mA per rail
+     - 9
    * - current per tap, even share of five
-     - 33.7 mA
-     - 8
+     - 34.5 mA
+     - 9
 
 The split between the five taps of a rail follows the grid and was not
 computed, so a single tap can carry more than the even share. The chip should
 size each tap's connection for the whole rail current shared by the three
-north taps alone (56.2 mA each in run 8) until the split is reported.
+north taps alone (57.4 mA each in run 9) until the split is reported.
 
 IR budget
 ---------
@@ -355,15 +355,15 @@ budget.
    * - analysis
      - worst drop
      - run
-   * - sign-off, decode workload at 161.9 mW
-     - 5.87 mV, 0.49%
-     - 8
-   * - scripts/check_ir, decode at 1.25 times 127.8 mW
-     - 0.56% VDD, 0.59% VSS
-     - 8
-   * - scripts/check_ir, BIST on every macro at 1.25 times 102.2 mW
-     - 0.41% VDD, 0.48% VSS
-     - 8
+   * - sign-off, decode workload at 165.5 mW
+     - 4.96 mV VDD (0.41%), 5.92 mV VSS (0.49%)
+     - 9
+   * - scripts/check_ir, decode at 1.25 times 165.5 mW
+     - 0.84% VDD, 1.09% VSS
+     - 9
+   * - scripts/check_ir, BIST on every macro at the same scale (1.37)
+     - 0.59% VDD, 0.75% VSS
+     - 9
 
 Both analyses treat the five taps of a rail as ideal sources at one voltage.
 
@@ -397,10 +397,12 @@ What the neighbours must balance
 Open points
 -----------
 
-- Run 8 is not signed off. Setup at the slow corner misses by 0.945 ns in
-  func, capture, mbist and jtag, and shift misses hold by 1.409 ns (slow) and
-  on hrdata by 1.352 ns. The electrical check failed as well.
-- DRC of run 8 read the SRAMs as black boxes and did not check density.
+- Run 9 is not signed off. Setup at the slow corner misses by 0.067 ns on 11
+  endpoints, hold by 0.003 ns (func, fast) and by 0.029 ns on three scan
+  inputs in shift mode. The electrical check fails on 37 SRAM BIST data pins
+  (slew), one SRAM output (capacitance) and the 32 unbuffered scan ports. The
+  items stand in signoff/pending.
+- The SRAM clock pins lead the register mean by 0.247 to 0.457 ns, partly
+  outside the planned 0.25 to 0.45 ns.
+- DRC_NOTE
 - The per-tap current split has not been computed from the grid solution.
-- The figures of this note rest on run 8 and its outline, and the release run
-  replaces them.

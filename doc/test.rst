@@ -491,25 +491,29 @@ Results on the final netlist
      - result
      - run
    * - scripts/sim_scan_shift, shift through all 16 chains
-     - run 8 final netlist
-     - 31,771 bits in 2,976 cycles, none wrong
-     - 8
+     - run 9 final netlist
+     - 31,767 bits, none wrong
+     - 9
    * - scripts/check_chains, chains read back from the database
-     - run 8 final database
-     - 16 chains of 991 and 992, 2 lockup latches, no flip-flop left out
-     - 8
+     - run 9 final database
+     - 16 chains of 991 and 992, 2 lockup latches, no flip-flop left out;
+       longest hop 380.5 um, over the 250 um of the plan
+     - 9
    * - scripts/sim_bist, BIST of every macro from AHB-Lite and the TAP
-     - final netlist
-     - not yet run
-     -
+     - run 9 final netlist
+     - 20 of 20 runs pass; 5,893 cycles on the two-port macros and 12,805 on
+       the bit-plane macros; a stuck-at-1 port-B output bit sets FAIL
+     - 9
    * - scripts/write_bist_description, controller alone against a
        behavioural memory
      - RTL (rtl/mbist.sv)
      - run lengths above; stuck-at cells, stuck port B outputs and an
        ignored write mask all set FAIL
-     - RTL as of the views run
+     - RTL of run 9
 
-Shift-mode hold is open. Sign-off of run 8 misses hold in shift mode by
-1.409 ns at the slow corner (0.741 ns fast) and on the hrdata outputs by
-1.352 ns. The BIST description's run lengths come from the controller alone,
-and the BIST simulation of the final netlist has not been run.
+Shift-mode hold is nearly closed. Sign-off of run 9 misses hold in shift mode
+by 0.029 ns at the fast corner on three paths from scan_in ports to the first
+flip-flop of their chain, where the ports have no buffer. The hrdata outputs
+meet their shift-mode hold. The BIST simulation of the final netlist counts
+the cycles with BIST_EN high at the macro, the operations and five more, which
+is four fewer than the BUSY cycles in the run-length table.

@@ -4,8 +4,8 @@ Closure pass
 Run 9 took the RTL of commit 9c40fc7 through every stage of the make flow on the locked outline, and
 `signoff run` judged the result in every mode. The RTL differs from the frozen one (9d3a2f3) by the
 registered lane availability (review row S10) and the port-B BIST step (S7). Run 8 (:doc:`routed_pass`) is
-the reference of the tables below. The flow is that of commit 671f463 and later, whose layout stages are
-unchanged up to the commit these figures are reported in.
+the reference of the tables below. The flow and RTL are those of commit 17dae04; later commits change only
+documents, records and the own checks' lists.
 
 Causes and fixes
 ----------------
@@ -186,3 +186,38 @@ run 9:
 Within each MQ decoder (start and end in the same u_mq) the worst setup slack of run 9 is +0.283 ns over
 530 endpoints, against -0.284 ns in run 8. The 11 endpoints left run from SP1's Qe state register
 (u_sp1.state_qe) to its context registers (right_sig), the MQ decision feeding the next context.
+
+What is left
+------------
+
+Each item below was read in the reports of this run. None was changed after it, so the flow of this
+record still builds run 9's database.
+
+- Setup, 11 endpoints at -0.067 ns: SP1's Qe state register to its context registers in lane 1. The
+  ECO stage repaired them but lost more on the SRAM and port nets that it must route again. An ECO that
+  only resizes, on the routed database, is the next attempt.
+- Hold, -0.003 ns in func at the fast corner on one scan input, and -0.029 ns in shift from three
+  scan_in ports to the first flop of their chain. The scan ports have no buffer (below), and a buffer
+  there adds the delay that the shift paths miss.
+- Port buffers: buffer_ports runs before the chains are stitched, when scan_in has no load and scan_out
+  is driven by a tie cell. Stitching then joins the scan input and output gates straight to the ports.
+  A buffer on each scan port after stitching closes this item and the shift hold above.
+- Slew on 37 SRAM BIST data inputs (0.628 ns against 0.595 ns): each net is driven by a buf_2 with
+  seven SRAM pins and a gate, and the antenna diodes that the route stage puts beside every SRAM input
+  come after repair_design, so the repair never saw their load. Putting the diodes in before the repair
+  closes it.
+- Capacitance on one SRAM output (65.3 fF against 64 fF): repair_design replaced the output buffer by a
+  buf_8 repeater (wire13957), whose input and the diode beside it load the pin. The output buffers need
+  to keep their size through repair.
+- Chain hops: ten chains start more than 250 um from their scan_in pin (380.5 um at most). Placement
+  left the area under the test pins, between the west edge and lane 1's segment rings, nearly empty
+  (1 to 11% of its area in cells against 40 to 48% elsewhere), so the chains find no flip-flop near
+  their pins. Moving the test pins east, nearer the flip-flops of lane 1's SP engines, is the next
+  attempt.
+- SRAM clock lead: 14 clock pins of four SRAMs lie up to 7 ps outside the 0.25 to 0.45 ns window. The
+  fanout split of the taps came after the SRAM branches were lengthened; lengthening them again after
+  the split closes it.
+- Utilization: 54.12% against 53% within 1%. Cell area grew 2.9% over run 8's with the port and SRAM
+  output buffers and the repair margins. At the locked die area's upper end (6.51 mm2, a die of about
+  3097 x 2102 um) the core holds 5.90 mm2, which gives 53.4% with this run's 3.153 mm2 of cells and
+  SRAMs, just inside the band.
