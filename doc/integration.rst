@@ -404,5 +404,6 @@ Open points
   items stand in signoff/pending.
 - The SRAM clock pins lead the register mean by 0.247 to 0.457 ns, partly
   outside the planned 0.25 to 0.45 ns.
-- DRC_NOTE
+- DRC of run 9 read the SRAMs as black boxes, did not check density, and
+  marks 8 pSD.k shapes at row ends above lane 0's state SRAM.
 - The per-tap current split has not been computed from the grid solution.

@@ -217,7 +217,96 @@ record still builds run 9's database.
 - SRAM clock lead: 14 clock pins of four SRAMs lie up to 7 ps outside the 0.25 to 0.45 ns window. The
   fanout split of the taps came after the SRAM branches were lengthened; lengthening them again after
   the split closes it.
+- DRC, 8 pSD.k markers at the row ends above lane 0's state SRAM (above). The cells at those row ends
+  are the first thing to read.
 - Utilization: 54.12% against 53% within 1%. Cell area grew 2.9% over run 8's with the port and SRAM
   output buffers and the repair margins. At the locked die area's upper end (6.51 mm2, a die of about
   3097 x 2102 um) the core holds 5.90 mm2, which gives 53.4% with this run's 3.153 mm2 of cells and
   SRAMs, just inside the band.
+
+Sign-off run
+------------
+
+`signoff run signoff/gander_t1d.toml --record` on the final database of run 9 (build/route/6_final.odb,
+the routed database that the ECO stage kept), every mode at the slow, typical and fast corners. The
+pending list was rewritten while the run went on, and the run judged against the list it read at its
+start, the one of run 8.
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  bench        17 of 17 items passed, 38 s
+   PASS  placement    3 of 3 items passed, 63 s
+   PASS  structure    7 of 7 items passed, 87 s
+   PASS  antenna      1 of 1 items passed, 167 s
+   PASS  equiv        6 of 6 items passed, 284 s
+   PASS  coverage     3 of 3 items passed, 284 s
+   PASS  gatesim      24 of 24 items passed, 494 s
+   PASS  grid         7 of 7 items passed, 697 s
+   PASS  crossings    20 of 20 items passed, 758 s
+   PASS  mutants      2 of 2 items passed, 783 s
+   PASS  parasitics   3 of 3 items passed, 879 s
+   FAIL  electrical   35 of 47 items passed, 882 s
+   PASS  power        5 of 5 items passed, 899 s
+   FAIL  slack        89 of 100 items passed, 977 s
+   PASS  corners      21 of 21 items passed, 1004 s
+   PASS  macros       15 of 15 items passed, 1014 s
+   PASS  exceptions   3 of 3 items passed, 1193 s
+   PASS  constrained  40 of 40 items passed, 1194 s
+   PASS  clocks       52 of 52 items passed, 1194 s
+   PASS  sdc          54 of 54 items passed, 1196 s
+   PASS  rtl          6 of 6 items passed, 1304 s
+   PASS  ir           2 of 2 items passed, 1382 s
+   PASS  routing      6 of 6 items passed, 1446 s
+   PASS  lvs          12 of 12 items passed, 1765 s
+   FAIL  drc          3 of 4 items passed, 6037 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL gander_t1d (not signed off): 26 passed; failed: drc, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Worst slack from the run's timing reports (timing/MODE/CORNER/sta.tsv), in ns. Capture, mbist and jtag
+read as func to the picosecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typical
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+     - output hold fast
+   * - func, capture, mbist, jtag
+     - -0.067
+     - 2.301
+     - 3.133
+     - 0.057
+     - 0.043
+     - -0.003
+     - 0.152
+   * - shift
+     - 17.660
+     - 17.992
+     - 18.209
+     - 0.006
+     - -0.005
+     - -0.029
+     - 0.152
+
+Against run 8, setup at the slow corner went from -0.945 to -0.067 ns (1,266 to 11 endpoints), shift-mode
+hold from -1.409 to -0.029 ns, and shift-mode output hold on hrdata from -1.352 ns to +0.152 ns. The
+electrical misses fell from 228 slew, 52 capacitance and 4 fanout pins and 186 unbuffered ports to 37,
+1, 0 and 32. Power on the decode workload is 165.5 mW (run 8: 161.9 mW).
+
+The run took 101 minutes, most of them in the DRC deck, which reads the SRAMs as black boxes and did not
+check density. It marks 8 pSD.k shapes (pSD area under 0.25 um2) at x = 1357.20 um, y = 1194 to
+1217 um: the east ends of the rows above lane 0's state SRAM, which stop at the keep-out of its
+bit-plane SRAM. Run 8 had no such marker. The cells there have not been read yet.
