@@ -167,24 +167,26 @@ means balancing its own tree against the block's insertion delay below.
    :header-rows: 1
 
    * - clock
-     - arrival slow / typ / fast ns
+     - mean arrival, slow, ns
      - insertion / skew, slow, ns
      - run
    * - clk
-     - 2.408 / 1.573 / 1.100
-     - 2.585 / 0.405
-     - 8
+     - 2.534
+     - 2.715 / 0.479
+     - 9
    * - hclk
-     - 0.581 / 0.379 / 0.264
-     - 0.618 / 0.072
-     - 8
+     - 2.428
+     - 2.431 / 0.007
+     - 9
    * - tck
-     - 1.333 / 0.873 / 0.606
-     - 1.365 / 0.053
-     - 8
+     - 2.525
+     - 2.728 / 0.211
+     - 9
 
-Arrival is sign-off's figure per corner, insertion and skew are those of
-scripts/check_clock at the slow corner. The SRAM clock pins lead the clk
+All three are scripts/check_clock's figures on the extracted final database
+at the slow corner. hclk and tck are delayed at their pins so that their
+registers see the edge with clk's, which the chip must allow for when it
+balances its own sinks of hclk and tck. The SRAM clock pins lead the clk
 register mean by 0.247 to 0.457 ns in run 9, by design (the plan's Clock tree
 section), and this lead stays inside the block.
 
