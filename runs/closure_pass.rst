@@ -270,6 +270,10 @@ start, the one of run 8.
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL gander_t1d (not signed off): 26 passed; failed: drc, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
+A second run, `signoff run signoff/gander_t1d.toml --only slack,electrical` against the rewritten list,
+gives OPEN for both checks (89 of 99 and 35 of 46 items pass, the rest listed). DRC's row was added after
+it and has not been read by a run.
+
 Worst slack from the run's timing reports (timing/MODE/CORNER/sta.tsv), in ns. Capture, mbist and jtag
 read as func to the picosecond.
 
