@@ -13,9 +13,11 @@ set trunk_step 800.0                    ;# um between trunk buffers
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_lead 0.35                      ;# SRAM clock pins ahead of the register mean
 set sram_window 0.05
+set sram_final_window 0.07              ;# after the fanout split, half the shortest step
 set half_tolerance 0.05                 ;# north against south register mean
 set gate_window 0.05                    ;# gated against free register mean
-set routing_margin 0.2                  ;# setup margin for the wires still to come
+set routing_margin 0.3                  ;# setup margin for the wires still to come
+set hold_margin 0.05
 set insertion_limit 2.9                 ;# latest register of hclk and tck, 0.1 ns inside the 3.0 ns limit
 
 # TAP POSITIONS
@@ -244,8 +246,17 @@ proc lengthen_branch {name stage inst pins last location gap} {
   $next setSigType CLOCK
   [$driver findITerm A] disconnect
   [$driver findITerm A] connect $next
-  add_buffer ${name}_$stage [expr {$gap > 0.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}] {*}$location $input $next
+  add_buffer ${name}_$stage [delay_master $gap] {*}$location $input $next
   return $last
+}
+
+# Each step takes the longest cell whose slow-corner delay at a light load passes the gap by at most 0.04 ns.
+# With only the 0.65 ns delay cell and buf_4 (0.17 ns), run 9's branches overshot their targets by up to 0.14 ns.
+proc delay_master {gap} {
+  foreach {master delay} {sg13g2_dlygate4sd3_1 0.66 sg13g2_dlygate4sd2_1 0.36 sg13g2_dlygate4sd1_1 0.28} {
+    if {$delay <= $gap + 0.04} { return $master }
+  }
+  return sg13g2_buf_2
 }
 
 # GATED BRANCHES
@@ -367,7 +378,7 @@ dict for {name pins} $sram_pins {
   set tap_box [[$block findInst clock_tap_${tap}_buffer] getBBox]
   set last [hang_branch sram_clock_$number $inst $pins [$block findNet clock_tap_$tap] [list [$tap_box xMax] [$tap_box yMin]] [list $x $y]]
   lappend branches [dict create name sram_clock_$number inst $inst pins $pins last $last location [list $x $y] \
-    measure [lmap pin $pins { sta::find_pin $name/$pin }] target $sram_target]
+    measure [lmap pin $pins { sta::find_pin $name/$pin }] target $sram_target tap $tap]
   incr number
 }
 foreach inverter $inverters {
@@ -380,26 +391,44 @@ foreach inverter $inverters {
 }
 estimate_parasitics -placement
 
-for {set stage 1} {$stage < 12} {incr stage} {
-  set changed 0
-  foreach index [lsearch -all $branches *] {
-    set branch [lindex $branches $index]
-    set gap [expr {[dict get $branch target] - [pin_arrival [dict get $branch measure]]}]
-    if {$gap <= $sram_window} continue
-    dict with branch {
-      set last [lengthen_branch $name $stage $inst $pins $last $location $gap]
-    }
-    lset branches $index $branch
-    incr changed
-  }
-  puts "FLOW early_branches round $stage lengthened $changed"
-  if {!$changed} break
-  estimate_parasitics -placement
-}
+# An SRAM far from its tap arrived after its target before any delay went in (lane 1's CU ring in run 9, by
+# 0.135 ns, and 0.10 ns late once routed), so such a branch takes its feed from ahead of the tap buffer.
 foreach branch $branches {
-  puts "FLOW early_branch [dict get $branch name] [[dict get $branch inst] getName] arrival_ns [format %.3f [pin_arrival [dict get $branch measure]]]\
-    target_ns [format %.3f [dict get $branch target]]"
+  if {![dict exists $branch tap]} continue
+  set late [expr {[pin_arrival [dict get $branch measure]] - [dict get $branch target]}]
+  if {$late <= $sram_window} continue
+  set feed [[$block findInst [dict get $branch name]_feed] findITerm A]
+  set ahead [[[$block findInst clock_tap_[dict get $branch tap]_buffer] findITerm A] getNet]
+  $feed disconnect
+  $feed connect $ahead
+  puts "FLOW early_branch [dict get $branch name] late_ns [format %.3f $late] fed ahead of the [dict get $branch tap] tap"
 }
+estimate_parasitics -placement
+
+proc lengthen_branches {first window} {
+  global branches
+  for {set stage $first} {$stage < $first + 12} {incr stage} {
+    set changed 0
+    foreach index [lsearch -all $branches *] {
+      set branch [lindex $branches $index]
+      set gap [expr {[dict get $branch target] - [pin_arrival [dict get $branch measure]]}]
+      if {$gap <= $window} continue
+      dict with branch {
+        set last [lengthen_branch $name $stage $inst $pins $last $location $gap]
+      }
+      lset branches $index $branch
+      incr changed
+    }
+    puts "FLOW early_branches round $stage lengthened $changed"
+    if {!$changed} break
+    estimate_parasitics -placement
+  }
+  foreach branch $branches {
+    puts "FLOW early_branch [dict get $branch name] [[dict get $branch inst] getName] arrival_ns [format %.3f [pin_arrival [dict get $branch measure]]]\
+      target_ns [format %.3f [dict get $branch target]]"
+  }
+}
+lengthen_branches 1 $sram_window
 
 # FANOUT
 # Liberty's fanout limit of 8 holds on clock nets too. The tree builder's roots and the taps with their early
@@ -447,6 +476,29 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 balance_halves split
+
+# The split stages put the registers later and left SRAMs up to 0.11 ns ahead of their window once routed
+# (run 9), so the SRAM branches are lengthened again to the new register mean.
+lassign [clock_arrivals clk] low register_mean high count
+set branches [lmap branch $branches {
+  if {![dict exists $branch tap]} continue
+  dict set branch target [expr {$register_mean - $sram_lead}]
+}]
+puts "FLOW sram_clock_target_ns [format %.3f [expr {$register_mean - $sram_lead}]] after the split"
+lengthen_branches 20 $sram_final_window
+
+# The shortest step is about 0.14 ns, so a branch still more than 0.03 ns ahead of its target gets a buf_4
+# for its last buffer, unless that puts it more than 0.04 ns behind.
+foreach branch $branches {
+  set gap [expr {[dict get $branch target] - [pin_arrival [dict get $branch measure]]}]
+  if {$gap <= 0.03} continue
+  set driver [$block findInst [dict get $branch name]_0]
+  set previous [$driver getMaster]
+  $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+  set trimmed [expr {[dict get $branch target] - [pin_arrival [dict get $branch measure]]}]
+  if {$trimmed < -0.04} { $driver swapMaster $previous }
+  puts "FLOW early_branch [dict get $branch name] trim gap_ns [format %.3f $gap] to [format %.3f $trimmed] kept [expr {$trimmed >= -0.04}]"
+}
 
 # TEST AND BUS CLOCKS
 # In shift every clock runs in phase from the tester, and the paths between clk, hclk and tck then carry hold.
@@ -510,7 +562,7 @@ if {[llength $chained]} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $routing_margin -repair_tns 20 -skip_buffering
 }
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 8
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 8
 detailed_placement
 check_placement -verbose
 global_connect

@@ -93,15 +93,30 @@ put_macro [dict get $srams 1 bitplane] [expr {$center_x + $state_w + $center_gap
 # KEEP-OUTS
 # A hard blockage around each SRAM, wider on its pin edge, keeps cells off the pin access.
 set core [$block getCoreArea]
+set keepouts {}
 foreach {inst facing} $placed {
   set box [$inst getBBox]
   set halo [ord::microns_to_dbu $side_halo]
   set pins [ord::microns_to_dbu $pin_halo]
   set bottom [expr {$facing eq "south" ? $pins : $halo}]
   set top [expr {$facing eq "north" ? $pins : $halo}]
-  set blockage [odb::dbBlockage_create $block \
+  lappend keepouts [list \
     [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $bottom, [$core yMin])}] \
     [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $top, [$core yMax])}]]
+}
+# Keep-outs side by side with a sliver between them are joined. In run 9 the rows above lane 0's state SRAM
+# kept one free site between its keep-out and the bit-plane SRAM's, and the lone fill cells there broke pSD.k.
+set sliver [ord::microns_to_dbu 5.0]
+for {set i 0} {$i < [llength $keepouts]} {incr i} {
+  lassign [lindex $keepouts $i] x0 y0 x1 y1
+  foreach other $keepouts {
+    lassign $other u0 v0 u1 v1
+    if {$v0 < $y1 && $v1 > $y0 && $u0 > $x1 && $u0 - $x1 < $sliver} { set x1 $u0 }
+  }
+  lset keepouts $i [list $x0 $y0 $x1 $y1]
+}
+foreach box $keepouts {
+  odb::dbBlockage_create $block {*}$box
 }
 cut_rows -halo_width_x $side_halo -halo_width_y $side_halo -row_min_width 20
 
@@ -148,12 +163,15 @@ place_pin_row [ports hclk hresetn hsel htrans* hwrite hsize* haddr* hready hwdat
 # Clock, core reset and TAP clock and reset enter at the southwest corner, on the west edge.
 place_pin_row [ports clk rst_n tck trst_n] west 0.02 0.05
 
-# Test access on the south edge of the southwest corner, west of lane 1's segment rings. Chain k starts
+# Test access on the south edge, ending 20 um west of the keep-out of lane 1's segment rings. Chain k starts
 # and ends k pins away from the outer ends of the scan group, since the chains nest around the centre SRAMs.
+# In run 9 the group stood at the west end of that stretch, where placement leaves the corner almost without
+# flops, and ten chains began more than 250 um from their scan input.
 set test_ports [concat [ports tms tdi tdo tdo_en test_mode scan_en scan_in*] [lreverse [ports scan_out*]]]
-set south_to [expr {0.01 + ([llength $test_ports] - 1) * $pin_pitch / $width}]
-if {$south_to * $width > $width - $row_width - 2 * $side_halo} { error "the test pins do not fit west of lane 1's segment rings" }
-place_pin_row $test_ports south 0.01 $south_to
+set south_to [expr {($width - $row_width - 2 * $side_halo - 20.0) / $width}]
+set south_from [expr {$south_to - ([llength $test_ports] - 1) * $pin_pitch / $width}]
+if {$south_from < 0.01} { error "the test pins do not fit west of lane 1's segment rings" }
+place_pin_row $test_ports south $south_from $south_to
 
 # SCAN AND POWER
 # Flip-flops become scan flops before the grid, since scan replacement fails on IHP once the grid exists.

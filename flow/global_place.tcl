@@ -66,6 +66,29 @@ detailed_placement
 # The chains are ordered on legal positions. The latches and gates they add are legalized, and their nets
 # repaired, afterwards.
 scan_stitch $scan_chains $build/3_1_global.scan_order
+
+# SCAN PORT BUFFERS
+# Stitching joins its scan input and output gates straight to the scan ports, which buffer_ports had passed
+# over as unconnected: each gets a buffer at its pin, as every other port has.
+set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set scan_port_buffers 0
+foreach port [concat [get_ports scan_in*] [get_ports scan_out*]] {
+  set name [get_full_name $port]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} { error "scan port $name is not stitched" }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]] [expr {$core_bottom + 2.0}]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location $location \
+      -buffer_name scan_port_buffer_$scan_port_buffers -net_name scan_port_$scan_port_buffers
+  } else {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $port -location $location \
+      -buffer_name scan_port_buffer_$scan_port_buffers -net_name scan_port_$scan_port_buffers
+  }
+  incr scan_port_buffers
+}
+puts "FLOW scan_port_buffers $scan_port_buffers"
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement

@@ -10,19 +10,11 @@ set started [clock seconds]
 # Signals stay off Metal1, which carries the rails and the cell pins, and clocks off Metal2 as well, for its resistance.
 set_routing_layers -signal Metal2-$max_routing_layer -clock Metal3-$max_routing_layer
 
-# TEST CONTROLS
-# Case analysis on scan_en and test_mode left the scan enable net unbuffered and the shift paths without hold
-# repair, so both are set free for one round of design and hold repair, and held again for the reports.
-unset_case_analysis [get_ports {scan_en test_mode}]
-estimate_parasitics -placement
-repair_design
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 8
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
-
 # SRAM ANTENNAS
 # The SRAM abstracts carry no antenna values, so check_antennas passes nets across their edges that the
 # GDS deck fails. A diode goes beside every SRAM input, outside its keep-out, and beside every gate that an SRAM drives.
+# They go in ahead of the repair, since 37 SRAM BIST data inputs with diodes added after it broke the slew limit
+# once routed (run 9).
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y} {
@@ -58,6 +50,15 @@ foreach inst [$block getInsts] {
 }
 puts "FLOW sram_antenna_diodes $diodes"
 global_connect
+
+# TEST CONTROLS
+# Case analysis on scan_en and test_mode left the scan enable net unbuffered and the shift paths without hold
+# repair, so both are set free for one round of design and hold repair, and held again for the reports.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 

@@ -65,13 +65,23 @@ proc read_stage {odb {mode func}} {
   source $platform/setRC.tcl
   scale_rc
   set_dont_use $dont_use
+  # After global placement, repair neither removes nor resizes the SRAM output buffers, nor rebuffers their
+  # inputs. In run 9 the tree stage's setup repair took one out, and a repeater 155 um from the pin left
+  # A_DOUT[41] of lane 1's bit-plane SRAM at 65.3 fF against 64 fF once routed.
+  set sram_output_buffers [get_cells -quiet sram_output_buffer_*]
+  if {[llength $sram_output_buffers]} {
+    set_dont_touch $sram_output_buffers
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $sram_output_buffers -filter "direction == input"]]
+  }
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_routing_layer-$::max_routing_layer
 }
 
 # FLOORPLAN
 set target_utilization 0.53             ;# cells and SRAMs over the core, as placed
-set core_width 2958.72                  ;# 3.09 mm2 of cells and SRAMs placed at RTL freeze, at 53% and 1.5 to 1
-set core_height 1969.38                 ;# 521 rows, so that the die stays above 1.47 to 1 with the ring margin
+# Run 9's core of 2958.72 x 1969.38 um (53% of the 3.09 mm2 placed at RTL freeze) ended at 54.1% with the tree,
+# hold and repair buffers in. The core now takes the largest die that the outline's limits allow (6.51 mm2).
+set core_width 2976.96                  ;# 1.503 to 1
+set core_height 1980.72                 ;# 524 rows; the die is 3096.96 x 2101.68 um, 6.509 mm2 and 1.474 to 1
 set core_margin 60.0                    ;# room for the core ring
 set pin_pitch 8.64                      ;# test access pins on the south edge
 set pin_halo 40.0                       ;# keep-out on an SRAM's pin edge
