@@ -127,7 +127,7 @@ foreach finding [sta::check_timing_cmd 0 0 0 0 0 0 1] {
   fail "$mode: generated clock without its master: [lrange $finding 1 end]"
 }
 # A port needs a delay in every mode, unless it is held constant, bounded by an exception from it, or an
-# input whose every load drives a constant.
+# input whose every load drives a constant. The port's own buffer is looked through.
 set bounded {}
 foreach exception $exceptions {
   set arguments [lindex $exception 2]
@@ -137,7 +137,14 @@ foreach exception $exceptions {
 proc blocked {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { return 1 }
-  foreach iterm [[$bterm getNet] getITerms] {
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    if {$net eq "NULL"} { return 1 }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
     foreach output [[$iterm getInst] getITerms] {
       if {![$output isOutputSignal]} continue
       if {[sta::pin_sim_logic_value [sta::find_pin "[[$iterm getInst] getName]/[[$output getMTerm] getName]"]] ni {0 1}} { return 0 }

@@ -78,10 +78,8 @@ proc read_stage {odb {mode func}} {
 
 # FLOORPLAN
 set target_utilization 0.53             ;# cells and SRAMs over the core, as placed
-# Run 9's core of 2958.72 x 1969.38 um (53% of the 3.09 mm2 placed at RTL freeze) ended at 54.1% with the tree,
-# hold and repair buffers in. The core now takes the largest die that the outline's limits allow (6.51 mm2).
-set core_width 2976.96                  ;# 1.503 to 1
-set core_height 1980.72                 ;# 524 rows; the die is 3096.96 x 2101.68 um, 6.509 mm2 and 1.474 to 1
+set core_width 2958.72                  ;# 3.09 mm2 of cells and SRAMs placed at RTL freeze, at 53% and 1.5 to 1
+set core_height 1969.38                 ;# 521 rows, so that the die stays above 1.47 to 1 with the ring margin
 set core_margin 60.0                    ;# room for the core ring
 set pin_pitch 8.64                      ;# test access pins on the south edge
 set pin_halo 40.0                       ;# keep-out on an SRAM's pin edge
