@@ -53,7 +53,7 @@ flow-checks: global
 
 # Each fault must make the checks fail.
 flow-checks-fault: global
-	@for fault in name exception budget macro supply; do \
+	@for fault in name exception budget input macro supply; do \
 	  if CHECK_MODE=func FLOW_FAULT=$$fault $(OPENROAD) flow/checks.tcl > $(BUILD)/logs/checks_fault_$$fault.log 2>&1; \
 	  then echo "checks passed the fault $$fault"; exit 1; \
 	  else echo "fault $$fault: $$(grep -m1 FAIL $(BUILD)/logs/checks_fault_$$fault.log)"; fi; done

@@ -38,13 +38,19 @@ foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path}
 }
 
 # A deliberate fault shows that each check below can fail: a misspelt port, an exception over no path, a
-# lost output budget, an SRAM off the core, a cell off its supply.
+# lost output budget, a lost input budget behind a port buffer, an SRAM off the core, a cell off its supply.
 set fault [expr {[info exists ::env(FLOW_FAULT)] ? $::env(FLOW_FAULT) : ""}]
 if {$fault eq "budget"} {
   rename ::set_output_delay ::flow_set_output_delay
   proc ::set_output_delay {args} {
     set ports [lmap port [lindex $args end] { if {[get_full_name $port] eq "cf_valid"} continue; set port }]
     ::flow_set_output_delay {*}[lrange $args 0 end-1] $ports
+  }
+} elseif {$fault eq "input"} {
+  rename ::set_input_delay ::flow_set_input_delay
+  proc ::set_input_delay {args} {
+    set ports [lmap port [lindex $args end] { if {[get_full_name $port] eq "cb_valid"} continue; set port }]
+    ::flow_set_input_delay {*}[lrange $args 0 end-1] $ports
   }
 }
 read_sdc constraints/$mode.sdc
