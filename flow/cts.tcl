@@ -499,6 +499,7 @@ foreach branch $branches {
   if {$trimmed < -0.04} { $driver swapMaster $previous }
   puts "FLOW early_branch [dict get $branch name] trim gap_ns [format %.3f $gap] to [format %.3f $trimmed] kept [expr {$trimmed >= -0.04}]"
 }
+estimate_parasitics -placement
 
 # TEST AND BUS CLOCKS
 # In shift every clock runs in phase from the tester, and the paths between clk, hclk and tck then carry hold.
