@@ -6,6 +6,11 @@ source $flow_dir/extract.tcl
 
 set ::clock_tree_built 1
 read_stage $build/5_route.odb
+
+# As at the route stage, the SRAM output buffers are free for the antenna repair (ODB-0373).
+set sram_output_buffers [get_cells sram_output_buffer_*]
+unset_dont_touch $sram_output_buffers
+unset_dont_touch [get_nets -of_objects [get_pins -of_objects $sram_output_buffers -filter "direction == input"]]
 set block [ord::get_db_block]
 set started [clock seconds]
 

@@ -4,11 +4,48 @@ source $flow_dir/figures.tcl
 
 set ::clock_tree_built 1
 read_stage $build/4_cts.odb
+
+# The SRAM output buffers and their input nets are set free again, since a net held by dont_touch takes no
+# antenna diode (ODB-0373). From here on no repair removes a buffer.
+set sram_output_buffers [get_cells sram_output_buffer_*]
+unset_dont_touch $sram_output_buffers
+unset_dont_touch [get_nets -of_objects [get_pins -of_objects $sram_output_buffers -filter "direction == input"]]
 set block [ord::get_db_block]
 set started [clock seconds]
 
 # Signals stay off Metal1, which carries the rails and the cell pins, and clocks off Metal2 as well, for its resistance.
 set_routing_layers -signal Metal2-$max_routing_layer -clock Metal3-$max_routing_layer
+
+# TAP CLOCK BRANCH
+# The TAP's inverted branch runs from the tck pin in the southwest corner to the inverter beside the TAP. With
+# the test pins further east in run 10, its last buffer drove that wire at 2.37 ns, which put the falling-edge
+# registers 1.9 ns behind tck's mean and tdo 0.45 ns past its budget at the tree. Repeaters go in every 400 um.
+set repeat_step [ord::microns_to_dbu 400.0]
+foreach feed [$block getInsts] {
+  set name [$feed getName]
+  if {![string match *_clock_feed $name] || [regexp {^(sram|gate)_clock_} $name]} continue
+  set net [[$feed findITerm X] getNet]
+  set load [lindex [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
+  lassign [$feed getLocation] x0 y0
+  lassign [[$load getInst] getLocation] x1 y1
+  set count [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $repeat_step}]
+  # insert_buffer puts the new buffer between the driver and the net's loads, so the repeaters go in from
+  # the feed outwards.
+  for {set step 1} {$step <= $count} {incr step} {
+    set share [expr {double($step) / ($count + 1)}]
+    set location [list [ord::dbu_to_microns [expr {round($x0 + $share * ($x1 - $x0))}]] [ord::dbu_to_microns [expr {round($y0 + $share * ($y1 - $y0))}]]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -location $location \
+      -buffer_name ${name}_repeater_$step -net_name ${name}_repeater_$step
+  }
+  set chain [[$load getInst] findITerm [[$load getMTerm] getName]]
+  for {set hop 0} {$hop <= $count} {incr hop} {
+    set wire [$chain getNet]
+    $wire setSigType CLOCK
+    set chain [[[driver_of $wire] getInst] findITerm A]
+  }
+  puts "FLOW tap_clock_repeaters $name $count"
+}
+estimate_parasitics -placement
 
 # SRAM ANTENNAS
 # The SRAM abstracts carry no antenna values, so check_antennas passes nets across their edges that the
