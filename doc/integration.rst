@@ -10,9 +10,10 @@ are in :doc:`interface`, and the design behind the numbers here is in
 :doc:`plan`.
 
 Figures that come from a layout run are given in tables with the run that made
-them. Run 9 (:doc:`../runs/closure_pass`) is the last full pass to GDS and
-sign-off, on the locked outline. It is not signed off, and its open items
-stand in signoff/pending.
+them. Run 10 (:doc:`../runs/closure_fixes`) is the last full pass to GDS and
+sign-off, on the locked outline. Its sign-off verdict and open items stand in
+the README and in signoff/pending. Where run 10 did not measure a figure, the
+figure of run 9 (:doc:`../runs/closure_pass`) is given and marked as run 9's.
 
 Hand-off views
 --------------
@@ -66,10 +67,10 @@ utilization, as the plan's Floorplan section derives it.
      - die um
      - core um
      - from
-   * - run 9
+   * - run 10
      - 3078.72 x 2090.34 (6.436 mm2, aspect 1.473)
      - 2958.72 x 1969.38 (aspect 1.502)
-     - run 9 database
+     - run 10 database, unchanged from run 9
 
 The origin is the lower-left corner of the die. The centre SRAM rows stand
 3.0 um apart, so they no longer abut on the horizontal centre line.
@@ -88,7 +89,7 @@ outline. Pins of a group are evenly spaced in the listed order.
      - ports, in order from south or west
      - layer
      - stretch, core fraction
-     - stretch in run 9, um
+     - stretch in run 10, um
    * - west
      - clk, rst_n, tck, trst_n
      - Metal3
@@ -114,8 +115,8 @@ outline. Pins of a group are evenly spaced in the listed order.
      - tms, tdi, tdo, tdo_en, test_mode, scan_en, scan_in[0] to [15],
        scan_out[15] to [0]
      - Metal2
-     - from 0.01, at 8.64 um
-     - x 89.3 to 409.0
+     - at 8.64 um, ending 20 um west of the keep-out of lane 1's segment rings
+     - x 510.2 to 829.9
    * - north, south
      - VDD, VSS
      - TopMetal1
@@ -171,24 +172,36 @@ means balancing its own tree against the block's insertion delay below.
      - insertion / skew, slow, ns
      - run
    * - clk
-     - 2.534
-     - 2.715 / 0.479
-     - 9
+     - 2.575
+     - 2.705 / 0.419
+     - 10
    * - hclk
-     - 2.428
-     - 2.431 / 0.007
-     - 9
+     - 2.447
+     - 2.451 / 0.008
+     - 10
    * - tck
-     - 2.525
-     - 2.728 / 0.211
-     - 9
+     - 2.501
+     - 3.396 / 0.924, over the 3.0 / 0.6 limits
+     - 10
 
 All three are scripts/check_clock's figures on the extracted final database
 at the slow corner. hclk and tck are delayed at their pins so that their
 registers see the edge with clk's, which the chip must allow for when it
-balances its own sinks of hclk and tck. The SRAM clock pins lead the clk
-register mean by 0.247 to 0.457 ns in run 9, by design (the plan's Clock tree
-section), and this lead stays inside the block.
+balances its own sinks of hclk and tck. In run 10 the SRAM clock pins lead
+the clk register mean by 0.351 to 0.401 ns, inside the planned window of
+0.35 +/- 0.1 ns (the plan's Clock tree section). This lead stays inside the
+block.
+
+tck fails both its limits in run 10, with 3.396 ns insertion against 3.0 ns
+and 0.924 ns skew against 0.6 ns. The cause is the two falling-edge TAP
+registers (tdo and tdo_en), which arrive about 0.9 ns after tck's register
+mean. They are clocked through the TAP's inverted branch, which hangs on the
+tck pin's net after the delay cells that bring tck's register mean to clk's.
+The branch then runs about 3,500 um from the southwest corner to the TAP, and
+in run 10 that wire carries 8 sg13g2_buf_16 repeaters. Hanging the branch
+after the second of those delay cells instead of the last would put the two
+registers near the mean (:doc:`../runs/closure_fixes`, section Clocks and
+scan).
 
 Port timing
 -----------
@@ -322,25 +335,29 @@ the heavier of full-rate decoding and BIST on every macro at once, at 1.2 V.
      - value
      - run
    * - power, decode workload, sign-off (typical)
-     - 165.5 mW
-     - 9
+     - 168.1 mW
+     - 10
    * - power, decode workload, scripts/check_ir
-     - 150.5 mW
-     - 9
+     - 139.4 mW
+     - 10
    * - power, BIST on every macro, scripts/check_ir
-     - 117.2 mW
-     - 9
-   * - 1.25 times the heavier (165.5 mW)
-     - 206.8 mW, 172.3 mA per rail
-     - 9
+     - 112.7 mW
+     - 10
+   * - 1.25 times the heavier (168.1 mW)
+     - 210.1 mW, 175.1 mA per rail
+     - 10
    * - current per tap, even share of five
-     - 34.5 mA
-     - 9
+     - 35.0 mA
+     - 10
+
+scripts/check_ir computes both cases from their own switching activity, and
+scales both by the factor that takes the decode workload to 1.25 times
+sign-off's power, the heavier one.
 
 The split between the five taps of a rail follows the grid and was not
 computed, so a single tap can carry more than the even share. The chip should
 size each tap's connection for the whole rail current shared by the three
-north taps alone (57.4 mA each in run 9) until the split is reported.
+north taps alone (58.4 mA each in run 10) until the split is reported.
 
 IR budget
 ---------
@@ -357,15 +374,15 @@ budget.
    * - analysis
      - worst drop
      - run
-   * - sign-off, decode workload at 165.5 mW
-     - 4.96 mV VDD (0.41%), 5.92 mV VSS (0.49%)
-     - 9
-   * - scripts/check_ir, decode at 1.25 times 165.5 mW
-     - 0.84% VDD, 1.09% VSS
-     - 9
-   * - scripts/check_ir, BIST on every macro at the same scale (1.37)
-     - 0.59% VDD, 0.75% VSS
-     - 9
+   * - sign-off, decode workload at 168.1 mW
+     - 4.96 mV VDD (0.41%), 6.16 mV VSS (0.51%)
+     - 10
+   * - scripts/check_ir, decode at 1.25 times 168.1 mW (1.51 times its own power)
+     - 0.73% VDD, 1.30% VSS
+     - 10
+   * - scripts/check_ir, BIST on every macro at the same scale
+     - 0.78% VDD, 1.22% VSS
+     - 10
 
 Both analyses treat the five taps of a rail as ideal sources at one voltage.
 
@@ -399,13 +416,14 @@ What the neighbours must balance
 Open points
 -----------
 
-- Run 9 is not signed off. Setup at the slow corner misses by 0.067 ns on 11
-  endpoints, hold by 0.003 ns (func, fast) and by 0.029 ns on three scan
-  inputs in shift mode. The electrical check fails on 37 SRAM BIST data pins
-  (slew), one SRAM output (capacitance) and the 32 unbuffered scan ports. The
-  items stand in signoff/pending.
-- The SRAM clock pins lead the register mean by 0.247 to 0.457 ns, partly
-  outside the planned 0.25 to 0.45 ns.
-- DRC of run 9 read the SRAMs as black boxes, did not check density, and
-  marks 8 pSD.k shapes at row ends above lane 0's state SRAM.
+- Run 10 is not signed off. Sign-off misses setup by 0.110 ns on 23 endpoints
+  at the slow corner, hold by 0.029 ns on one SRAM data input (slow) and by
+  0.011 ns on seven scan inputs in shift mode (fast), the capacitance limit on
+  one SRAM data output (66.03 against 64 fF) and the antenna ratio on one net.
+  The items stand in signoff/pending.
+- tck misses its insertion and skew limits in run 10 through tdo and tdo_en
+  (Clocks above).
+- DRC of run 10 passes with the SRAMs read as black boxes and without the
+  density rules. The 8 pSD.k markers of run 9 are gone, since keep-outs that
+  face each other across less than 5 um are now joined.
 - The per-tap current split has not been computed from the grid solution.

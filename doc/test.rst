@@ -50,9 +50,9 @@ leaves scan_out after as many shift cycles as the chain has flip-flops, and no
 chain inverts.
 
 Chains are stitched after placement, so their order and lengths change with
-every layout run. The table is that of run 9, from its chain description.
+every layout run. The table is that of run 10, from its chain description.
 
-.. list-table:: Chains of run 9, scan_in[k] to scan_out[k]
+.. list-table:: Chains of run 10, scan_in[k] to scan_out[k]
    :header-rows: 1
 
    * - chain
@@ -63,99 +63,98 @@ every layout run. The table is that of run 9, from its chain description.
    * - 0
      - 992
      - 2
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[9\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.code\[8\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending_count\[3\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[54\]$_DFFE_PN0P_``
    * - 1
      - 992
      - 0
-     - ``u_rst_sync.released$_DFF_PN0_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.code\[9\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.first_bits\[3\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[62\]$_DFFE_PN0P_``
    * - 2
      - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[17\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.code\[4\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.first_bits\[2\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[51\]$_DFFE_PN0P_``
    * - 3
      - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.interval\[1\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending_count\[0\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.head_count\[0\]$_DFF_PN0_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[43\]$_DFFE_PN0P_``
    * - 4
      - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.code\[3\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.code\[6\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.first_bits\[5\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[28\]$_DFFE_PN0P_``
    * - 5
      - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending\[5\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending_count\[2\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.second_bits\[5\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].u_reader.buffer_second\[38\]$_DFFE_PN0P_``
    * - 6
      - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.code\[1\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.code\[15\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.first_bits\[6\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].u_reader.buffer_second\[51\]$_DFFE_PN0P_``
    * - 7
      - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[33\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.head_count\[0\]$_DFF_PN0_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.tail_byte\[7\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].u_reader.buffer_second\[43\]$_DFFE_PN0P_``
    * - 8
      - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp0.u_feed.buffer\[18\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.first_carry$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.read_pointer\[1\]$_DFF_PN0_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[46\]$_DFFE_PN0P_``
    * - 9
      - 991
      - 0
-     - ``u_rst_sync.u_release.meta$_DFF_PN0_``
-     - ``g_lane\[1\].u_lane.u_sp1.first_bits\[4\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.tail_byte\[2\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[62\]$_DFFE_PN0P_``
    * - 10
      - 991
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending\[4\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.interval\[0\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[19\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[30\]$_DFFE_PN0P_``
    * - 11
      - 991
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending\[7\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending_count\[3\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].u_reader.buffer_second\[33\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].u_reader.buffer_second\[46\]$_DFFE_PN0P_``
    * - 12
      - 991
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending\[3\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending\[1\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.tail_byte\[3\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[14\]$_DFFE_PN0P_``
    * - 13
      - 991
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending\[6\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.second_bits\[0\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.tail_byte\[5\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[54\]$_DFFE_PN0P_``
    * - 14
      - 991
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.code\[2\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending\[0\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[41\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[46\]$_DFFE_PN0P_``
    * - 15
      - 991
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.code\[0\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending\[2\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[59\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[22\]$_DFFE_PN0P_``
 
 The names are those of the netlist, with the brackets escaped as in the chain
-description. In run 9 the chains hold 15,865 flip-flops and the lengths spread
-by 0.10%. The longest hop is 380.5 um, over the 250 um of the plan: ten chains
-start more than 250 um from their scan_in pin, because placement left few
-flip-flops near the south edge under the test pins.
+description. In run 10 the chains hold 15,865 flip-flops and the lengths
+spread by 0.10%. The longest hop is 232.5 um (chain 12), which meets the 250 um
+limit of the plan's Test section.
 
 Lockup latches
 ~~~~~~~~~~~~~~
 
-In run 9 the 92 hclk flip-flops form one block inside chain 0, between two lockup
-latches (sg13g2_dllrq_1, transparent while its clock is low). Each latch is
-clocked by the domain of the flip-flop before it, so the bit it passes on is
-held through the next rising edge. No other chain changes clock domain.
+In run 10 the 92 hclk flip-flops form one block inside chain 0, between two
+lockup latches (sg13g2_dllrq_1, transparent while its clock is low). Each
+latch is clocked by the domain of the flip-flop before it, so the bit it passes
+on is held through the next rising edge. No other chain changes clock domain.
 
-.. list-table:: Lockup latches of run 9
+.. list-table:: Lockup latches of run 10
    :header-rows: 1
 
    * - latch
@@ -163,13 +162,15 @@ held through the next rising edge. No other chain changes clock domain.
      - from
      - to
    * - ``scan_lockup_0_1``
-     - 428
+     - 476
      - clk
      - hclk
    * - ``scan_lockup_0_2``
-     - 521
+     - 569
      - hclk
      - clk
+
+Element numbers count the latches with the flip-flops, from scan_in.
 
 Flops off the chains
 ~~~~~~~~~~~~~~~~~~~~
@@ -491,29 +492,42 @@ Results on the final netlist
      - result
      - run
    * - scripts/sim_scan_shift, shift through all 16 chains
-     - run 9 final netlist
+     - run 10 final netlist
      - 31,767 bits, none wrong
-     - 9
+     - 10
    * - scripts/check_chains, chains read back from the database
-     - run 9 final database
-     - 16 chains of 991 and 992, 2 lockup latches, no flip-flop left out;
-       longest hop 380.5 um, over the 250 um of the plan
-     - 9
+     - run 10 final database
+     - 16 chains of 991 and 992, 2 lockup latches, no flip-flop left out,
+       longest hop 232.5 um
+     - 10
    * - scripts/sim_bist, BIST of every macro from AHB-Lite and the TAP
+     - run 10 final netlist
+     - 20 of 20 runs pass, with 5,893 cycles on the two-port macros and
+       12,805 on the bit-plane macros
+     - 10
+   * - scripts/sim_bist with CHECK_FAULT=stuck_b (B_DOUT[5] of macro 1 stuck
+       at 1)
      - run 9 final netlist
-     - 20 of 20 runs pass; 5,893 cycles on the two-port macros and 12,805 on
-       the bit-plane macros; a stuck-at-1 port-B output bit sets FAIL
+     - FAIL set for macro 1 from AHB-Lite and the TAP, the other macros pass
      - 9
    * - scripts/write_bist_description, controller alone against a
        behavioural memory
      - RTL (rtl/mbist.sv)
-     - run lengths above; stuck-at cells, stuck port B outputs and an
+     - run lengths above, and stuck-at cells, stuck port B outputs and an
        ignored write mask all set FAIL
-     - RTL of run 9
+     - RTL of run 9, which run 10 took unchanged
 
-Shift-mode hold is nearly closed. Sign-off of run 9 misses hold in shift mode
-by 0.029 ns at the fast corner on three paths from scan_in ports to the first
-flip-flop of their chain, where the ports have no buffer. The hrdata outputs
-meet their shift-mode hold. The BIST simulation of the final netlist counts
-the cycles with BIST_EN high at the macro, the operations and five more, which
-is four fewer than the BUSY cycles in the run-length table.
+Sign-off of run 9 missed hold in shift mode by 0.029 ns at the fast corner on
+three paths from scan_in ports to the first flip-flop of their chain, because
+stitching had joined the scan gates straight to the ports. In run 10 every
+scan port gets a sg13g2_buf_4 at its pin right after stitching, to add the
+delay those paths lacked. Sign-off of run 10 still misses
+hold in shift mode by 0.011 ns at the fast corner on seven paths from scan_in
+through those buffers, because only the tree stage repairs hold with the shift
+constraints, and by 0.029 ns at the slow corner on one SRAM data input, as in
+the functional modes. Both stand in signoff/pending. The stuck
+port B case was not simulated again on run 10.
+
+The BIST simulation of the final netlist counts the cycles with BIST_EN high at
+the macro, the operations and five more, which is four fewer than the BUSY
+cycles in the run-length table.

@@ -100,6 +100,17 @@ cells and SRAMs, with the utilization of the core.
      - 0
      - 0 router violations
      - 3.15 mm2, 54.1%
+   * - 10, closure fixes (:doc:`closure_fixes`)
+     - same RTL; scan port buffers after stitching, test pins beside lane 1's engines, joined keep-outs, SRAM
+       output buffers held, diodes before repair, SRAM branches lengthened after the fanout split, TAP
+       clock repeaters, setup margin 0.3 ns and hold margin 0.05 ns
+     - GDS, full sign-off
+     - -0.110 at sign-off and in the flow's extraction
+     - -0.60
+     - -0.029 slow on one SRAM input; -0.011 fast in shift
+     - 0
+     - 0 router violations
+     - 3.16 mm2, 54.2%
 
 .. image:: layout.png
    :alt: routed gander_t1d, SRAMs labelled, signal wiring over the cells

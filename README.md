@@ -12,14 +12,20 @@ in IHP SG13G2 at 115 MHz with ten SRAM macros.
 
 ![routed layout](runs/layout.png)
 
-**Status: not signed off.** Run 9 took the RTL of commit 9c40fc7 through every
-stage of `make` on the locked outline, and `signoff run` judged that database
-in every mode (runs/closure_pass.rst). The verdict is SIGNOFF FAIL: 26 checks pass, among them routing, LVS, equivalence, crossings, clocks, IR and the outline goals, and three fail, slack (setup by 0.067 ns on 11 endpoints, hold by up to 0.029 ns), electrical (37 slew pins, one capacitance pin, 32 scan ports without buffers) and DRC (8 pSD.k markers). The open items stand in
-signoff/pending with their figures, and the own checks that miss their target
-are listed below the table. Every figure comes from run 9 and its sign-off
-run, listed in [runs/README.rst](runs/README.rst). Run 9 was built from the flow and RTL of
-commit 17dae04, and later commits change only documents, records and the own
-checks' lists.
+**Status: not signed off.** Run 10 took the RTL of commit 9c40fc7 through
+every stage of `make` on the locked outline, with the fixes that run 9's
+reports pointed to, and `signoff run` judged that database in every mode
+(runs/closure_fixes.rst). The verdict is SIGNOFF FAIL: 26 checks pass, among them DRC (the 8 pSD.k
+markers of run 9 are gone), LVS, routing, equivalence, crossings, clocks, IR
+and the outline goals, and three fail, slack (setup by 0.110 ns on 23
+endpoints, hold by 0.029 ns on one SRAM input and by 0.011 ns on seven scan
+inputs in shift), electrical (one SRAM output at 66.03 against 64 fF) and
+antenna (one net).
+The open items stand in signoff/pending with their figures, and the own
+checks that miss their target are listed below the table. Every figure comes
+from run 10 and its sign-off run, listed in [runs/README.rst](runs/README.rst),
+unless the row names run 9. Run 10 was built from the flow and RTL of commit
+7a0a146, and later commits change only documents and records.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -27,42 +33,45 @@ checks' lists.
 | bench runs on the RTL | all pass | 17 of 17 items | signoff bench |
 | coverage, lines and branches | 90% | pass | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 | pass, 6 survivors (doc/verification.rst) | signoff mutants |
-| cells, synthesized / logic / placed | planned 91,000, at most 136,500 | 97,346 synthesized (91,358 without ABC's buffers), 114,526 placed at the end; size check passes | signoff size, run 9 |
-| setup, func, capture, mbist and jtag | met | -0.067 ns slow (11 endpoints), 2.301 ns typical, 3.133 ns fast | signoff slack, run 9 |
-| setup, shift | met | 17.660 ns slow | signoff slack, run 9 |
-| hold, func, capture, mbist and jtag | met | 0.057 ns slow, 0.043 ns typical, -0.003 ns fast (one scan input) | signoff slack, run 9 |
-| hold, shift | met | 0.006 ns slow, -0.005 ns typical, -0.029 ns fast (scan_in ports without buffers); output hold 0.152 ns fast | signoff slack, run 9 |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer on every switching port | 37 slew pins (0.628 against 0.595 ns), 1 capacitance pin (65.3 against 64 fF), fanout met, 32 scan ports unbuffered | signoff electrical, run 9 |
-| clk insertion / register skew | 3.0 / 0.6 ns | 2.715 / 0.479 ns | scripts/check_clock, run 9 |
-| hclk insertion / register skew | 3.0 / 0.6 ns | 2.431 / 0.007 ns | scripts/check_clock, run 9 |
-| tck insertion / register skew | 3.0 / 0.6 ns | 2.728 / 0.211 ns | scripts/check_clock, run 9 |
-| SRAM clock pins ahead of the clk register mean | 0.35 +/- 0.1 ns | 0.247 to 0.457 ns (missed) | scripts/check_clock, run 9 |
-| scan chains | 16, lengths within 1%, hops up to 250 um | 16 of 991 and 992 flops, 0.10%, 2 lockup latches; longest hop 380.5 um (missed) | scripts/check_chains, run 9 |
-| scan shift simulation, final netlist | no wrong bit | 31,767 bits, none wrong | scripts/sim_scan_shift, run 9 |
-| BIST simulation, final netlist | every macro from AHB-Lite and TAP | 20 of 20 runs pass, 5,893 and 12,805 cycles | scripts/sim_bist, run 9 |
+| cells, synthesized / logic / placed | planned 91,000, at most 136,500 | 97,346 synthesized (91,358 without ABC's buffers), 114,807 placed at the end; the size check passes | signoff size, run 10 |
+| setup, func, capture, mbist and jtag | met | -0.110 ns slow (23 endpoints), 1.438 ns typical, 1.906 ns fast | signoff slack, run 10 |
+| setup, shift | met | 17.700 ns slow | signoff slack, run 10 |
+| hold, func, capture, mbist and jtag | met | -0.029 ns slow (one SRAM data input), 0.052 ns typical, 0.004 ns fast | signoff slack, run 10 |
+| hold, shift | met | -0.029 ns slow (the same SRAM input), 0.003 ns typical, -0.011 ns fast (7 paths from scan_in) | signoff slack, run 10 |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer on every switching port | slew, fanout and port buffers met; 1 capacitance pin (SRAM A_DOUT[57], 66.03 against 64 fF) | signoff electrical, run 10 |
+| clk insertion / register skew | 3.0 / 0.6 ns | 2.705 / 0.419 ns | scripts/check_clock, run 10 |
+| hclk insertion / register skew | 3.0 / 0.6 ns | 2.451 / 0.008 ns | scripts/check_clock, run 10 |
+| tck insertion / register skew | 3.0 / 0.6 ns | 3.396 / 0.924 ns (missed, tdo and tdo_en) | scripts/check_clock, run 10 |
+| registers on port paths near their clock's mean | sign-off's clocks check | pass | signoff clocks, run 10 |
+| SRAM clock pins ahead of the clk register mean | 0.35 +/- 0.1 ns | 0.351 to 0.401 ns | scripts/check_clock, run 10 |
+| scan chains | 16, lengths within 1%, hops up to 250 um | 16 of 991 and 992 flops, 0.10%, 2 lockup latches; longest hop 232.5 um | scripts/check_chains, run 10 |
+| scan shift simulation, final netlist | no wrong bit | 31,767 bits, none wrong | scripts/sim_scan_shift, run 10 |
+| BIST simulation, final netlist | every macro from AHB-Lite and TAP | 20 of 20 runs pass, 5,893 and 12,805 cycles | scripts/sim_bist, run 10 |
 | five-cycle state handoff | under 5 cycles | longest wait 1 cycle over 46 workload code-blocks | tests/unit/lane/run.sh lane_workload |
-| hold buffers | under 8% of cell area | 0.81% | scripts/check_hold_buffers, run 9 |
-| power, decode workload | | 165.5 mW at the typical corner | signoff power, run 9 |
-| static IR drop per rail | 2% at 1.25 x peak | 0.84% VDD, 1.09% VSS (own check, decode at 1.25 x 165.5 mW); BIST 0.59% / 0.75%; sign-off 0.41% / 0.49% at 165.5 mW | scripts/check_ir and signoff ir, run 9 |
-| utilization, placed | 53% | 54.12% (cells 2.160 mm2, SRAMs 0.993 mm2; missed) | scripts/check_outline, run 9 |
-| outline | die 6.38 to 6.51 mm2, aspect 1.47 to 1.53 | 3078.72 x 2090.34 um, 6.436 mm2, aspect 1.473 | signoff goals, run 9 |
-| router violations, DRC, LVS | none | 0 router violations; LVS passes; DRC fails on 8 pSD.k markers (SRAMs as black boxes, density not checked) | signoff routing, drc, lvs, run 9 |
+| hold buffers | under 8% of cell area | 0.74% | scripts/check_hold_buffers, run 10 |
+| power, decode workload | | 168.1 mW at the typical corner | signoff power, run 10 |
+| static IR drop per rail | 2% at 1.25 x peak | 0.73% VDD, 1.30% VSS (own check, decode at 1.25 x 168.1 mW); BIST 0.78% / 1.22%; sign-off 0.41% / 0.51% at 168.1 mW | scripts/check_ir and signoff ir, run 10 |
+| utilization, placed | 53% | 54.24% (cells 2.168 mm2, SRAMs 0.993 mm2; missed) | scripts/check_outline, run 10 |
+| outline | die 6.38 to 6.51 mm2, aspect 1.47 to 1.53 | 3078.72 x 2090.34 um, 6.436 mm2, aspect 1.473 | signoff goals, run 10 |
+| antenna | none over the kit's ratios | 1 net (u_loader.op_block[22], Metal3, 376.6 against 200) | signoff antenna, run 10 |
+| router violations, DRC, LVS | none | 0 router violations; DRC and LVS pass (SRAMs as black boxes, density not checked) | signoff routing, drc, lvs, run 10 |
 | centre SRAM seam, flat DRC deck with the macros | no marker beyond the macros' own | none (3.0 um gap) | scripts/check_seam, run 9 |
 
-The own checks of scripts/ that miss their target on run 9, with the cause
+The own checks of scripts/ that miss their target on run 10, with the cause
 found:
 
-- check_chains: ten chains start more than 250 um from their scan_in pin
-  (380.5 um at most), because placement left few flip-flops near the south
-  edge under the test pins.
-- check_clock: four SRAMs' clock pins lead the register mean by up to 7 ps
-  more or less than the 0.25 to 0.45 ns window. The roots and taps were split
-  to a fanout of 8 after the SRAM branches had been lengthened.
-- check_outline: placed utilization is 54.12% against 53% within 1%. The
-  port and SRAM output buffers and repair with margins added 2.9% of cell
-  area over run 8's.
+- check_clock: tck's insertion is 3.396 ns and its skew 0.924 ns, over 3.0
+  and 0.6 ns, through the two falling-edge TAP registers (tdo and tdo_en).
+  The TAP's inverted branch hangs on the tck pin after the delay cells that
+  bring tck's register mean to clk's, and adds 1.9 ns of its own over about
+  3,500 um. Sign-off's clocks check, which holds registers on port paths to
+  0.8 ns of their clock's mean at tck's period, passes.
+- check_outline: utilization of the final database is 54.24% against 53%
+  within 1%. A larger die within the outline limits was tried and put the
+  globally placed design at 49.6%, below the 50% that the flow's CI check
+  holds there, so the outline stayed at run 9's.
 
-What comes next for each open item is in runs/closure_pass.rst.
+What comes next for each open item is in runs/closure_fixes.rst.
 
 ## RTL freeze
 
