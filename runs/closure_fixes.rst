@@ -312,7 +312,10 @@ final database (-0.110 ns both). Against run 9:
      - 0.41% / 0.51%
 
 The DRC deck read the SRAMs as black boxes and did not check density. The pending list was written
-after the run from its fail lines.
+after the run from its fail lines. A second run, `signoff run signoff/gander_t1d.toml --only
+antenna,slack,electrical` against that list, gives OPEN for all three (0 of 1, 89 of 99 and 41 of 46 items
+pass, the rest listed), so a full run on this database would end SIGNOFF OPEN. No full run has read the
+list.
 
 What is left
 ------------

@@ -20,7 +20,8 @@ markers of run 9 are gone), LVS, routing, equivalence, crossings, clocks, IR
 and the outline goals, and three fail, slack (setup by 0.110 ns on 23
 endpoints, hold by 0.029 ns on one SRAM input and by 0.011 ns on seven scan
 inputs in shift), electrical (one SRAM output at 66.03 against 64 fF) and
-antenna (one net).
+antenna (one net). A run of those three checks against signoff/pending
+gives OPEN for each.
 The open items stand in signoff/pending with their figures, and the own
 checks that miss their target are listed below the table. Every figure comes
 from run 10 and its sign-off run, listed in [runs/README.rst](runs/README.rst),
