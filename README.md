@@ -25,7 +25,7 @@ gives OPEN for each.
 The open items stand in signoff/pending with their figures, and the own
 checks that miss their target are listed below the table. Every figure comes
 from run 10 and its sign-off run, listed in [runs/README.rst](runs/README.rst),
-unless the row names run 9. Run 10 was built from the flow and RTL of commit
+Run 10 was built from the flow and RTL of commit
 7a0a146, and later commits change only documents and records.
 
 | target | limit | measured | from |
@@ -56,7 +56,7 @@ unless the row names run 9. Run 10 was built from the flow and RTL of commit
 | outline | die 6.38 to 6.51 mm2, aspect 1.47 to 1.53 | 3078.72 x 2090.34 um, 6.436 mm2, aspect 1.473 | signoff goals, run 10 |
 | antenna | none over the kit's ratios | 1 net (u_loader.op_block[22], Metal3, 376.6 against 200) | signoff antenna, run 10 |
 | router violations, DRC, LVS | none | 0 router violations; DRC and LVS pass (SRAMs as black boxes, density not checked) | signoff routing, drc, lvs, run 10 |
-| centre SRAM seam, flat DRC deck with the macros | no marker beyond the macros' own | none (3.0 um gap) | scripts/check_seam, run 9 |
+| centre SRAM seam, flat DRC deck with the macros | no marker beyond the macros' own | none (3.0 um gap; 0 markers beyond the macros' own at the seam) | scripts/check_seam, run 10 |
 
 The own checks of scripts/ that miss their target on run 10, with the cause
 found:
