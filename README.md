@@ -24,7 +24,7 @@ antenna (one net). A run of those three checks against signoff/pending
 gives OPEN for each.
 The open items stand in signoff/pending with their figures, and the own
 checks that miss their target are listed below the table. Every figure comes
-from run 10 and its sign-off run, listed in [runs/README.rst](runs/README.rst),
+from run 10 and its sign-off run, listed in [runs/README.rst](runs/README.rst).
 Run 10 was built from the flow and RTL of commit
 7a0a146, and later commits change only documents and records.
 
