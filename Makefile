@@ -88,11 +88,13 @@ cts: place
 	  --outputs $(ROUTE)/4_cts.odb -- $(OPENROAD) flow/cts.tcl
 
 route: cts
-	@BUILD_DIR=$(ROUTE) $(STAGE) route $(ROUTE) --inputs $(ROUTE)/4_cts.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/route.tcl $(SDC) \
-	  --outputs $(ROUTE)/5_1_grt.odb -- $(OPENROAD) flow/route.tcl
+	@BUILD_DIR=$(ROUTE) $(STAGE) route $(ROUTE) --inputs $(ROUTE)/4_cts.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/clock_branch.tcl flow/route.tcl \
+	  flow/route_shift_hold.tcl flow/global_route.tcl $(SDC) \
+	  --outputs $(ROUTE)/5_1_grt.odb -- sh -c '$(OPENROAD) flow/route.tcl && $(OPENROAD) flow/route_shift_hold.tcl && $(OPENROAD) flow/global_route.tcl'
 
 detail-route: route
-	@BUILD_DIR=$(ROUTE) $(STAGE) detail_route $(ROUTE) --inputs $(ROUTE)/5_1_grt.odb flow/setup.tcl flow/antennas.tcl flow/detail_route.tcl \
+	@BUILD_DIR=$(ROUTE) $(STAGE) detail_route $(ROUTE) --inputs $(ROUTE)/5_1_grt.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/clock_branch.tcl flow/antennas.tcl \
+	  flow/extract.tcl flow/extract_spef.tcl flow/detail_route.tcl $(SDC) \
 	  --outputs $(ROUTE)/5_route.odb -- $(OPENROAD) flow/detail_route.tcl
 
 # The last timing misses are repaired on the routed database, with only the touched nets routed again.

@@ -96,7 +96,7 @@ detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-repair_routed_antennas $build/reports/5_2_eco_antennas.rpt $build/reports/5_2_eco_drc.rpt 2
+repair_routed_antennas $build/reports/5_2_eco_antennas.rpt $build/reports/5_2_eco_drc.rpt 3
 puts "FLOW eco_s [expr {[clock seconds] - $started}]"
 write_db $build/5_2_eco.odb
 

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
 source $flow_dir/figures.tcl
+source $flow_dir/clock_branch.tcl
 
 set ::clock_tree_built 1
 read_stage $build/4_cts.odb
@@ -21,6 +22,7 @@ set_routing_layers -signal Metal2-$max_routing_layer -clock Metal3-$max_routing_
 # the test pins further east in run 10, its last buffer drove that wire at 2.37 ns, which put the falling-edge
 # registers 1.9 ns behind tck's mean and tdo 0.45 ns past its budget at the tree. Repeaters go in every 400 um.
 set repeat_step [ord::microns_to_dbu 400.0]
+set tap_feeds {}
 foreach feed [$block getInsts] {
   set name [$feed getName]
   if {![string match *_clock_feed $name] || [regexp {^(sram|gate)_clock_} $name]} continue
@@ -44,8 +46,69 @@ foreach feed [$block getInsts] {
     set chain [[[driver_of $wire] getInst] findITerm A]
   }
   puts "FLOW tap_clock_repeaters $name $count"
+  lappend tap_feeds $name
 }
 estimate_parasitics -placement
+
+# The feed was hung on tck behind all of the port's delay cells (1.25 ns), which the tree stage put in to bring
+# tck's register mean to clk's. With the repeaters the branch still ended 0.92 ns behind tck's mean in run 10,
+# so the feed now takes the point of the port's delay chain that brings its registers nearest tck's mean.
+# Placement estimates put this branch about 0.7 ns earlier than the routed wires did in run 10, so the
+# detailed route stage makes the same choice again on the extracted wires.
+foreach name $tap_feeds {
+  set feed [[$block findInst $name] findITerm A]
+  lassign [tap_branch_pins [$block findInst $name]] branch others
+  set best ""
+  foreach point [tck_chain] {
+    $feed disconnect
+    $feed connect $point
+    estimate_parasitics -placement
+    set late [expr {[mean_clock_arrival $branch] - [mean_clock_arrival $others]}]
+    puts "FLOW tap_clock_feed $name from [$point getName] branch_late_ns [format %.3f $late]"
+    if {$best eq "" || abs($late) < abs([lindex $best 1])} { set best [list $point $late] }
+  }
+  $feed disconnect
+  $feed connect [lindex $best 0]
+  puts "FLOW tap_clock_feed $name chosen [[lindex $best 0] getName] branch_late_ns [format %.3f [lindex $best 1]] registers [llength $branch]"
+}
+estimate_parasitics -placement
+
+# SRAM OUTPUTS
+# Global placement pulls the buffer at each SRAM output toward its loads: in run 10, 303 of the 576 stood
+# more than 60 um from their pins, up to 247 um, and lane 1's bit-plane A_DOUT[57] drove 66.03 fF against
+# 64 fF. The cell on each output goes back beside its pin, where global placement started it, and the
+# repair below rebuffers the net it drives.
+puts "FLOW sram_outputs before slow setup_wns_ns [format %.3f [sta::worst_slack -max]]"
+set moved 0
+set farthest 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+    set loads [lmap load [$net getITerms] { if {[$load isInputSignal]} { set load } else continue }]
+    if {[llength $loads] != 1} continue
+    set load [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set north [expr {abs([$pin yMax] - [$box yMax]) < abs([$pin yMin] - [$box yMin])}]
+    set y [expr {$north ? [$box yMax] + [ord::microns_to_dbu [expr {$pin_halo + 2.0}]] : [$box yMin] - [ord::microns_to_dbu [expr {$pin_halo + 6.0}]]}]
+    lassign [$load getLocation] load_x load_y
+    set distance [ord::dbu_to_microns [expr {abs($load_x - $x) + abs($load_y - $y)}]]
+    if {$distance <= 20.0} continue
+    set farthest [expr {max($farthest, $distance)}]
+    $load setLocation $x $y
+    $load setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "FLOW sram_output_cells_moved $moved farthest_um [format %.1f $farthest]"
+detailed_placement
+estimate_parasitics -placement
+puts "FLOW sram_outputs after slow setup_wns_ns [format %.3f [sta::worst_slack -max]]"
+
 
 # SRAM ANTENNAS
 # The SRAM abstracts carry no antenna values, so check_antennas passes nets across their edges that the
@@ -99,23 +162,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 
-# GLOBAL ROUTE
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
-global_route -congestion_iterations 15 -congestion_report_file $build/reports/5_1_congestion.rpt -allow_congestion -verbose
-puts "FLOW global_route_s [expr {[clock seconds] - $started}]"
-estimate_parasitics -global_routing
-report_figures 5_1_grt
-
-# ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
-check_antennas -report_file $build/reports/5_1_antennas.rpt
-
-# FILL
-# Plain fill only, since the decap cells break M1.b.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-write_db $build/5_1_grt.odb
-
+# The shift-mode hold repair follows in a session of its own (route_shift_hold.tcl), then global routing
+# (global_route.tcl).
+report_figures 5_0_repair
+write_db $build/5_0_repair.odb
