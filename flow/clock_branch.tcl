@@ -12,7 +12,7 @@ proc tap_clock_feeds {} {
 }
 
 # Register clock pins behind a net, through buffers, inverters and delay cells.
-proc clock_pins_behind {net} {
+proc tap_clock_pins_behind {net} {
   set pins {}
   set nets [list $net]
   while {[llength $nets]} {
@@ -30,7 +30,7 @@ proc clock_pins_behind {net} {
   return $pins
 }
 
-proc mean_clock_arrival {pins} {
+proc tap_mean_arrival {pins} {
   set total 0.0
   foreach pin $pins { set total [expr {$total + min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}] }
   return [expr {$total / max(1, [llength $pins])}]
@@ -41,7 +41,7 @@ proc tap_branch_pins {feed} {
   set block [ord::get_db_block]
   set name [$feed getName]
   set inverter [$block findInst [string range $name 0 end-[string length _clock_feed]]]
-  set branch [clock_pins_behind [[$inverter findITerm Y] getNet]]
+  set branch [tap_clock_pins_behind [[$inverter findITerm Y] getNet]]
   set others [lmap pin [all_registers -clock tck -clock_pins] {
     if {[lsearch -exact $branch $pin] >= 0} continue
     set pin

@@ -50,7 +50,7 @@ set feed_moves {}
 foreach feed [tap_clock_feeds] {
   set current [[$feed findITerm A] getNet]
   lassign [tap_branch_pins $feed] branch others
-  set late [expr {[mean_clock_arrival $branch] - [mean_clock_arrival $others]}]
+  set late [expr {[tap_mean_arrival $branch] - [tap_mean_arrival $others]}]
   set base [tck_chain_arrival $current]
   set best [list $current $late]
   foreach point [tck_chain] {

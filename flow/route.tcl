@@ -63,7 +63,7 @@ foreach name $tap_feeds {
     $feed disconnect
     $feed connect $point
     estimate_parasitics -placement
-    set late [expr {[mean_clock_arrival $branch] - [mean_clock_arrival $others]}]
+    set late [expr {[tap_mean_arrival $branch] - [tap_mean_arrival $others]}]
     puts "FLOW tap_clock_feed $name from [$point getName] branch_late_ns [format %.3f $late]"
     if {$best eq "" || abs($late) < abs([lindex $best 1])} { set best [list $point $late] }
   }
