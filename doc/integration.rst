@@ -10,10 +10,11 @@ are in :doc:`interface`, and the design behind the numbers here is in
 :doc:`plan`.
 
 Figures that come from a layout run are given in tables with the run that made
-them. Run 10 (:doc:`../runs/closure_fixes`) is the last full pass to GDS and
-sign-off, on the locked outline. Its sign-off verdict and open items stand in
-the README and in signoff/pending. Where run 10 did not measure a figure, the
-figure of run 9 (:doc:`../runs/closure_pass`) is given and marked as run 9's.
+them. Release 1.0 comes from the release run (:doc:`../runs/release`), which
+built the flow from a clean checkout and ran ``make signoff`` on the locked
+outline; its final database is the same as run 11's. Its sign-off verdict
+stands in the README. Where the release run did not measure a figure, the
+figure of an earlier run is given and marked with that run.
 
 Hand-off views
 --------------
@@ -67,10 +68,10 @@ utilization, as the plan's Floorplan section derives it.
      - die um
      - core um
      - from
-   * - run 10
+   * - release 1.0
      - 3078.72 x 2090.34 (6.436 mm2, aspect 1.473)
      - 2958.72 x 1969.38 (aspect 1.502)
-     - run 10 database, unchanged from run 9
+     - release run's database, unchanged since run 9
 
 The origin is the lower-left corner of the die. The centre SRAM rows stand
 3.0 um apart, so they no longer abut on the horizontal centre line.
@@ -89,7 +90,7 @@ outline. Pins of a group are evenly spaced in the listed order.
      - ports, in order from south or west
      - layer
      - stretch, core fraction
-     - stretch in run 10, um
+     - stretch in release 1.0, um
    * - west
      - clk, rst_n, tck, trst_n
      - Metal3
@@ -172,36 +173,34 @@ means balancing its own tree against the block's insertion delay below.
      - insertion / skew, slow, ns
      - run
    * - clk
-     - 2.575
-     - 2.705 / 0.419
-     - 10
+     - 2.590
+     - 2.758 / 0.461
+     - release
    * - hclk
-     - 2.447
-     - 2.451 / 0.008
-     - 10
+     - 2.460
+     - 2.464 / 0.008
+     - release
    * - tck
-     - 2.501
-     - 3.396 / 0.924, over the 3.0 / 0.6 limits
-     - 10
+     - 2.637
+     - 2.644 / 0.063
+     - release
 
 All three are scripts/check_clock's figures on the extracted final database
 at the slow corner. hclk and tck are delayed at their pins so that their
 registers see the edge with clk's, which the chip must allow for when it
-balances its own sinks of hclk and tck. In run 10 the SRAM clock pins lead
-the clk register mean by 0.351 to 0.401 ns, inside the planned window of
+balances its own sinks of hclk and tck. In the release run the SRAM clock pins
+lead the clk register mean by 0.331 to 0.402 ns, inside the planned window of
 0.35 +/- 0.1 ns (the plan's Clock tree section). This lead stays inside the
 block.
 
-tck fails both its limits in run 10, with 3.396 ns insertion against 3.0 ns
-and 0.924 ns skew against 0.6 ns. The cause is the two falling-edge TAP
-registers (tdo and tdo_en), which arrive about 0.9 ns after tck's register
-mean. They are clocked through the TAP's inverted branch, which hangs on the
-tck pin's net after the delay cells that bring tck's register mean to clk's.
-The branch then runs about 3,500 um from the southwest corner to the TAP, and
-in run 10 that wire carries 8 sg13g2_buf_16 repeaters. Hanging the branch
-after the second of those delay cells instead of the last would put the two
-registers near the mean (:doc:`../runs/closure_fixes`, section Clocks and
-scan).
+The two falling-edge TAP registers (tdo and tdo_en) are clocked through the
+TAP's inverted branch, which runs about 3,500 um from the tck pin in the
+southwest corner to the TAP with 8 sg13g2_buf_16 repeaters. Its feed takes
+tck from the point of the pin's delay chain that brings those two registers
+nearest tck's register mean, chosen again on the extracted wires at the
+detailed route stage (:doc:`../runs/release`, TAP clock branch). In run 10 the
+feed hung behind the whole chain, and tck missed both its limits (3.396 /
+0.924 ns).
 
 Port timing
 -----------
@@ -336,19 +335,19 @@ the heavier of full-rate decoding and BIST on every macro at once, at 1.2 V.
      - run
    * - power, decode workload, sign-off (typical)
      - 168.1 mW
-     - 10
+     - release
    * - power, decode workload, scripts/check_ir
      - 139.4 mW
-     - 10
+     - release
    * - power, BIST on every macro, scripts/check_ir
      - 112.7 mW
-     - 10
+     - release
    * - 1.25 times the heavier (168.1 mW)
-     - 210.1 mW, 175.1 mA per rail
-     - 10
+     - 210.2 mW, 175.1 mA per rail
+     - release
    * - current per tap, even share of five
      - 35.0 mA
-     - 10
+     - release
 
 scripts/check_ir computes both cases from their own switching activity, and
 scales both by the factor that takes the decode workload to 1.25 times
@@ -357,7 +356,7 @@ sign-off's power, the heavier one.
 The split between the five taps of a rail follows the grid and was not
 computed, so a single tap can carry more than the even share. The chip should
 size each tap's connection for the whole rail current shared by the three
-north taps alone (58.4 mA each in run 10) until the split is reported.
+north taps alone (58.4 mA each in the release run) until the split is reported.
 
 IR budget
 ---------
@@ -375,14 +374,14 @@ budget.
      - worst drop
      - run
    * - sign-off, decode workload at 168.1 mW
-     - 4.96 mV VDD (0.41%), 6.16 mV VSS (0.51%)
-     - 10
+     - 4.96 mV VDD (0.41%), 6.15 mV VSS (0.51%)
+     - release
    * - scripts/check_ir, decode at 1.25 times 168.1 mW (1.51 times its own power)
-     - 0.73% VDD, 1.30% VSS
-     - 10
+     - 0.66% VDD, 1.30% VSS
+     - release
    * - scripts/check_ir, BIST on every macro at the same scale
-     - 0.78% VDD, 1.22% VSS
-     - 10
+     - 0.53% VDD, 1.22% VSS
+     - release
 
 Both analyses treat the five taps of a rail as ideal sources at one voltage.
 
@@ -416,14 +415,11 @@ What the neighbours must balance
 Open points
 -----------
 
-- Run 10 is not signed off. Sign-off misses setup by 0.110 ns on 23 endpoints
-  at the slow corner, hold by 0.029 ns on one SRAM data input (slow) and by
-  0.011 ns on seven scan inputs in shift mode (fast), the capacitance limit on
-  one SRAM data output (66.03 against 64 fF) and the antenna ratio on one net.
-  The items stand in signoff/pending.
-- tck misses its insertion and skew limits in run 10 through tdo and tdo_en
-  (Clocks above).
-- DRC of run 10 passes with the SRAMs read as black boxes and without the
-  density rules. The 8 pSD.k markers of run 9 are gone, since keep-outs that
-  face each other across less than 5 um are now joined.
+- Release 1.0 is signed off (SIGNOFF PASS). The block's own utilization
+  check reads 54.40% of the final database against 53% within 1%; the
+  outline itself meets the locked limits, so the chip sees no change from it.
+- DRC of the release run passes with the SRAMs read as black boxes and
+  without the density rules. A flat run of the kit's deck with the macros'
+  layouts on the centre SRAM rows finds nothing beyond the macros' own
+  markers (scripts/check_seam).
 - The per-tap current split has not been computed from the grid solution.

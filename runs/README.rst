@@ -111,6 +111,35 @@ cells and SRAMs, with the utilization of the core.
      - 0
      - 0 router violations
      - 3.16 mm2, 54.2%
+   * - 11, repair on the routed wires (:doc:`release`)
+     - same RTL, flow of 22b822f; SRAM output cells back at their pins, TAP branch feed chosen on tck's
+       delay chain, shift-mode hold repair at the route stage, setup and hold repair in the detailed route
+       session, three antenna rounds
+     - GDS; sign-off of timing, layout and logic groups
+     - 0.031 at sign-off and in the flow's extraction
+     - 0
+     - 0.124 slow, 0.049 fast in func; 0.015 fast in shift
+     - 0
+     - 0 router violations, antenna clean
+     - 3.17 mm2, 54.4%
+   * - release 1.0 (:doc:`release`)
+     - clean checkout, same flow and RTL as run 11; the final database equals run 11's
+     - GDS, `make signoff`
+     - 0.031
+     - 0
+     - 0.124 slow, 0.049 fast in func; 0.015 fast in shift
+     - 0
+     - 0 router violations; DRC, LVS and antenna pass; SIGNOFF PASS
+     - 3.17 mm2, 54.4%
+   * - 12, tree of sg13g2_buf_8 (:doc:`release`, What is left)
+     - release flow with -tree_buf and -sink_clustering_buffer sg13g2_buf_8 and no dummy loads (not committed)
+     - stopped in the detailed route stage's repair (RSZ-0074)
+     - -0.216 extracted, before the repair
+     - -2.0
+     - 0.137 slow, 0.033 fast in func
+     - 0
+     - 0 router violations
+     - 3.09 mm2, 53.0%
 
 .. image:: layout.png
    :alt: routed gander_t1d, SRAMs labelled, signal wiring over the cells

@@ -1,0 +1,351 @@
+Run 11 and the release run
+==========================
+
+Run 11 took the RTL of commit 9c40fc7 through the make flow with the fixes that run 10's reports pointed to
+(:doc:`closure_fixes`, What is left). The stages up to the clock tree were unchanged, so it started from run
+10's tree database; the route, detailed route and ECO stages are those of commit 22b822f. The release run
+then built the same flow from a clean checkout with an empty build folder and ran `make signoff` (Release
+run below).
+
+Causes and fixes
+----------------
+
+SRAM output cells
+  Global placement pulls the buffer at each SRAM output toward the output's loads. In run 10, 303 of the 576
+  stood more than 60 um from their pins, up to 247 um, and lane 1's bit-plane A_DOUT[57] drove 66.03 fF
+  against 64 fF. The route stage now puts the cell on each SRAM output back beside its pin, where global
+  placement started it, before its diodes and its repair_design (255 cells moved in run 11, the farthest
+  292.5 um), and repair_design rebuffers the nets that those cells drive. The placement estimate of the
+  worst setup path did not move (-0.286 ns before and after).
+
+TAP clock branch
+  The feed of the TAP's inverted branch hung on tck behind all five of the port's delay cells (1.25 ns). The
+  route stage now tries each point of that delay chain and keeps the one that brings the branch's two
+  registers (tdo and tdo_en) nearest tck's register mean. Placement estimates put the branch 0.7 ns earlier
+  than the routed wires: the route stage chose the output of the fourth delay cell from the pin (-0.027 ns
+  by its estimate), and the routed extraction read +0.506 ns there. The detailed route stage therefore
+  makes the choice again on the extracted wires, from the branch's lateness and the chain's own delays,
+  and moved the feed to the output of the third cell (-0.227 ns predicted). tck ended at 2.644 ns insertion and 0.063 ns register skew (run 10: 3.396 /
+  0.924 ns).
+
+Shift-mode hold before global routing
+  Only the tree stage repaired hold with shift.sdc, and 7 paths from scan_in came out at -0.011 ns at the
+  fast corner once routed. The route stage now has three sessions: route.tcl (clock branch, SRAM outputs,
+  diodes, repair with the functional constraints), route_shift_hold.tcl (hold repair with shift.sdc at a
+  0.1 ns margin, 0.050 to 0.100 ns) and global_route.tcl. The shift-mode repair added 8,600 um2 of hold
+  buffers (1.13% of the cell area against 0.74%).
+
+Repair on the routed wires, in the detailed route session
+  A database read back from disk can't be routed again where the router joined an SRAM pin or a port with
+  an off-grid jog (DRT-1010), so run 10's ECO stage routed all 3,285 such nets afresh and lost 0.045 ns of
+  setup. The detailed route stage now writes the routed database, extracts it in a session of its own,
+  reads the SPEF back, repairs setup (0.03 ns margin) and hold (0.05 ns) and routes only the nets of the
+  cells that the repair changed or moved, while the routed wires are still in memory. The repair is kept
+  only if the sum of the worst setup and hold misses shrinks. The ECO stage stays as it was, and passes a
+  database that meets timing through unchanged.
+
+Antennas
+  The detailed route stage runs up to three antenna rounds (run 10: two, with one net left). Run 11 took
+  all three (30, 8 and 0 nets), and the repair's own routing one more (0 nets).
+
+Stages of run 11
+----------------
+
+Func mode, 5% derates, capacitance scaled as sign-off scales it. Placement estimates up to the route stage's
+repair, global-route estimates at global route, then the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - util %
+     - slow WNS / TNS ns
+     - slow hold ns
+     - fast hold ns
+     - clk insertion / skew ns
+     - hold buffers
+   * - tree, repaired (run 10's database)
+     - 111,346
+     - 53.5
+     - -0.277 / -4.2
+     - 0.091
+     - 0.046
+     - 2.668 / 0.408
+     - 0.41%
+   * - route stage, repaired
+     - 114,804
+     - 54.1
+     - -0.286 / -5.1
+     - 0.109
+     - 0.050
+     - 3.521 / 0.926 (placement estimate with the kit's clock RC)
+     - 0.74%
+   * - global route
+     - 115,332
+     - 54.2
+     - -1.116 / -415
+     - -0.031
+     - 0.002
+     - 2.991 / 0.624
+     - 1.13%
+   * - detailed route, extracted
+     - 115,332
+     - 54.2
+     - -0.188 / -3.0
+     - 0.008
+     - 0.012
+     - 2.758 / 0.461
+     - 1.13%
+   * - detailed route, repaired, extracted
+     - 115,355
+     - 54.2
+     - 0.031 / 0
+     - 0.124
+     - 0.049
+     - 2.758 / 0.461
+     - 1.15%
+
+Global routing had no overflow, with 53.1% of the adjusted Metal2 and 51.8% of Metal3 in use and 9.42 m of
+guides. Detailed routing reached zero violations in 18 minutes on 12 threads; the three antenna rounds took
+17 minutes more. The repair on the routed wires sized nothing, added 8 buffers and 3 hold buffers, swapped
+pins on 6 cells, and routed 498 nets again, 13 minutes with the extractions. The stage took 50 minutes in
+all. The ECO stage found timing met and passed the database through.
+
+The worst routed setup paths after the repair are those of run 10: lane 0's MR engine (u_mr0.state_qe to
+u_feed.byte_count, +0.031 ns) and lane 1's SP engine (u_sp0.state_qe to its right-hand context registers,
++0.034 ns); 16 endpoints are within 0.1 ns. The MQ symbol loop is at +0.314 ns over 540 endpoints (run 10:
++0.261 ns).
+
+Release run
+-----------
+
+A clean checkout in a folder of its own, with build/ linked to an empty folder, ran `make signoff
+SIGNOFF_FLAGS=--record`: every stage from synthesis, then `signoff run signoff/gander_t1d.toml --record` in
+full and the own checks in scripts/. The checkout was made at commit fbe9c33, where synthesis to the clock
+tree ran, and was moved to commit 22b822f before the route stage and to commit 2c432e1 (the emptied
+pending list) before sign-off; neither move changed an input of a stage that had run, as the stages'
+content hashes show. Each database of the release run up to the tree, and its final database, is bit for
+bit the one that run 11 made from the same files (md5 of 1_synth.v, 2_floorplan.odb, 3_1_global.odb,
+3_place.odb, 4_cts.odb and 6_final.odb compared). The GDS files differ only in their time stamps.
+
+`signoff run signoff/gander_t1d.toml --record`, as `make signoff` ran it on the release checkout's final
+database, every mode at the slow, typical and fast corners, with an empty pending list. It took 102
+minutes, most of them in the DRC deck.
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 22 s
+   PASS  bench        17 of 17 items passed, 36 s
+   PASS  placement    3 of 3 items passed, 64 s
+   PASS  structure    7 of 7 items passed, 79 s
+   PASS  antenna      1 of 1 items passed, 156 s
+   PASS  grid         7 of 7 items passed, 246 s
+   PASS  equiv        6 of 6 items passed, 273 s
+   PASS  coverage     3 of 3 items passed, 480 s
+   PASS  crossings    20 of 20 items passed, 481 s
+   PASS  gatesim      24 of 24 items passed, 517 s
+   PASS  mutants      2 of 2 items passed, 721 s
+   PASS  parasitics   3 of 3 items passed, 808 s
+   PASS  electrical   46 of 46 items passed, 812 s
+   PASS  macros       15 of 15 items passed, 827 s
+   PASS  slack        99 of 99 items passed, 851 s
+   PASS  corners      21 of 21 items passed, 854 s
+   PASS  power        5 of 5 items passed, 869 s
+   PASS  exceptions   3 of 3 items passed, 1097 s
+   PASS  clocks       52 of 52 items passed, 1099 s
+   PASS  constrained  40 of 40 items passed, 1099 s
+   PASS  sdc          54 of 54 items passed, 1100 s
+   PASS  rtl          6 of 6 items passed, 1173 s
+   PASS  ir           2 of 2 items passed, 1267 s
+   PASS  routing      6 of 6 items passed, 1336 s
+   PASS  lvs          12 of 12 items passed, 1619 s
+   PASS  drc          3 of 3 items passed, 6097 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gander_t1d: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The run's lock line (N/A) is left out above: the release checkout lies where no copy of the locked limits
+sits beside it, so the lock check had nothing to compare. On the working checkout, `signoff run
+signoff/gander_t1d.toml --only lock` passes (2 of 2 items) and `signoff lock` gives LOCK PASS.
+
+.. list-table:: Worst slack from the sign-off timing reports (timing/MODE/CORNER/sta.tsv), ns
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typical
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+   * - func, capture, mbist, jtag
+     - 0.031
+     - 2.005
+     - 2.271
+     - 0.124
+     - 0.088
+     - 0.049
+   * - shift
+     - 17.690
+     - 18.005
+     - 18.214
+     - 0.064
+     - 0.037
+     - 0.015
+
+Capture, mbist and jtag read as func to the picosecond. The flow's extraction and sign-off agree on the
+final database (0.031 ns both). Against run 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 10
+     - release
+   * - setup, slow, func
+     - -0.110 ns, 23 endpoints
+     - 0.031 ns
+   * - hold, func
+     - -0.029 ns slow (one SRAM data input), 0.004 ns fast
+     - 0.124 ns slow, 0.049 ns fast
+   * - hold, shift
+     - -0.011 ns fast (7 scan_in paths), -0.029 ns slow
+     - 0.015 ns fast, 0.064 ns slow
+   * - capacitance pins
+     - 1 (SRAM A_DOUT[57], 66.03 fF)
+     - 0
+   * - antenna nets
+     - 1
+     - 0
+   * - tck insertion / skew (own check)
+     - 3.396 / 0.924 ns
+     - 2.644 / 0.063 ns
+   * - hold buffers
+     - 0.74%
+     - 1.14%
+   * - cells, flow count / sign-off count
+     - 114,807 / 116,807
+     - 115,355 / 117,372
+   * - utilization, final database (own check)
+     - 54.24%
+     - 54.40%
+   * - power, decode workload
+     - 168.1 mW
+     - 168.1 mW
+   * - sign-off IR, VDD / VSS
+     - 0.41% / 0.51%
+     - 0.41% / 0.51%
+
+Own checks on the final database
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - check_clock
+     - pass: clk 2.758 / 0.461 ns, hclk 2.464 / 0.008 ns, tck 2.644 / 0.063 ns (insertion / register skew);
+       SRAM clock pins 0.331 to 0.402 ns ahead of the clk register mean
+   * - check_chains
+     - pass: 16 chains of 991 and 992 flip-flops (0.10%), 2 lockup latches, longest hop 232.5 um
+   * - sim_scan_shift
+     - pass: 31,767 bits in 2,976 shift cycles, none wrong
+   * - sim_four_state
+     - pass: no unknown in 3,052 ns after reset, RTL and final netlist
+   * - sim_bist
+     - pass: 20 of 20 runs, 5,893 and 12,805 cycles
+   * - check_hold_buffers
+     - pass: 1.14% of the cell area
+   * - check_ir
+     - pass: decode 0.66% VDD / 1.30% VSS, BIST on every macro 0.53% / 1.22%, at 1.51 times each case's
+       own power (1.25 times sign-off's 168.1 mW)
+   * - check_seam
+     - pass: 3.0 um between the centre SRAM rows; the flat deck with the macros' layouts finds 2,048 markers
+       in the clip, all of them the macros' own, and none new
+   * - check_outline
+     - FAIL: utilization 54.40% against 53% within 1%; die 3078.72 x 2090.34 um (6.436 mm2, aspect 1.473),
+       core 2958.72 x 1969.38 um (aspect 1.502)
+
+The figures are those of run 11's own checks on its final database, which is bit for bit the release
+run's.
+
+Run 12, a tree of sg13g2_buf_8
+------------------------------
+
+Run 12 started from run 11's placed database with one change in flow/cts.tcl, not committed:
+clock_tree_synthesis with -tree_buf sg13g2_buf_8, -sink_clustering_buffer sg13g2_buf_8 and
+-dont_use_dummy_load. The tree builder then used 2,609 sg13g2_buf_8 and 517 sg13g2_buf_16 (run 11: 3,126
+sg13g2_buf_16) and no dummy loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cell area um2, util %
+     - slow WNS / TNS ns
+     - slow / fast hold ns
+     - clk insertion / skew ns
+   * - tree, before repair
+     - 2,032,903, 51.9 (run 11: 2,107,759, 53.2)
+     - -0.683 / -339 (run 11: -0.629 / -323)
+     - -0.491 / -0.242
+     - 2.805 / 0.507 (run 11: 2.668 / 0.408)
+   * - tree, repaired
+     - 2,050,112, 52.2 (run 11: 2,121,977, 53.5)
+     - -0.158 / -2.5 (run 11: -0.277 / -4.2)
+     - 0.121 / 0.042
+     - 2.805 / 0.507
+   * - global route
+     - 2,094,084, 53.0 (run 11: 2,165,495, 54.2)
+     - -0.946 / -426 (run 11: -1.116 / -415)
+     - 0.088 / -0.004
+     - 3.025 / 0.596
+   * - detailed route, extracted
+     - 2,094,084, 53.0
+     - -0.216 / -2.0 (run 11: -0.188 / -3.0)
+     - 0.137 / 0.033
+     - 2.890 / 0.534 (run 11: 2.758 / 0.461)
+
+The smaller tree takes 1.2 points of utilization off every stage, so the final database would come to about
+53.2% with the antenna cells, inside the 53% target's 1%. Run 12 stopped in the detailed route stage's
+repair on the routed wires, at its first setup move:
+
+::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_085513_/Y' and net '_026918_' at grid
+   (313200, 507600): found route to 3 pins, expected 4
+
+The antenna rounds before the repair add diodes after global routing, and their pins have no global route.
+The repair estimates the nets it changes from the global routes (run 11's repair printed EST-0026, missing
+route to pin, on two such nets and went on), so a net with such a diode can stop it. The stage needs the
+repair to estimate changed nets in another way, or the diodes' nets routed globally again first. Two more
+points from run 12: tck's register skew would be about 0.4 ns and its insertion about 3.14 ns, over the
+3.0 ns limit, since the points of tck's delay chain lie 0.73 ns apart where the branch changes from early
+to late (-0.352 and +0.381 ns), so the chain needs a finer step there; and clk's insertion rises by 0.13 ns.
+
+What is left
+------------
+
+Each item was read in the reports of run 11, the release run or run 12. None was changed after the release
+run, so the flow of commit 22b822f still builds the release database.
+
+- Utilization, 54.40% of the final database against at most 53.53%. The globally placed design fills 50.3%
+  of the core. Of the 2.177 mm2 of cells, the clock tree's 3,126 sg13g2_buf_16 buffers take 0.142 mm2 and
+  its 949 dummy loads 0.018 mm2; the tree builder chose sg13g2_buf_16 at every level from the list
+  sg13g2_buf_4, buf_8, buf_16, and sign-off's power report puts 80.7 mW of the 168.1 mW in the clock
+  network. Run 12 (above) shows that a tree of sg13g2_buf_8 without dummy loads takes 1.2 points off.
+- The detailed route stage's repair on the routed wires can stop at RSZ-0074 on a net whose antenna diode
+  came after global routing (run 12). Run 11 and the release run passed only because no such net was
+  changed.
+- The TAP branch's feed can only take the points of tck's delay chain, which lie up to 0.73 ns apart
+  (run 12: -0.352 or +0.381 ns).
+- The shift-mode hold repair at the route stage, at a 0.1 ns margin, added 8,600 um2 of hold buffers; the
+  routed shift paths kept 0.015 ns of it at the fast corner.
+- The per-tap current split has not been computed from the grid solution.

@@ -12,21 +12,23 @@ in IHP SG13G2 at 115 MHz with ten SRAM macros.
 
 ![routed layout](runs/layout.png)
 
-**Status: not signed off.** Run 10 took the RTL of commit 9c40fc7 through
-every stage of `make` on the locked outline, with the fixes that run 9's
-reports pointed to, and `signoff run` judged that database in every mode
-(runs/closure_fixes.rst). The verdict is SIGNOFF FAIL: 26 checks pass, among them DRC (the 8 pSD.k
-markers of run 9 are gone), LVS, routing, equivalence, crossings, clocks, IR
-and the outline goals, and three fail, slack (setup by 0.110 ns on 23
-endpoints, hold by 0.029 ns on one SRAM input and by 0.011 ns on seven scan
-inputs in shift), electrical (one SRAM output at 66.03 against 64 fF) and
-antenna (one net). A run of those three checks against signoff/pending
-gives OPEN for each.
-The open items stand in signoff/pending with their figures, and the own
-checks that miss their target are listed below the table. Every figure comes
-from run 10 and its sign-off run, listed in [runs/README.rst](runs/README.rst).
-Run 10 was built from the flow and RTL of commit
-7a0a146, and later commits change only documents and records.
+**Status: release 1.0, SIGNOFF PASS.** Run 11 took the RTL of commit 9c40fc7 through
+every stage of `make` on the locked outline with the flow of commit 22b822f
+(runs/release.rst). The release run then built the same flow from a clean
+checkout with an empty build folder and ran `make signoff`: every stage, the
+full `signoff run signoff/gander_t1d.toml --record` and the own checks in
+scripts/. Its final database is bit for bit run 11's. `signoff run` gave SIGNOFF PASS: 28
+checks pass, among them slack in every mode and corner, electrical, antenna,
+DRC, LVS, equivalence, crossings, clocks, IR and the outline goals, and lock,
+frozen, rebuilt, levels, faults and record have nothing to judge there (lock
+because the release checkout's folder holds no locked limits to compare;
+`signoff run --only lock` on the working checkout passes).
+signoff/pending and tb/pending are empty. One own check misses its target:
+scripts/check_outline reads 54.40% utilization of the final database against
+53% within 1% (below the table). The sign-off figures in the table come from
+the release run, and the own checks' figures from run 11's final database,
+which is bit for bit the release run's; both runs are listed in
+[runs/README.rst](runs/README.rst).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -34,45 +36,51 @@ Run 10 was built from the flow and RTL of commit
 | bench runs on the RTL | all pass | 17 of 17 items | signoff bench |
 | coverage, lines and branches | 90% | pass | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 | pass, 6 survivors (doc/verification.rst) | signoff mutants |
-| cells, synthesized / logic / placed | planned 91,000, at most 136,500 | 97,346 synthesized (91,358 without ABC's buffers), 114,807 placed at the end; the size check passes | signoff size, run 10 |
-| setup, func, capture, mbist and jtag | met | -0.110 ns slow (23 endpoints), 1.438 ns typical, 1.906 ns fast | signoff slack, run 10 |
-| setup, shift | met | 17.700 ns slow | signoff slack, run 10 |
-| hold, func, capture, mbist and jtag | met | -0.029 ns slow (one SRAM data input), 0.052 ns typical, 0.004 ns fast | signoff slack, run 10 |
-| hold, shift | met | -0.029 ns slow (the same SRAM input), 0.003 ns typical, -0.011 ns fast (7 paths from scan_in) | signoff slack, run 10 |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer on every switching port | slew, fanout and port buffers met; 1 capacitance pin (SRAM A_DOUT[57], 66.03 against 64 fF) | signoff electrical, run 10 |
-| clk insertion / register skew | 3.0 / 0.6 ns | 2.705 / 0.419 ns | scripts/check_clock, run 10 |
-| hclk insertion / register skew | 3.0 / 0.6 ns | 2.451 / 0.008 ns | scripts/check_clock, run 10 |
-| tck insertion / register skew | 3.0 / 0.6 ns | 3.396 / 0.924 ns (missed, tdo and tdo_en) | scripts/check_clock, run 10 |
-| registers on port paths near their clock's mean | sign-off's clocks check | pass | signoff clocks, run 10 |
-| SRAM clock pins ahead of the clk register mean | 0.35 +/- 0.1 ns | 0.351 to 0.401 ns | scripts/check_clock, run 10 |
-| scan chains | 16, lengths within 1%, hops up to 250 um | 16 of 991 and 992 flops, 0.10%, 2 lockup latches; longest hop 232.5 um | scripts/check_chains, run 10 |
-| scan shift simulation, final netlist | no wrong bit | 31,767 bits, none wrong | scripts/sim_scan_shift, run 10 |
-| BIST simulation, final netlist | every macro from AHB-Lite and TAP | 20 of 20 runs pass, 5,893 and 12,805 cycles | scripts/sim_bist, run 10 |
+| cells, synthesized / placed | planned 91,000, at most 136,500 | 97,336 synthesized (89,903 logic), 117,372 placed at the end; the size check passes | signoff size and placement |
+| setup, func, capture, mbist and jtag | met | 0.031 ns slow, 2.005 ns typical, 2.271 ns fast | signoff slack |
+| setup, shift | met | 17.690 ns slow | signoff slack |
+| hold, func, capture, mbist and jtag | met | 0.124 ns slow, 0.088 ns typical, 0.049 ns fast | signoff slack |
+| hold, shift | met | 0.064 ns slow, 0.037 ns typical, 0.015 ns fast | signoff slack |
+| MQ symbol loop, setup slow | met | 0.314 ns over 540 endpoints | scripts/endpoint_groups on sign-off's func/slow report |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer on every switching port | all met, 46 of 46 items | signoff electrical |
+| clk insertion / register skew | 3.0 / 0.6 ns | 2.758 / 0.461 ns | scripts/check_clock |
+| hclk insertion / register skew | 3.0 / 0.6 ns | 2.464 / 0.008 ns | scripts/check_clock |
+| tck insertion / register skew | 3.0 / 0.6 ns | 2.644 / 0.063 ns | scripts/check_clock |
+| registers on port paths near their clock's mean | sign-off's clocks check | pass, 52 of 52 items | signoff clocks |
+| SRAM clock pins ahead of the clk register mean | 0.35 +/- 0.1 ns | 0.331 to 0.402 ns | scripts/check_clock |
+| scan chains | 16, lengths within 1%, hops up to 250 um | 16 of 991 and 992 flops, 0.10%, 2 lockup latches; longest hop 232.5 um | scripts/check_chains |
+| scan shift simulation, final netlist | no wrong bit | 31,767 bits, none wrong | scripts/sim_scan_shift |
+| BIST simulation, final netlist | every macro from AHB-Lite and TAP | 20 of 20 runs pass, 5,893 and 12,805 cycles | scripts/sim_bist |
+| four-state reset check, RTL and final netlist | no unknown after reset | none in 3,052 ns of each | scripts/sim_four_state |
 | five-cycle state handoff | under 5 cycles | longest wait 1 cycle over 46 workload code-blocks | tests/unit/lane/run.sh lane_workload |
-| hold buffers | under 8% of cell area | 0.74% | scripts/check_hold_buffers, run 10 |
-| power, decode workload | | 168.1 mW at the typical corner | signoff power, run 10 |
-| static IR drop per rail | 2% at 1.25 x peak | 0.73% VDD, 1.30% VSS (own check, decode at 1.25 x 168.1 mW); BIST 0.78% / 1.22%; sign-off 0.41% / 0.51% at 168.1 mW | scripts/check_ir and signoff ir, run 10 |
-| utilization, placed | 53% | 54.24% (cells 2.168 mm2, SRAMs 0.993 mm2; missed) | scripts/check_outline, run 10 |
-| outline | die 6.38 to 6.51 mm2, aspect 1.47 to 1.53 | 3078.72 x 2090.34 um, 6.436 mm2, aspect 1.473 | signoff goals, run 10 |
-| antenna | none over the kit's ratios | 1 net (u_loader.op_block[22], Metal3, 376.6 against 200) | signoff antenna, run 10 |
-| router violations, DRC, LVS | none | 0 router violations; DRC and LVS pass (SRAMs as black boxes, density not checked) | signoff routing, drc, lvs, run 10 |
-| centre SRAM seam, flat DRC deck with the macros | no marker beyond the macros' own | none (3.0 um gap; 0 markers beyond the macros' own at the seam) | scripts/check_seam, run 10 |
+| hold buffers | under 8% of cell area | 1.14% | scripts/check_hold_buffers |
+| power, decode workload | | 168.1 mW at the typical corner | signoff power |
+| static IR drop per rail | 2% at 1.25 x peak | 0.66% VDD, 1.30% VSS (own check, decode at 1.25 x 168.1 mW); BIST 0.53% / 1.22%; sign-off 0.41% VDD / 0.51% VSS at 168.1 mW | scripts/check_ir and signoff ir |
+| utilization, final database | 53% | 54.40% (cells 2.177 mm2, SRAMs 0.993 mm2; missed) | scripts/check_outline |
+| outline | die 6.38 to 6.51 mm2, aspect 1.47 to 1.53 | 3078.72 x 2090.34 um, 6.436 mm2, aspect 1.473 | signoff goals |
+| antenna | none over the kit's ratios | none | signoff antenna |
+| router violations, DRC, LVS | none | 0 router violations; DRC and LVS pass (SRAMs as black boxes, density not checked) | signoff routing, drc, lvs |
+| centre SRAM seam, flat DRC deck with the macros | no marker beyond the macros' own | none (3.0 um gap; 0 markers beyond the macros' own) | scripts/check_seam |
 
-The own checks of scripts/ that miss their target on run 10, with the cause
-found:
+The one own check that misses its target:
 
-- check_clock: tck's insertion is 3.396 ns and its skew 0.924 ns, over 3.0
-  and 0.6 ns, through the two falling-edge TAP registers (tdo and tdo_en).
-  The TAP's inverted branch hangs on the tck pin after the delay cells that
-  bring tck's register mean to clk's, and adds 1.9 ns of its own over about
-  3,500 um. Sign-off's clocks check, which holds registers on port paths to
-  0.8 ns of their clock's mean at tck's period, passes.
-- check_outline: utilization of the final database is 54.24% against 53%
-  within 1%. A larger die within the outline limits was tried and put the
-  globally placed design at 49.6%, below the 50% that the flow's CI check
-  holds there, so the outline stayed at run 9's.
+- check_outline: utilization of the final database is 54.40% against 53%
+  within 1% (at most 53.53%). The core is the locked outline's; the globally
+  placed design fills 50.3% of it, and the clock tree, repair and hold
+  buffers add the rest. Of the 2.177 mm2 of cells, 0.142 mm2 are the tree's
+  3,126 sg13g2_buf_16 buffers and 0.018 mm2 its 949 dummy loads. A tree built
+  with sg13g2_buf_8 and no dummy loads (run 12) took 1.2 points off every
+  stage and stood at 53.0% once routed, but stopped in the detailed route
+  stage's repair (runs/release.rst, Run 12); it is not part of this release.
 
-What comes next for each open item is in runs/closure_fixes.rst.
+## Release 1.0
+
+Release 1.0 is commit 2c432e1, on which the release run ran `make signoff`
+from a clean checkout (flow of commit 22b822f, RTL of commit 9c40fc7; 2c432e1
+only emptied signoff/pending). Later commits change only documents and
+records. Verdict: SIGNOFF PASS. Open items: none in signoff/pending or tb/pending; scripts/check_outline
+misses (above). The hand-off views (`make views`) come from the release run's
+database; doc/integration.rst and doc/test.rst give their figures.
 
 ## RTL freeze
 
@@ -113,7 +121,7 @@ counts as signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (below) |
-| `make finish` | synthesis, floorplan, scan, placement, clock tree, routing, ECO and GDS in build/route, each stage rerun only when its inputs change |
+| `make finish` | synthesis, floorplan, scan, placement, clock tree, routing (with a timing repair on the routed wires), ECO and GDS in build/route, each stage rerun only when its inputs change |
 | `make signoff` | `make finish`, then `signoff run signoff/gander_t1d.toml` in full and the own checks in scripts/ on the final database; hours from a clean checkout |
 | `make views` | the hand-off views in build/views: GDS, LEF abstract, Liberty and SPEF for the typical, slow and fast corners, netlists with and without supply pins, SDC for every mode, the scan chain description and the BIST description |
 
