@@ -273,8 +273,9 @@ Own checks on the final database
      - FAIL: utilization 54.40% against 53% within 1%; die 3078.72 x 2090.34 um (6.436 mm2, aspect 1.473),
        core 2958.72 x 1969.38 um (aspect 1.502)
 
-The figures are those of run 11's own checks on its final database, which is bit for bit the release
-run's.
+The figures are those of the release run's own checks, which `make signoff` ran after sign-off; run 11's
+own checks on its database, the same bit for bit, gave the same figures (only run times differ). With
+check_outline failing, `make signoff` ended with an error after the last check.
 
 Run 12, a tree of sg13g2_buf_8
 ------------------------------
@@ -343,7 +344,8 @@ run, so the flow of commit 22b822f still builds the release database.
   network. Run 12 (above) shows that a tree of sg13g2_buf_8 without dummy loads takes 1.2 points off.
 - The detailed route stage's repair on the routed wires can stop at RSZ-0074 on a net whose antenna diode
   came after global routing (run 12). Run 11 and the release run passed only because no such net was
-  changed.
+  changed. OpenROAD here has est::set_parasitics_src, which would make the repair estimate the nets it
+  changes from placement while the other nets keep the extraction; it has not been tried.
 - The TAP branch's feed can only take the points of tck's delay chain, which lie up to 0.73 ns apart
   (run 12: -0.352 or +0.381 ns).
 - The shift-mode hold repair at the route stage, at a 0.1 ns margin, added 8,600 um2 of hold buffers; the

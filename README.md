@@ -25,10 +25,10 @@ because the release checkout's folder holds no locked limits to compare;
 `signoff run --only lock` on the working checkout passes).
 signoff/pending and tb/pending are empty. One own check misses its target:
 scripts/check_outline reads 54.40% utilization of the final database against
-53% within 1% (below the table). The sign-off figures in the table come from
-the release run, and the own checks' figures from run 11's final database,
-which is bit for bit the release run's; both runs are listed in
-[runs/README.rst](runs/README.rst).
+53% within 1% (below the table), so `make signoff` ended with an error after
+its last check. Every figure in the table comes from the release run; run 11,
+whose final database is the same bit for bit, gave the same figures. Both runs
+are listed in [runs/README.rst](runs/README.rst).
 
 | target | limit | measured | from |
 |---|---|---|---|
