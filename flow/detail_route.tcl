@@ -119,19 +119,13 @@ foreach {feed from to} $feed_moves {
   dict set touched [$from getName] $from
 }
 # On a routed database the repair builds each buffer tree from the net's route, and stops where that route
-# misses a pin: run 12 stopped so (RSZ-0074, net _026918_, a route to 3 of its 4 pins). Neither a new
-# parasitics source nor destroying the net's wires mended it in probes of run 12's database. The repair then
-# goes on without buffering, by sizing and pin swaps, and the stage says so. On the same parasitics those
-# two moves alone took run 12's globally routed database from -0.216 to +0.031 ns (1 cell sized up, pins
-# swapped on 23), since its buffer trees failed there too (RSZ-0075).
-utl::teeStringBegin
-set repair_failed [catch {repair_timing -setup -repair_tns 100 -sequence "sizeup,swap,buffer" -setup_margin 0.03} message]
-set repair_output [utl::teeStringEnd]
-if {$repair_failed} {
-  if {$message ne "RSZ-0074" || ![regexp {for pin '[^']*' and net '([^']+)'} $repair_output -> stale_net]} { error $message }
-  puts "FLOW route_repair_stale_route net $stale_net setup_wns_ns [format %.3f [sta::worst_slack -max]]"
-  repair_timing -setup -repair_tns 100 -sequence "sizeup,swap" -setup_margin 0.03
-}
+# misses a pin: run 12 stopped so (RSZ-0074, net _026918_, a route to 3 of its 4 pins, at its first move).
+# Neither a new parasitics source nor destroying the net's wires mended it in probes of run 12's database,
+# and a repair that went on after the stop read -0.089 ns on estimates from such routes (EST-0026). So the
+# repair here sizes and swaps pins only: on run 12's routed database and extraction, with the clock feed
+# moved, that took setup from -0.216 to +0.039 ns (2 cells sized up, pins swapped on 32). Buffering is left
+# to the tree stage's repair, before routing.
+repair_timing -setup -repair_tns 100 -sequence "sizeup,swap" -setup_margin 0.03
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
 set_case_analysis 0 [get_ports {scan_en test_mode}]
