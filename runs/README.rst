@@ -131,8 +131,9 @@ cells and SRAMs, with the utilization of the core.
      - 0
      - 0 router violations; DRC, LVS and antenna pass; SIGNOFF PASS
      - 3.17 mm2, 54.4%
-   * - 12, tree of sg13g2_buf_8 (:doc:`release`, What is left)
-     - release flow with -tree_buf and -sink_clustering_buffer sg13g2_buf_8 and no dummy loads (not committed)
+   * - 12, tree of sg13g2_buf_8 (:doc:`release`, Run 12; :doc:`utilization`)
+     - release flow with -tree_buf and -sink_clustering_buffer sg13g2_buf_8 and no dummy loads (commit
+       e992475)
      - stopped in the detailed route stage's repair (RSZ-0074)
      - -0.216 extracted, before the repair
      - -2.0
@@ -140,6 +141,16 @@ cells and SRAMs, with the utilization of the core.
      - 0
      - 0 router violations
      - 3.09 mm2, 53.0%
+   * - 13, sizing-only repairs on the routed wires (:doc:`utilization`)
+     - clean checkout, flow of 3145c0d (branch run-13): run 12's tree, TAP feed within tck's insertion
+       limit, sizing and pin swaps only after routing
+     - GDS, `make signoff`
+     - -0.199 extracted (ECO's -0.357 dropped)
+     - -1.7
+     - 0.156 slow, 0.050 fast in func
+     - 0
+     - 0 router violations
+     - 3.10 mm2, 53.2% (own check)
 
 .. image:: layout.png
    :alt: routed gander_t1d, SRAMs labelled, signal wiring over the cells

@@ -323,7 +323,8 @@ repair on the routed wires, at its first setup move:
    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_085513_/Y' and net '_026918_' at grid
    (313200, 507600): found route to 3 pins, expected 4
 
-The antenna rounds before the repair add diodes after global routing, and their pins have no global route.
+(Later probes showed the explanation in this paragraph to be wrong: net _026918_ has no diode, and the
+stop comes with the router's wires; see :doc:`utilization`.) The antenna rounds before the repair add diodes after global routing, and their pins have no global route.
 The repair estimates the nets it changes from the global routes (run 11's repair printed EST-0026, missing
 route to pin, on two such nets and went on), so a net with such a diode can stop it. The stage needs the
 repair to estimate changed nets in another way, or the diodes' nets routed globally again first. Two more

@@ -68,10 +68,14 @@ The one own check that misses its target:
   within 1% (at most 53.53%). The core is the locked outline's; the globally
   placed design fills 50.3% of it, and the clock tree, repair and hold
   buffers add the rest. Of the 2.177 mm2 of cells, 0.142 mm2 are the tree's
-  3,126 sg13g2_buf_16 buffers and 0.018 mm2 its 949 dummy loads. A tree built
-  with sg13g2_buf_8 and no dummy loads (run 12) took 1.2 points off every
-  stage and stood at 53.0% once routed, but stopped in the detailed route
-  stage's repair (runs/release.rst, Run 12); it is not part of this release.
+  3,126 sg13g2_buf_16 buffers and 0.018 mm2 its 949 dummy loads. Three
+  attempts have missed: the largest die the outline allows (run 10), a tree
+  of sg13g2_buf_8 without dummy loads (run 12, stopped in the repair on the
+  routed wires), and the same tree with sizing-only repairs after routing
+  (run 13, from a clean checkout: 53.17%, check_outline passes, but setup
+  misses by 0.199 ns at the slow corner in lane 1's MR byte feed). Run 13's
+  flow is kept on the branch run-13; main builds release 1.0. The record
+  is [runs/utilization.rst](runs/utilization.rst).
 
 ## Release 1.0
 
