@@ -418,8 +418,8 @@ Open points
 - Release 1.0 is signed off (SIGNOFF PASS). The block's own utilization
   check reads 54.40% of the final database against 53% within 1%; the
   outline itself meets the locked limits, so the chip sees no change from it.
-  Run 13 (runs/utilization.rst) reached 53.17% with a smaller clock tree
-  but missed setup, and is not part of the release.
+  Runs 13 and 14 (runs/utilization.rst) reached 53% with a smaller clock
+  tree but missed setup, and are not part of the release.
 - DRC of the release run passes with the SRAMs read as black boxes and
   without the density rules. A flat run of the kit's deck with the macros'
   layouts on the centre SRAM rows finds nothing beyond the macros' own

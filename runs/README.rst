@@ -151,6 +151,16 @@ cells and SRAMs, with the utilization of the core.
      - 0
      - 0 router violations
      - 3.10 mm2, 53.2% (own check)
+   * - 14, repair before a second route (:doc:`utilization`)
+     - run 13's checkout at d9a6ad7 (branch run-13): repair on the globally routed database timed on the
+       first route's extraction, block routed again in full
+     - detailed route; stopped, second route not kept
+     - -0.368 extracted after the second route (+0.077 by the repair's figure)
+     - -3.6
+     - 0.136 slow, 0.047 fast in func
+     - 0
+     - 0 router violations
+     - 3.10 mm2, 53.0% (flow count)
 
 .. image:: layout.png
    :alt: routed gander_t1d, SRAMs labelled, signal wiring over the cells

@@ -7,12 +7,13 @@ core is the locked outline's, the globally placed design fills 50.3% of it, and 
 repairs and the hold buffers add the rest. Of its 2.177 mm2 of cells, the tree's 3,126 sg13g2_buf_16
 buffers take 0.142 mm2 and its 949 dummy loads 0.018 mm2.
 
-Three attempts have been made at the target. Run 10 took the largest die that the outline limits allow
+Four attempts have been made at the target. Run 10 took the largest die that the outline limits allow
 (:doc:`closure_fixes`, Outline), which put the globally placed design below the 50% that the flow's own
-check allows there, and was dropped. Runs 12 and 13, recorded here, build the tree of sg13g2_buf_8
-without dummy loads. Run 13 meets the target (53.17%) but misses setup by 0.199 ns at the slow corner, so
-the flow on main is again that of release 1.0, and run 13's flow stays on the branch run-13 (commit
-3145c0d). Release 1.0 remains the signed-off database.
+check allows there, and was dropped. Runs 12, 13 and 14, recorded here, build the tree of sg13g2_buf_8
+without dummy loads. Run 13 meets the target (53.17%) but misses setup by 0.199 ns at the slow corner, and
+run 14, which repairs before a second route, by 0.368 ns. So the flow on main is again that of release
+1.0, and the flows of runs 13 and 14 stay on the branch run-13 (commits 3145c0d and d9a6ad7). Release 1.0
+remains the signed-off database.
 
 Run 12: a tree of sg13g2_buf_8
 ------------------------------
@@ -157,18 +158,78 @@ register to its byte feed (g_lane[1].u_lane.u_mr1.state_qe[1] and u_mq.code[1] t
 [5]), 20 endpoints before the repair and TNS -1.7 ns after it. Run 11's worst paths were the same group in
 lane 0 (u_mr0.state_qe to u_feed.byte_count, +0.031 ns after its repair with 8 buffers).
 
-scripts/check_outline on run 13's final database: core 2958.72 x 1969.38 um, cells 2.105 mm2, SRAMs
-0.993 mm2, utilization 53.17%, PASS.
+scripts/check_outline, run by hand on run 13's final database: core 2958.72 x 1969.38 um, cells
+2.105 mm2, SRAMs 0.993 mm2, utilization 53.17%, PASS. The sign-off command's run on that database was
+stopped after its first eight checks (frozen, lock and rebuilt N/A; design, size, bench, placement and
+structure PASS) to free the machine for run 14, so run 13 has no sign-off verdict; its slack is the
+flow's extraction, which agreed with sign-off to the picosecond in run 11 and the release run.
+
+Run 14: repair on the globally routed database, then a second route
+--------------------------------------------------------------------
+
+Run 13's figures pointed at the place of the repair: on run 12's database read from disk, sizing and pin
+swaps reached +0.039 ns by the repair's own figure, but in the detailed route session, where its estimates
+came from routes that missed pins, the same moves stopped at -0.197 ns, and the ECO stage lost what it
+found once it had routed the SRAM and port nets afresh. Run 14 (commit d9a6ad7, branch run-13) moves the
+repair to the globally routed database, whose routes reach every pin:
+
+- The first detailed route is written and extracted in a session of its own, and the TAP clock feed is
+  chosen on that extraction as in run 13.
+- flow/route_repair.tcl then reads the globally routed database, reads the first route's extraction over
+  it, moves the feed, repairs setup by sizing and pin swaps at a 0.1 ns margin and hold at 0.05 ns, and
+  routes the block again in full, with three antenna rounds. Its database is kept if the sum of the worst
+  setup and hold misses did not grow; otherwise the first route goes on, with its antenna rounds run in the
+  first session, whose wires are still in memory.
+- `make signoff` runs the own checks beside the sign-off command, which reads none of their files, and
+  check_ir after it, since check_ir reads sign-off's power report. This was run once on the release 1.0
+  database with two own checks and `--only design`; the target failed on check_outline as it should.
+
+Run 14 ran in run 13's checkout, moved to d9a6ad7, with `make signoff SIGNOFF_FLAGS=--record`; the stages
+up to global routing kept their databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - slow WNS / TNS ns
+     - slow / fast hold ns
+     - clk / tck insertion and skew ns
+   * - first route, extracted (before its antenna rounds)
+     - -0.216 / -2.0
+     - 0.120 / 0.031
+     - 2.891 / 0.554; 3.140 / 0.394
+   * - repair on the globally routed database, by its own figure (3 cells sized up, pins swapped on 27,
+       7 hold buffers; the 0.1 ns margin not reached)
+     - +0.077 / 0
+     - -- / 0.050
+     - --
+   * - second route in full, extracted (antenna rounds 37, 8, 1 and 0 nets)
+     - -0.368 / -3.6
+     - 0.136 / 0.047
+     - 2.871 / 0.545; 2.751 / 0.273
+
+The second route was not kept, and the run was stopped in the first route's antenna rounds, since that
+route would have gone on as run 13's did.
+
+In all three repairs after routing (run 13's in the detailed route session and in its ECO stage, and run
+14's) the repair read +0.04 to +0.08 ns and the routed result -0.197 to -0.368 ns. Each time the worst path
+moved from lane 1's MQ code register (u_mr1.u_mq.code[1]) to its state register (u_mr1.state_qe[1]), into
+the same byte feed registers. Run 14's worst path runs through 30 cells, mostly sg13g2_o21ai_1 and
+a21oi_2, from 2.68 ns at the clock pin to 11.09 ns at u_feed.tail_byte[4]: 8.41 ns of the 8.695 ns period,
+with edges up to 0.63 ns (_084103_, an a221oi_1 driving 0.03 pF, 0.71 ns). Sizing and pin swaps on routed
+wires do not reach that far.
 
 What is left
 ------------
 
 - Utilization and setup together. The tree of sg13g2_buf_8 brings the block to 53.17%, within the target,
-  but the post-route repairs that this OpenROAD can run safely (sizing and pin swaps) leave lane 1's byte
-  feed group at -0.199 ns. Two ways have not been tried: repair that group before routing with more
-  margin, since the tree stage still buffers freely (its 0.3 ns margin left it at -0.216 ns once routed,
-  against -0.188 ns in run 11); or repair on the globally routed database with the routed extraction
-  (+0.031 ns in the probe, with the first route's wires then discarded and the block routed again in
-  full).
-- A routed net's wires with pins off their route stop the repair's buffer moves (RSZ-0074, RSZ-0075 on a
-  globally routed database, EST-0026); this limits any post-route repair in this flow.
+  and leaves lane 1's MR byte feed (u_mr1 state and MQ code registers to u_feed.tail_byte[0] to [5]) at
+  -0.216 ns once routed, 20 endpoints. Three post-route repairs did not close it (runs 13 and 14, above).
+  The group needs a fix at its cause before routing: the 30-cell path from the state register to the byte
+  feed, in the RTL or in synthesis, or a repair at the tree stage with more margin on that group, since
+  the tree stage still buffers freely (its 0.3 ns margin left -0.216 ns, against -0.188 ns in run 11).
+- A routed net's wires with pins off their route stop the repair's buffer moves (RSZ-0074), and on a
+  globally routed database its buffer trees are refused (RSZ-0075); the repair's estimates on the routed
+  wires miss pins (EST-0026). This limits any post-route repair in this flow.
+- Run 13's TAP feed rule, the sizing-only repairs, the repair session of run 14 and the own checks beside
+  the sign-off command are on the branch run-13 only; main builds release 1.0.

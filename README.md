@@ -68,21 +68,25 @@ The one own check that misses its target:
   within 1% (at most 53.53%). The core is the locked outline's; the globally
   placed design fills 50.3% of it, and the clock tree, repair and hold
   buffers add the rest. Of the 2.177 mm2 of cells, 0.142 mm2 are the tree's
-  3,126 sg13g2_buf_16 buffers and 0.018 mm2 its 949 dummy loads. Three
+  3,126 sg13g2_buf_16 buffers and 0.018 mm2 its 949 dummy loads. Four
   attempts have missed: the largest die the outline allows (run 10), a tree
   of sg13g2_buf_8 without dummy loads (run 12, stopped in the repair on the
-  routed wires), and the same tree with sizing-only repairs after routing
+  routed wires), the same tree with sizing-only repairs after routing
   (run 13, from a clean checkout: 53.17%, check_outline passes, but setup
-  misses by 0.199 ns at the slow corner in lane 1's MR byte feed). Run 13's
-  flow is kept on the branch run-13; main builds release 1.0. The record
+  misses by 0.199 ns at the slow corner in lane 1's MR byte feed), and a
+  repair before a second full route (run 14: -0.368 ns, not kept). The
+  byte feed's 30-cell path needs a fix before routing. The flows of runs 13
+  and 14 are kept on the branch run-13; main builds release 1.0. The record
   is [runs/utilization.rst](runs/utilization.rst).
 
 ## Release 1.0
 
 Release 1.0 is commit 2c432e1, on which the release run ran `make signoff`
 from a clean checkout (flow of commit 22b822f, RTL of commit 9c40fc7; 2c432e1
-only emptied signoff/pending). Later commits change only documents and
-records. Verdict: SIGNOFF PASS. Open items: none in signoff/pending or tb/pending; scripts/check_outline
+only emptied signoff/pending). On main, later commits change documents and
+records; the flow changes of runs 12 and 13 were made and reverted, so the
+flow, constraints and RTL on main are those of 2c432e1 (`make finish` on
+the release database keeps every stage). Verdict: SIGNOFF PASS. Open items: none in signoff/pending or tb/pending; scripts/check_outline
 misses (above). The hand-off views (`make views`) come from the release run's
 database; doc/integration.rst and doc/test.rst give their figures.
 
