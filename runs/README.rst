@@ -144,7 +144,7 @@ cells and SRAMs, with the utilization of the core.
    * - 13, sizing-only repairs on the routed wires (:doc:`utilization`)
      - clean checkout, flow of 3145c0d (branch run-13): run 12's tree, TAP feed within tck's insertion
        limit, sizing and pin swaps only after routing
-     - GDS, `make signoff`
+     - GDS; `make signoff` stopped after eight sign-off checks
      - -0.199 extracted (ECO's -0.357 dropped)
      - -1.7
      - 0.156 slow, 0.050 fast in func
@@ -161,6 +161,15 @@ cells and SRAMs, with the utilization of the core.
      - 0
      - 0 router violations
      - 3.10 mm2, 53.0% (flow count)
+   * - 15, tree-stage margin 0.5 ns (:doc:`utilization`)
+     - branch run-13 at 85eed95, from run 13's placed database
+     - first detailed route, extracted; stopped
+     - -0.031 extracted, before any repair
+     - -0.1
+     - 0.156 slow, 0.033 fast in func
+     - 0
+     - 0 router violations
+     - 3.09 mm2, 53.0% (flow count)
 
 .. image:: layout.png
    :alt: routed gander_t1d, SRAMs labelled, signal wiring over the cells

@@ -1,5 +1,5 @@
-Utilization: runs 12 and 13
-===========================
+Utilization: runs 12 to 15
+==========================
 
 The specification holds the placed block to 53% utilization at 1.5 to 1 (doc/plan.rst), and
 scripts/check_outline allows 1% of that (at most 53.53%). Release 1.0 reads 54.40% (:doc:`release`): the
@@ -7,13 +7,14 @@ core is the locked outline's, the globally placed design fills 50.3% of it, and 
 repairs and the hold buffers add the rest. Of its 2.177 mm2 of cells, the tree's 3,126 sg13g2_buf_16
 buffers take 0.142 mm2 and its 949 dummy loads 0.018 mm2.
 
-Four attempts have been made at the target. Run 10 took the largest die that the outline limits allow
-(:doc:`closure_fixes`, Outline), which put the globally placed design below the 50% that the flow's own
+Four attempts have been made at the target, and a fifth was judged at its first route. Run 10 took the
+largest die that the outline limits allow (:doc:`closure_fixes`, Outline), which put the globally placed design below the 50% that the flow's own
 check allows there, and was dropped. Runs 12, 13 and 14, recorded here, build the tree of sg13g2_buf_8
 without dummy loads. Run 13 meets the target (53.17%) but misses setup by 0.199 ns at the slow corner, and
 run 14, which repairs before a second route, by 0.368 ns. So the flow on main is again that of release
-1.0, and the flows of runs 13 and 14 stay on the branch run-13 (commits 3145c0d and d9a6ad7). Release 1.0
-remains the signed-off database.
+1.0, and the flows of runs 13 to 15 stay on the branch run-13 (commits 3145c0d, d9a6ad7 and 85eed95). Release 1.0
+remains the signed-off database. Run 15 (a wider setup margin at the tree stage) came within 0.031 ns of
+setup at the first detailed route, at 53.0%, and was stopped there.
 
 Run 12: a tree of sg13g2_buf_8
 ------------------------------
@@ -219,17 +220,63 @@ a21oi_2, from 2.68 ns at the clock pin to 11.09 ns at u_feed.tail_byte[4]: 8.41 
 with edges up to 0.63 ns (_084103_, an a221oi_1 driving 0.03 pF, 0.71 ns). Sizing and pin swaps on routed
 wires do not reach that far.
 
+Run 15: a wider margin at the tree stage
+----------------------------------------
+
+The tree stage still buffers freely, since its repair runs on placement estimates before any wires. Run 15
+(commit 85eed95, branch run-13) raises that repair's setup margin from 0.3 to 0.5 ns, and ran in run 14's
+worktree of the branch from run 13's placed database (the stages before the tree kept their inputs). It
+was judged at the first detailed route's extraction and stopped there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cell area um2, util %
+     - slow WNS / TNS ns
+     - slow / fast hold ns
+     - clk insertion / skew ns
+   * - tree, repaired
+     - 2,052,631, 52.3 (run 13: 2,050,112, 52.2)
+     - -0.053 / -0.6 (run 13: -0.158 / -2.5)
+     - 0.121 / 0.042
+     - 2.805 / 0.507
+   * - route stage, repaired
+     - 2,088,650, 52.9 (run 13: 2,086,115, 52.8)
+     - -0.110 / -0.9 (run 13: -0.152 / -2.7)
+     - 0.149 / 0.050
+     - placement estimate
+   * - global route
+     - 2,096,603, 53.0 (run 13: 2,094,084, 53.0)
+     - -0.952 / -318 (run 13: -0.946 / -426)
+     - 0.071 / -0.004
+     - 3.070 / 0.641
+   * - first detailed route, extracted
+     - 2,096,603, 53.0
+     - -0.031 / -0.1 (run 13: -0.216 / -2.0)
+     - 0.156 / 0.033
+     - 2.853 / 0.498
+
+The wider margin cost 2,500 um2 (0.1 point) and took the byte feed group from -0.216 to -0.031 ns once
+routed, with the same four endpoints left (u_mr1.u_mq.code[1] to u_feed.tail_byte[0], [2], [4] and [5]).
+tck's feed would again take the second delay cell's output (-0.349 ns, 2.753 ns insertion). The run was
+stopped before its repair, which would have routed the block a second time, so it has no final database.
+
 What is left
 ------------
 
-- Utilization and setup together. The tree of sg13g2_buf_8 brings the block to 53.17%, within the target,
-  and leaves lane 1's MR byte feed (u_mr1 state and MQ code registers to u_feed.tail_byte[0] to [5]) at
-  -0.216 ns once routed, 20 endpoints. Three post-route repairs did not close it (runs 13 and 14, above).
-  The group needs a fix at its cause before routing: the 30-cell path from the state register to the byte
-  feed, in the RTL or in synthesis, or a repair at the tree stage with more margin on that group, since
-  the tree stage still buffers freely (its 0.3 ns margin left -0.216 ns, against -0.188 ns in run 11).
+- Utilization and setup together. The tree of sg13g2_buf_8 brings the block to 53.0 to 53.2%, within the
+  target. With the tree stage's 0.3 ns margin, lane 1's MR byte feed (u_mr1 state and MQ code registers
+  to u_feed.tail_byte[0] to [5]) is at -0.216 ns once routed, and three post-route repairs did not close
+  it (runs 13 and 14). With a 0.5 ns margin (run 15) it is at -0.031 ns over four endpoints at the first
+  route. The next run takes run 15's tree stage with run 13's detailed route stage (first route, sizing
+  and pin swaps on its wires, touched nets routed again) or a margin a little wider still, and goes to
+  sign-off from a clean checkout.
 - A routed net's wires with pins off their route stop the repair's buffer moves (RSZ-0074), and on a
   globally routed database its buffer trees are refused (RSZ-0075); the repair's estimates on the routed
-  wires miss pins (EST-0026). This limits any post-route repair in this flow.
-- Run 13's TAP feed rule, the sizing-only repairs, the repair session of run 14 and the own checks beside
-  the sign-off command are on the branch run-13 only; main builds release 1.0.
+  wires miss pins (EST-0026). Post-route repairs in this flow are limited to sizing and pin swaps, and
+  their gains did not survive routing in runs 13 and 14.
+- The byte feed's 30-cell path (8.41 ns of the 8.695 ns period in run 14) is the block's deepest; a fix
+  in the RTL or in synthesis would remove the need for margin.
+- Run 13's TAP feed rule, the sizing-only repairs, the repair session of run 14, the own checks beside the
+  sign-off command and run 15's margin are on the branch run-13 only; main builds release 1.0.

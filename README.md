@@ -74,10 +74,12 @@ The one own check that misses its target:
   routed wires), the same tree with sizing-only repairs after routing
   (run 13, from a clean checkout: 53.17%, check_outline passes, but setup
   misses by 0.199 ns at the slow corner in lane 1's MR byte feed), and a
-  repair before a second full route (run 14: -0.368 ns, not kept). The
-  byte feed's 30-cell path needs a fix before routing. The flows of runs 13
-  and 14 are kept on the branch run-13; main builds release 1.0. The record
-  is [runs/utilization.rst](runs/utilization.rst).
+  repair before a second full route (run 14: -0.368 ns, not kept). A
+  wider setup margin at the tree stage (run 15, judged at the first route)
+  brought the byte feed to -0.031 ns at 53.0%, and is the lead for the next
+  run. The flows of runs 13 to 15 are kept on the branch run-13; main
+  builds release 1.0. The record is
+  [runs/utilization.rst](runs/utilization.rst).
 
 ## Release 1.0
 
