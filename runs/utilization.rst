@@ -7,14 +7,14 @@ core is the locked outline's, the globally placed design fills 50.3% of it, and 
 repairs and the hold buffers add the rest. Of its 2.177 mm2 of cells, the tree's 3,126 sg13g2_buf_16
 buffers take 0.142 mm2 and its 949 dummy loads 0.018 mm2.
 
-Four attempts have been made at the target, and a fifth was judged at its first route. Run 10 took the
-largest die that the outline limits allow (:doc:`closure_fixes`, Outline), which put the globally placed design below the 50% that the flow's own
-check allows there, and was dropped. Runs 12, 13 and 14, recorded here, build the tree of sg13g2_buf_8
-without dummy loads. Run 13 meets the target (53.17%) but misses setup by 0.199 ns at the slow corner, and
-run 14, which repairs before a second route, by 0.368 ns. So the flow on main is again that of release
-1.0, and the flows of runs 13 to 15 stay on the branch run-13 (commits 3145c0d, d9a6ad7 and 85eed95). Release 1.0
-remains the signed-off database. Run 15 (a wider setup margin at the tree stage) came within 0.031 ns of
-setup at the first detailed route, at 53.0%, and was stopped there.
+Four attempts have been made at the target, and a fifth was judged at its first route. Run 10 took the largest
+die that the outline limits allow (:doc:`closure_fixes`, Outline), which put the globally placed design below
+the 50% that the flow's own check allows there, and was dropped. Runs 12, 13 and 14, recorded here, build the
+tree of sg13g2_buf_8 without dummy loads. Run 13 meets the target (53.17%) but misses setup by 0.199 ns at the
+slow corner, and run 14, which repairs before a second route, by 0.368 ns. So the flow on main is again that
+of release 1.0, and the flows of runs 13 to 15 stay on the branch run-13 (commits 3145c0d, d9a6ad7 and
+85eed95). Release 1.0 remains the signed-off database. Run 15 (a wider setup margin at the tree stage) came
+within 0.031 ns of setup at the first detailed route, at 53.0%, and was stopped there.
 
 Run 12: a tree of sg13g2_buf_8
 ------------------------------
