@@ -94,7 +94,7 @@ route: cts
 
 detail-route: route
 	@BUILD_DIR=$(ROUTE) $(STAGE) detail_route $(ROUTE) --inputs $(ROUTE)/5_1_grt.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/clock_branch.tcl flow/antennas.tcl \
-	  flow/extract.tcl flow/extract_spef.tcl flow/detail_route.tcl $(SDC) \
+	  flow/extract.tcl flow/extract_spef.tcl flow/detail_route.tcl flow/route_edits.tcl $(SDC) \
 	  --outputs $(ROUTE)/5_route.odb -- $(OPENROAD) flow/detail_route.tcl
 
 # The last timing misses are repaired on the routed database, with only the touched nets routed again.
@@ -176,12 +176,19 @@ check-bist:
 check-seam:
 	scripts/check_seam $(OWN_DB)
 
-# Sign-off first; the own checks then run whatever its verdict, and the target fails if either failed.
+# The own checks run beside the sign-off command, which reads none of their files, and print once it has
+# ended; check_ir reads sign-off's power report, so it runs last. The target fails if any of them failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+OWN_LAST ?= check-ir
 own-checks:
-	@signoff run signoff/gander_t1d.toml $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) --no-print-directory -k $(OWN_CHECKS) && exit $$status
+	@mkdir -p build/checks; rm -f build/checks/own_checks.status
+	@( $(MAKE) --no-print-directory -k $(filter-out $(OWN_LAST),$(OWN_CHECKS)) > build/checks/own_checks.log 2>&1; \
+	   echo $$? > build/checks/own_checks.status ) & \
+	  signoff run signoff/gander_t1d.toml $(SIGNOFF_FLAGS); status=$$?; wait; \
+	  cat build/checks/own_checks.log; \
+	  $(MAKE) --no-print-directory -k $(OWN_LAST); last=$$?; \
+	  test "$$(cat build/checks/own_checks.status 2>/dev/null)" = 0 && test $$last = 0 && exit $$status
 
 # Each own check must fail on its damaged input.
 own-checks-fault: check-chains

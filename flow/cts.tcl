@@ -16,7 +16,7 @@ set sram_window 0.05
 set sram_final_window 0.07              ;# after the fanout split, half the shortest step
 set half_tolerance 0.05                 ;# north against south register mean
 set gate_window 0.05                    ;# gated against free register mean
-set routing_margin 0.3                  ;# setup margin for the wires still to come
+set routing_margin 0.5                  ;# setup margin for the wires still to come
 set hold_margin 0.05
 set insertion_limit 2.9                 ;# latest register of hclk and tck, 0.1 ns inside the 3.0 ns limit
 
@@ -160,10 +160,15 @@ foreach root [list $tap_south_net $tap_north_net [port_net tck]] {
   }
 }
 puts "FLOW clock_nets [llength $clock_nets]"
+# Left to choose from the list, the tree builder took sg13g2_buf_16 at every level (3,126 buffers, 0.142 mm2)
+# and added 949 dummy loads to balance levels, which put the routed block at 54.4% utilization against the
+# specification's 53% (release 1.0). Level and leaf buffers of sg13g2_buf_8 and no dummy loads took 1.2 points
+# off every stage in run 12, for 0.13 ns more clk insertion (2.890 ns of 3.0 once routed).
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf sg13g2_buf_16 -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 300 -balance_levels -apply_ndr none -repair_clock_nets
+  -distance_between_buffers 300 -balance_levels -apply_ndr none -repair_clock_nets \
+  -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_8 -dont_use_dummy_load
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

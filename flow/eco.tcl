@@ -46,12 +46,16 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Setup at the slow corner and hold at both, on the extracted wires. The test controls are free for the hold
 # repair, as at the earlier stages, so that shift paths keep their margin.
+# Sizing and pin swaps only, on the extraction of the database read from disk. repair_design would put
+# estimates in place of the extraction (run 8), and a buffer tree built from a routed net's route can miss a
+# pin (RSZ-0074). On run 12's routed database read so, these two moves took setup from -0.216 to +0.039 ns
+# with a 0.03 ns margin, where the same repair in the detailed route session, on routes that missed pins
+# (EST-0026), stopped at -0.197 ns. The margin is wider here, since the SRAM and port nets are routed again.
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -sequence "sizeup,swap,buffer" -setup_margin 0.02
+repair_timing -setup -repair_tns 100 -sequence "sizeup,swap" -setup_margin 0.08
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 8
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
