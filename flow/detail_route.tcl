@@ -121,7 +121,7 @@ foreach inst [$block getInsts] {
 # wires are still in memory.
 set feeds_file $build/5_route_edits.feeds
 set handle [open $feeds_file w]
-foreach {feed from to} $feed_moves { puts $handle "[$feed getName] [$to getName]" }
+foreach {feed from to} $feed_moves { puts $handle [list [$feed getName] [$to getName]] }
 close $handle
 set edits_file $build/5_route_edits.txt
 file delete $edits_file

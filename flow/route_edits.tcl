@@ -10,8 +10,9 @@
 #
 # In:  ROUTE_EDITS_ODB    routed database
 #      ROUTE_EDITS_SPEF   its extraction at nominal capacitance (each corner reads a scaled copy)
-#      ROUTE_EDITS_FEEDS  file of clock feed moves, lines "INSTANCE NET" (may be empty)
-# Out: ROUTE_EDITS_OUT    lines "master INSTANCE MASTER" and "pin INSTANCE PIN NET", then "slack WNS TNS"
+#      ROUTE_EDITS_FEEDS  file of clock feed moves, Tcl lists {INSTANCE NET} one a line (may be empty)
+# Out: ROUTE_EDITS_OUT    Tcl lists, one a line, {master INSTANCE MASTER} and {pin INSTANCE PIN NET}, then
+#                          {slack WNS TNS}; names keep their escapes
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/figures.tcl
 
@@ -67,12 +68,12 @@ foreach inst [$block getInsts] {
   if {![dict exists $before $name]} { error "route_edits.tcl: the repair added $name, which it must not" }
   lassign [dict get $before $name] master pins
   set now_master [[$inst getMaster] getName]
-  if {$now_master ne $master} { lappend edits "master $name $now_master"; incr sized }
+  if {$now_master ne $master} { lappend edits [list master $name $now_master]; incr sized }
   set now_pins [pin_nets $inst]
   if {$now_pins ne $pins} {
     incr rewired
     foreach pair $now_pins old $pins {
-      if {$pair ne $old} { lappend edits "pin $name [lindex $pair 0] [lindex $pair 1]" }
+      if {$pair ne $old} { lappend edits [list pin $name {*}$pair] }
     }
   }
 }
@@ -81,7 +82,7 @@ if {[dict size $before] != [llength [lsearch -all -not -glob [lmap inst [$block 
 }
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
-lappend edits "slack [format %.4f $wns] [format %.4f $tns]"
+lappend edits [list slack [format %.4f $wns] [format %.4f $tns]]
 set handle [open $::env(ROUTE_EDITS_OUT) w]
 puts $handle [join $edits "\n"]
 close $handle
