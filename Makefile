@@ -99,7 +99,7 @@ detail-route: route
 
 # The last timing misses are repaired on the routed database, with only the touched nets routed again.
 eco: detail-route
-	@BUILD_DIR=$(ROUTE) $(STAGE) eco $(ROUTE) --inputs $(ROUTE)/5_route.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/antennas.tcl flow/extract.tcl flow/extract_spef.tcl flow/eco.tcl $(SDC) \
+	@BUILD_DIR=$(ROUTE) $(STAGE) eco $(ROUTE) --inputs $(ROUTE)/5_route.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/antennas.tcl flow/extract.tcl flow/extract_spef.tcl flow/clock_branch.tcl flow/tap_feed.tcl flow/eco.tcl $(SDC) \
 	  --outputs $(ROUTE)/5_2_eco.odb -- $(OPENROAD) flow/eco.tcl
 
 finish: eco

@@ -3,6 +3,8 @@ source $flow_dir/scan.tcl
 source $flow_dir/figures.tcl
 source $flow_dir/antennas.tcl
 source $flow_dir/extract.tcl
+source $flow_dir/clock_branch.tcl
+source $flow_dir/tap_feed.tcl
 
 set ::clock_tree_built 1
 read_stage $build/5_route.odb
@@ -18,11 +20,18 @@ set started [clock seconds]
 extract_routed $build/5_route.odb $build/5_route.spef
 report_figures 5_2_eco_before
 
-# A routed database that already meets timing goes through unchanged.
+# TAP CLOCK FEED
+# A detailed route stage whose repair was dropped hands on its database as first routed, with the TAP clock
+# feed where route.tcl put it; in run 16 that left tck's latest register at 3.132 ns against the 3.0 ns limit.
+# The feed's point is chosen again here by the detailed route stage's rule, on this database's extraction.
+set insertion_limit 2.9                 ;# latest tck register, 0.1 ns inside the 3.0 ns limit
+set feed_moves [tap_feed_moves $insertion_limit tap_clock_feed_eco]
+
+# A routed database that meets timing and needs no feed move goes through unchanged.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-puts "FLOW eco_needed setup_wns_ns [format %.3f $setup] hold_wns_ns [format %.3f $hold]"
-if {$setup >= 0.0 && $hold >= 0.0} {
+puts "FLOW eco_needed setup_wns_ns [format %.3f $setup] hold_wns_ns [format %.3f $hold] feed_moves [expr {[llength $feed_moves] / 3}]"
+if {$setup >= 0.0 && $hold >= 0.0 && ![llength $feed_moves]} {
   write_db $build/5_2_eco.odb
   file copy -force $build/reports/5_route_drc.rpt $build/reports/5_2_eco_drc.rpt
   exit
@@ -44,23 +53,54 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Setup at the slow corner and hold at both, on the extracted wires. The test controls are free for the hold
-# repair, as at the earlier stages, so that shift paths keep their margin.
-# Sizing and pin swaps only, on the extraction of the database read from disk. repair_design would put
-# estimates in place of the extraction (run 8), and a buffer tree built from a routed net's route can miss a
-# pin (RSZ-0074). On run 12's routed database read so, these two moves took setup from -0.216 to +0.039 ns
-# with a 0.03 ns margin, where the same repair in the detailed route session, on routes that missed pins
-# (EST-0026), stopped at -0.197 ns. The margin is wider here, since the SRAM and port nets are routed again.
+# Setup: on each failing path, a buffer that is the only load of its driver and stands more than
+# $buffer_reach um from it is moved next to the driver, so that the driver sees a short wire and the buffer,
+# which can drive, takes the long one. Run 16's last misses (lane 1's MR byte feed, u_mr1.u_mq.code[1] to
+# u_feed.tail_byte[*], -0.031 ns at the first route) run through an sg13g2_a221oi_1, which has no larger
+# size in the library, 83 um from its only load, the buffer fanout2177: 0.65 ns of delay at a 0.61 ns slew.
+# Sizing and pin swaps chosen on the routed wires did not hold once those nets were routed again (runs 13
+# and 14, and run 16's detailed route stage: +0.055 ns predicted, -0.092 ns routed), so the stage no longer
+# runs repair_timing for setup; the moves are few and are judged on the new wires below.
+# Hold at both corners, with the test controls free for the repair as at the earlier stages, so that shift
+# paths keep their margin.
+set buffer_reach 40.0
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -sequence "sizeup,swap" -setup_margin 0.08
+foreach {feed from to} $feed_moves {
+  [$feed findITerm A] disconnect
+  [$feed findITerm A] connect $to
+}
+set moved {}
+foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+  foreach pin [[$path_end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} continue
+    set driver [$iterm getInst]
+    foreach load [$net getITerms] { if {$load ne $iterm} { set buffer [$load getInst] } }
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || [dict exists $moved [$buffer getName]]} continue
+    if {[$buffer isFixed] || [$driver isFixed]} continue
+    lassign [$driver getLocation] dx dy
+    lassign [$buffer getLocation] bx by
+    set distance [expr {(abs($bx - $dx) + abs($by - $dy)) / double([[ord::get_db_block] getDefUnits])}]
+    if {$distance <= $buffer_reach} continue
+    $buffer setOrient [$driver getOrient]
+    $buffer setLocation [expr {$dx + [[$driver getMaster] getWidth]}] $dy
+    dict set moved [$buffer getName] 1
+    puts "FLOW eco_buffer_move [$buffer getName] to [$driver getName] from_um [format %.1f $distance] path_slack_ns [format %.3f [$path_end slack]]"
+  }
+}
+puts "FLOW eco_buffer_moves [dict size $moved]"
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 
+# A moved feed's old net has lost a pin, and is routed again with the rest.
 set touched {}
+foreach {feed from to} $feed_moves { dict set touched [$from getName] $from }
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [inst_state $inst]} continue
@@ -107,11 +147,9 @@ write_db $build/5_2_eco.odb
 extract_routed $build/5_2_eco.odb $build/5_2_eco.spef
 report_figures 5_2_eco
 
-# The repair is judged on the new wires. A result worse in setup or hold than the routed database is
-# dropped, and the routed database goes on unchanged.
-set setup_after [sta::worst_slack -max]
-set hold_after [sta::worst_slack -min]
-set kept [expr {$setup_after >= $setup && min($hold_after, 0.0) >= min($hold, 0.0)}]
+# The repair is judged on the new wires. It stays if the sum of the worst setup and hold misses did not grow,
+# so that a feed move alone stays too; otherwise the routed database goes on unchanged.
+set kept [expr {min($setup_after, 0.0) + min($hold_after, 0.0) >= min($setup, 0.0) + min($hold, 0.0)}]
 puts "FLOW eco_result setup_wns_ns [format %.3f $setup_after] hold_wns_ns [format %.3f $hold_after] kept $kept"
 if {!$kept} {
   file copy -force $build/5_route.odb $build/5_2_eco.odb
