@@ -72,11 +72,13 @@ foreach {feed from to} $feed_moves {
 }
 set moved {}
 foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+  # The path's pins include its clock network (propagated clocks): only data pins are looked at.
   foreach pin [[$path_end path] pins] {
+    if {[llength [get_property $pin clocks]]} continue
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} continue
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} continue
     set driver [$iterm getInst]
     foreach load [$net getITerms] { if {$load ne $iterm} { set buffer [$load getInst] } }
     if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || [dict exists $moved [$buffer getName]]} continue
@@ -88,7 +90,7 @@ foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_c
     $buffer setOrient [$driver getOrient]
     $buffer setLocation [expr {$dx + [[$driver getMaster] getWidth]}] $dy
     dict set moved [$buffer getName] 1
-    puts "FLOW eco_buffer_move [$buffer getName] to [$driver getName] from_um [format %.1f $distance] path_slack_ns [format %.3f [$path_end slack]]"
+    puts "FLOW eco_buffer_move [$buffer getName] to [$driver getName] from_um [format %.1f $distance] path_slack_ns [format %.3f [expr {[$path_end slack] * 1e9}]]"
   }
 }
 puts "FLOW eco_buffer_moves [dict size $moved]"
