@@ -37,6 +37,48 @@ if {$setup >= 0.0 && $hold >= 0.0 && ![llength $feed_moves]} {
   exit
 }
 
+# SETUP MOVES
+# On each failing path, a fanout buffer that is the only load of its driver and stands more than
+# $buffer_reach um from it is moved next to the driver, so that the driver sees a short wire and the buffer, which can drive,
+# takes the long one. Run 16's last misses (lane 1's MR byte feed, u_mr1.u_mq.code[1] to
+# u_feed.tail_byte[*], -0.031 ns at the first route) run through an sg13g2_a221oi_1, which has no larger
+# size in the library, 83 um from its only load, the buffer fanout2177: 0.65 ns of delay at a 0.61 ns slew.
+# Sizing and pin swaps chosen on the routed wires did not hold once those nets were routed again (runs 13
+# and 14, and run 16's detailed route stage: +0.055 ns predicted, -0.092 ns routed), so the stage no longer
+# runs repair_timing for setup; the moves are few and are judged on the new wires below. They are chosen
+# before any edit, on the timing of the database as read.
+set buffer_reach 40.0
+set buffer_moves {}
+set moved {}
+foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+  # The path's pins run from its endpoint back to its clock's source (propagated clocks): the data pins end
+  # at the first pin on a clock net, the launching register's clock pin. (A pin's clocks property, read here,
+  # stopped OpenROAD with signal 11.)
+  foreach pin [[$path_end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} break
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} continue
+    set driver [$iterm getInst]
+    foreach load [$net getITerms] { if {$load ne $iterm} { set buffer [$load getInst] } }
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || [dict exists $moved [$buffer getName]]} continue
+    # Only a fanout buffer, which drives several loads and no port; a repeater (one load) belongs where the
+    # repair put it, along its wire.
+    set buffer_net [[$buffer findITerm X] getNet]
+    if {$buffer_net eq "NULL" || [llength [$buffer_net getBTerms]] || [llength [$buffer_net getITerms]] < 3} continue
+    if {[$buffer isFixed] || [$driver isFixed]} continue
+    lassign [$driver getLocation] dx dy
+    lassign [$buffer getLocation] bx by
+    set distance [expr {(abs($bx - $dx) + abs($by - $dy)) / double([[ord::get_db_block] getDefUnits])}]
+    if {$distance <= $buffer_reach} continue
+    lappend buffer_moves [$buffer getName] [$driver getName]
+    dict set moved [$buffer getName] 1
+    puts "FLOW eco_buffer_move [$buffer getName] to [$driver getName] from_um [format %.1f $distance] path_slack_ns [format %.3f [expr {[$path_end slack] * 1e9}]]"
+  }
+}
+puts "FLOW eco_buffer_moves [dict size $moved]"
+
 # SNAPSHOT
 # Every instance with its master, place, orientation and pin connections, so that the nets of new, resized,
 # moved or rewired cells can be found after the repair. A net left with wires to a pin that moved stops the
@@ -53,47 +95,20 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Setup: on each failing path, a buffer that is the only load of its driver and stands more than
-# $buffer_reach um from it is moved next to the driver, so that the driver sees a short wire and the buffer,
-# which can drive, takes the long one. Run 16's last misses (lane 1's MR byte feed, u_mr1.u_mq.code[1] to
-# u_feed.tail_byte[*], -0.031 ns at the first route) run through an sg13g2_a221oi_1, which has no larger
-# size in the library, 83 um from its only load, the buffer fanout2177: 0.65 ns of delay at a 0.61 ns slew.
-# Sizing and pin swaps chosen on the routed wires did not hold once those nets were routed again (runs 13
-# and 14, and run 16's detailed route stage: +0.055 ns predicted, -0.092 ns routed), so the stage no longer
-# runs repair_timing for setup; the moves are few and are judged on the new wires below.
-# Hold at both corners, with the test controls free for the repair as at the earlier stages, so that shift
-# paths keep their margin.
-set buffer_reach 40.0
+# The feed move and the buffer moves, then hold at both corners, with the test controls free for the repair as
+# at the earlier stages, so that shift paths keep their margin.
 remove_fillers
 global_route -start_incremental
 foreach {feed from to} $feed_moves {
   [$feed findITerm A] disconnect
   [$feed findITerm A] connect $to
 }
-set moved {}
-foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
-  # The path's pins include its clock network (propagated clocks): only data pins are looked at.
-  foreach pin [[$path_end path] pins] {
-    if {[llength [get_property $pin clocks]]} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} continue
-    set driver [$iterm getInst]
-    foreach load [$net getITerms] { if {$load ne $iterm} { set buffer [$load getInst] } }
-    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || [dict exists $moved [$buffer getName]]} continue
-    if {[$buffer isFixed] || [$driver isFixed]} continue
-    lassign [$driver getLocation] dx dy
-    lassign [$buffer getLocation] bx by
-    set distance [expr {(abs($bx - $dx) + abs($by - $dy)) / double([[ord::get_db_block] getDefUnits])}]
-    if {$distance <= $buffer_reach} continue
-    $buffer setOrient [$driver getOrient]
-    $buffer setLocation [expr {$dx + [[$driver getMaster] getWidth]}] $dy
-    dict set moved [$buffer getName] 1
-    puts "FLOW eco_buffer_move [$buffer getName] to [$driver getName] from_um [format %.1f $distance] path_slack_ns [format %.3f [expr {[$path_end slack] * 1e9}]]"
-  }
+foreach {buffer_name driver_name} $buffer_moves {
+  set buffer [$block findInst $buffer_name]
+  set driver [$block findInst $driver_name]
+  $buffer setOrient [$driver getOrient]
+  $buffer setLocation [expr {[lindex [$driver getLocation] 0] + [[$driver getMaster] getWidth]}] [lindex [$driver getLocation] 1]
 }
-puts "FLOW eco_buffer_moves [dict size $moved]"
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
 set_case_analysis 0 [get_ports {scan_en test_mode}]
