@@ -38,19 +38,25 @@ if {$setup >= 0.0 && $hold >= 0.0 && ![llength $feed_moves]} {
 }
 
 # SETUP MOVES
-# On each failing path, a fanout buffer that is the only load of its driver and stands more than
-# $buffer_reach um from it is moved next to the driver, so that the driver sees a short wire and the buffer, which can drive,
-# takes the long one. Run 16's last misses (lane 1's MR byte feed, u_mr1.u_mq.code[1] to
-# u_feed.tail_byte[*], -0.031 ns at the first route) run through an sg13g2_a221oi_1, which has no larger
-# size in the library, 83 um from its only load, the buffer fanout2177: 0.65 ns of delay at a 0.61 ns slew.
-# Sizing and pin swaps chosen on the routed wires did not hold once those nets were routed again (runs 13
-# and 14, and run 16's detailed route stage: +0.055 ns predicted, -0.092 ns routed), so the stage no longer
-# runs repair_timing for setup; the moves are few and are judged on the new wires below. They are chosen
-# before any edit, on the timing of the database as read.
+# On each path within $setup_window ns of failing, a fanout buffer that is the only load of its driver and
+# stands more than $buffer_reach um from it is moved next to the driver, so that the driver sees a short wire
+# and the buffer, which can drive, takes the long one; where a logic cell's only load stands more than
+# $wire_reach um away, an sg13g2_buf_8 is put next to the cell to drive that wire. Run 16's last misses at the
+# first route were of both kinds: lane 1's MR byte feed (u_mr1.u_mq.code[1] to u_feed.tail_byte[*],
+# -0.031 ns) runs through an sg13g2_a221oi_1, which has no larger size in the library, 83 um from its only
+# load, the buffer fanout2177 (0.65 ns at a 0.61 ns slew), and lane 0's u_cu1 state_qe[1] to right_sign[1]
+# (-0.005 ns, -0.010 ns once the moves were routed) through an sg13g2_mux2_2 with 275 um to its only load
+# (0.45 ns). Sizing and pin swaps chosen on the routed wires did not hold once those nets were routed again
+# (runs 13 and 14, and run 16's detailed route stage: +0.055 ns predicted, -0.092 ns routed), so the stage no
+# longer runs repair_timing for setup; the edits are few, chosen before any edit on the timing of the
+# database as read, and judged on the new wires below.
 set buffer_reach 40.0
+set wire_reach 150.0
+set setup_window 0.02                   ;# paths within this of failing are looked at too, for the reroute's spread
 set buffer_moves {}
+set buffer_inserts {}
 set moved {}
-foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 10 -slack_max $setup_window] {
   # The path's pins run from its endpoint back to its clock's source (propagated clocks): the data pins end
   # at the first pin on a clock net, the launching register's clock pin. (A pin's clocks property, read here,
   # stopped OpenROAD with signal 11.)
@@ -60,24 +66,33 @@ foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_c
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} break
     if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} continue
+    if {[dict exists $moved [$net getName]]} continue
     set driver [$iterm getInst]
-    foreach load [$net getITerms] { if {$load ne $iterm} { set buffer [$load getInst] } }
-    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || [dict exists $moved [$buffer getName]]} continue
-    # Only a fanout buffer, which drives several loads and no port; a repeater (one load) belongs where the
-    # repair put it, along its wire.
-    set buffer_net [[$buffer findITerm X] getNet]
-    if {$buffer_net eq "NULL" || [llength [$buffer_net getBTerms]] || [llength [$buffer_net getITerms]] < 3} continue
-    if {[$buffer isFixed] || [$driver isFixed]} continue
+    foreach load [$net getITerms] { if {$load ne $iterm} { set load_iterm $load } }
+    set load_inst [$load_iterm getInst]
+    if {[$load_inst isFixed] || [$driver isFixed] || [[$load_inst getMaster] isBlock]} continue
     lassign [$driver getLocation] dx dy
-    lassign [$buffer getLocation] bx by
-    set distance [expr {(abs($bx - $dx) + abs($by - $dy)) / double([[ord::get_db_block] getDefUnits])}]
-    if {$distance <= $buffer_reach} continue
-    lappend buffer_moves [$buffer getName] [$driver getName]
-    dict set moved [$buffer getName] 1
-    puts "FLOW eco_buffer_move [$buffer getName] to [$driver getName] from_um [format %.1f $distance] path_slack_ns [format %.3f [expr {[$path_end slack] * 1e9}]]"
+    lassign [$load_inst getLocation] lx ly
+    set distance [expr {(abs($lx - $dx) + abs($ly - $dy)) / double([$block getDefUnits])}]
+    set slack_ns [format %.3f [expr {[$path_end slack] * 1e9}]]
+    # A fanout buffer, which drives several loads and no port, is moved; a repeater (one load) belongs where
+    # the repair put it, along its wire.
+    set load_net NULL
+    if {[string match sg13g2_buf_* [[$load_inst getMaster] getName]]} { set load_net [[$load_inst findITerm X] getNet] }
+    if {$load_net ne "NULL"} {
+      if {$distance <= $buffer_reach || [llength [$load_net getBTerms]] || [llength [$load_net getITerms]] < 3} continue
+      lappend buffer_moves [$load_inst getName] [$driver getName]
+      puts "FLOW eco_buffer_move [$load_inst getName] to [$driver getName] from_um [format %.1f $distance] path_slack_ns $slack_ns"
+    } elseif {![string match sg13g2_buf_* [[$driver getMaster] getName]] && $distance > $wire_reach} {
+      lappend buffer_inserts [$net getName] [$driver getName]
+      puts "FLOW eco_buffer_insert [$net getName] at [$driver getName] to [$load_inst getName] um [format %.1f $distance] path_slack_ns $slack_ns"
+    } else {
+      continue
+    }
+    dict set moved [$net getName] 1
   }
 }
-puts "FLOW eco_buffer_moves [dict size $moved]"
+puts "FLOW eco_buffer_moves [expr {[llength $buffer_moves] / 2}] inserts [expr {[llength $buffer_inserts] / 2}]"
 
 # SNAPSHOT
 # Every instance with its master, place, orientation and pin connections, so that the nets of new, resized,
@@ -95,7 +110,7 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# The feed move and the buffer moves, then hold at both corners, with the test controls free for the repair as
+# The feed move, the buffer moves and the new buffers, then hold at both corners, with the test controls free for the repair as
 # at the earlier stages, so that shift paths keep their margin.
 remove_fillers
 global_route -start_incremental
@@ -109,6 +124,24 @@ foreach {buffer_name driver_name} $buffer_moves {
   $buffer setOrient [$driver getOrient]
   $buffer setLocation [expr {[lindex [$driver getLocation] 0] + [[$driver getMaster] getWidth]}] [lindex [$driver getLocation] 1]
 }
+set eco_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set count 0
+foreach {net_name driver_name} $buffer_inserts {
+  set net [$block findNet $net_name]
+  set driver [$block findInst $driver_name]
+  set load [lindex [lsearch -all -inline -not [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? "" : $iterm} }] ""] 0]
+  set new_net [odb::dbNet_create $block eco_net_$count]
+  set buffer [odb::dbInst_create $block $eco_buffer eco_buffer_$count]
+  incr count
+  $load disconnect
+  $load connect $new_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $new_net
+  $buffer setOrient [$driver getOrient]
+  $buffer setLocation [expr {[lindex [$driver getLocation] 0] + [[$driver getMaster] getWidth]}] [lindex [$driver getLocation] 1]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -166,6 +199,8 @@ report_figures 5_2_eco
 
 # The repair is judged on the new wires. It stays if the sum of the worst setup and hold misses did not grow,
 # so that a feed move alone stays too; otherwise the routed database goes on unchanged.
+set setup_after [sta::worst_slack -max]
+set hold_after [sta::worst_slack -min]
 set kept [expr {min($setup_after, 0.0) + min($hold_after, 0.0) >= min($setup, 0.0) + min($hold, 0.0)}]
 puts "FLOW eco_result setup_wns_ns [format %.3f $setup_after] hold_wns_ns [format %.3f $hold_after] kept $kept"
 if {!$kept} {
