@@ -27,11 +27,31 @@ report_figures 5_2_eco_before
 set insertion_limit 2.9                 ;# latest tck register, 0.1 ns inside the 3.0 ns limit
 set feed_moves [tap_feed_moves $insertion_limit tap_clock_feed_eco]
 
-# A routed database that meets timing and needs no feed move goes through unchanged.
+# CLOCK PIN SLEW
+# Sign-off holds every register clock pin to 150 ps of slew at the typical corner. Run 16's tree of sg13g2_buf_8
+# left one over, g_lane[1].u_lane.bp_req[30] at 155 ps (215 ps at the slow corner), hung on a level buffer of
+# lane 1's engine gate 2 with its three leaf buffers 500 to 600 um away. The flow times the slow and fast corners,
+# so a clock pin over 0.18 ns at the slow corner (about 130 ps at the typical one) has its driving clock buffer
+# sized to sg13g2_buf_16.
+set clock_slew_limit 0.18
+set clock_upsizes {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_slew_limit} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+  set master [expr {$driver eq "" ? "-" : [[$driver getMaster] getName]}]
+  puts "FLOW eco_clock_slew [get_full_name $pin] slow_ns [format %.3f $slew] driver [expr {$driver eq "" ? "-" : [$driver getName]}] $master"
+  if {![regexp {^sg13g2_buf_(1|2|4|8)$} $master]} { error "eco.tcl: clock pin [get_full_name $pin] over $clock_slew_limit ns has no buffer to size up" }
+  if {[lsearch -exact $clock_upsizes [$driver getName]] < 0} { lappend clock_upsizes [$driver getName] }
+}
+
+# A routed database that meets timing, needs no feed move and no clock buffer sized goes through unchanged.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-puts "FLOW eco_needed setup_wns_ns [format %.3f $setup] hold_wns_ns [format %.3f $hold] feed_moves [expr {[llength $feed_moves] / 3}]"
-if {$setup >= 0.0 && $hold >= 0.0 && ![llength $feed_moves]} {
+puts "FLOW eco_needed setup_wns_ns [format %.3f $setup] hold_wns_ns [format %.3f $hold] feed_moves [expr {[llength $feed_moves] / 3}] clock_upsizes [llength $clock_upsizes]"
+if {$setup >= 0.0 && $hold >= 0.0 && ![llength $feed_moves] && ![llength $clock_upsizes]} {
   write_db $build/5_2_eco.odb
   file copy -force $build/reports/5_route_drc.rpt $build/reports/5_2_eco_drc.rpt
   exit
@@ -110,7 +130,7 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# The feed move, the buffer moves and the new buffers, then hold at both corners, with the test controls free for the repair as
+# The feed move, the clock buffers sized up, the buffer moves and the new buffers, then hold at both corners, with the test controls free for the repair as
 # at the earlier stages, so that shift paths keep their margin.
 remove_fillers
 global_route -start_incremental
@@ -124,6 +144,7 @@ foreach {buffer_name driver_name} $buffer_moves {
   $buffer setOrient [$driver getOrient]
   $buffer setLocation [expr {[lindex [$driver getLocation] 0] + [[$driver getMaster] getWidth]}] [lindex [$driver getLocation] 1]
 }
+foreach name $clock_upsizes { [$block findInst $name] swapMaster [[ord::get_db] findMaster sg13g2_buf_16] }
 set eco_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set count 0
 foreach {net_name driver_name} $buffer_inserts {
