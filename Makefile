@@ -94,7 +94,7 @@ route: cts
 
 detail-route: route
 	@BUILD_DIR=$(ROUTE) $(STAGE) detail_route $(ROUTE) --inputs $(ROUTE)/5_1_grt.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/clock_branch.tcl flow/antennas.tcl \
-	  flow/extract.tcl flow/extract_spef.tcl flow/detail_route.tcl flow/route_edits.tcl $(SDC) \
+	  flow/extract.tcl flow/extract_spef.tcl flow/detail_route.tcl $(SDC) \
 	  --outputs $(ROUTE)/5_route.odb -- $(OPENROAD) flow/detail_route.tcl
 
 # The last timing misses are repaired on the routed database, with only the touched nets routed again.

@@ -21,9 +21,9 @@ extract_routed $build/5_route.odb $build/5_route.spef
 report_figures 5_2_eco_before
 
 # TAP CLOCK FEED
-# A detailed route stage whose repair was dropped hands on its database as first routed, with the TAP clock
-# feed where route.tcl put it; in run 16 that left tck's latest register at 3.132 ns against the 3.0 ns limit.
-# The feed's point is chosen again here by the detailed route stage's rule, on this database's extraction.
+# The detailed route stage hands on its database as first routed, with the TAP clock feed where route.tcl put
+# it; in run 16 that left tck's latest register at 3.132 ns against the 3.0 ns limit. The feed's point is
+# chosen here on this database's extraction, by the rule that the detailed route stage used up to run 16.
 set insertion_limit 2.9                 ;# latest tck register, 0.1 ns inside the 3.0 ns limit
 set feed_moves [tap_feed_moves $insertion_limit tap_clock_feed_eco]
 

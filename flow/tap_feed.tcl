@@ -1,12 +1,11 @@
 # The TAP clock feed's point on tck's port delay chain, chosen on extracted wires.
 #
-# The same rule as the detailed route stage's (flow/detail_route.tcl, TAP clock branch): the branch's
+# The rule that the detailed route stage used up to run 16 (runs/utilization.rst, run 13): the branch's
 # lateness at each other point is its present lateness plus the chain's delay between the two points, and so
 # is the shift of its latest register. A point whose latest register would pass the insertion limit is taken
 # only if every point does. The present point stays unless it passes the limit where the best doesn't, or the
-# best is 0.05 ns nearer the mean. The ECO stage needs it too, since a detailed route stage whose repair is
-# dropped hands on its database as first routed, with the feed where route.tcl put it (run 16: tck insertion
-# 3.132 ns).
+# best is 0.05 ns nearer the mean. The ECO stage applies it, since the detailed route stage hands on its
+# database as first routed, with the feed where route.tcl put it (run 16: tck insertion 3.132 ns).
 #
 # Returns a flat list {FEED FROM_NET TO_NET ...} of the moves to make; needs flow/clock_branch.tcl and a timed
 # design with propagated clocks.
