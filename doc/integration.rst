@@ -418,8 +418,12 @@ Open points
 - Release 1.0 is signed off (SIGNOFF PASS). The block's own utilization
   check reads 54.40% of the final database against 53% within 1%; the
   outline itself meets the locked limits, so the chip sees no change from it.
-  Runs 13 and 14 (runs/utilization.rst) reached 53% with a smaller clock
-  tree but missed setup, and are not part of the release.
+  Runs 13 to 16 (runs/utilization.rst) reached 53% with a smaller clock
+  tree and are not part of the release. Run 16 met setup and hold in every
+  mode and corner at 53.22% and failed sign-off on one register clock pin's
+  slew; its tree would change the block's clock insertion (clk 2.856 ns
+  against the release's 2.758 ns) and its power (138.4 mW against 168.1 mW),
+  so a release from it comes with new views.
 - DRC of the release run passes with the SRAMs read as black boxes and
   without the density rules. A flat run of the kit's deck with the macros'
   layouts on the centre SRAM rows finds nothing beyond the macros' own

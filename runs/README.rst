@@ -170,6 +170,15 @@ cells and SRAMs, with the utilization of the core.
      - 0
      - 0 router violations
      - 3.09 mm2, 53.0% (flow count)
+   * - 16, run 15's tree, edits at the driver in the ECO stage (:doc:`utilization`)
+     - clean clone of the branch run-16, commit 90b91dc for the ECO stage onwards (53c0a92 and 171c31d before)
+     - full `make signoff`: SIGNOFF FAIL on one clock pin's slew (155.5 ps at typical, limit 150)
+     - +0.048 slow, sign-off
+     - 0
+     - 0.142 slow, 0.050 fast in func; 0.031 fast in shift
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 3.10 mm2, 53.22% (scripts/check_outline)
 
 .. image:: layout.png
    :alt: routed gander_t1d, SRAMs labelled, signal wiring over the cells

@@ -1,4 +1,4 @@
-Utilization: runs 12 to 15
+Utilization: runs 12 to 16
 ==========================
 
 The specification holds the placed block to 53% utilization at 1.5 to 1 (doc/plan.rst), and
@@ -7,14 +7,18 @@ core is the locked outline's, the globally placed design fills 50.3% of it, and 
 repairs and the hold buffers add the rest. Of its 2.177 mm2 of cells, the tree's 3,126 sg13g2_buf_16
 buffers take 0.142 mm2 and its 949 dummy loads 0.018 mm2.
 
-Four attempts have been made at the target, and a fifth was judged at its first route. Run 10 took the largest
-die that the outline limits allow (:doc:`closure_fixes`, Outline), which put the globally placed design below
-the 50% that the flow's own check allows there, and was dropped. Runs 12, 13 and 14, recorded here, build the
-tree of sg13g2_buf_8 without dummy loads. Run 13 meets the target (53.17%) but misses setup by 0.199 ns at the
-slow corner, and run 14, which repairs before a second route, by 0.368 ns. So the flow on main is again that
-of release 1.0, and the flows of runs 13 to 15 stay on the branch run-13 (commits 3145c0d, d9a6ad7 and
-85eed95). Release 1.0 remains the signed-off database. Run 15 (a wider setup margin at the tree stage) came
-within 0.031 ns of setup at the first detailed route, at 53.0%, and was stopped there.
+Six attempts have been made at the target. Run 10 took the largest die that the outline limits allow
+(:doc:`closure_fixes`, Outline), which put the globally placed design below the 50% that the flow's own check
+allows there, and was dropped. Runs 12 to 16, recorded here, build the tree of sg13g2_buf_8 without dummy
+loads. Run 13 meets the target (53.17%) but misses setup by 0.199 ns at the slow corner, and run 14, which
+repairs before a second route, by 0.368 ns. Run 15 (a wider setup margin at the tree stage) came within
+0.031 ns of setup at the first detailed route, at 53.0%, and was stopped there. Run 16 takes run 15's tree
+and closes the last paths in the ECO stage by edits at their weak drivers: from a clean checkout it meets
+setup (+0.048 ns) and hold in every mode and corner at 53.22%, and every own check passes, but sign-off
+fails on one register clock pin's slew at the typical corner (155.5 ps against 150 ps). So the flow on main
+is still that of release 1.0, which remains the signed-off database, and the flows of runs 13 to 15 stay on
+the branch run-13 (commits 3145c0d, d9a6ad7 and 85eed95) and that of run 16, with the clock slew fix that
+follows from it, on the branch run-16.
 
 Run 12: a tree of sg13g2_buf_8
 ------------------------------
@@ -262,21 +266,164 @@ routed, with the same four endpoints left (u_mr1.u_mq.code[1] to u_feed.tail_byt
 tck's feed would again take the second delay cell's output (-0.349 ns, 2.753 ns insertion). The run was
 stopped before its repair, which would have routed the block a second time, so it has no final database.
 
+Run 16: run 15's tree, edits at the driver in the ECO stage
+-----------------------------------------------------------
+
+Run 16 takes run 15's tree stage (buffers and leaf buffers of sg13g2_buf_8, no dummy loads, a 0.5 ns setup
+margin) with run 13's detailed route stage, whose sizing and pin swaps are now chosen on the routed database
+read from disk (flow/route_edits.tcl, commits 53c0a92 and 171c31d). Run 16 ran as `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of the branch run-16 with an empty build folder. Synthesis to
+global routing gave run 15's figures at every stage. In the detailed route stage the edits (1 cell sized,
+14 rewired) read +0.055 ns by the repair's own figure and -0.092 ns once their 101 nets were routed again,
+so the stage's keep rule dropped them, and with them the TAP clock feed move: the database went on as
+first routed, at -0.031 ns with tck's latest register at 3.132 ns. The first ECO stage, sizing and pin swaps
+at a 0.08 ns margin as in run 13, was stopped in its routing once this was read.
+
+The four endpoints left (lane 1's MR byte feed) all run through _084103_, an sg13g2_a221oi_1, which has no
+larger size in the library, 87 um from its only load, the fanout buffer fanout2177: 0.65 ns at a 0.61 ns
+slew. The next worst, lane 0's u_cu1 state_qe[1] to right_sign[1] at -0.010 ns, runs through an
+sg13g2_mux2_2 (_121073_) with 305 um to its only load (0.45 ns). Neither is a sizing problem. The ECO stage
+(commits c156a5d to 90b91dc) now:
+
+- chooses the TAP clock feed's point again on the routed extraction, by the detailed route stage's rule
+  (flow/tap_feed.tcl);
+- on each path within 0.02 ns of failing, moves a fanout buffer that is its driver's only load and stands
+  more than 40 um away next to that driver, and puts an sg13g2_buf_8 beside a logic cell whose only load
+  is more than 150 um away; repeaters and clock nets are left alone;
+- repairs hold at a 0.05 ns margin and routes the touched nets again, as before, and no longer runs
+  repair_timing for setup.
+
+The checkout moved from 171c31d to the ECO commits after its detailed route stage; the stages before the ECO
+stage kept their databases, and the ECO stage started four times on the same routed database. The first
+start (c156a5d) also moved two clock gate feed buffers, whose pins a path lists with its propagated clock,
+and was stopped before routing; the second (01e941d) stopped with signal 11 on reading a pin's clocks
+property; the third (1562331) moved fanout2177 and fanout2164 only, read -0.010 ns once routed, on the
+mux2_2 path, and stopped on a missing variable in its keep rule; the fourth (90b91dc) is the run's.
+
+Func mode, 5% derates, capacitance scaled as sign-off scales it; placement estimates at the tree and the
+route stage, global route estimates at global route, the flow's extraction after that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells, cell area um2, util %
+     - slow WNS / TNS ns
+     - slow / fast hold ns
+     - clk / tck insertion and skew ns
+   * - tree, repaired
+     - 110,644, 2,052,631, 52.3
+     - -0.053 / -0.6
+     - 0.121 / 0.042
+     - 2.805 / 0.507; 2.920 / 0.357
+   * - route stage, repaired
+     - 114,171, 2,088,650, 52.9
+     - -0.110 / -0.9
+     - 0.149 / 0.050
+     - placement estimate
+   * - global route
+     - 114,658, 2,096,603, 53.0
+     - -0.952 / -318
+     - 0.071 / -0.004
+     - 3.070 / 0.641; 3.426 / 0.568
+   * - first detailed route, extracted
+     - 114,658, 2,096,603, 53.0
+     - -0.031 / -0.1
+     - 0.143 / 0.033
+     - 2.857 / 0.515; 3.132 / 0.398
+   * - detailed route stage's edits, routed and extracted (dropped)
+     - 114,664, 2,096,702, 53.0
+     - -0.092 / -0.5
+     - 0.143 / 0.049
+     - 2.857 / 0.515; 2.739 / 0.278
+   * - ECO stage: feed move, 2 buffer moves, 1 buffer, 9 hold buffers; extracted (kept)
+     - 114,668, 2,096,773, 53.0
+     - +0.048 / 0
+     - 0.142 / 0.050
+     - 2.856 / 0.513; 2.746 / 0.277
+
+The ECO stage routed 3,241 nets again (those of the edited cells and, from disk, every SRAM and port net)
+with 0 router violations, and its antenna rounds found 2 and then 0 nets.
+
+The run then ran the full sign-off command and the own checks on the final database, with the flow of
+commit 90b91dc. `signoff run` gave SIGNOFF FAIL: 28 checks pass and clocks fails on one item in each of the
+five modes, the clock pin of g_lane[1].u_lane.bp_req[30] at 155.5 ps of slew at the typical corner against
+150 ps. Everything else passes: slack in every mode and corner, electrical, DRC (done 71 minutes in), LVS, antenna,
+equivalence, crossings, IR and the outline goals. Its figures, from the sign-off report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 16 (commit 90b91dc)
+     - release 1.0
+   * - setup, func, capture, mbist and jtag, slow / typical / fast, ns
+     - 0.048 / 2.127 / 2.365
+     - 0.031 / 2.005 / 2.271
+   * - setup, shift, slow, ns
+     - 17.736
+     - 17.690
+   * - hold, func, capture, mbist and jtag, slow / typical / fast, ns
+     - 0.142 / 0.112 / 0.050
+     - 0.124 / 0.088 / 0.049
+   * - hold, shift, slow / typical / fast, ns
+     - 0.110 / 0.070 / 0.031
+     - 0.064 / 0.037 / 0.015
+   * - clock pin slew at the typical corner, ps (at most 150)
+     - 155.5, one pin: fails
+     - within
+   * - power, decode workload, typical corner, mW
+     - 138.4 (clock network 51.0)
+     - 168.1
+   * - static IR drop, sign-off, mV and %
+     - 5.08, 0.42%
+     - 0.41% VDD / 0.51% VSS
+   * - placed cells; cell area
+     - 116,727; 2.108 mm2
+     - 117,372; 2.177 mm2
+   * - utilization (scripts/check_outline)
+     - 53.22%: passes
+     - 54.40%: misses
+
+The own checks on the same database (scripts/, run beside the sign-off command by `make signoff`): chains
+16 of 991 and 992 flops with 2 lockup latches and hops up to 232.5 um, 31,767 shifted bits with none wrong,
+no unknown after reset in 3,052 ns of the RTL and of the netlist, clk 2.856 ns insertion and 0.513 ns
+register skew, hclk 2.679 / 0.007, tck 2.746 / 0.181, SRAM clock pins 0.304 to 0.389 ns ahead of the
+register mean, hold buffers 1.33% of the cell area, 20 of 20 BIST runs passing, no new marker at the
+centre seam, and utilization 53.22%: all pass. scripts/check_ir, run last on sign-off's power
+report, reads 0.70% VDD and 0.71% VSS static drop for the decode workload and 0.74% / 0.61% for BIST of all
+ten macros, at 1.25 times sign-off's 138.4 mW, and passes.
+
+The clock pin sits on a level net of lane 1's engine gate 2 (clknet_5_1_0), whose sg13g2_buf_8 drives three
+leaf buffers 500 to 600 um away and this one register: 215 ps at the slow corner, and no other register
+clock pin is over 180 ps there. The flow times the slow and fast corners only, and neither the tree stage
+nor the ECO stage held clock pins to a slew, so the tree of sg13g2_buf_8 let it through. Commit 7516108
+(branch run-16) has the ECO stage size the driving buffer of any register clock pin over 0.18 ns at the slow
+corner (about 130 ps at the typical one) to sg13g2_buf_16. Its ECO and finish stages, run by hand on a copy
+of run 16's routed database, sized clkbuf_5_1_0 of that gate and gave the same flow figures (setup +0.048 ns,
+hold +0.050 ns fast, 53.0% by the flow's count), and `signoff run --only clocks,slack,electrical` on that
+final database passed all three: clocks 52 of 52 (worst clock pin slew 123.5 ps at the typical corner, the
+same pin), slack 99 of 99 (setup +0.048 ns slow, hold +0.031 ns fast in shift), electrical 46 of 46. That is
+a preview, not a sign-off: the full `make signoff` from a clean checkout of the branch has not been run.
+
+
 What is left
 ------------
 
-- Utilization and setup together. The tree of sg13g2_buf_8 brings the block to 53.0 to 53.2%, within the
-  target. With the tree stage's 0.3 ns margin, lane 1's MR byte feed (u_mr1 state and MQ code registers
-  to u_feed.tail_byte[0] to [5]) is at -0.216 ns once routed, and three post-route repairs did not close
-  it (runs 13 and 14). With a 0.5 ns margin (run 15) it is at -0.031 ns over four endpoints at the first
-  route. The next run takes run 15's tree stage with run 13's detailed route stage (first route, sizing
-  and pin swaps on its wires, touched nets routed again) or a margin a little wider still, and goes to
-  sign-off from a clean checkout.
+- Run 16's flow with the clock slew fix (branch run-16, commit 7516108) has not been through a full
+  sign-off; its preview passed clocks, slack and electrical (above). The next run is `make signoff
+  SIGNOFF_FLAGS=--record` from a clean checkout of the branch, and main takes the branch, with new views,
+  if it gives SIGNOFF PASS.
+- The detailed route stage still chooses sizing and pin swaps in flow/route_edits.tcl and routes their nets
+  again; in run 16 they were dropped by its keep rule (+0.055 ns predicted, -0.092 ns routed), which cost
+  about 15 minutes. With the ECO stage choosing the feed and the setup edits, the detailed route stage could
+  stop after the first route and its antenna rounds.
 - A routed net's wires with pins off their route stop the repair's buffer moves (RSZ-0074), and on a
   globally routed database its buffer trees are refused (RSZ-0075); the repair's estimates on the routed
-  wires miss pins (EST-0026). Post-route repairs in this flow are limited to sizing and pin swaps, and
-  their gains did not survive routing in runs 13 and 14.
+  wires miss pins (EST-0026). The ECO stage's own edits (a fanout buffer moved to its driver, a buffer put
+  at a logic cell that drives a long wire) work round this for the few paths left; they are chosen by
+  rule, not by a timing repair, and judged only once routed.
 - The byte feed's 30-cell path (8.41 ns of the 8.695 ns period in run 14) is the block's deepest; a fix
   in the RTL or in synthesis would remove the need for margin.
-- Run 13's TAP feed rule, the sizing-only repairs, the repair session of run 14, the own checks beside the
-  sign-off command and run 15's margin are on the branch run-13 only; main builds release 1.0.
+- The flow times the slow and fast corners only; the typical corner, where sign-off holds clock pin slew,
+  is read by the ECO stage's slow-corner threshold (0.18 ns) and by sign-off itself.

@@ -68,18 +68,23 @@ The one own check that misses its target:
   within 1% (at most 53.53%). The core is the locked outline's; the globally
   placed design fills 50.3% of it, and the clock tree, repair and hold
   buffers add the rest. Of the 2.177 mm2 of cells, 0.142 mm2 are the tree's
-  3,126 sg13g2_buf_16 buffers and 0.018 mm2 its 949 dummy loads. Four
-  attempts have missed: the largest die the outline allows (run 10), a tree
-  of sg13g2_buf_8 without dummy loads (run 12, stopped in the repair on the
-  routed wires), the same tree with sizing-only repairs after routing
-  (run 13, from a clean checkout: 53.17%, check_outline passes, but setup
-  misses by 0.199 ns at the slow corner in lane 1's MR byte feed), and a
-  repair before a second full route (run 14: -0.368 ns, not kept). A
-  wider setup margin at the tree stage (run 15, judged at the first route)
-  brought the byte feed to -0.031 ns at 53.0%, and is the lead for the next
-  run. The flows of runs 13 to 15 are kept on the branch run-13; main
-  builds release 1.0. The record is
-  [runs/utilization.rst](runs/utilization.rst).
+  3,126 sg13g2_buf_16 buffers and 0.018 mm2 its 949 dummy loads. Six
+  attempts have been made. The largest die the outline allows (run 10) was
+  dropped; a tree of sg13g2_buf_8 without dummy loads (runs 12 to 16) meets
+  the target, and the question has been setup after routing: run 13 missed
+  by 0.199 ns, run 14 by 0.368 ns, run 15 was stopped at -0.031 ns at its
+  first route. Run 16 (branch run-16, flow of commit 90b91dc) closes the last
+  paths in the ECO stage by edits at their weak drivers, and from a clean
+  checkout `make signoff` gave setup +0.048 ns and hold +0.031 ns (shift,
+  fast) in every mode and corner, 53.22% utilization and every own check
+  passing, but SIGNOFF FAIL on one item: the clock pin of
+  g_lane[1].u_lane.bp_req[30] at 155.5 ps of slew at the typical corner,
+  against 150 ps. Commit 7516108 on the branch has the ECO stage size up the
+  clock buffer behind such a pin; on run 16's routed database
+  `signoff run --only clocks,slack,electrical` then passed (123.5 ps), but
+  it has not yet been through a full sign-off. Main builds release 1.0 until a run of the branch gives SIGNOFF
+  PASS. The record is [runs/utilization.rst](runs/utilization.rst); the
+  flows of runs 13 to 15 are on the branch run-13.
 
 ## Release 1.0
 
