@@ -163,7 +163,7 @@ register to its byte feed (g_lane[1].u_lane.u_mr1.state_qe[1] and u_mq.code[1] t
 [5]), 20 endpoints before the repair and TNS -1.7 ns after it. Run 11's worst paths were the same group in
 lane 0 (u_mr0.state_qe to u_feed.byte_count, +0.031 ns after its repair with 8 buffers).
 
-scripts/check_outline, run by hand on run 13's final database: core 2958.72 x 1969.38 um, cells
+scripts/check_outline, run alone on run 13's final database: core 2958.72 x 1969.38 um, cells
 2.105 mm2, SRAMs 0.993 mm2, utilization 53.17%, PASS. The sign-off command's run on that database was
 stopped after its first eight checks (frozen, lock and rebuilt N/A; design, size, bench, placement and
 structure PASS) to free the machine for run 14, so run 13 has no sign-off verdict; its slack is the
@@ -399,7 +399,7 @@ leaf buffers 500 to 600 um away and this one register: 215 ps at the slow corner
 clock pin is over 180 ps there. The flow times the slow and fast corners only, and neither the tree stage
 nor the ECO stage held clock pins to a slew, so the tree of sg13g2_buf_8 let it through. Commit 7516108
 (branch run-16) has the ECO stage size the driving buffer of any register clock pin over 0.18 ns at the slow
-corner (about 130 ps at the typical one) to sg13g2_buf_16. Its ECO and finish stages, run by hand on a copy
+corner (about 130 ps at the typical one) to sg13g2_buf_16. Its ECO and finish stages, run outside make on a copy
 of run 16's routed database, sized clkbuf_5_1_0 of that gate and gave the same flow figures (setup +0.048 ns,
 hold +0.050 ns fast, 53.0% by the flow's count), and `signoff run --only clocks,slack,electrical` on that
 final database passed all three: clocks 52 of 52 (worst clock pin slew 123.5 ps at the typical corner, the
