@@ -410,14 +410,14 @@ a preview, not a sign-off: the full `make signoff` from a clean checkout of the 
 What is left
 ------------
 
-- Run 16's flow with the clock slew fix (branch run-16, commit 7516108) has not been through a full
-  sign-off; its preview passed clocks, slack and electrical (above). The next run is `make signoff
+- Run 16's flow with the clock slew fix (branch run-16, commit 7516108, and 79fe235 after it) has not been
+  through a full sign-off; its preview passed clocks, slack and electrical (above). The next run is `make signoff
   SIGNOFF_FLAGS=--record` from a clean checkout of the branch, and main takes the branch, with new views,
   if it gives SIGNOFF PASS.
-- The detailed route stage still chooses sizing and pin swaps in flow/route_edits.tcl and routes their nets
-  again; in run 16 they were dropped by its keep rule (+0.055 ns predicted, -0.092 ns routed), which cost
-  about 15 minutes. With the ECO stage choosing the feed and the setup edits, the detailed route stage could
-  stop after the first route and its antenna rounds.
+- The detailed route stage's own sizing and pin swaps (flow/route_edits.tcl) were dropped by its keep rule in
+  run 16 and cost about 15 minutes. Commit 79fe235 (branch run-16) ends the stage with the routed database
+  and its antenna rounds; run on run 16's globally routed database, the shortened stage wrote a
+  5_route.odb equal to run 16's by md5, in 1,702 s against 2,626 s.
 - A routed net's wires with pins off their route stop the repair's buffer moves (RSZ-0074), and on a
   globally routed database its buffer trees are refused (RSZ-0075); the repair's estimates on the routed
   wires miss pins (EST-0026). The ECO stage's own edits (a fanout buffer moved to its driver, a buffer put

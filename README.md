@@ -82,7 +82,9 @@ The one own check that misses its target:
   against 150 ps. Commit 7516108 on the branch has the ECO stage size up the
   clock buffer behind such a pin; on run 16's routed database
   `signoff run --only clocks,slack,electrical` then passed (123.5 ps), but
-  it has not yet been through a full sign-off. Main builds release 1.0 until a run of the branch gives SIGNOFF
+  it has not yet been through a full sign-off (nor has commit 79fe235,
+  which ends the detailed route stage after its first route and gives the
+  same routed database). Main builds release 1.0 until a run of the branch gives SIGNOFF
   PASS. The record is [runs/utilization.rst](runs/utilization.rst); the
   flows of runs 13 to 15 are on the branch run-13.
 
