@@ -144,8 +144,8 @@ OWN_SPEF ?=
 OWN_CHECKS := check-chains check-scan-shift check-four-state check-clock check-hold-buffers check-ir check-outline \
   check-bist check-seam
 OWN_FAULTS := check_chains:open check_chains:lockup sim_scan_shift:open sim_four_state:noreset \
-  check_clock:skew check_hold_buffers:many check_ir:one_tap check_outline:outline sim_bist:stuck \
-  sim_bist:stuck_b check_seam:abut
+  check_clock:skew check_hold_buffers:many check_ir:one_tap check_ir:cut_deck check_outline:outline \
+  sim_bist:stuck sim_bist:stuck_b check_seam:abut
 
 .PHONY: own-checks own-checks-fault $(OWN_CHECKS)
 

@@ -31,6 +31,8 @@ foreach net {VDD VSS} {
   }
   set places [lmap pin $pins { format "%.1f,%.1f" {*}[center [$pin getBBox]] }]
   note "$net fed at [llength $pins] pins: $places"
+  set boxes [lmap pin $pins { set box [$pin getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+  dict set taps $net [lsort -integer -decreasing -index 1 [lsort -integer -index 0 $boxes]]
   verdict [expr {[llength $pins] == 5}] "$net has five supply taps"
 }
 
@@ -104,19 +106,118 @@ proc worst_drop {file net} {
   return [list $worst $where]
 }
 
+# TAP CURRENTS
+# PDNSim reports no current per source, so the split is read from its own solution. The SPICE deck of the
+# same grid names the source nodes and holds the sinks, and the EM report gives every resistor's current.
+# The EM currents carry no sign. With sinks alone no node lies beyond the source voltage, so every resistor at
+# a source node carries current away from it (towards it on VSS) and the magnitudes add up.
+proc read_deck {file boxes} {
+  set handle [open $file]
+  set sinks 0.0
+  set sources {}
+  set ended 0
+  while {[gets $handle line] >= 0} {
+    switch -- [string index $line 0] {
+      R - * - "" { continue }
+      I {
+        if {![regexp {^I\S+ \S+ 0 DC (\S+)$} $line -> value] || ![string is double -strict $value]} {
+          error "unread sink in $file: $line"
+        }
+        set sinks [expr {$sinks + $value}]
+      }
+      V {
+        if {![regexp {^V\S+ Node_(\S+)_(-?\d+)_(-?\d+) 0 DC \S+$} $line -> layer x y]} {
+          error "unread source in $file: $line"
+        }
+        set inside [lmap box $boxes { lassign $box x0 y0 x1 y1; expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} }]
+        set tap [lsearch -exact $inside 1]
+        if {$tap < 0} { error "source node outside every supply pin in $file: $line" }
+        dict set sources "$layer,$x,$y" $tap
+      }
+      . { if {$line eq ".END"} { set ended 1 } }
+      default { error "unread line in $file: $line" }
+    }
+  }
+  close $handle
+  if {!$ended} { error "$file ends before .END" }
+  if {[dict size $sources] == 0 || $sinks <= 0.0} { error "no sources or no sinks in $file" }
+  return [list $sources $sinks]
+}
+
+proc tap_currents {file sources count dbu} {
+  set currents [lrepeat $count 0.0]
+  set handle [open $file]
+  set header "Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current"
+  if {[gets $handle] ne $header} { error "unknown header in $file" }
+  while {[gets $handle line] >= 0} {
+    set fields [split $line ,]
+    if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 6]]} { error "unread line in $file: $line" }
+    lassign $fields layer0 x0 y0 layer1 x1 y1 current
+    set node0 "$layer0,[expr {round($x0 * $dbu)}],[expr {round($y0 * $dbu)}]"
+    set node1 "$layer1,[expr {round($x1 * $dbu)}],[expr {round($y1 * $dbu)}]"
+    set at0 [dict exists $sources $node0]
+    set at1 [dict exists $sources $node1]
+    if {$at0 == $at1} { continue }
+    set tap [dict get $sources [expr {$at0 ? $node0 : $node1}]]
+    lset currents $tap [expr {[lindex $currents $tap] + $current}]
+  }
+  close $handle
+  if {[tcl::mathop::+ {*}$currents] <= 0.0} { error "no current at the source nodes in $file" }
+  return $currents
+}
+
+proc tap_name {box middle} {
+  lassign $box x0 y0 x1 y1
+  format "%s %.1f" [expr {$y0 + $y1 > 2 * $middle ? "north" : "south"}] [um [expr {($x0 + $x1) / 2}]]
+}
+
+# DROP AND SPLIT
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 foreach run $runs {
   read_saif -scope $scope $::env(CHECK_SAIF_$run)
   set scale [expr {$margin * ($run eq "workload" ? $peak : [dict get $target $run]) / [dict get $power $run]}]
   foreach net {VDD VSS} {
     set file $output/$run.$net.csv
-    file delete $file
-    analyze_power_grid -net $net -corner typ -voltage_file $file
+    set deck $output/$run.$net.sp
+    set em $output/$run.$net.em
+    file delete $file $deck $em
+    analyze_power_grid -net $net -corner typ -voltage_file $file -enable_em -em_outfile $em
+    write_pg_spice -net $net -corner typ $deck
     lassign [worst_drop $file $net] drop where
     set pct [expr {100 * $scale * $drop / $supply}]
     figure ir_${run}_${net}_mv [format %.1f [expr {1e3 * $drop}]]
     figure ir_${run}_${net}_scaled_pct [format %.2f $pct]
     verdict [expr {$pct <= $limit_pct}] \
       "$run $net drop [format %.1f [expr {1e3 * $drop}]] mV, [format %.2f $pct]% at [format %.2f $scale] times its power, worst at [join $where { }]"
+
+    # CHECK_FAULT=cut_deck cuts the deck in half, so that the split must fail.
+    if {$fault eq "cut_deck"} {
+      set handle [open $deck r+]
+      chan truncate $handle [expr {[file size $deck] / 2}]
+      close $handle
+      note "fault: $deck cut to half its size"
+    }
+    set boxes [dict get $taps $net]
+    lassign [read_deck $deck $boxes] sources sinks
+    set currents [tap_currents $em $sources [llength $boxes] $dbu]
+    set sum [tcl::mathop::+ {*}$currents]
+    set rail [expr {[dict get $power $run] / $supply}]
+    puts "tap split, $run $net, scaled by [format %.2f $scale]"
+    puts [format "  %-14s %10s %8s %12s" tap mA share% "scaled mA"]
+    foreach box $boxes current $currents {
+      puts [format "  %-14s %10.2f %8.1f %12.2f" [tap_name $box $middle] [expr {1e3 * $current}] [expr {100 * $current / $sum}] \
+              [expr {1e3 * $scale * $current}]]
+    }
+    puts [format "  %-14s %10.2f %8.1f %12.2f" total [expr {1e3 * $sum}] 100.0 [expr {1e3 * $scale * $sum}]]
+    set largest [tcl::mathfunc::max {*}$currents]
+    figure tap_${run}_${net}_largest_pct [format %.1f [expr {100 * $largest / $sum}]]
+    figure tap_${run}_${net}_largest_scaled_ma [format %.2f [expr {1e3 * $scale * $largest}]]
+    verdict [expr {abs($sum - $sinks) <= 0.01 * $sinks}] \
+      [format "%s %s taps deliver %.2f mA of the %.2f mA in the sinks" $run $net [expr {1e3 * $sum}] [expr {1e3 * $sinks}]]
+    verdict [expr {abs($sinks - $rail) <= 0.01 * $rail}] \
+      [format "%s %s sinks draw %.2f mA, the power gives %.2f mA" $run $net [expr {1e3 * $sinks}] [expr {1e3 * $rail}]]
   }
 }
 puts DONE
