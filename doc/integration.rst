@@ -345,18 +345,86 @@ the heavier of full-rate decoding and BIST on every macro at once, at 1.2 V.
    * - 1.25 times the heavier (168.1 mW)
      - 210.2 mW, 175.1 mA per rail
      - release
-   * - current per tap, even share of five
-     - 35.0 mA
-     - release
+   * - current per tap, 27% of the rail (largest share below, rounded up)
+     - 47.3 mA
+     - release power, run 16 split
 
 scripts/check_ir computes both cases from their own switching activity, and
 scales both by the factor that takes the decode workload to 1.25 times
 sign-off's power, the heavier one.
 
-The split between the five taps of a rail follows the grid and was not
-computed, so a single tap can carry more than the even share. The chip should
-size each tap's connection for the whole rail current shared by the three
-north taps alone (58.4 mA each in the release run) until the split is reported.
+The check also reads how each rail's current divides between its five taps
+from PDNSim's solution of each case, and writes the split to its log. The
+taps must deliver the current of the rail's sinks to within 1%, and the sinks
+must match the analysed power to within 1%. In run 16 both held to 0.01 mA.
+The shares below are of the rail current, so they hold at any scale. The last
+column is the decode workload at 1.25 times sign-off's 138.4 mW (144.2 mA per
+rail).
+
+.. list-table:: Share of the rail current per tap, run 16
+   :header-rows: 1
+
+   * - rail
+     - tap, edge and x of the pin centre, um
+     - decode workload
+     - BIST on every macro
+     - decode, scaled
+   * - VDD
+     - north 525.0
+     - 19.8%
+     - 19.2%
+     - 28.6 mA
+   * - VDD
+     - north 1545.0
+     - 21.5%
+     - 25.3%
+     - 31.0 mA
+   * - VDD
+     - north 2505.0
+     - 14.9%
+     - 12.5%
+     - 21.5 mA
+   * - VDD
+     - south 765.0
+     - 18.0%
+     - 16.6%
+     - 26.0 mA
+   * - VDD
+     - south 2265.0
+     - 25.7%
+     - 26.5%
+     - 37.1 mA
+   * - VSS
+     - north 555.0
+     - 20.9%
+     - 20.4%
+     - 30.2 mA
+   * - VSS
+     - north 1575.0
+     - 21.9%
+     - 25.3%
+     - 31.6 mA
+   * - VSS
+     - north 2535.0
+     - 16.0%
+     - 13.6%
+     - 23.1 mA
+   * - VSS
+     - south 795.0
+     - 19.2%
+     - 18.3%
+     - 27.6 mA
+   * - VSS
+     - south 2295.0
+     - 22.0%
+     - 22.4%
+     - 31.7 mA
+
+The three north taps of a rail carry 56% to 59% of its current, and no tap
+carries more than 26.5% (VDD south 2265.0, BIST on every macro). The chip
+should size each tap's connection for the largest share rather than the even
+fifth. We take 27% of the rail current at 1.25 times the peak power, which is
+47.3 mA at the release's 175.1 mA per rail.
 
 IR budget
 ---------
@@ -428,4 +496,5 @@ Open points
   without the density rules. A flat run of the kit's deck with the macros'
   layouts on the centre SRAM rows finds nothing beyond the macros' own
   markers (scripts/check_seam).
-- The per-tap current split has not been computed from the grid solution.
+- The per-tap split (Supply taps) comes from run 16's final database. The
+  release database's own split has not been computed.
