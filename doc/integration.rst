@@ -10,11 +10,12 @@ are in :doc:`interface`, and the design behind the numbers here is in
 :doc:`plan`.
 
 Figures that come from a layout run are given in tables with the run that made
-them. Release 1.0 comes from the release run (:doc:`../runs/release`), which
+them. The block is handed over from run 17 (:doc:`../runs/utilization`), which
 built the flow from a clean checkout and ran ``make signoff`` on the locked
-outline; its final database is the same as run 11's. Its sign-off verdict
-stands in the README. Where the release run did not measure a figure, the
-figure of an earlier run is given and marked with that run.
+outline. Its sign-off verdict stands in the README. Release 1.0, the
+earlier signed-off database, came from the release run
+(:doc:`../runs/release`). Where run 17 did not measure a figure, the figure
+of an earlier run is given and marked with that run.
 
 Hand-off views
 --------------
@@ -68,10 +69,10 @@ utilization, as the plan's Floorplan section derives it.
      - die um
      - core um
      - from
-   * - release 1.0
+   * - run 17
      - 3078.72 x 2090.34 (6.436 mm2, aspect 1.473)
      - 2958.72 x 1969.38 (aspect 1.502)
-     - release run's database, unchanged since run 9
+     - run 17's database, unchanged since run 9
 
 The origin is the lower-left corner of the die. The centre SRAM rows stand
 3.0 um apart, so they no longer abut on the horizontal centre line.
@@ -90,7 +91,7 @@ outline. Pins of a group are evenly spaced in the listed order.
      - ports, in order from south or west
      - layer
      - stretch, core fraction
-     - stretch in release 1.0, um
+     - stretch in run 17, um
    * - west
      - clk, rst_n, tck, trst_n
      - Metal3
@@ -173,23 +174,23 @@ means balancing its own tree against the block's insertion delay below.
      - insertion / skew, slow, ns
      - run
    * - clk
-     - 2.590
-     - 2.758 / 0.461
-     - release
+     - 2.735
+     - 2.856 / 0.513
+     - 17
    * - hclk
-     - 2.460
-     - 2.464 / 0.008
-     - release
+     - 2.676
+     - 2.679 / 0.007
+     - 17
    * - tck
-     - 2.637
-     - 2.644 / 0.063
-     - release
+     - 2.738
+     - 2.746 / 0.181
+     - 17
 
 All three are scripts/check_clock's figures on the extracted final database
 at the slow corner. hclk and tck are delayed at their pins so that their
 registers see the edge with clk's, which the chip must allow for when it
-balances its own sinks of hclk and tck. In the release run the SRAM clock pins
-lead the clk register mean by 0.331 to 0.402 ns, inside the planned window of
+balances its own sinks of hclk and tck. In run 17 the SRAM clock pins
+lead the clk register mean by 0.304 to 0.387 ns, inside the planned window of
 0.35 +/- 0.1 ns (the plan's Clock tree section). This lead stays inside the
 block.
 
@@ -198,7 +199,8 @@ TAP's inverted branch, which runs about 3,500 um from the tck pin in the
 southwest corner to the TAP with 8 sg13g2_buf_16 repeaters. Its feed takes
 tck from the point of the pin's delay chain that brings those two registers
 nearest tck's register mean, chosen again on the extracted wires at the
-detailed route stage (:doc:`../runs/release`, TAP clock branch). In run 10 the
+ECO stage (flow/tap_feed.tcl, and :doc:`../runs/release`, TAP clock branch).
+In run 17 it takes tck after three of the pin's five delay cells. In run 10 the
 feed hung behind the whole chain, and tck missed both its limits (3.396 /
 0.924 ns).
 
