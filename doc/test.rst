@@ -43,7 +43,7 @@ Scan
      - in
      - held low in shift and capture
 
-Each chain is made of mux-D scan flip-flops (sg13g2_sdfrbpq and sg13g2_sdfrbp)
+Each chain is made of mux-D scan flip-flops (sg13g2_sdfrbpq_1 and _2)
 with scan_en on their scan enable. scan_in and scan_out pass AND gates with
 scan_en, so scan_out reads 0 whenever scan_en is low. The first bit shifted in
 leaves scan_out after as many shift cycles as the chain has flip-flops, and no
