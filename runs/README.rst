@@ -179,9 +179,18 @@ cells and SRAMs, with the utilization of the core.
      - 0
      - 0 router violations; DRC and LVS pass
      - 3.10 mm2, 53.22% (scripts/check_outline)
+   * - 17, run 16 with the clock slew fix (:doc:`utilization`)
+     - clean clone of commit 79fe235; routed database equal to run 16's by md5
+     - full `make signoff`: SIGNOFF PASS, every own check passing; main's flow from here
+     - +0.048 slow, sign-off
+     - 0
+     - 0.137 slow, 0.050 fast in func; 0.031 fast in shift
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 3.10 mm2, 53.22% (scripts/check_outline)
 
 .. image:: layout.png
    :alt: routed gander_t1d, SRAMs labelled, signal wiring over the cells
 
-runs/signoff.csv holds the main figures of the last full sign-off run, as `signoff run --record` wrote
-them; the record check compares later runs with it.
+The picture is run 17's final database. runs/signoff.csv holds the main figures of the last full sign-off
+run (run 17), as `signoff run --record` wrote them; the record check compares later runs with it.

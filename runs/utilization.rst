@@ -1,4 +1,4 @@
-Utilization: runs 12 to 16
+Utilization: runs 12 to 17
 ==========================
 
 The specification holds the placed block to 53% utilization at 1.5 to 1 (doc/plan.rst), and
@@ -9,16 +9,16 @@ buffers take 0.142 mm2 and its 949 dummy loads 0.018 mm2.
 
 Six attempts have been made at the target. Run 10 took the largest die that the outline limits allow
 (:doc:`closure_fixes`, Outline), which put the globally placed design below the 50% that the flow's own check
-allows there, and was dropped. Runs 12 to 16, recorded here, build the tree of sg13g2_buf_8 without dummy
+allows there, and was dropped. Runs 12 to 17, recorded here, build the tree of sg13g2_buf_8 without dummy
 loads. Run 13 meets the target (53.17%) but misses setup by 0.199 ns at the slow corner, and run 14, which
 repairs before a second route, by 0.368 ns. Run 15 (a wider setup margin at the tree stage) came within
 0.031 ns of setup at the first detailed route, at 53.0%, and was stopped there. Run 16 takes run 15's tree
 and closes the last paths in the ECO stage by edits at their weak drivers: from a clean checkout it meets
 setup (+0.048 ns) and hold in every mode and corner at 53.22%, and every own check passes, but sign-off
-fails on one register clock pin's slew at the typical corner (155.5 ps against 150 ps). So the flow on main
-is still that of release 1.0, which remains the signed-off database, and the flows of runs 13 to 15 stay on
-the branch run-13 (commits 3145c0d, d9a6ad7 and 85eed95) and that of run 16, with the clock slew fix that
-follows from it, on the branch run-16.
+fails on one register clock pin's slew at the typical corner (155.5 ps against 150 ps). Run 17 adds the
+ECO stage's clock slew fix and gives SIGNOFF PASS with every own check passing, so its flow (commit
+79fe235) replaces release 1.0's on main. The flows of runs 13 to 15 stay on the branch run-13 (commits
+3145c0d, d9a6ad7 and 85eed95).
 
 Run 12: a tree of sg13g2_buf_8
 ------------------------------
@@ -407,17 +407,83 @@ same pin), slack 99 of 99 (setup +0.048 ns slow, hold +0.031 ns fast in shift), 
 a preview, not a sign-off: the full `make signoff` from a clean checkout of the branch has not been run.
 
 
+Run 17: sign-off with the clock slew fix
+---------------------------------------
+
+Run 17 is run 16's flow with the two commits that followed it: the ECO stage sizes to sg13g2_buf_16 the
+driving buffer of any register clock pin over 0.18 ns of slew at the slow corner (7516108), and the detailed
+route stage ends after its first route and antenna rounds (79fe235). It ran as `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of commit 79fe235 with an empty build folder, at the flow's fixed
+thread count. Every database up to the routed one (3_place.odb, 4_cts.odb, 5_route.odb) is equal by md5 to
+run 16's, and the ECO and final databases are equal by md5 to those of the preview described under run 16.
+The stages took 116 s (synthesis), 382 s (global placement), 461 s (placement), 1,732 s (tree), 442 s
+(global route), 1,491 s (detailed route), 918 s (ECO) and 128 s (finish), and the sign-off command
+4,084 s, of which DRC took most.
+
+The ECO stage read the first route at -0.031 ns, chose tck's feed at the output of tck_delay_2, the
+third delay cell from the pin (insertion 2.753 ns), moved fanout2177 and fanout2164 to their drivers, put an sg13g2_buf_8 at _121073_
+(305 um to its load), sized clkbuf_5_1_0 of lane 1's engine gate 2 (215 ps at the pin of
+g_lane[1].u_lane.bp_req[30] at the slow corner) and added 9 hold buffers, for +0.048 ns and hold
++0.050 ns (fast) by its own extraction::
+
+  FLOW eco_clock_slew g_lane[1].u_lane.bp_req[30]$_DFFE_PN0P_/CLK slow_ns 0.215 driver clkbuf_5_1_0_... sg13g2_buf_8
+  FLOW 5_2_eco slow setup_wns_ns 0.048 setup_tns_ns 0.0 hold_wns_ns 0.137
+  FLOW 5_2_eco fast setup_wns_ns 2.367 setup_tns_ns 0.0 hold_wns_ns 0.050
+  FLOW eco_result setup_wns_ns 0.048 hold_wns_ns 0.050 kept 1
+
+`signoff run` gave SIGNOFF PASS with 29 checks passing (frozen, rebuilt, levels, faults and record have
+nothing to judge). From its report, against run 16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 17 (commit 79fe235)
+     - run 16 (commit 90b91dc)
+   * - setup, func, capture, mbist and jtag, slow / typical / fast, ns
+     - 0.048 / 2.127 / 2.365
+     - 0.048 / 2.127 / 2.365
+   * - setup, shift, slow / typical / fast, ns
+     - 17.736 / 18.065 / 18.278
+     - 17.736 / 18.065 / 18.278
+   * - hold, func, capture, mbist and jtag, slow / typical / fast, ns
+     - 0.137 / 0.112 / 0.050
+     - 0.142 / 0.112 / 0.050
+   * - hold, shift, slow / typical / fast, ns
+     - 0.110 / 0.070 / 0.031
+     - 0.110 / 0.070 / 0.031
+   * - clock pin slew at the typical corner, ps (at most 150)
+     - 123.5, same pin: passes
+     - 155.5: fails
+   * - clocks, electrical, slack items
+     - 52 of 52, 46 of 46, 99 of 99
+     - 47 of 52, 46 of 46, 99 of 99
+   * - power, decode workload, typical corner, mW
+     - 138.4 (clock network 51.0)
+     - 138.4 (clock network 51.0)
+   * - static IR drop, sign-off, VDD / VSS
+     - 0.34% / 0.42% (5.08 mV)
+     - 5.08 mV, 0.42%
+   * - placed cells; cell area
+     - 116,727; 2.108 mm2
+     - 116,727; 2.108 mm2
+   * - DRC, LVS, antenna, routing
+     - pass (0 DRC violations, 0 router violations)
+     - pass
+
+The own checks on the final database all pass: utilization 53.22%, core 2958.72 x 1969.38 um (aspect
+1.502); clk 2.856 ns insertion and 0.513 ns register skew, hclk 2.679 / 0.007, tck 2.746 / 0.181, SRAM
+clock pins 0.304 to 0.387 ns ahead of the register mean; 16 chains of 991 and 992 flops, 2 lockup
+latches, longest hop 232.5 um; 31,767 shifted bits with none wrong; 20 of 20 BIST runs; no unknown after
+reset; hold buffers 1.33% (1,714); no new marker at the centre seam; scripts/check_ir at 1.25 times
+138.4 mW 0.70% VDD / 0.71% VSS for the decode workload and 0.74% / 0.61% for BIST of all ten macros.
+scripts/endpoint_groups on the func slow report finds no failing endpoint, and the MQ symbol loop at
++0.178 ns over 561 endpoints. `make views` then wrote the hand-off views from the same database.
+
+
 What is left
 ------------
 
-- Run 16's flow with the clock slew fix (branch run-16, commit 7516108, and 79fe235 after it) has not been
-  through a full sign-off; its preview passed clocks, slack and electrical (above). The next run is `make signoff
-  SIGNOFF_FLAGS=--record` from a clean checkout of the branch, and main takes the branch, with new views,
-  if it gives SIGNOFF PASS.
-- The detailed route stage's own sizing and pin swaps (flow/route_edits.tcl) were dropped by its keep rule in
-  run 16 and cost about 15 minutes. Commit 79fe235 (branch run-16) ends the stage with the routed database
-  and its antenna rounds; run on run 16's globally routed database, the shortened stage wrote a
-  5_route.odb equal to run 16's by md5, in 1,702 s against 2,626 s.
 - A routed net's wires with pins off their route stop the repair's buffer moves (RSZ-0074), and on a
   globally routed database its buffer trees are refused (RSZ-0075); the repair's estimates on the routed
   wires miss pins (EST-0026). The ECO stage's own edits (a fanout buffer moved to its driver, a buffer put
@@ -427,3 +493,6 @@ What is left
   in the RTL or in synthesis would remove the need for margin.
 - The flow times the slow and fast corners only; the typical corner, where sign-off holds clock pin slew,
   is read by the ECO stage's slow-corner threshold (0.18 ns) and by sign-off itself.
+- Run 17 meets setup at the slow corner by 0.048 ns and shift-mode hold at the fast corner by 0.031 ns.
+  Any change upstream of the ECO stage moves these paths, and the ECO stage's edits then have to be judged
+  again once routed.

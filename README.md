@@ -12,23 +12,21 @@ in IHP SG13G2 at 115 MHz with ten SRAM macros.
 
 ![routed layout](runs/layout.png)
 
-**Status: release 1.0, SIGNOFF PASS.** Run 11 took the RTL of commit 9c40fc7 through
-every stage of `make` on the locked outline with the flow of commit 22b822f
-(runs/release.rst). The release run then built the same flow from a clean
-checkout with an empty build folder and ran `make signoff`: every stage, the
-full `signoff run signoff/gander_t1d.toml --record` and the own checks in
-scripts/. Its final database is bit for bit run 11's. `signoff run` gave SIGNOFF PASS: 28
-checks pass, among them slack in every mode and corner, electrical, antenna,
-DRC, LVS, equivalence, crossings, clocks, IR and the outline goals, and lock,
-frozen, rebuilt, levels, faults and record have nothing to judge there (lock
-because the release checkout's folder holds no locked limits to compare;
-`signoff run --only lock` on the working checkout passes).
-signoff/pending and tb/pending are empty. One own check misses its target:
-scripts/check_outline reads 54.40% utilization of the final database against
-53% within 1% (below the table), so `make signoff` ended with an error after
-its last check. Every figure in the table comes from the release run; run 11,
-whose final database is the same bit for bit, gave the same figures. Both runs
-are listed in [runs/README.rst](runs/README.rst).
+**Status: SIGNOFF PASS, run 17.** Run 17 built the flow of commit 79fe235
+(RTL of commit 9c40fc7) from a clean checkout with an empty build folder and
+ran `make signoff`: every stage on the locked outline, the full
+`signoff run signoff/gander_t1d.toml --record` and the own checks in
+scripts/. `signoff run` gave SIGNOFF PASS: 29 checks pass, among them slack in
+every mode and corner, electrical, clocks, antenna, DRC, LVS, equivalence,
+crossings, IR and the outline goals, and frozen, rebuilt, levels, faults and
+record have nothing to judge there. Every own check passes, the utilization
+check included (53.22% against 53% within 1%). signoff/pending and tb/pending
+are empty. Every figure in the table comes from run 17
+([runs/utilization.rst](runs/utilization.rst)), except the state handoff
+wait, which the lane's unit testbench measures on the same RTL. Later commits
+change documents and records, and add the per-tap current split to
+scripts/check_ir. Release 1.0, the block's first signed-off database, is
+described below.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -36,68 +34,51 @@ are listed in [runs/README.rst](runs/README.rst).
 | bench runs on the RTL | all pass | 17 of 17 items | signoff bench |
 | coverage, lines and branches | 90% | pass | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 | pass, 6 survivors (doc/verification.rst) | signoff mutants |
-| cells, synthesized / placed | planned 91,000, at most 136,500 | 97,336 synthesized (89,903 logic), 117,372 placed at the end; the size check passes | signoff size and placement |
-| setup, func, capture, mbist and jtag | met | 0.031 ns slow, 2.005 ns typical, 2.271 ns fast | signoff slack |
-| setup, shift | met | 17.690 ns slow | signoff slack |
-| hold, func, capture, mbist and jtag | met | 0.124 ns slow, 0.088 ns typical, 0.049 ns fast | signoff slack |
-| hold, shift | met | 0.064 ns slow, 0.037 ns typical, 0.015 ns fast | signoff slack |
-| MQ symbol loop, setup slow | met | 0.314 ns over 540 endpoints | scripts/endpoint_groups on sign-off's func/slow report |
+| cells, synthesized / placed | planned 91,000, at most 136,500 | 97,336 synthesized (89,903 logic), 116,727 placed at the end; the size check passes | signoff size and placement |
+| setup, func, capture, mbist and jtag | met | 0.048 ns slow, 2.127 ns typical, 2.365 ns fast | signoff slack |
+| setup, shift | met | 17.736 ns slow | signoff slack |
+| hold, func, capture, mbist and jtag | met | 0.137 ns slow, 0.112 ns typical, 0.050 ns fast | signoff slack |
+| hold, shift | met | 0.110 ns slow, 0.070 ns typical, 0.031 ns fast | signoff slack |
+| MQ symbol loop, setup slow | met | 0.178 ns over 561 endpoints | scripts/endpoint_groups on sign-off's func/slow report |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer on every switching port | all met, 46 of 46 items | signoff electrical |
-| clk insertion / register skew | 3.0 / 0.6 ns | 2.758 / 0.461 ns | scripts/check_clock |
-| hclk insertion / register skew | 3.0 / 0.6 ns | 2.464 / 0.008 ns | scripts/check_clock |
-| tck insertion / register skew | 3.0 / 0.6 ns | 2.644 / 0.063 ns | scripts/check_clock |
-| registers on port paths near their clock's mean | sign-off's clocks check | pass, 52 of 52 items | signoff clocks |
-| SRAM clock pins ahead of the clk register mean | 0.35 +/- 0.1 ns | 0.331 to 0.402 ns | scripts/check_clock |
+| clk insertion / register skew | 3.0 / 0.6 ns | 2.856 / 0.513 ns | scripts/check_clock |
+| hclk insertion / register skew | 3.0 / 0.6 ns | 2.679 / 0.007 ns | scripts/check_clock |
+| tck insertion / register skew | 3.0 / 0.6 ns | 2.746 / 0.181 ns | scripts/check_clock |
+| registers on port paths near their clock's mean, clock pin slew | sign-off's clocks check, 150 ps at typical | pass, 52 of 52 items; worst clock pin slew 123.5 ps | signoff clocks |
+| SRAM clock pins ahead of the clk register mean | 0.35 +/- 0.1 ns | 0.304 to 0.387 ns | scripts/check_clock |
 | scan chains | 16, lengths within 1%, hops up to 250 um | 16 of 991 and 992 flops, 0.10%, 2 lockup latches; longest hop 232.5 um | scripts/check_chains |
 | scan shift simulation, final netlist | no wrong bit | 31,767 bits, none wrong | scripts/sim_scan_shift |
 | BIST simulation, final netlist | every macro from AHB-Lite and TAP | 20 of 20 runs pass, 5,893 and 12,805 cycles | scripts/sim_bist |
 | four-state reset check, RTL and final netlist | no unknown after reset | none in 3,052 ns of each | scripts/sim_four_state |
 | five-cycle state handoff | under 5 cycles | longest wait 1 cycle over 46 workload code-blocks | tests/unit/lane/run.sh lane_workload |
-| hold buffers | under 8% of cell area | 1.14% | scripts/check_hold_buffers |
-| power, decode workload | | 168.1 mW at the typical corner | signoff power |
-| static IR drop per rail | 2% at 1.25 x peak | 0.66% VDD, 1.30% VSS (own check, decode at 1.25 x 168.1 mW); BIST 0.53% / 1.22%; sign-off 0.41% VDD / 0.51% VSS at 168.1 mW | scripts/check_ir and signoff ir |
-| utilization, final database | 53% | 54.40% (cells 2.177 mm2, SRAMs 0.993 mm2; missed) | scripts/check_outline |
+| hold buffers | under 8% of cell area | 1.33% (1,714 buffers) | scripts/check_hold_buffers |
+| power, decode workload | | 138.4 mW at the typical corner (clock network 51.0 mW) | signoff power |
+| static IR drop per rail | 2% at 1.25 x peak | 0.70% VDD, 0.71% VSS (own check, decode at 1.25 x 138.4 mW); BIST 0.74% / 0.61%; sign-off 0.34% VDD / 0.42% VSS at 138.4 mW | scripts/check_ir and signoff ir |
+| utilization, final database | 53% | 53.22% (cells 2.108 mm2, SRAMs 0.993 mm2) | scripts/check_outline |
 | outline | die 6.38 to 6.51 mm2, aspect 1.47 to 1.53 | 3078.72 x 2090.34 um, 6.436 mm2, aspect 1.473 | signoff goals |
 | antenna | none over the kit's ratios | none | signoff antenna |
 | router violations, DRC, LVS | none | 0 router violations; DRC and LVS pass (SRAMs as black boxes, density not checked) | signoff routing, drc, lvs |
 | centre SRAM seam, flat DRC deck with the macros | no marker beyond the macros' own | none (3.0 um gap; 0 markers beyond the macros' own) | scripts/check_seam |
 
-The one own check that misses its target:
-
-- check_outline: utilization of the final database is 54.40% against 53%
-  within 1% (at most 53.53%). The core is the locked outline's; the globally
-  placed design fills 50.3% of it, and the clock tree, repair and hold
-  buffers add the rest. Of the 2.177 mm2 of cells, 0.142 mm2 are the tree's
-  3,126 sg13g2_buf_16 buffers and 0.018 mm2 its 949 dummy loads. Six
-  attempts have been made. The largest die the outline allows (run 10) was
-  dropped; a tree of sg13g2_buf_8 without dummy loads (runs 12 to 16) meets
-  the target, and the question has been setup after routing: run 13 missed
-  by 0.199 ns, run 14 by 0.368 ns, run 15 was stopped at -0.031 ns at its
-  first route. Run 16 (branch run-16, flow of commit 90b91dc) closes the last
-  paths in the ECO stage by edits at their weak drivers, and from a clean
-  checkout `make signoff` gave setup +0.048 ns and hold +0.031 ns (shift,
-  fast) in every mode and corner, 53.22% utilization and every own check
-  passing, but SIGNOFF FAIL on one item: the clock pin of
-  g_lane[1].u_lane.bp_req[30] at 155.5 ps of slew at the typical corner,
-  against 150 ps. Commit 7516108 on the branch has the ECO stage size up the
-  clock buffer behind such a pin; on run 16's routed database
-  `signoff run --only clocks,slack,electrical` then passed (123.5 ps), but
-  it has not yet been through a full sign-off (nor has commit 79fe235,
-  which ends the detailed route stage after its first route and gives the
-  same routed database). Main builds release 1.0 until a run of the branch gives SIGNOFF
-  PASS. The record is [runs/utilization.rst](runs/utilization.rst); the
-  flows of runs 13 to 15 are on the branch run-13.
-
-## Release 1.0
+## Utilization and release 1.0
 
 Release 1.0 is commit 2c432e1, on which the release run ran `make signoff`
-from a clean checkout (flow of commit 22b822f, RTL of commit 9c40fc7; 2c432e1
-only emptied signoff/pending). On main, later commits change documents and
-records; the flow changes of runs 12 and 13 were made and reverted, so the
-flow, constraints and RTL on main are those of 2c432e1 (`make finish` on
-the release database keeps every stage). Verdict: SIGNOFF PASS. Open items: none in signoff/pending or tb/pending; scripts/check_outline
-misses (above). The hand-off views (`make views`) come from the release run's
-database; doc/integration.rst and doc/test.rst give their figures.
+from a clean checkout (flow of commit 22b822f, RTL of commit 9c40fc7). It gave
+SIGNOFF PASS, but scripts/check_outline read 54.40% utilization of its final
+database against 53% within 1%, because its clock tree took 3,126
+sg13g2_buf_16 buffers (0.142 mm2) and 949 dummy loads (0.018 mm2). Runs 12 to
+17 build the tree of sg13g2_buf_8 without dummy loads, which brings the block
+to 53.2%, and then had to win back setup after routing. Run 17 closes the last
+three paths in the ECO stage by edits at their weak drivers, sizes up the one
+clock buffer whose register pin was over the clock slew limit, and gives the
+figures above. The record of runs 12 to 17 is
+[runs/utilization.rst](runs/utilization.rst), and that of the release run
+[runs/release.rst](runs/release.rst).
+
+Against release 1.0, run 17 changes what chip integration sees in the clock
+insertion (clk 2.856 ns against 2.758 ns), in power (138.4 mW against
+168.1 mW) and in the hand-off views, which `make views` writes from run 17's
+database. doc/integration.rst and doc/test.rst give run 17's figures.
 
 ## RTL freeze
 
@@ -138,7 +119,7 @@ counts as signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (below) |
-| `make finish` | synthesis, floorplan, scan, placement, clock tree, routing (with a timing repair on the routed wires), ECO and GDS in build/route, each stage rerun only when its inputs change |
+| `make finish` | synthesis, floorplan, scan, placement, clock tree, routing, ECO (TAP clock feed, edits at the drivers of the last failing paths, clock pin slew, hold) and GDS in build/route, each stage rerun only when its inputs change |
 | `make signoff` | `make finish`, then `signoff run signoff/gander_t1d.toml` in full and the own checks in scripts/ on the final database; hours from a clean checkout |
 | `make views` | the hand-off views in build/views: GDS, LEF abstract, Liberty and SPEF for the typical, slow and fast corners, netlists with and without supply pins, SDC for every mode, the scan chain description and the BIST description |
 
