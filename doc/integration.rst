@@ -336,20 +336,20 @@ the heavier of full-rate decoding and BIST on every macro at once, at 1.2 V.
      - value
      - run
    * - power, decode workload, sign-off (typical)
-     - 168.1 mW
-     - release
+     - 138.4 mW
+     - 17
    * - power, decode workload, scripts/check_ir
-     - 139.4 mW
-     - release
-   * - power, BIST on every macro, scripts/check_ir
      - 112.7 mW
-     - release
-   * - 1.25 times the heavier (168.1 mW)
-     - 210.2 mW, 175.1 mA per rail
-     - release
+     - 17
+   * - power, BIST on every macro, scripts/check_ir
+     - 98.2 mW
+     - 17
+   * - 1.25 times the heavier (138.4 mW)
+     - 173.0 mW, 144.2 mA per rail
+     - 17
    * - current per tap, 27% of the rail (largest share below, rounded up)
-     - 47.3 mA
-     - release power, run 16 split
+     - 38.9 mA
+     - 17
 
 scripts/check_ir computes both cases from their own switching activity, and
 scales both by the factor that takes the decode workload to 1.25 times
@@ -358,12 +358,12 @@ sign-off's power, the heavier one.
 The check also reads how each rail's current divides between its five taps
 from PDNSim's solution of each case, and writes the split to its log. The
 taps must deliver the current of the rail's sinks to within 1%, and the sinks
-must match the analysed power to within 1%. In run 16 both held to 0.01 mA.
+must match the analysed power to within 1%. In run 17 both held to 0.01 mA.
 The shares below are of the rail current, so they hold at any scale. The last
 column is the decode workload at 1.25 times sign-off's 138.4 mW (144.2 mA per
 rail).
 
-.. list-table:: Share of the rail current per tap, run 16
+.. list-table:: Share of the rail current per tap, run 17
    :header-rows: 1
 
    * - rail
@@ -426,7 +426,9 @@ The three north taps of a rail carry 56% to 59% of its current, and no tap
 carries more than 26.5% (VDD south 2265.0, BIST on every macro). The chip
 should size each tap's connection for the largest share rather than the even
 fifth. We take 27% of the rail current at 1.25 times the peak power, which is
-47.3 mA at the release's 175.1 mA per rail.
+38.9 mA of run 17's 144.2 mA per rail. The same split read on run 16's
+database, whose grid and tree differ from run 17's in one clock buffer, agrees
+to 0.01 mA per tap.
 
 IR budget
 ---------
@@ -443,15 +445,15 @@ budget.
    * - analysis
      - worst drop
      - run
-   * - sign-off, decode workload at 168.1 mW
-     - 4.96 mV VDD (0.41%), 6.15 mV VSS (0.51%)
-     - release
-   * - scripts/check_ir, decode at 1.25 times 168.1 mW (1.51 times its own power)
-     - 0.66% VDD, 1.30% VSS
-     - release
+   * - sign-off, decode workload at 138.4 mW
+     - 4.09 mV VDD (0.34%), 5.08 mV VSS (0.42%)
+     - 17
+   * - scripts/check_ir, decode at 1.25 times 138.4 mW (1.54 times its own power)
+     - 0.70% VDD, 0.71% VSS
+     - 17
    * - scripts/check_ir, BIST on every macro at the same scale
-     - 0.53% VDD, 1.22% VSS
-     - release
+     - 0.74% VDD, 0.61% VSS
+     - 17
 
 Both analyses treat the five taps of a rail as ideal sources at one voltage.
 
@@ -485,18 +487,15 @@ What the neighbours must balance
 Open points
 -----------
 
-- Release 1.0 is signed off (SIGNOFF PASS). The block's own utilization
-  check reads 54.40% of the final database against 53% within 1%; the
-  outline itself meets the locked limits, so the chip sees no change from it.
-  Runs 13 to 16 (runs/utilization.rst) reached 53% with a smaller clock
-  tree and are not part of the release. Run 16 met setup and hold in every
-  mode and corner at 53.22% and failed sign-off on one register clock pin's
-  slew; its tree would change the block's clock insertion (clk 2.856 ns
-  against the release's 2.758 ns) and its power (138.4 mW against 168.1 mW),
-  so a release from it comes with new views.
-- DRC of the release run passes with the SRAMs read as black boxes and
+- Run 17 is signed off (SIGNOFF PASS) and replaces release 1.0, whose
+  clock tree put the block at 54.40% utilization against 53%. Against
+  release 1.0 the chip sees a later clock insertion (clk 2.856 ns against
+  2.758 ns), lower power (138.4 mW against 168.1 mW) and new views. The
+  outline, pins and supply taps are unchanged.
+- DRC of run 17 passes with the SRAMs read as black boxes and
   without the density rules. A flat run of the kit's deck with the macros'
   layouts on the centre SRAM rows finds nothing beyond the macros' own
   markers (scripts/check_seam).
-- The per-tap split (Supply taps) comes from run 16's final database. The
-  release database's own split has not been computed.
+- Setup at the slow corner is met by 0.048 ns and shift-mode hold at the
+  fast corner by 0.031 ns. The chip's own derates and budgets must not
+  assume more margin inside the block.
