@@ -478,7 +478,9 @@ latches, longest hop 232.5 um; 31,767 shifted bits with none wrong; 20 of 20 BIS
 reset; hold buffers 1.33% (1,714); no new marker at the centre seam; scripts/check_ir at 1.25 times
 138.4 mW 0.70% VDD / 0.71% VSS for the decode workload and 0.74% / 0.61% for BIST of all ten macros.
 scripts/endpoint_groups on the func slow report finds no failing endpoint, and the MQ symbol loop at
-+0.178 ns over 561 endpoints. `make views` then wrote the hand-off views from the same database.
++0.178 ns over 561 endpoints. `make views` then wrote the hand-off views from the same database, and
+scripts/check_ir with the per-tap current split (commit 926cabc, after the run) passed on it again with
+the same drop figures. Its split is in doc/integration.rst (Supply taps).
 
 
 What is left
