@@ -33,7 +33,7 @@ described below.
 | throughput, symbols per lane per 1000 cycles | at least 2000 | 2115 | signoff bench, workload run |
 | bench runs on the RTL | all pass | 17 of 17 items | signoff bench |
 | coverage, lines and branches | 90% | 98.8% lines, 97.7% branches | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20; 6 survivors, answered at unit level (doc/verification.rst) | signoff mutants |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20; 6 survivors, listed in doc/verification.rst | signoff mutants |
 | cells, synthesized / placed | planned 91,000, at most 136,500 | 97,336 synthesized (89,903 logic), 116,727 placed at the end; the size check passes | signoff size and placement |
 | setup, func, capture, mbist and jtag | met | 0.048 ns slow, 2.127 ns typical, 2.365 ns fast | signoff slack |
 | setup, shift | met | 17.736 ns slow | signoff slack |
