@@ -480,7 +480,9 @@ reset; hold buffers 1.33% (1,714); no new marker at the centre seam; scripts/che
 scripts/endpoint_groups on the func slow report finds no failing endpoint, and the MQ symbol loop at
 +0.178 ns over 561 endpoints. `make views` then wrote the hand-off views from the same database, and
 scripts/check_ir with the per-tap current split (commit 926cabc, after the run) passed on it again with
-the same drop figures. Its split is in doc/integration.rst (Supply taps).
+the same drop figures. Its split is in doc/integration.rst (Supply taps). With CHECK_FAULT=cut_deck on the
+same database, which halves the first SPICE deck after it is written, the check stopped with "ends before
+.END" and failed, as it must.
 
 
 What is left
