@@ -425,7 +425,7 @@ rail).
 The three north taps of a rail carry 56% to 59% of its current, and no tap
 carries more than 26.5% (VDD south 2265.0, BIST on every macro). The chip
 should size each tap's connection for the largest share rather than the even
-fifth. We take 27% of the rail current at 1.25 times the peak power, which is
+fifth. The advice here is 27% of the rail current at 1.25 times the peak power, which is
 38.9 mA of run 17's 144.2 mA per rail. The same split read on run 16's
 database, which differs from run 17's in one clock buffer, agrees to 0.01 mA
 per tap.

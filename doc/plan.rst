@@ -518,8 +518,8 @@ sign-off does. The macros cover 0.993 mm2:
      - 2
      - 300,150
 
-Scan, the clock tree and repair add about 30% to the synthesized cell area. We
-first expected about 1.15 mm2 of placed cells. The outline was fixed at RTL
+Scan, the clock tree and repair add about 30% to the synthesized cell area. The
+first estimate was about 1.15 mm2 of placed cells. The outline was fixed at RTL
 freeze from the first full pass instead, which placed 2.100 mm2 of cells beside
 the 0.993 mm2 of macros. At 53% that asks for a core of 5.836 mm2. With 1.5 to
 1 and whole rows (3.78 um) and sites (0.48 um), the core is 2958.72 x 1969.38

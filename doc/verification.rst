@@ -75,7 +75,7 @@ through port A and reads again through port B. ``tb_mbist`` places a stuck
 bit in the port-B read data of both two-port macros and checks the run length
 of every macro in cycles.
 
-We ran the new tests against the files of commit 9d3a2f3, copied into a build
+The new tests were run against the files of commit 9d3a2f3, copied into a build
 folder, with the rest of the RTL current:
 
 .. list-table::
@@ -120,7 +120,7 @@ over AHB-Lite and expects BIST_DONE set and irq high (IRQ_EN.BIST_DONE only),
 then clears the bit with a write of 1. STATUS must read 0 after the two bits
 fall again, before the next pair.
 
-We also ran the test on the earlier register block, in which core_regs
+The test was also run on the earlier register block, in which core_regs
 flipped a single ``done_toggle`` on each completion. Two flips within one hclk
 period were then missed unless an hclk edge fell between them. The table gives
 the offsets at which STATUS.BIST_DONE was set.
@@ -187,7 +187,7 @@ testbench cannot have. The design check refuses a ``dut.`` reference or a
 netlist in which the RTL hierarchy does not exist. A faulty macro, a gated
 BIST clock and the handoff counter of ``state_link`` are therefore out of
 its reach, and the bench already has the twelve runs that the sign-off
-allows. We answered these mutants at unit level instead:
+allows. These mutants are answered at unit level instead:
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +210,8 @@ allows. We answered these mutants at unit level instead:
        register
      - open, neither caught nor proved
 
-For the BIST mutant we applied the inversion to a copy of ``mbist.sv`` and
-built ``tb_mbist`` with the ``mbist_port_b`` fault of
+For the BIST mutant the inversion was applied to a copy of ``mbist.sv``, and
+the run built ``tb_mbist`` with the ``mbist_port_b`` fault of
 ``tests/unit/lane/run.sh`` (ring macro, port-B read data bit 3 forced to 0
 at the output register). The ring macro then ends without fail while a fail
 is expected, and the run fails with 2 errors. Without the mutant the same
@@ -234,7 +234,7 @@ passes in 0.43 s. The ``open_gate`` task counts the start edge as closed as
 well and fails at step 3, as it must. The state and bit-plane controllers
 are other configurations of ``mbist`` and were not proved.
 
-For SP1's drain test we have an argument but no proof. The early
+For SP1's drain test there is an argument but no proof. The early
 ``job_done`` only moves ``running[3]`` in ``lane_ctrl``, which feeds nothing
 but ``idle``. ``idle`` also needs both halves free, and a half is freed only
 after its coefficients leave, which cannot happen while SP1 still holds a
@@ -268,7 +268,7 @@ BUSY is then polled, and DONE and FAIL are read through the interface that
 gave the start.
 
 At the pins of each macro the testbench counts the clk cycles with BIST_EN
-high, which we report as the run length (``FIGURE bist_cycles_<macro>``), and
+high, which is reported as the run length (``FIGURE bist_cycles_<macro>``), and
 the BIST accesses to every address. A run passes when:
 
 - BUSY shows exactly the started macro after the start, and clears later
@@ -279,7 +279,7 @@ the BIST accesses to every address. A run passes when:
 - the TAP start gives the same run length as the AHB-Lite start
 
 The run length is reported but not compared with a fixed figure. In every
-run we made, the length was the access count plus five cycles, so a two-port
+run so far, the length was the access count plus five cycles, so a two-port
 macro takes 23 x 256 + 5 = 5,893 cycles with the three-element port-B step.
 
 CHECK_FAULT=stuck forces A_DOUT bit 5 of macro 7 (lane1_seg_cu) to 0, and the

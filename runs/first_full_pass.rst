@@ -8,7 +8,7 @@ It is a first look, not a candidate: detailed routing was stopped with violation
 Clock tree
 ----------
 
-We built the trunk by hand: seven sg13g2_buf_16 about 800 um apart from the clk pin through band 1 to a tap
+The trunk was built by hand: seven sg13g2_buf_16 about 800 um apart from the clk pin through band 1 to a tap
 at (1518, 519) um and across the center rows to a tap at (1518, 1545) um. The tree below the taps came from
 clock_tree_synthesis on the tap nets, the clock-gate outputs, hclk and tck, with clusters of 8. The SRAM
 clock pins were taken off before the tree and hung back on a chain from each tap, lengthened until they led

@@ -14,7 +14,7 @@ planned for:
 
 The 129,000 buffers are ABC's and are removed before floorplanning. The placed area was 2.007 mm2 of cells
 (scan flops and repair buffers included) and 0.993 mm2 of SRAMs. At 53% that needs a core of 5.66 mm2,
-which at 1.5 to 1 is 2914 x 1943 um. We fixed the core at 2916 x 1942.92 um (the row pitch sets the
+which at 1.5 to 1 is 2914 x 1943 um. The core was fixed at 2916 x 1942.92 um (the row pitch sets the
 height). The core margin grew from 40 to 60 um later, for the wider supply ring, so the die is
 3036.0 x 2063.88 um.
 

@@ -9,7 +9,7 @@ rails under the cells.
 Estimate
 --------
 
-We modelled the grid as a resistive mesh: the TopMetal1 straps as vertical resistors (0.021 ohm/sq), the
+The grid was modelled as a resistive mesh: the TopMetal1 straps as vertical resistors (0.021 ohm/sq), the
 Metal5 straps and the Metal1 rails with their via stacks (20 ohm a cut on Via1 to Via4, 4 ohm on TopVia1)
 as horizontal conductance between neighbouring straps, the ring on its north and south sides, a uniform
 current over the 2916 x 1943 um core, and the taps as ideal sources. The power is the first estimate from
@@ -37,7 +37,7 @@ Metal5.
      - 12.7 mV
      - 15.0 mV VDD, 17.1 mV VSS (14.5 and 16.5 mV at 398 mW)
 
-The model and PSM agree within a few percent on the first grid, so we sized the rest with the model. On the
+The model and PSM agree within a few percent on the first grid, so the rest was sized with the model. On the
 final grid PSM reads 20% to 35% above the model, so the model's margins should not be taken at face value.
 
 Choice
@@ -47,7 +47,7 @@ Choice
 - TopMetal1 straps 16 um wide at 60 um per rail, VDD and VSS 30 um apart, 53% of TopMetal1, below its
   70% density limit.
 - Metal5 straps 2.6 um wide at 15.12 um per rail, centred between two rails of every fourth row. A wider
-  strap lies over a rail of the other supply and blocks that rail's via stacks along the whole row; our
+  strap lies over a rail of the other supply and blocks that rail's via stacks along the whole row. The
   first try at 6 um left a fifth of the VSS rails with no via at all, and PSM read 148% on VSS.
 - Metal5 straps 6 um at 30 um over the SRAMs, crossing their Metal4 VDD!, VDDARRAY! and VSS! pins.
 - A ring of 24 um, Metal5 on the north and south sides and TopMetal1 on the east and west sides, in a

@@ -3,7 +3,7 @@ Scan chain ordering
 
 All 32 scan ports sit together on the south edge of the southwest corner, so every chain has to leave that
 corner and come back to it, and no hop may exceed 250 um. The flops lie in a ring around the centre SRAMs.
-We give each chain one lane of that ring: the flops are taken in windows by angle around the centre, and
+Each chain takes one lane of that ring: the flops are taken in windows by angle around the centre, and
 each window is dealt to the chains by depth from the outer edge, so that chain 0 runs along the outside and
 chain 15 along the centre SRAMs. Both ends of every lane meet a corridor from the scan pins to the centre
 block, and each chain reaches its lane through the corridor on a shortest path of short hops. Flops of
@@ -20,9 +20,9 @@ The first orders left hops of 650 to 750 um. Two things caused them:
 - The corridor ran straight from the scan pins to the centre, over the keep-out of lane 1's first segment
   ring, and found too few flops near the pins.
 
-We set the target density 0.05 above the cells' share of the free area, so cells spread over the whole core,
-widened the corridor around the pins to 300 um, and built the spokes as shortest paths instead of dealing
-flops to them by rank.
+The target density was set 0.05 above the cells' share of the free area, so cells spread over the whole core,
+the corridor around the pins was widened to 300 um, and the spokes were built as shortest paths instead of
+dealing flops to them by rank.
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +63,8 @@ Chain starts and lockups
 
 In the placement of run 7 no flop of the main domain lay within 220 um of scan_in[0], which sits at the
 outer end of the pin group, because the southwest corner below the first rows of flops holds only the reset
-synchronizer and logic. The mending pass could not break that hop and left 295 um. We raised the limit that
-the order works to from 220 to 235 um, which still leaves 15 um for legalization below the 250 um target,
+synchronizer and logic. The mending pass could not break that hop and left 295 um. The limit that
+the order works to was raised from 220 to 235 um, which still leaves 15 um for legalization below the 250 um target,
 and the longest hop became 232 um.
 
 The crossings check on the first netlist with a clock tree also found a lockup latch behind the first stage

@@ -575,7 +575,7 @@ module gander_t1d_tb;
 
   transfer_t ahb_list [8];
   int ahb_length = 0;
-  bit ahb_in_data = 1'b0;  // one of our data phases is open
+  bit ahb_in_data = 1'b0;  // a data phase of the bench is open
   bit ahb_checks = 1'b0;
   logic [31:0] ahb_random = 32'h00C0_FFEE;
 
