@@ -198,10 +198,24 @@ own-checks-fault: check-chains
 	  then echo "$$script passed the fault $$fault"; exit 1; \
 	  else echo "$$script $$fault: $$(tail -1 $$out)"; fi; done
 
+# DIGESTS
+# The md5 of each stage's database, printed and kept in build/checks/digests.txt, so that a release record
+# can name the databases it signed off and a later build can be compared with them.
+DIGEST_FILES := $(BUILD)/1_synth.v $(BUILD)/3_place.odb $(ROUTE)/4_cts.odb $(ROUTE)/5_route.odb \
+  $(ROUTE)/6_final.odb $(ROUTE)/6_final.gds
+
+.PHONY: digests
+digests:
+	@for file in $(DIGEST_FILES); do test -s $$file || { echo "digests: $$file is missing"; exit 1; }; done
+	@mkdir -p build/checks
+	@md5sum $(DIGEST_FILES) > build/checks/digests.txt && cat build/checks/digests.txt
+
 # FULL SIGN-OFF
-# Rebuilds every stage whose inputs changed, then runs the sign-off command and the own checks.
+# Rebuilds every stage whose inputs changed, prints the databases' digests, then runs the sign-off command
+# and the own checks.
 .PHONY: signoff
 signoff: finish
+	@$(MAKE) --no-print-directory digests
 	$(MAKE) --no-print-directory own-checks OWN_DB=$(ROUTE)/6_final.odb
 
 # VIEWS

@@ -32,8 +32,9 @@ Unit testbenches
        port-B read bits stuck at either value) with the exact run length, the
        segment reader, the state link and the lane controller against the
        model, and a whole lane on model code-blocks with BIST in mid-traffic
-       and BIST starts around a code-block start; ten fault-injected cases
-       that must fail
+       and BIST starts around a code-block start, and SP1's job end with MR1
+       held back (lane_drain, below); eleven fault-injected cases that must
+       fail
    * - ``tests/unit/lane/run.sh lane_workload``
      - a whole lane on all 46 workload code-blocks (counts checked against
        ``tests/cases/workload.meta.hex``), with the handoff wait of the five
@@ -208,7 +209,8 @@ allows. These mutants are answered at unit level instead:
    * - ``sp_engine.sv``, ``!out_full`` stuck at 1 in SP1's drain test
      - the job ends while its last output word may still wait in the output
        register
-     - open, neither caught nor proved
+     - caught by ``tb_lane`` with MR1 held back (``lane_drain_early``), not
+       by the top-level testbench
 
 For the BIST mutant the inversion was applied to a copy of ``mbist.sv``, and
 the run built ``tb_mbist`` with the ``mbist_port_b`` fault of
@@ -234,13 +236,31 @@ passes in 0.43 s. The ``open_gate`` task counts the start edge as closed as
 well and fails at step 3, as it must. The state and bit-plane controllers
 are other configurations of ``mbist`` and were not proved.
 
-For SP1's drain test there is an argument but no proof. The early
-``job_done`` only moves ``running[3]`` in ``lane_ctrl``, which feeds nothing
-but ``idle``. ``idle`` also needs both halves free, and a half is freed only
-after its coefficients leave, which cannot happen while SP1 still holds a
-word for MR1. A proof on ``sp_engine`` alone cannot settle this, because
-``job_done`` is an output of the unit and does change, and a proof on the
-lane was not attempted.
+For SP1's drain test the lane's unit testbench holds MR1 back. With
+``+mr1_rate=20`` MR1 takes a word from its input FIFO in one cycle of five
+(in the others ``tb_lane`` forces the FIFO's ``out_valid`` towards MR1 and
+MR1's ``in_ready`` to 0 together, so no word is lost), the FIFO fills, and
+SP1 reaches its last column with its output register full and the FIFO not
+ready. Two assertions watch it: ``sp1_done_drained`` (SP1 reports its job
+done while its output register holds a word) and ``sp1_idle_drained`` (the
+lane controller is idle while it does). The testbench counts SP1's job ends
+and those in which the last word waited, and ``+drain_hold_min`` sets how
+many such ends the run must reach. In ``tests/unit/lane/run.sh``:
+
+- ``lane_drain`` on the 63 code-blocks of ``lane_cases.txt`` passes: 276 SP1
+  job ends, 192 of them with the last word held, every beat equal to the
+  reference model's.
+- The same run with ``+drain_hold_min=100000`` fails, as it must, on the
+  count.
+- ``lane_drain_early`` builds the lane with ``drained`` stuck at 1
+  (``1'b1 || out_ready`` in place of ``!out_full || out_ready``) and the same
+  plusargs; ``sp1_done_drained`` fires at 12,516 ns.
+
+``sp1_idle_drained`` did not fire in the mutant's run, since the first
+assertion stops it. The lane controller's ``idle`` also needs both
+bit-plane halves free, which cannot happen while SP1 still holds a word for
+MR1, so no run of the mutant is known to reach that assertion; it stands as
+a guard, not as a test that has been seen to fail.
 
 The other three rest on reading the RTL, not on a proof:
 

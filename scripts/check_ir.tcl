@@ -1,19 +1,25 @@
 source scripts/check_common.tcl
 
-# TYPICAL CORNER
-# Drop is judged at the typical corner, as sign-off judges power.
+# CORNER
+# check_ir runs this script at the typical corner, where sign-off judges power, and then at the slow corner,
+# where the specification states the drop. CHECK_PREFIX names the second run's figures; CHECK_SUPPLY is the
+# corner's supply, of which the drop is taken as a share.
 set corner $::env(CHECK_CORNER)
+set prefix $::env(CHECK_PREFIX)
+set scene [lindex [split $corner _] 0]
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach master $sram_masters { read_lef $sram_views/lef/$master.lef }
-define_corners typ
+define_corners $scene
 read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
 foreach master $sram_masters { read_liberty $sram_views/lib/${master}_$corner.lib }
 read_db $::env(CHECK_ODB)
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set block [ord::get_db_block]
-set supply 1.2
+set supply $::env(CHECK_SUPPLY)
+set_pdnsim_net_voltage -net VDD -voltage $supply -corner $scene
+note "corner $corner, supply $supply V"
 set limit_pct 2.0
 set margin 1.25
 set runs {workload bist_all}
@@ -37,6 +43,12 @@ foreach net {VDD VSS} {
 }
 
 # PARASITICS
+# The slow corner reads sign-off's slow extraction; a routed database without it fails.
+if {$prefix ne "" && $::env(CHECK_SPEF) eq "" && [routed]} {
+  verdict 0 "no slow extraction for the routed database"
+  puts DONE
+  exit
+}
 if {$::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
   note "parasitics from $::env(CHECK_SPEF)"
@@ -62,16 +74,20 @@ foreach run $runs {
   set coverage [expr {100.0 * $annotated / [llength $pins]}]
   lassign [sta::design_power [sta::cmd_scene]] internal switching leakage total
   dict set power $run $total
-  figure power_${run}_mw [format %.2f [expr {1e3 * $total}]]
-  figure activity_${run}_annotated_pct [format %.1f $coverage]
-  verdict [expr {$coverage >= 90.0}] "$run activity on [format %.1f $coverage]% of the pins"
+  figure ${prefix}power_${run}_mw [format %.2f [expr {1e3 * $total}]]
+  figure ${prefix}activity_${run}_annotated_pct [format %.1f $coverage]
+  verdict [expr {$coverage >= 90.0}] "$scene $run activity on [format %.1f $coverage]% of the pins"
 }
 
 # REFERENCE POWER
 # Sign-off counts the whole workload run, in which lane 0's engines are clocked more often than in this
 # check's window. The larger of the two decode powers is taken, and the BIST run is raised by the same ratio.
+# At the slow corner, where sign-off gives no power, both are raised by the typical corner's ratio (CHECK_RATIO).
 set decode [dict get $power workload]
-if {$::env(CHECK_SIGNOFF_MW) ne ""} {
+if {[info exists ::env(CHECK_RATIO)] && $::env(CHECK_RATIO) ne ""} {
+  set reference [expr {$::env(CHECK_RATIO) * $decode}]
+  note "decode power [format %.2f [expr {1e3 * $decode}]] mW here, raised by the typical corner's ratio $::env(CHECK_RATIO)"
+} elseif {$::env(CHECK_SIGNOFF_MW) ne ""} {
   set signoff [expr {1e-3 * $::env(CHECK_SIGNOFF_MW)}]
   set reference [expr {max($decode, $signoff)}]
   note "decode power [format %.2f [expr {1e3 * $decode}]] mW here, [format %.2f [expr {1e3 * $signoff}]] mW at sign-off"
@@ -83,8 +99,8 @@ set ratio [expr {$reference / $decode}]
 dict set target workload $reference
 dict set target bist_all [expr {$ratio * [dict get $power bist_all]}]
 set peak [tcl::mathfunc::max {*}[dict values $target]]
-figure power_reference_mw [format %.2f [expr {1e3 * $reference}]]
-figure power_peak_mw [format %.2f [expr {1e3 * $peak}]]
+figure ${prefix}power_reference_mw [format %.2f [expr {1e3 * $reference}]]
+figure ${prefix}power_peak_mw [format %.2f [expr {1e3 * $peak}]]
 
 # DROP
 # Static drop is linear in the currents, so each analysis runs at the run's own power and its drop is scaled:
@@ -179,18 +195,18 @@ foreach run $runs {
   read_saif -scope $scope $::env(CHECK_SAIF_$run)
   set scale [expr {$margin * ($run eq "workload" ? $peak : [dict get $target $run]) / [dict get $power $run]}]
   foreach net {VDD VSS} {
-    set file $output/$run.$net.csv
-    set deck $output/$run.$net.sp
-    set em $output/$run.$net.em
+    set file $output/$prefix$run.$net.csv
+    set deck $output/$prefix$run.$net.sp
+    set em $output/$prefix$run.$net.em
     file delete $file $deck $em
-    analyze_power_grid -net $net -corner typ -voltage_file $file -enable_em -em_outfile $em
-    write_pg_spice -net $net -corner typ $deck
+    analyze_power_grid -net $net -corner $scene -voltage_file $file -enable_em -em_outfile $em
+    write_pg_spice -net $net -corner $scene $deck
     lassign [worst_drop $file $net] drop where
     set pct [expr {100 * $scale * $drop / $supply}]
-    figure ir_${run}_${net}_mv [format %.1f [expr {1e3 * $drop}]]
-    figure ir_${run}_${net}_scaled_pct [format %.2f $pct]
+    figure ${prefix}ir_${run}_${net}_mv [format %.1f [expr {1e3 * $drop}]]
+    figure ${prefix}ir_${run}_${net}_scaled_pct [format %.2f $pct]
     verdict [expr {$pct <= $limit_pct}] \
-      "$run $net drop [format %.1f [expr {1e3 * $drop}]] mV, [format %.2f $pct]% at [format %.2f $scale] times its power, worst at [join $where { }]"
+      "$scene $run $net drop [format %.1f [expr {1e3 * $drop}]] mV, [format %.2f $pct]% at [format %.2f $scale] times its power, worst at [join $where { }]"
 
     # CHECK_FAULT=cut_deck cuts the deck in half, so that the split must fail.
     if {$fault eq "cut_deck"} {
@@ -204,7 +220,7 @@ foreach run $runs {
     set currents [tap_currents $em $sources [llength $boxes] $dbu]
     set sum [tcl::mathop::+ {*}$currents]
     set rail [expr {[dict get $power $run] / $supply}]
-    puts "tap split, $run $net, scaled by [format %.2f $scale]"
+    puts "tap split, $scene $run $net, scaled by [format %.2f $scale]"
     puts [format "  %-14s %10s %8s %12s" tap mA share% "scaled mA"]
     foreach box $boxes current $currents {
       puts [format "  %-14s %10.2f %8.1f %12.2f" [tap_name $box $middle] [expr {1e3 * $current}] [expr {100 * $current / $sum}] \
@@ -212,12 +228,12 @@ foreach run $runs {
     }
     puts [format "  %-14s %10.2f %8.1f %12.2f" total [expr {1e3 * $sum}] 100.0 [expr {1e3 * $scale * $sum}]]
     set largest [tcl::mathfunc::max {*}$currents]
-    figure tap_${run}_${net}_largest_pct [format %.1f [expr {100 * $largest / $sum}]]
-    figure tap_${run}_${net}_largest_scaled_ma [format %.2f [expr {1e3 * $scale * $largest}]]
+    figure ${prefix}tap_${run}_${net}_largest_pct [format %.1f [expr {100 * $largest / $sum}]]
+    figure ${prefix}tap_${run}_${net}_largest_scaled_ma [format %.2f [expr {1e3 * $scale * $largest}]]
     verdict [expr {abs($sum - $sinks) <= 0.01 * $sinks}] \
-      [format "%s %s taps deliver %.2f mA of the %.2f mA in the sinks" $run $net [expr {1e3 * $sum}] [expr {1e3 * $sinks}]]
+      [format "$scene %s %s taps deliver %.2f mA of the %.2f mA in the sinks" $run $net [expr {1e3 * $sum}] [expr {1e3 * $sinks}]]
     verdict [expr {abs($sinks - $rail) <= 0.01 * $rail}] \
-      [format "%s %s sinks draw %.2f mA, the power gives %.2f mA" $run $net [expr {1e3 * $sinks}] [expr {1e3 * $rail}]]
+      [format "$scene %s %s sinks draw %.2f mA, the power gives %.2f mA" $run $net [expr {1e3 * $sinks}] [expr {1e3 * $rail}]]
   }
 }
 puts DONE

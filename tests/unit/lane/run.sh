@@ -208,7 +208,7 @@ ENGINES="mq_decoder.sv byte_feed.sv column_window.sv context_states.sv neighbour
 LANE="gander_pkg.sv $ENGINES sync_fifo.sv clock_gate.sv sram_seg.sv sram_state.sv sram_bitplane.sv mbist.sv
   seg_reader.sv state_link.sv bitplane_writer.sv readout.sv lane_ctrl.sv lane.sv tb_lane.sv"
 LANE_CASES=$BUILD/lane_cases.txt
-if [ -z "$ONLY" ] || [[ lane_model == $ONLY* ]]; then
+if [ -z "$ONLY" ] || [[ lane_model == $ONLY* ]] || [[ $ONLY == lane_* ]]; then
   python3 $BENCH/lane_cases.py $LANE_CASES || { echo "FAIL lane cases"; exit 1; }
 fi
 run lane_model tb_lane "$STDCELL_MODELS" pass "+cases=$LANE_CASES +verilator+seed+1" $LANE
@@ -254,6 +254,16 @@ run lane_bist_early tb_lane "$STDCELL_MODELS" assert "+cases=$LANE_CASES +verila
 # The state SRAM must hold CU1 back once full, or the next code-block overwrites state SP0 still needs.
 inject lane_state_overrun state_link.sv "assign in_ready   = (stored != 9'd256);" "assign in_ready   = 1'b1;"
 run lane_state_overrun tb_lane "$STDCELL_MODELS" assert "+cases=$LANE_CASES +verilator+seed+1" $LANE
+
+# SP1 DRAIN
+# MR1 takes a word in one cycle of five, so that SP1's output register is often still full when its job
+# ends; the run must reach such ends, and fails when asked for more of them than happen.
+run lane_drain tb_lane "$STDCELL_MODELS" pass "+cases=$LANE_CASES +verilator+seed+6 +mr1_rate=20 +drain_hold_min=10" $LANE
+check lane_drain fail +cases=$LANE_CASES +verilator+seed+6 +mr1_rate=20 +drain_hold_min=100000
+
+# With SP1's drain condition stuck at 1, the job ends while its last word waits in the output register.
+inject lane_drain_early sp_engine.sv "assign drained = !out_full || out_ready;" "assign drained = 1'b1 || out_ready;"
+run lane_drain_early tb_lane "$STDCELL_MODELS" assert "+cases=$LANE_CASES +verilator+seed+6 +mr1_rate=20" $LANE
 
 if [ $failures -ne 0 ]; then
   echo "FAIL lane unit tests: $failures"

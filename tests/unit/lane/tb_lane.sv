@@ -277,6 +277,61 @@ module tb_lane;
     !(bist_running != '0 && (loader_active || blk_valid)))
     else $error("BIST running (%b) with loader_active %b blk_valid %b", bist_running, loader_active, blk_valid);
 
+  // SP1 DRAIN
+  // With +mr1_rate below 100, MR1 takes a word from its input FIFO in only that share of cycles: in the
+  // others the FIFO's output is hidden from MR1 and held, so the FIFO fills and SP1's output register is
+  // still full when SP1 passes its last column. The lane must not see SP1's job done, nor go idle, while
+  // that register holds a word. Every SP1 job end is counted, and those in which the last word waited;
+  // +drain_hold_min sets how many such ends the run must reach.
+  int   mr1_rate;
+  int   drain_hold_min;
+  int   sp1_ends;
+  int   sp1_held;
+  bit   sp1_waited;
+  logic mr1_hold;
+
+  always @(negedge clk) begin
+    mr1_hold = rst_n && mr1_rate < 100 && $urandom_range(99) >= mr1_rate;
+    if (mr1_hold) begin
+      force u_lane.in_valid[4] = 1'b0;
+      force u_lane.in_ready[4] = 1'b0;
+    end else begin
+      release u_lane.in_valid[4];
+      release u_lane.in_ready[4];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (u_lane.job_done[3]) begin
+        sp1_ends++;
+        if (sp1_waited) begin
+          sp1_held++;
+        end
+        sp1_waited = 1'b0;
+      end
+      if (u_lane.u_sp1.closing && u_lane.u_sp1.out_full && !u_lane.out_ready[3]) begin
+        sp1_waited = 1'b1;
+      end
+    end
+  end
+
+  sp1_done_drained: assert property (@(posedge clk) disable iff (!rst_n)
+    !(u_lane.job_done[3] && u_lane.u_sp1.out_full))
+    else $error("SP1 reports its job done with a word in its output register");
+
+  sp1_idle_drained: assert property (@(posedge clk) disable iff (!rst_n)
+    !(u_lane.control_idle && u_lane.u_sp1.out_full))
+    else $error("lane controller idle with a word in SP1's output register");
+
+  task automatic report_drain();
+    $display("SP1 drain: %0d job ends, %0d with the last word held in the output register", sp1_ends, sp1_held);
+    if (sp1_held < drain_hold_min) begin
+      $display("ERROR %0d SP1 job ends with the last word held, at least %0d asked", sp1_held, drain_hold_min);
+      errors++;
+    end
+  endtask
+
   // HANDOFF WAIT
   // A wait on a handoff FIFO runs from the first cycle in which the upstream engine offers a word,
   // or the FIFO holds one, while the downstream engine sees none, up to the cycle before it sees
@@ -455,6 +510,11 @@ module tb_lane;
     if (!$value$plusargs("cases=%s", path)) path = "lane_cases.txt";
     if (!$value$plusargs("load_rate=%d", load_rate)) load_rate = 100;
     if (!$value$plusargs("beat_rate=%d", beat_rate)) beat_rate = 100;
+    if (!$value$plusargs("mr1_rate=%d", mr1_rate)) mr1_rate = 100;
+    if (!$value$plusargs("drain_hold_min=%d", drain_hold_min)) drain_hold_min = 0;
+    sp1_ends       = 0;
+    sp1_held       = 0;
+    sp1_waited     = 1'b0;
     load(path);
 
     repeat (3) @(posedge clk);
@@ -473,6 +533,7 @@ module tb_lane;
     $display("%0d blocks, %0d beats, %0d symbols in %0d cycles, %0d symbols per kcycle", blocks, beats, symbols,
              last_cycle - first_cycle, (symbols * 1000) / (last_cycle - first_cycle + 1));
     report_handoffs();
+    report_drain();
     if (errors == 0) begin
       $display("PASS tb_lane");
     end else begin
