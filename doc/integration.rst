@@ -10,12 +10,13 @@ are in :doc:`interface`, and the design behind the numbers here is in
 :doc:`plan`.
 
 Figures that come from a layout run are given in tables with the run that made
-them. The block is handed over from run 17 (:doc:`../runs/utilization`), which
-built the flow from a clean checkout and ran ``make signoff`` on the locked
-outline. Its sign-off verdict stands in the README. Release 1.0, the
-earlier signed-off database, came from the release run
-(:doc:`../runs/release`). Where run 17 did not measure a figure, the figure
-of an earlier run is given and marked with that run.
+them. The block is handed over as release 1.1 (commit 7161626,
+:doc:`../runs/release`, Release 1.1), which built the flow from a clean
+checkout and ran ``make signoff`` on the locked outline. Its databases are
+those of run 17 (:doc:`../runs/utilization`) by md5, and its sign-off verdict
+stands in the README. Release 1.0, the earlier signed-off database, missed the
+utilization target and is not to be used. Where release 1.1 did not measure a
+figure, the figure of an earlier run is given and marked with that run.
 
 Hand-off views
 --------------
@@ -69,10 +70,10 @@ utilization, as the plan's Floorplan section derives it.
      - die um
      - core um
      - from
-   * - run 17
+   * - release 1.1
      - 3078.72 x 2090.34 (6.436 mm2, aspect 1.473)
      - 2958.72 x 1969.38 (aspect 1.502)
-     - run 17's database, unchanged since run 9
+     - release 1.1's database, unchanged since run 9
 
 The origin is the lower-left corner of the die. The centre SRAM rows stand
 3.0 um apart, so they no longer abut on the horizontal centre line.
@@ -91,7 +92,7 @@ outline. Pins of a group are evenly spaced in the listed order.
      - ports, in order from south or west
      - layer
      - stretch, core fraction
-     - stretch in run 17, um
+     - stretch in release 1.1, um
    * - west
      - clk, rst_n, tck, trst_n
      - Metal3
@@ -176,20 +177,20 @@ means balancing its own tree against the block's insertion delay below.
    * - clk
      - 2.735
      - 2.856 / 0.513
-     - 17
+     - release 1.1
    * - hclk
      - 2.676
      - 2.679 / 0.007
-     - 17
+     - release 1.1
    * - tck
      - 2.738
      - 2.746 / 0.181
-     - 17
+     - release 1.1
 
 All three are scripts/check_clock's figures on the extracted final database
 at the slow corner. hclk and tck are delayed at their pins so that their
 registers see the edge with clk's, which the chip must allow for when it
-balances its own sinks of hclk and tck. In run 17 the SRAM clock pins
+balances its own sinks of hclk and tck. In release 1.1 the SRAM clock pins
 lead the clk register mean by 0.304 to 0.387 ns, inside the planned window of
 0.35 +/- 0.1 ns (the plan's Clock tree section). This lead stays inside the
 block.
@@ -200,7 +201,7 @@ southwest corner to the TAP with 8 sg13g2_buf_16 repeaters. Its feed takes
 tck from the point of the pin's delay chain that brings those two registers
 nearest tck's register mean, chosen again on the extracted wires at the
 ECO stage (flow/tap_feed.tcl, and :doc:`../runs/release`, TAP clock branch).
-In run 17 it takes tck after three of the pin's five delay cells. In run 10 the
+In release 1.1 it takes tck after three of the pin's five delay cells. In run 10 the
 feed hung behind the whole chain, and tck missed both its limits (3.396 /
 0.924 ns).
 
@@ -327,7 +328,9 @@ The chip connects each pin on TopMetal1 at the die edge, or from TopMetal2
 through TopVia2 onto the pin's own area. All ten pins must be connected.
 
 The current per tap is taken at 1.25 times the peak power, where the peak is
-the heavier of full-rate decoding and BIST on every macro at once, at 1.2 V.
+the heavier of full-rate decoding and BIST on every macro at once. Power is
+judged at the typical corner (1.2 V) and the drop also at the slow corner
+(1.08 V, 125 C), where the specification states it.
 
 .. list-table::
    :header-rows: 1
@@ -337,33 +340,46 @@ the heavier of full-rate decoding and BIST on every macro at once, at 1.2 V.
      - run
    * - power, decode workload, sign-off (typical)
      - 138.4 mW
-     - 17
+     - release 1.1
    * - power, decode workload, scripts/check_ir
      - 112.7 mW
-     - 17
+     - release 1.1
    * - power, BIST on every macro, scripts/check_ir
      - 98.2 mW
-     - 17
+     - release 1.1
    * - 1.25 times the heavier (138.4 mW)
      - 173.0 mW, 144.2 mA per rail
-     - 17
+     - release 1.1
    * - current per tap, 27% of the rail (largest share below, rounded up)
      - 38.9 mA
-     - 17
+     - release 1.1
+   * - power at slow_1p08V_125C, decode / BIST, scripts/check_ir
+     - 103.0 mW / 86.1 mW
+     - release 1.1
+   * - slow decode raised by the typical ratio (1.2285), times 1.25
+     - 158.1 mW, 146.4 mA per rail
+     - release 1.1
+   * - current per tap at the slow corner, 27% of the rail
+     - 39.5 mA
+     - release 1.1
 
 scripts/check_ir computes both cases from their own switching activity, and
 scales both by the factor that takes the decode workload to 1.25 times
-sign-off's power, the heavier one.
+sign-off's power, the heavier one. At the slow corner it powers the same
+activity from the slow Liberty on sign-off's slow extraction and raises it by
+the typical corner's ratio of sign-off's power to its own, since sign-off
+gives no slow-corner power. The rail current there is the larger of the two,
+so the slow-corner figure per tap is the one to size for.
 
 The check also reads how each rail's current divides between its five taps
 from PDNSim's solution of each case, and writes the split to its log. The
 taps must deliver the current of the rail's sinks to within 1%, and the sinks
-must match the analysed power to within 1%. In run 17 both held to 0.01 mA.
+must match the analysed power to within 1%. In release 1.1 both held to 0.01 mA.
 The shares below are of the rail current, so they hold at any scale. The last
 column is the decode workload at 1.25 times sign-off's 138.4 mW (144.2 mA per
 rail).
 
-.. list-table:: Share of the rail current per tap, run 17
+.. list-table:: Share of the rail current per tap, release 1.1
    :header-rows: 1
 
    * - rail
@@ -425,16 +441,19 @@ rail).
 The three north taps of a rail carry 56% to 59% of its current, and no tap
 carries more than 26.5% (VDD south 2265.0, BIST on every macro). The chip
 should size each tap's connection for the largest share rather than the even
-fifth. The advice here is 27% of the rail current at 1.25 times the peak power, which is
-38.9 mA of run 17's 144.2 mA per rail. The same split read on run 16's
-database, which differs from run 17's in one clock buffer, agrees to 0.01 mA
-per tap.
+fifth. The advice here is 27% of the rail current at 1.25 times the peak
+power, which is 38.9 mA of release 1.1's 144.2 mA per rail at the typical
+corner and 39.5 mA of 146.4 mA at the slow corner. At the slow corner the
+largest share of each rail and case moves by at most 0.1 point (26.4%
+against 26.5% for VDD in BIST). The same split read on run 16's database, which
+differs from release 1.1's in one clock buffer, agrees to 0.01 mA per tap.
 
 IR budget
 ---------
 
-The block takes 2% of 1.2 V per rail (24 mV) as its share of the chip's static
-drop, from the tap pins to any cell, at 1.25 times the peak power. Sign-off
+The block takes 2% of the supply per rail (21.6 mV at the slow corner's
+1.08 V, 24 mV at 1.2 V) as its share of the chip's static drop, from the tap
+pins to any cell, at 1.25 times the peak power. Sign-off
 holds the decode workload to 1.6% at its own power, which is the same limit.
 The chip's grid must hold its drop up to the taps within the rest of the chip
 budget.
@@ -447,13 +466,19 @@ budget.
      - run
    * - sign-off, decode workload at 138.4 mW
      - 4.09 mV VDD (0.34%), 5.08 mV VSS (0.42%)
-     - 17
+     - release 1.1
    * - scripts/check_ir, decode at 1.25 times 138.4 mW (1.54 times its own power)
      - 0.70% VDD, 0.71% VSS
-     - 17
+     - release 1.1
    * - scripts/check_ir, BIST on every macro at the same scale
      - 0.74% VDD, 0.61% VSS
-     - 17
+     - release 1.1
+   * - scripts/check_ir, slow corner, decode at 1.25 times 126.5 mW, share of 1.08 V
+     - 6.3 mV at own power, 0.89% VDD; 5.7 mV, 0.81% VSS
+     - release 1.1
+   * - scripts/check_ir, slow corner, BIST on every macro at the same scale
+     - 5.6 mV, 0.79% VDD; 5.0 mV, 0.71% VSS
+     - release 1.1
 
 Both analyses treat the five taps of a rail as ideal sources at one voltage.
 
@@ -487,12 +512,12 @@ What the neighbours must balance
 Open points
 -----------
 
-- Run 17 is signed off (SIGNOFF PASS) and replaces release 1.0, whose
+- Release 1.1 is signed off (SIGNOFF PASS) and replaces release 1.0, whose
   clock tree put the block at 54.40% utilization against 53%. Against
   release 1.0 the chip sees a later clock insertion (clk 2.856 ns against
   2.758 ns), lower power (138.4 mW against 168.1 mW) and new views. The
   outline, pins and supply taps are unchanged.
-- DRC of run 17 passes with the SRAMs read as black boxes and
+- DRC of release 1.1 passes with the SRAMs read as black boxes and
   without the density rules. A flat run of the kit's deck with the macros'
   layouts on the centre SRAM rows finds nothing beyond the macros' own
   markers (scripts/check_seam).

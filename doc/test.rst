@@ -50,12 +50,14 @@ leaves scan_out after as many shift cycles as the chain has flip-flops, and no
 chain inverts.
 
 Chains are stitched after placement, so their order and lengths change with
-every layout run. The table is that of run 17, from its chain description.
-The lengths, lockup latch places and first and last elements are those listed
-for the release run. That table gives no more, so the order of the elements in
-between has not been compared with the release.
+every layout run. The table is that of release 1.1, whose database is run
+17's by md5, and each row was compared with the chain description that
+``make views`` wrote from it (build/views/gander_t1d_chains.txt). Release 1.0
+lists the same lengths, lockup latch places and first and last elements. Its
+record gives no more, so the order of the elements in between has not been
+compared with release 1.0.
 
-.. list-table:: Chains of run 17, scan_in[k] to scan_out[k]
+.. list-table:: Chains of release 1.1, scan_in[k] to scan_out[k]
    :header-rows: 1
 
    * - chain
@@ -145,19 +147,19 @@ between has not been compared with the release.
      - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[22\]$_DFFE_PN0P_``
 
 The names are those of the netlist, with the brackets escaped as in the chain
-description. In run 17 the chains hold 15,865 flip-flops and the lengths spread
+description. In release 1.1 the chains hold 15,865 flip-flops and the lengths spread
 by 0.10%. The longest hop is 232.5 um (chain 12), which meets the 250 um
 limit of the plan's Test section.
 
 Lockup latches
 ~~~~~~~~~~~~~~
 
-In run 17 the 92 hclk flip-flops form one block inside chain 0, between two
+In release 1.1 the 92 hclk flip-flops form one block inside chain 0, between two
 lockup latches (sg13g2_dllrq_1, transparent while its clock is low). Each
 latch is clocked by the domain of the flip-flop before it, so the bit it passes
 on is held through the next rising edge. No other chain changes clock domain.
 
-.. list-table:: Lockup latches of run 17
+.. list-table:: Lockup latches of release 1.1
    :header-rows: 1
 
    * - latch
@@ -495,19 +497,19 @@ Results on the final netlist
      - result
      - run
    * - scripts/sim_scan_shift, shift through all 16 chains
-     - run 17 final netlist
+     - release 1.1 final netlist
      - 31,767 bits in 2,976 shift cycles, none wrong
-     - 17
+     - release 1.1
    * - scripts/check_chains, chains read back from the database
-     - run 17 final database
+     - release 1.1 final database
      - 16 chains of 991 and 992, 2 lockup latches, no flip-flop left out,
        longest hop 232.5 um
-     - 17
+     - release 1.1
    * - scripts/sim_bist, BIST of every macro from AHB-Lite and the TAP
-     - run 17 final netlist
+     - release 1.1 final netlist
      - 20 of 20 runs pass, with 5,893 cycles on the two-port macros and
        12,805 on the bit-plane macros
-     - 17
+     - release 1.1
    * - scripts/sim_bist with CHECK_FAULT=stuck_b (B_DOUT[5] of macro 1 stuck
        at 1)
      - run 9 final netlist
@@ -518,14 +520,14 @@ Results on the final netlist
      - RTL (rtl/mbist.sv)
      - run lengths above, and stuck-at cells, stuck port B outputs and an
        ignored write mask all set FAIL
-     - RTL of commit 9c40fc7, which runs 9 to 11, the release run and run 17
-       took
+     - RTL of commit 9c40fc7, which runs 9 to 17 and
+       releases 1.0 and 1.1 took
 
 Sign-off of run 10 missed hold in shift mode by 0.011 ns at the fast corner on
 seven paths from scan_in through the scan port buffers to the first flip-flop
 of their chain, because only the tree stage repaired hold with the shift
 constraints. The route stage now repairs hold with them as well. The timing
-reports of run 17's sign-off show shift-mode hold met in every corner, with
+reports of release 1.1's sign-off show shift-mode hold met in every corner, with
 0.031 ns at the fast corner on scan_in[11] to
 g_ring[0].u_reader.buffer_second[33], the first flip-flop of chain 11. The
 other fifteen scan_in paths have at least 0.240 ns there. The stuck port B case

@@ -188,9 +188,21 @@ cells and SRAMs, with the utilization of the core.
      - 0
      - 0 router violations; DRC and LVS pass
      - 3.10 mm2, 53.22% (scripts/check_outline)
+   * - release 1.1 (:doc:`release`, Release 1.1)
+     - clean clone of commit 7161626 beside the locked limits; every database equal to run 17's by md5 (GDS
+       apart from its date fields)
+     - full `make signoff SIGNOFF_FLAGS=--record`: SIGNOFF PASS with the lock check judged, every own check passing,
+       check_ir at the slow corner too; `make views`
+     - +0.048 slow, sign-off
+     - 0
+     - 0.137 slow, 0.050 fast in func; 0.031 fast in shift
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 3.10 mm2, 53.22% (scripts/check_outline)
 
 .. image:: layout.png
    :alt: routed gander_t1d, SRAMs labelled, signal wiring over the cells
 
-The picture is run 17's final database. runs/signoff.csv holds the main figures of the last full sign-off
-run (run 17), as `signoff run --record` wrote them; the record check compares later runs with it.
+The picture is run 17's final database, which release 1.1's equals by md5. runs/signoff.csv holds the main
+figures of the last full sign-off run, as `signoff run --record` wrote them; release 1.1 wrote the same file
+as run 17. The record check compares later runs with it.

@@ -150,3 +150,17 @@ Open points
   The tap code is unchanged, but the sign-off report is now read first, so a fault run on a database that
   sign-off has not seen fails on the report as well as on the taps.
 - The split of a rail's current between its five taps is still not reported.
+
+The slow corner
+---------------
+
+The specification states the drop at slow_1p08V_125C, while the analysis above works at typ_1p20V_25C.
+Release 1.1's check_ir runs its analysis a second time at the slow corner: the slow Liberty, sign-off's slow
+extraction (build/signoff/gander_t1d/parasitics/slow_1p08V_125C.spef), VDD set to 1.08 V in PDNSim, and
+the drop taken as a share of 1.08 V. Sign-off gives no slow-corner power, so the slow decode power is raised
+by the typical corner's ratio of sign-off's power to the check's own (1.2285 in release 1.1). A routed
+database without the slow extraction fails the check. On the release 1.1 database the same activity drew
+102.97 mW decoding and 86.12 mW in BIST at the slow corner, against 112.67 mW and 98.19 mW at typical, and
+the drop at 1.25 times the heavier case came to 0.89% VDD and 0.81% VSS decoding, 0.79% and 0.71% in BIST
+(:doc:`release`, Release 1.1). The slow corner's cells draw less internal power, but its rail current is
+higher at the lower supply (146.4 mA against 144.2 mA) and its wires are read with 12% more capacitance.

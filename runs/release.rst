@@ -1,5 +1,5 @@
-Run 11 and the release run
-==========================
+Run 11, release 1.0 and release 1.1
+===================================
 
 Run 11 took the RTL of commit 9c40fc7 through the make flow with the fixes that run 10's reports pointed to
 (:doc:`closure_fixes`, What is left). The stages up to the clock tree were unchanged, so it started from run
@@ -352,3 +352,334 @@ run, so the flow of commit 22b822f still builds the release database.
 - The shift-mode hold repair at the route stage, at a 0.1 ns margin, added 8,600 um2 of hold buffers; the
   routed shift paths kept 0.015 ns of it at the fast corner.
 - The per-tap current split has not been computed from the grid solution.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 7161626, the flow of run 17 (:doc:`utilization`) with check_ir's slow corner, the lane
+test of SP1's drain and the database digests added. The commit was cloned into a folder beside the working
+checkout, next to the copy of the locked limits, with build/ linked to an empty folder, and `make signoff
+SIGNOFF_FLAGS=--record` ran there at the flow's fixed thread counts (FLOW_THREADS 8, ROUTE_THREADS 12). It
+started at 18:38 and ended at 22:16 UTC on 2026-12-22 with exit status 0. Other runs shared the machine's 15
+cores (a second build of the same flow with its sign-off and own checks until 21:10), so the stage times are
+longer than run 17's.
+
+.. list-table:: Stage times, s
+   :header-rows: 1
+
+   * - stage
+     - release 1.1
+     - run 17
+   * - synthesis
+     - 128
+     - 116
+   * - floorplan
+     - 14
+     - --
+   * - global placement
+     - 469
+     - 382
+   * - placement
+     - 498
+     - 461
+   * - clock tree
+     - 1,939
+     - 1,732
+   * - global route
+     - 450
+     - 442
+   * - detailed route
+     - 2,122
+     - 1,491
+   * - ECO
+     - 984
+     - 918
+   * - finish
+     - 139
+     - 128
+   * - sign-off command
+     - 4,784
+     - 4,084
+   * - own checks after sign-off (check_ir, both corners)
+     - 1,633
+     - --
+
+Sign-off
+~~~~~~~~
+
+`signoff run signoff/gander_t1d.toml --record` (signoff 1.6d), as `make signoff` ran it. The lock check
+was judged this time (release 1.0's checkout had no copy of the limits beside it).
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 21 s
+   PASS  bench        17 of 17 items passed, 36 s
+   PASS  placement    3 of 3 items passed, 57 s
+   PASS  structure    7 of 7 items passed, 66 s
+   PASS  antenna      1 of 1 items passed, 123 s
+   PASS  grid         7 of 7 items passed, 191 s
+   PASS  coverage     3 of 3 items passed, 194 s
+   PASS  equiv        6 of 6 items passed, 196 s
+   PASS  gatesim      24 of 24 items passed, 498 s
+   PASS  mutants      2 of 2 items passed, 701 s
+   PASS  macros       15 of 15 items passed, 748 s
+   PASS  power        5 of 5 items passed, 755 s
+   PASS  parasitics   3 of 3 items passed, 787 s
+   PASS  electrical   46 of 46 items passed, 798 s
+   PASS  slack        99 of 99 items passed, 830 s
+   PASS  corners      21 of 21 items passed, 833 s
+   PASS  crossings    20 of 20 items passed, 858 s
+   PASS  rtl          6 of 6 items passed, 1158 s
+   PASS  ir           2 of 2 items passed, 1167 s
+   PASS  exceptions   3 of 3 items passed, 1257 s
+   PASS  clocks       52 of 52 items passed, 1259 s
+   PASS  constrained  40 of 40 items passed, 1260 s
+   PASS  sdc          54 of 54 items passed, 1260 s
+   PASS  routing      6 of 6 items passed, 1330 s
+   PASS  lvs          12 of 12 items passed, 1525 s
+   PASS  drc          3 of 3 items passed, 4685 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gander_t1d: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The record check writes runs/signoff.csv under --record and compares nothing. The file it wrote is equal,
+line for line, to the one committed from run 17.
+
+Against run 17
+~~~~~~~~~~~~~~
+
+Every figure below is read from the release run's sign-off report (build/signoff/gander_t1d/report.json)
+and its own checks, and from run 17's record (:doc:`utilization`, Run 17).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - run 17
+   * - setup, func, capture, mbist and jtag, slow / typical / fast
+     - 0.048 / 2.127 / 2.365 ns
+     - 0.048 / 2.127 / 2.365 ns
+   * - setup, shift, slow / typical / fast
+     - 17.736 / 18.065 / 18.278 ns
+     - 17.736 / 18.065 / 18.278 ns
+   * - hold, func, capture, mbist and jtag, slow / typical / fast
+     - 0.137 / 0.112 / 0.050 ns
+     - 0.137 / 0.112 / 0.050 ns
+   * - hold, shift, slow / typical / fast
+     - 0.110 / 0.070 / 0.031 ns
+     - 0.110 / 0.070 / 0.031 ns
+   * - clk, hclk, tck insertion / register skew (check_clock)
+     - 2.856 / 0.513, 2.679 / 0.007, 2.746 / 0.181 ns
+     - 2.856 / 0.513, 2.679 / 0.007, 2.746 / 0.181 ns
+   * - SRAM clock pins ahead of the clk register mean
+     - 0.304 to 0.387 ns
+     - 0.304 to 0.387 ns
+   * - worst clock pin slew, typical; port skew
+     - 123.5 ps; 0.164 ns
+     - 123.5 ps; 0.164 ns
+   * - power, decode workload, typical (clock network)
+     - 138.4 mW (51.0 mW)
+     - 138.4 mW (51.0 mW)
+   * - sign-off IR, VDD / VSS
+     - 4.09 mV (0.34%) / 5.08 mV (0.42%)
+     - 4.09 mV (0.34%) / 5.08 mV (0.42%)
+   * - check_ir, typical, decode / BIST, VDD / VSS
+     - 0.70% / 0.71%, 0.74% / 0.61%
+     - 0.70% / 0.71%, 0.74% / 0.61%
+   * - check_ir, slow, decode / BIST, VDD / VSS
+     - 0.89% / 0.81%, 0.79% / 0.71%
+     - not measured
+   * - chains
+     - 16 of 991 and 992, 2 lockup latches, longest hop 232.5 um
+     - the same
+   * - scan shift simulation, four-state, BIST simulation
+     - 31,767 bits none wrong; no unknown in 3,052 ns; 20 of 20 runs
+     - the same
+   * - hold buffers
+     - 1.33% (1,714)
+     - 1.33% (1,714)
+   * - cells, synthesized / placed
+     - 97,336 / 116,727
+     - 97,336 / 116,727
+   * - utilization (check_outline); die
+     - 53.22%; 3078.72 x 2090.34 um
+     - 53.22%; 3078.72 x 2090.34 um
+   * - wire length, vias, router violations
+     - 6.864 m, 895,219, 0
+     - 0 router violations
+   * - crossings, timed endpoints, exceptions
+     - 16,021; 230,034; 24 over 33,156 endpoints
+     - equal in runs/signoff.csv
+
+Digests
+~~~~~~~
+
+`make signoff` printed the md5 of each stage's database (build/checks/digests.txt). The inputs of every
+stage are those of run 17, whose digests are given beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - release 1.1
+     - run 17
+   * - build/flow/1_synth.v
+     - 2c76e3ae6498eabc9bf79f00ad8eeda6
+     - equal
+   * - build/flow/3_place.odb
+     - 50004c51d64e5e0e2e2f81f6c5dcc6a2
+     - equal
+   * - build/route/4_cts.odb
+     - 5f087e2023db9119705d7975ec6ef31b
+     - equal
+   * - build/route/5_route.odb
+     - d6987d36984bbbfb4f7f136fdcc8ef98
+     - equal
+   * - build/route/6_final.odb
+     - 2923a6108a601c3aa0e19929c8ab92e5
+     - equal
+   * - build/route/6_final.gds
+     - ebfb365f0548546928ee80b64e00233d
+     - 3e6baa9d662bab30ded0bc52e73faadf
+
+Only the GDS differs, because each library and structure header of a GDS stream holds the time at which it
+was written. The second build of the same flow on the same machine wrote a GDS of the same length whose
+2,688 differing bytes all lie in the date fields of its 448 BGNLIB and BGNSTR records. With those fields
+set to zero both streams give the md5 fbcd2eb4e4e7ac5219b51a61ee6dd85b. Run 17's GDS is no longer on the
+machine, so the same reading was not made against it. Its final database, from which finish streams the
+GDS, is equal by md5.
+
+Own checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - check_chains
+     - pass: 16 chains of 991 and 992 flip-flops (0.10%), 2 lockup latches, longest hop 232.5 um, no
+       flip-flop left out
+   * - sim_scan_shift
+     - pass: 31,767 bits, none wrong
+   * - sim_four_state
+     - pass: no unknown in 3,052 ns after reset, RTL and final netlist
+   * - check_clock
+     - pass: clk 2.856 / 0.513 ns, hclk 2.679 / 0.007 ns, tck 2.746 / 0.181 ns (insertion / register skew);
+       SRAM clock pins 0.304 to 0.387 ns ahead of the clk register mean
+   * - check_hold_buffers
+     - pass: 1,714 buffers, 1.33% of the cell area
+   * - check_outline
+     - pass: utilization 53.22%; die 3078.72 x 2090.34 um (6.436 mm2, aspect 1.473), core 2958.72 x
+       1969.38 um (aspect 1.502)
+   * - sim_bist
+     - pass: 20 of 20 runs, 5,893 and 12,805 cycles
+   * - check_seam
+     - pass: 3.0 um between the centre SRAM rows; 2,048 markers in the clip, all of them the macros' own
+   * - check_ir
+     - pass: see below
+
+check_ir now runs at both corners. At typ_1p20V_25C its own decode power is 112.67 mW and sign-off's
+138.42 mW, a ratio of 1.2285, and BIST on every macro draws 98.19 mW. At slow_1p08V_125C, from the slow
+Liberty and sign-off's slow extraction, the same activity draws 102.97 mW decoding and 86.12 mW in BIST;
+raised by the same ratio the decode reference is 126.50 mW, the heavier case. Each drop is scaled to 1.25
+times its case's power and taken as a share of the corner's supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case, rail
+     - typical, drop at own power / scaled share of 1.2 V
+     - slow, drop at own power / scaled share of 1.08 V
+   * - decode, VDD
+     - 5.5 mV / 0.70%
+     - 6.3 mV / 0.89%
+   * - decode, VSS
+     - 5.6 mV / 0.71%
+     - 5.7 mV / 0.81%
+   * - BIST on every macro, VDD
+     - 5.8 mV / 0.74%
+     - 5.6 mV / 0.79%
+   * - BIST on every macro, VSS
+     - 4.7 mV / 0.61%
+     - 5.0 mV / 0.71%
+
+The largest tap share at the slow corner is 26.4% (VDD, BIST), against 26.5% at typical. The taps deliver
+the sinks' current to within 0.01 mA in every case.
+
+Views
+~~~~~
+
+`make views` then ran in the release checkout on the same final database, from 22:17 to 22:25 UTC (460 s,
+exit status 0, every stage kept). It wrote these files into build/views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - bytes
+     - md5
+   * - gander_t1d.gds
+     - 148,662,510
+     - ebfb365f0548546928ee80b64e00233d
+   * - gander_t1d.lef
+     - 37,322
+     - 7665735f32ab036713c29b00816b4953
+   * - gander_t1d.v
+     - 25,832,832
+     - 44e2f1658b598fb27250beab5abf6ac3
+   * - gander_t1d_pg.v
+     - 35,120,042
+     - d5812c5a47164f0d8ad77e6406476635
+   * - gander_t1d_typ.lib
+     - 143,486
+     - 97a27a6399d4a9db92d54ee3449b08cb
+   * - gander_t1d_slow.lib
+     - 143,488
+     - c126781e75055f9378f3824351fe8d57
+   * - gander_t1d_fast.lib
+     - 143,490
+     - 6dadddcff516ee35fda56b13ae25ddfe
+   * - gander_t1d_typ.spef
+     - 130,167,056
+     - da7fa30f477d20b59258718ce3bd8459
+   * - gander_t1d_slow.spef
+     - 130,167,059
+     - b536c7d6e67ed9e7cddc6405be90f8e6
+   * - gander_t1d_fast.spef
+     - 130,167,059
+     - 3fc203c565400a5d29a51890be0adaa7
+   * - gander_t1d_func.sdc
+     - 88,336
+     - b71224d5b5be80c3e4a2f75107f7c42c
+   * - gander_t1d_shift.sdc
+     - 99,189
+     - 040df81e7feb09beb056a8501599dfd9
+   * - gander_t1d_capture.sdc
+     - 88,336
+     - 23e597e10c57dc7dd813bf5243777155
+   * - gander_t1d_mbist.sdc
+     - 88,336
+     - b71224d5b5be80c3e4a2f75107f7c42c
+   * - gander_t1d_jtag.sdc
+     - 88,336
+     - b71224d5b5be80c3e4a2f75107f7c42c
+   * - gander_t1d_chains.txt
+     - 1,565,378
+     - cd4a53daf2f4458e9faa45ff4dbeeb43
+   * - gander_t1d_bist.txt
+     - 14,245
+     - 5df12c596efe31f2348cbe644360b1cc
+
+The GDS view is the finish stage's stream, copied. The func, mbist and jtag SDC files are equal, because
+constraints/func.sdc, mbist.sdc and jtag.sdc differ only in a comment; capture holds test_mode at 1, and
+shift has its own periods and case analysis. The
+chain description's table of chains was compared row by row with doc/test.rst (lengths, lockup latches,
+first and last elements) and agrees.
