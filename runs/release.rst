@@ -614,6 +614,15 @@ times its case's power and taken as a share of the corner's supply.
 The largest tap share at the slow corner is 26.4% (VDD, BIST), against 26.5% at typical. The taps deliver
 the sinks' current to within 0.01 mA in every case.
 
+check_ir was then run on bad inputs in the release checkout, on the same database, and failed each time as
+it must. CHECK_FAULT=one_tap keeps one supply pin of each rail and failed at the typical corner ("VDD has
+five supply taps", and 4 more), which ends a fault run before the slow corner. CHECK_FAULT=cut_deck cuts the
+first SPICE deck in half and failed on it ("workload.VDD.sp ends before .END"). CHECK_SLOW_SPEF pointed at a
+missing file passed the typical corner and failed at the slow one ("no slow extraction for the routed
+database"). The last two ran at the same time in the same build/checks/ir folder. Each failed for its own
+reason, and the log of the cut_deck run shows its own cut of the deck before the failure. The other own
+checks' faults (`make own-checks-fault`) were not run again for this release.
+
 Views
 ~~~~~
 
