@@ -20,7 +20,8 @@ checks in scripts/. `signoff run` gave SIGNOFF PASS with 29 checks passing,
 the lock check among them, and frozen, rebuilt, levels, faults and record with
 nothing to judge. Every own check passed, the utilization check included
 (53.22% against 53% within 1%), and `make signoff` exited 0.
-signoff/pending and tb/pending are empty. Its databases are those of run 17
+signoff/pending is empty, and no testbench run is a listed miss (there is no
+tb/pending list). Its databases are those of run 17
 by md5 (the GDS differs only in its date fields), and every figure in the
 table comes from the release 1.1 run
 ([runs/release.rst](runs/release.rst), Release 1.1), except the state handoff
