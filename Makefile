@@ -25,8 +25,9 @@ synth:
 	  --outputs $(BUILD)/1_synth.v -- yosys -c flow/synth.tcl
 
 floorplan: synth
-	@$(STAGE) floorplan $(BUILD) --inputs $(BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/power_grid.tcl $(SDC) \
-	  --outputs $(BUILD)/2_floorplan.odb -- $(OPENROAD) flow/floorplan.tcl
+	@$(STAGE) floorplan $(BUILD) --inputs $(BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/power_grid.tcl \
+	  flow/spares.tcl flow/spare_sites.py $(SDC) \
+	  --outputs $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.spares -- $(OPENROAD) flow/floorplan.tcl
 
 global: floorplan
 	@$(STAGE) global $(BUILD) --inputs $(BUILD)/2_floorplan.odb flow/setup.tcl flow/global_place.tcl flow/scan.tcl flow/scan_order.py flow/report.tcl $(SDC) \

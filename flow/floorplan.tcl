@@ -179,5 +179,9 @@ source $flow_dir/scan.tcl
 scan_replace_flops
 source $flow_dir/power_grid.tcl
 
+# SPARE CELLS
+# Islands of tied spare cells are fixed before placement, so that every later stage works around them.
+source $flow_dir/spares.tcl
+
 write_db $build/2_floorplan.odb
 report_design_area

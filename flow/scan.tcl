@@ -141,9 +141,10 @@ proc scan_stitch {chains order_file} {
   set scan_in [lsort -dictionary [lmap bterm [$block getBTerms] { if {[string match scan_in* [$bterm getName]]} { $bterm getName } else continue }]]
   if {[llength $scan_in] != $chains} { error "expected $chains scan inputs, found [llength $scan_in]" }
 
+  # Spare flops keep their tied clock and stay off the chains until an ECO uses them.
   set domains {}
   foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} { dict set domains [$inst getName] [join [clock_source [$inst findITerm CLK]] /] }
+    if {[is_scan_flop $inst] && ![string match spare_* [$inst getName]]} { dict set domains [$inst getName] [join [clock_source [$inst findITerm CLK]] /] }
   }
   set floorplan $order_file.in
   set handle [open $floorplan w]

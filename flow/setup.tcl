@@ -73,13 +73,16 @@ proc read_stage {odb {mode func}} {
     set_dont_touch $sram_output_buffers
     set_dont_touch [get_nets -of_objects [get_pins -of_objects $sram_output_buffers -filter "direction == input"]]
   }
+  # Spare cells are fixed from the floorplan on, and no repair may size, rewire or remove them.
+  set spares [get_cells -quiet spare_*]
+  if {[llength $spares]} { set_dont_touch $spares }
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_routing_layer-$::max_routing_layer
 }
 
 # FLOORPLAN
 set target_utilization 0.53             ;# cells and SRAMs over the core, as placed
-set core_width 2958.72                  ;# 3.09 mm2 of cells and SRAMs placed at RTL freeze, at 53% and 1.5 to 1
-set core_height 1969.38                 ;# 521 rows, so that the die stays above 1.47 to 1 with the ring margin
+set core_width 2980.80                  ;# 3.12 mm2 of cells, spares and SRAMs at 53%, aspect 1.511
+set core_height 1973.16                 ;# 522 rows, so that the die stays above 1.47 to 1 with the ring margin
 set core_margin 60.0                    ;# room for the core ring
 set pin_pitch 8.64                      ;# test access pins on the south edge
 set pin_halo 40.0                       ;# keep-out on an SRAM's pin edge
@@ -108,6 +111,29 @@ set supply_taps {
   VDD {north {525.00 1545.00 2505.00} south {765.00 2265.00}}
   VSS {north {555.00 1575.00 2535.00} south {795.00 2295.00}}
 }
+
+# SPARE CELLS
+# Name, master and count of each kind in an island. The flop's pins and the inputs of the gates are tied.
+set spare_mix {
+  flop    sg13g2_sdfrbpq_1 1
+  nand    sg13g2_nand2_1   2
+  nor     sg13g2_nor2_1    2
+  inv     sg13g2_inv_1     2
+  mux     sg13g2_mux2_1    1
+  aoi     sg13g2_a21oi_1   1
+  oai     sg13g2_o21ai_1   1
+  xnor    sg13g2_xnor2_1   1
+  buffer  sg13g2_buf_8     1
+  tielo   sg13g2_tielo     2
+  tiehi   sg13g2_tiehi     2
+}
+set spare_rows 2                        ;# rows of an island
+set spare_pitch 250.0                   ;# island lattice, both ways
+set spare_reach 180.0                   ;# from any point outside the SRAM keep-outs to an island centre
+set spare_clearance 10.0                ;# from SRAMs and keep-outs
+set spare_strip_depth 40.0              ;# port-buffer strip along the core edge in front of each pin
+set spare_strip_reach 40.0              ;# its extent on either side of the pin
+set spare_tie_loads 7                   ;# one load below the Liberty fanout limit of 8
 
 # PLACEMENT
 set density_margin 0.05                 ;# target density over the cells' share of the free area
