@@ -15,7 +15,8 @@ OPENROAD := openroad -no_init -no_splash -exit
 SDC := $(sort $(wildcard constraints/*.sdc))
 MODES := func shift capture mbist jtag
 
-.PHONY: synth floorplan global place flow-ci flow-checks flow-checks-fault check-floorplan check-floorplan-fault layout-image clean-flow
+.PHONY: synth floorplan global place flow-ci flow-checks flow-checks-fault check-floorplan check-floorplan-fault layout-image spares-image \
+  clean-flow
 
 # STAGES
 # A stage reruns only when the content of its inputs has changed.
@@ -72,6 +73,11 @@ flow-ci: flow-checks check-floorplan
 
 layout-image: place
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+
+# The committed picture of the spare islands over the placed block.
+spares-image: place
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/spares_image.tcl
+	python3 flow/shrink_png.py $(BUILD)/reports/3_place_spares.png runs/spares.png
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -143,10 +149,10 @@ ci: model-check signoff-rtl flow-ci signoff-early
 OWN_DB ?= $(BUILD)/3_place.odb
 OWN_SPEF ?=
 OWN_CHECKS := check-chains check-scan-shift check-four-state check-clock check-hold-buffers check-ir check-outline \
-  check-bist check-seam
+  check-bist check-seam check-spares
 OWN_FAULTS := check_chains:open check_chains:lockup sim_scan_shift:open sim_four_state:noreset \
   check_clock:skew check_hold_buffers:many check_ir:one_tap check_ir:cut_deck check_outline:outline \
-  sim_bist:stuck sim_bist:stuck_b check_seam:abut
+  sim_bist:stuck sim_bist:stuck_b check_seam:abut check_spares:island check_spares:floating
 
 .PHONY: own-checks own-checks-fault $(OWN_CHECKS)
 
@@ -176,6 +182,10 @@ check-bist:
 
 check-seam:
 	scripts/check_seam $(OWN_DB)
+
+# The spares are held to the floorplan's record of them.
+check-spares:
+	scripts/check_spares $(OWN_DB) $(BUILD)/2_floorplan.spares
 
 # The own checks run beside the sign-off command, which reads none of their files, and print once it has
 # ended; check_ir reads sign-off's power report, so it runs last. The target fails if any of them failed.
