@@ -11,27 +11,32 @@ proc island_of {name} {
 }
 
 proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return NULL
+  $net getFirstOutput
 }
 
-# The port behind a clock pin, through the tree's buffers and inverters, delay cells and clock gates.
+# The port behind a clock pin, through the tree's buffers and inverters, delay cells and clock gates. Each
+# net's port is kept, since the nets before the tree carry thousands of pins.
+set clock_ports {}
 proc clock_port {iterm} {
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
+  global clock_ports
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  set name [$net getName]
+  if {[dict exists $clock_ports $name]} { return [dict get $clock_ports $name] }
+  set port ""
+  foreach bterm [$net getBTerms] { set port [$bterm getName] }
+  if {$port eq ""} {
     set driver [driver_of $net]
-    if {$driver eq "NULL"} { return "" }
-    set inst [$driver getInst]
-    switch -glob [[$inst getMaster] getName] {
-      sg13g2_slgcp_* - sg13g2_lgcp_* { set iterm [$inst findITerm CLK] }
-      sg13g2_buf_* - sg13g2_dlygate* - sg13g2_inv_* { set iterm [$inst findITerm A] }
-      default { return "" }
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      switch -glob [[$inst getMaster] getName] {
+        sg13g2_slgcp_* - sg13g2_lgcp_* { set port [clock_port [$inst findITerm CLK]] }
+        sg13g2_buf_* - sg13g2_dlygate* - sg13g2_inv_* { set port [clock_port [$inst findITerm A]] }
+      }
     }
   }
+  dict set clock_ports $name $port
+  return $port
 }
 
 # REGISTERS
@@ -116,11 +121,16 @@ foreach {kind text} {
 
 # NAMES
 # A cell whose inputs are all tied and whose outputs drive nothing is a spare, and must be named as one.
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set tie_nets [[$iterm getNet] getName] 1 }
+  }
+}
 proc tie_driven {iterm} {
   set net [$iterm getNet]
-  if {$net eq "NULL"} { return 0 }
-  set driver [driver_of $net]
-  expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
+  expr {$net ne "NULL" && [dict exists $::tie_nets [$net getName]]}
 }
 set unnamed {}
 set unrecorded {}
@@ -137,15 +147,17 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
       incr signals
-      if {![tie_driven $iterm]} { set idle 0 }
-    } elseif {[$iterm isOutputSignal]} {
-      incr signals
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} { set idle 0 }
+      if {![tie_driven $iterm]} { set idle 0; break }
     }
   }
-  if {!$signals} continue
-  if {$idle} { lappend unnamed $name }
+  if {!$idle} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    incr signals
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} { set idle 0 }
+  }
+  if {$signals && $idle} { lappend unnamed $name }
 }
 verdict [expr {![llength $unnamed]}] "every cell with tied inputs and no load named spare_*[expr {[llength $unnamed] ? " ([llength $unnamed] not, e.g. [lindex $unnamed 0])" : ""}]"
 verdict [expr {![llength $unrecorded]}] "every spare_* cell recorded at the floorplan[expr {[llength $unrecorded] ? " ([llength $unrecorded] not, e.g. [lindex $unrecorded 0])" : ""}]"
@@ -185,12 +197,12 @@ foreach inst [$block getInsts] {
     if {[[$iterm getMTerm] getName] in {CLK RESET_B} && [[$tie getMaster] getName] ne "sg13g2_tielo"} { lappend live $pin }
   }
 }
-foreach {list text} {
-  floating "no spare input floating"
-  foreign "every spare input tied by a tie cell of its own island"
-  live "every spare flop's clock and reset tied low"
-  crowded "no spare tie over $max_tie_loads loads"
-} {
+foreach {list text} [list \
+  floating "no spare input floating" \
+  foreign "every spare input tied by a tie cell of its own island" \
+  live "every spare flop's clock and reset tied low" \
+  crowded "no spare tie over $max_tie_loads loads" \
+] {
   set found [set $list]
   verdict [expr {![llength $found]}] "$text[expr {[llength $found] ? " ([llength $found] not, e.g. [lindex $found 0])" : ""}]"
 }
