@@ -11,7 +11,7 @@ level, ``gander_t1d``, in IHP SG13G2 at 115 MHz with ten SRAM macros.
 
 What is seen at the ports and registers is specified in
 :doc:`interface`. This document covers the decoding method, the units, the
-memories, clocking and reset, test, floorplan and budgets. The review table is
+memories, clocking and reset, test, floorplan, spare cells and budgets. The review table is
 in :doc:`design_review`.
 
 Decoding method
@@ -483,7 +483,8 @@ Test
 ----
 
 Every clk and hclk flip-flop is on a scan chain. The TAP's own registers are
-not, and are tested in jtag mode. There are 16 chains, stitched by placement,
+not, and are tested in jtag mode. Nor are the spare flip-flops, whose clock is
+tied off (see Spare cells). There are 16 chains, stitched by placement,
 equal in length within 1%, with no hop over 250 um between consecutive
 elements, scan ports included. A lockup latch (sg13g2_dllrq_1) sits at each
 change of clock domain in a chain. Clock gates are sg13g2_slgcp_1 behind a
@@ -525,6 +526,15 @@ the 0.993 mm2 of macros. At 53% that asks for a core of 5.836 mm2. With 1.5 to
 1 and whole rows (3.78 um) and sites (0.48 um), the core is 2958.72 x 1969.38
 um (521 rows, aspect 1.502), and the 60 um ring margin gives a die of
 3078.72 x 2090.34 um (6.436 mm2, aspect 1.473).
+
+The spare cells (see Spare cells) take 0.019 mm2 more. Run 17 ended
+with 2.108 mm2 of cells, so with the spares and the macros the block holds
+3.120 mm2, which at 53% asks for a core of 5.888 mm2. One row and 46
+sites more give a core of 2980.80 x 1973.16 um (522 rows, 5.882 mm2, aspect
+1.511) at 53.05%, and a die of 3100.80 x 2094.12 um (6.493 mm2, aspect
+1.481), inside the locked 6.38 to 6.51 mm2 and 1.47 to 1.53. Widening more
+than heightening moves the die aspect away from its lower limit, and the core
+aspect stays within 1% of 1.5.
 
 Lane 0 takes the north half and lane 1 the south half:
 
@@ -603,12 +613,148 @@ five TopMetal1 pins, three on the north edge and two on the south edge, whose
 positions are fixed at RTL freeze and are the supply sources of the drop
 analysis. The outline grew by 42.7 um to the east and 25.4 um to the north
 after the freeze, while the ring margin and the strap pitch stayed, so every
-tap still lies on its strap at the same x position. The static drop must stay within 2% per rail at 1.25 times peak
+tap still lies on its strap at the same x position. The spare cells grew it by
+another 22.08 um to the east and 3.78 um to the north on the same terms. The
+taps keep their x positions and their edges, so the two south taps of each
+rail stay where they were and the three north taps move up with the north
+edge by 3.78 um. The static drop must stay within 2% per rail at 1.25 times peak
 power, where peak is the heavier of full-rate decoding and BIST on every macro
 at once. Sign-off holds the decode workload to 1.6% (2% / 1.25). A second
 analysis with the per-instance power of the all-macro BIST run is held to the
 same limit, because BIST draws its current at the macros, in the center rows
 far from the taps.
+
+Spare cells
+-----------
+
+A later fix is expected to be made in Metal1 to TopMetal1 only, with the base
+layers unchanged: a small one in the AHB-Lite slave on hclk and one in a lane
+on clk, each of a few flip-flops and a few dozen gates. The block therefore
+carries islands of spare cells, placed and fixed at the floorplan, with every
+input tied.
+
+Each island holds the same mix, in two rows of 27.84 um (206.8 um2). The kinds
+are those that the netlist uses most, counted in the synthesized netlist, and
+the flip-flop is the scan twin that the registers become at scan insertion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - master
+     - per island
+     - reason
+   * - flip-flop
+     - sg13g2_sdfrbpq_1
+     - 1
+     - every register is an sg13g2_dfrbpq_1 (15,972) with an asynchronous
+       low reset, scanned to sg13g2_sdfrbpq_1 or _2; with SCE low it serves
+       as a plain register of any domain, the TAP's included
+   * - NAND2
+     - sg13g2_nand2_1
+     - 2
+     - 11,441 in the netlist
+   * - NOR2
+     - sg13g2_nor2_1
+     - 2
+     - 8,307
+   * - inverter
+     - sg13g2_inv_1
+     - 2
+     - 3,685, and it turns a spare NAND or NOR into AND or OR
+   * - MUX2
+     - sg13g2_mux2_1
+     - 1
+     - 6,568, a hold or load enable in front of a new register
+   * - AOI21
+     - sg13g2_a21oi_1
+     - 1
+     - 9,298
+   * - OAI21
+     - sg13g2_o21ai_1
+     - 1
+     - 12,773, the most used gate
+   * - XNOR2
+     - sg13g2_xnor2_1
+     - 1
+     - 2,091 against 996 XOR2; with a spare inverter it gives XOR2
+   * - strong buffer
+     - sg13g2_buf_8
+     - 1
+     - the buffer of the clock tree and of the ECO stage, for a long new net
+   * - tie low
+     - sg13g2_tielo
+     - 2
+     - the flip-flop's pins and half of the gate inputs
+   * - tie high
+     - sg13g2_tiehi
+     - 2
+     - the other gate inputs
+
+Every spare input is tied through a tie cell of its own island, each tie
+driving at most 7 inputs. Liberty's default fanout limit is 8, so neither
+repair nor sign-off sees a fanout violation, and each tie keeps one load free
+for a constant that the fix may need. The flip-flop's D, SCD, SCE, CLK and
+RESET_B are all tied low: its clock is stopped and its reset held, so its
+output is a known 0 and nothing in an island switches.
+
+Islands are spread on a 250 um lattice. Each lattice point is moved to the
+nearest place where the island lies on whole rows, 10 um clear of the SRAMs
+and their keep-outs, and outside the port-buffer strips, which reach 40 um
+into the core and 40 um either side of every pin. A lattice point with no such
+place within half a pitch is dropped. Islands are then added, each where it
+reaches most of the points left over, until every point of the core outside
+the SRAMs and their keep-outs lies within 180 um of an island centre. That
+leaves every register within 200 um of each kind, measured centre to centre
+in a straight line, which scripts/check_spares holds for the clk, hclk and
+tck registers of a database. The islands are found by flow/spare_sites.py from
+the floorplan's rows, keep-outs, macros and pins, so they follow any change of
+the outline.
+
+The floorplan places 94 islands, 92 from the lattice and 2 added, with 1,504
+cells and 19,443 um2 of cell area. That is 0.92% of the 2.108 mm2 of cells
+that run 17 ended with, and 0.99% of the cells at global placement. A clk
+register has two islands within 200 um on average and at least one. The 92
+hclk registers of the AHB-Lite slave lie in a strip of about 420 x 80 um
+along the north edge, and four islands, with four flip-flops and 44 gates,
+lie within 200 um of it.
+
+The spare flip-flops keep their clock tied off until a fix connects it, and
+they are not on the scan chains, for these reasons:
+
+- A flip-flop that hangs on a clock tree belongs to one domain. With the clock
+  tied off, each island's flip-flop can join clk, hclk or tck, whichever the
+  fix needs, and the reach above holds for every domain with one flip-flop an
+  island.
+- A clocked spare adds load and a skew target to a leaf for every island and
+  a sink that the tree builder must reach, and a dont_touch flip-flop on the
+  tree stops the tree builder (ODB-0370). Tied off, the spares are no sinks,
+  the tree and its skew are those of the design, and every spare can be
+  dont_touch.
+- A fix made in metal can reach everything the flip-flop needs: CLK joins the
+  nearest leaf net of its domain that drives fewer than 8 sinks, RESET_B the
+  domain's reset net, and SCD and the next element's scan input are rewired
+  to thread the flip-flop into the nearest chain at one hop. One flip-flop more
+  in a chain of 991 or 992 keeps the lengths within 1%. The added load moves
+  that leaf's arrival by a few picoseconds, which the fix's timing run must
+  show within the 0.6 ns skew limit.
+- Until then the spares carry no testable fault, since every input is
+  constant, and the chains, their 1% length spread and their 250 um hops stay
+  as the design's registers make them.
+
+The spares are created after the power grid, joined to the supplies, then set
+LOCKED and dont_touch, so that global and detailed placement, repair_design,
+repair_timing, the tree, hold repair, antenna repair and fill place around
+them and never size, rewire or remove them. read_stage sets dont_touch again
+at every stage. The floorplan stage writes each spare's master, place and
+orientation to build/flow/2_floorplan.spares, and scripts/check_spares fails
+a later database on any spare that is missing, resized, moved, not fixed or
+not dont_touch, on a floating input or one tied from another island, on a
+cell with tied inputs and no load that is not named spare_*, and on a register
+over 200 um from a spare of any kind.
+
+A fix first takes dont_touch off the spares it uses. Their places stay, so
+only wires change.
 
 Budgets
 -------
