@@ -199,6 +199,15 @@ cells and SRAMs, with the utilization of the core.
      - 0
      - 0 router violations; DRC and LVS pass
      - 3.10 mm2, 53.22% (scripts/check_outline)
+   * - spares, 94 islands of spare cells (:doc:`spare_cells`)
+     - branch spares; core 2980.80 x 1973.16 um, 1,504 spares LOCKED and dont_touch from the floorplan
+     - place
+     - -0.545
+     - -188.8
+     - --
+     - --
+     - --
+     - 2.96 mm2, 50.3%
 
 .. image:: layout.png
    :alt: routed gander_t1d, SRAMs labelled, signal wiring over the cells

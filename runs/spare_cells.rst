@@ -1,0 +1,155 @@
+Spare cells at placement
+========================
+
+The branch spares adds islands of tied spare cells at the floorplan (doc/plan.rst, Spare cells) and grows
+the core to 2980.80 x 1973.16 um for their area. Its flow was run in an empty build folder up to
+placement with `make place FLOW_THREADS=4`, then `make flow-ci`, scripts/check_spares, scripts/check_chains
+and scripts/check_outline on build/flow/3_place.odb, and `make spares-image`. Synthesis ran through the
+stage script alone on one processor, with the inputs that make gives it, so make kept its netlist. The
+stages took 130 s (synthesis), 17 s (floorplan), 504 s (global placement) and 1,234 s (placement) on four
+threads, on a machine shared with two other flow runs, so the times do not compare with run 17's.
+
+::
+
+  spare islands: 92 on the lattice, 2 added, 94 in all, farthest point 179.8 um from an island centre
+  FLOW spare_islands 94 spare_cells 1504 spare_area_um2 19443 island_um 27.84 x 7.56
+  FLOW scan_chains 16 scan_longest_hop_um 247.0 scan_length_spread_pct 0.10
+  FLOW core_um 2980.80 x 1973.16 cells 107918 cell_area_um2 1964574 macro_area_um2 992846 utilization_pct 50.3
+  FLOW setup_wns_ns -0.545 setup_tns_ns -188.8
+
+.. image:: spares.png
+   :alt: SRAMs, their keep-outs and the 94 spare islands of the placed block
+
+Placement
+---------
+
+No later run records its placed figures, so the table holds the branch against run 10, the last one that
+does, on the same RTL and the outline before the spares. Slow corner, func mode, ideal clocks, placement
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 10, placed
+     - spares, placed
+   * - core
+     - 2958.72 x 1969.38 um
+     - 2980.80 x 1973.16 um
+   * - cells
+     - 106,482
+     - 107,918, of them 1,504 spares
+   * - utilization
+     - 50.4%
+     - 50.3% (scripts/check_outline: 50.28%)
+   * - setup WNS / TNS
+     - -0.443 / -173 ns
+     - -0.545 / -188.8 ns
+   * - scan chains
+     - 991 and 992 flops, 232.5 um longest hop (run 17)
+     - 991 and 992 flops, 0.10%, 247.0 um longest hop
+
+Global placement ended at an overflow of 0.0995 with 1,926,644 um2 of movable cells at a target density
+of 0.447. The report lists the failing endpoints in the SP and CU engines of both lanes (most in lane 0's
+SP0 and CU1) and four in the loader, the state link and MQ loop paths of the earlier placements. The worst
+one runs 2,162 um from lane 0's state SRAM write address register across band 0 to
+CU1's window (g_lane[0].u_lane.u_cu1.u_window.line[15]), mostly in wire and fanout buffers. Its cells lie
+5 to 150 um from the nearest island, so it skirts islands but is not bent round them. Whether the
+0.10 ns against run 10 comes from the islands or from placement alone cannot be told without placing the
+same outline without spares, which was not run. The tree stage's repair is where run 10 and later runs
+recovered such misses.
+
+The longest chain hop, 246.9 um on chain 0 at the southwest corner (lane 1's SP1 MQ decoder, near the test
+pins), is 14.4 um longer than run 17's and stays under the 250 um limit.
+
+Checks
+------
+
+`make flow-ci` passed: every mode's checks, every endpoint and register timed in some mode (the spare
+flops' tied clocks and inputs are constant, so they count as idle), and scripts/check_floorplan with the
+placed utilization at 50.1% of the globally placed database, the macros on their rows and edges, and
+the ten supply taps at their written x positions.
+
+scripts/check_spares passed on 3_1_global.odb and 3_place.odb: all 1,504 spares at their recorded master,
+place and orientation, LOCKED and dont_touch after global placement, repair, chain stitching, the
+sizing round and mirroring; every input tied by a tie of its own island with at most 7 loads; the mix in
+each of the 94 islands; and no other cell with tied inputs and no load. Spare cells are 19,443 um2, 0.99%
+of the placed cell area. The largest distance from a register to the nearest spare of each kind, in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - clk
+     - hclk
+     - tck
+   * - sg13g2_sdfrbpq_1
+     - 181.5
+     - 170.0
+     - 162.2
+   * - sg13g2_nand2_1
+     - 178.0
+     - 168.6
+     - 163.2
+   * - sg13g2_nor2_1
+     - 176.7
+     - 167.2
+     - 162.0
+   * - sg13g2_inv_1
+     - 179.3
+     - 167.7
+     - 157.9
+   * - sg13g2_mux2_1
+     - 178.6
+     - 167.6
+     - 161.5
+   * - sg13g2_a21oi_1
+     - 179.9
+     - 170.1
+     - 164.5
+   * - sg13g2_o21ai_1
+     - 177.8
+     - 171.4
+     - 165.5
+   * - sg13g2_xnor2_1
+     - 181.1
+     - 170.7
+     - 164.5
+   * - sg13g2_buf_8
+     - 179.9
+     - 165.3
+     - 162.5
+   * - sg13g2_tielo
+     - 177.6
+     - 167.4
+     - 160.8
+   * - sg13g2_tiehi
+     - 178.6
+     - 167.7
+     - 159.7
+
+On average a clk register has 2.16 islands within 200 um, an hclk register 1.52 and a tck register 2.30,
+and every register at least one. The 92 hclk registers lie within 2391 to 2808 um in x and 1952 to
+2028 um in y, and islands 090 to 093 lie within 200 um of them.
+
+Both faults fail the check on 3_place.odb::
+
+  check_spares island: CHECK FAIL check_spares every recorded spare present (16 not, e.g. spare_028_flop) (and 11 more)
+  check_spares floating: CHECK FAIL check_spares no spare input floating (1 not, e.g. spare_093_flop/CLK)
+
+With island 028 removed (106 registers within 100 um of it), clk registers lie up to 243 um from the
+nearest spare of a kind. scripts/check_chains passed (16 chains, 991 and 992 flops, 2 lockup latches,
+every clk and hclk flop on a chain, no spare). scripts/check_outline failed only on utilization, 50.28% of
+the placed database against 53% within 1%, which holds the final database, where 53.05% is expected from
+run 17's 2.108 mm2 of cells. The outline figures pass: die 3100.80 x 2094.12 um (6.493 mm2, aspect 1.481),
+core aspect 1.511, margins 60.00 and 60.48 um.
+
+A first run of scripts/check_spares on the floorplan database reached its 900 s time-out walking the
+unbuffered clock nets for every register. The check now keeps each net's clock port and takes drivers from
+the database, and runs in about 10 s.
+
+Not run
+-------
+
+Routing, the ECO stage and sign-off, so the final utilization, timing, antenna, DRC and LVS with the
+spares are not measured. A metal-only fix using the spares has not been tried.
