@@ -148,8 +148,55 @@ A first run of scripts/check_spares on the floorplan database reached its 900 s 
 unbuffered clock nets for every register. The check now keeps each net's clock port and takes drivers from
 the database, and runs in about 10 s.
 
+Tree
+----
+
+`make cts FLOW_THREADS=4` then built and repaired the tree on the placed database in 1,525 s. The tree
+builder did not stop on the dont_touch spare flops, since their clock pins sit on tie nets and are no
+sinks: clk has 15,774 sinks against 15,773 clk flip-flops besides the 94 spares. scripts/check_spares passed on 4_cts.odb with
+every figure unchanged from placement, so the tree, its setup repair, the chained-buffer removal, hold
+repair, the shift-mode hold repair and their legalization left every spare in place.
+
+::
+
+  FLOW 4_cts cells 112036 cell_area_um2 2071462 utilization_pct 52.1 hold_buffer_area_um2 12835 hold_buffer_pct 0.62
+  FLOW 4_cts slow setup_wns_ns -0.347 setup_tns_ns -16.3 hold_wns_ns 0.151
+  FLOW 4_cts fast setup_wns_ns 1.404 setup_tns_ns 0.0 hold_wns_ns 0.048
+  FLOW shift_hold after 0.050 setup 17.238
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage, repaired
+     - run 17
+     - spares
+   * - cells, cell area, utilization
+     - 110,644, 2,052,631 um2, 52.3%
+     - 112,036, 2,071,462 um2, 52.1%
+   * - slow setup WNS / TNS
+     - -0.053 / -0.6 ns
+     - -0.347 / -16.3 ns
+   * - slow / fast hold
+     - 0.121 / 0.042 ns
+     - 0.151 / 0.048 ns
+   * - clk insertion / skew
+     - 2.805 / 0.507 ns
+     - 2.796 / 0.451 ns
+   * - tck insertion / skew
+     - 2.920 / 0.357 ns
+     - 2.935 / 0.368 ns
+
+Setup after the tree is 0.29 ns worse than run 17's. The stage's repair removed 297 chained repair
+buffers before its sizing round. As at
+placement, the islands cannot be told apart from a different placement without a run of the grown outline
+without spares. scripts/check_chains passed on 4_cts.odb (longest hop 247.0 um). scripts/check_clock,
+run there on placement estimates, passed insertion and skew in all three domains (clk 1.961 / 0.389 ns)
+and failed the SRAM clock lead, reading the SRAM pins 0.045 to 0.050 ns behind the register mean; its
+figures differ from the flow's own (clk insertion 2.796 ns), and it has not been compared with run 17's
+tree database.
+
 Not run
 -------
 
-Routing, the ECO stage and sign-off, so the final utilization, timing, antenna, DRC and LVS with the
-spares are not measured. A metal-only fix using the spares has not been tried.
+Detailed routing, the ECO stage and sign-off, so the final utilization, timing, antenna, DRC and LVS with
+the spares are not measured. A metal-only fix using the spares has not been tried.
