@@ -195,8 +195,28 @@ and failed the SRAM clock lead, reading the SRAM pins 0.045 to 0.050 ns behind t
 figures differ from the flow's own (clk insertion 2.796 ns), and it has not been compared with run 17's
 tree database.
 
+Global route
+------------
+
+`make route FLOW_THREADS=4 ROUTE_THREADS=4` ran the route stage's repairs, its shift-mode hold repair and
+global routing with antenna repair and fill in 546 s. Global routing ended with no overflow on any layer
+(Metal2 53.0% and Metal3 51.2% used), and fill took 243,320 filler cells around the islands.
+scripts/check_spares passed on 5_1_grt.odb with every spare at its recorded place, master and status,
+so neither the SRAM output cell moves, the antenna diodes nor fill took a spare's site.
+scripts/check_outline passed there at 53.01%.
+
+::
+
+  FLOW 5_0_repair slow setup_wns_ns -0.342 setup_tns_ns -21.1 hold_wns_ns 0.200
+  FLOW 5_1_grt cells 115968 cell_area_um2 2113941 utilization_pct 52.8 hold_buffer_area_um2 27385 hold_buffer_pct 1.30
+  FLOW 5_1_grt slow setup_wns_ns -1.136 setup_tns_ns -500.8 hold_wns_ns 0.090
+  FLOW 5_1_grt fast setup_wns_ns 1.840 setup_tns_ns 0.0 hold_wns_ns -0.009
+
+Run 17 read -0.952 / -318 ns slow and -0.004 ns fast hold at global route, so the branch stays about
+0.2 to 0.3 ns behind it in setup from the tree on.
+
 Not run
 -------
 
-Detailed routing, the ECO stage and sign-off, so the final utilization, timing, antenna, DRC and LVS with
-the spares are not measured. A metal-only fix using the spares has not been tried.
+The ECO stage and sign-off, so the final utilization, timing, antenna, DRC and LVS with the spares are
+not measured. A metal-only fix using the spares has not been tried.
