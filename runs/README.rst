@@ -201,12 +201,13 @@ cells and SRAMs, with the utilization of the core.
      - 3.10 mm2, 53.22% (scripts/check_outline)
    * - spares, 94 islands of spare cells (:doc:`spare_cells`)
      - branch spares; core 2980.80 x 1973.16 um, 1,504 spares LOCKED and dont_touch from the floorplan
-     - global route (placed: -0.545 / -188.8 ns, 50.3%)
+     - global route; detailed route reached 0 violations and was stopped in its third antenna round
+       (placed: -0.545 / -188.8 ns, 50.3%)
      - -1.136 at global route
      - -500.8
      - 0.090 slow, -0.009 fast in func
      - 0
-     - --
+     - 0 router violations before the antenna rounds
      - 3.12 mm2, 53.01% (scripts/check_outline)
 
 .. image:: layout.png

@@ -215,8 +215,23 @@ scripts/check_outline passed there at 53.01%.
 Run 17 read -0.952 / -318 ns slow and -0.004 ns fast hold at global route, so the branch stays about
 0.2 to 0.3 ns behind it in setup from the tree on.
 
+Detailed route, stopped
+-----------------------
+
+`make detail-route FLOW_THREADS=4 ROUTE_THREADS=4` routed the block to zero violations in 2,052 s on four
+threads (run 17: 1,491 s on twelve), with the spares' tie nets routed among the rest. Its antenna rounds
+found 25 and then 4 nets, and the stage was stopped after 3,884 s in the reroute of the third round, for
+lack of time, so it wrote no 5_route.odb and no extraction.
+
+::
+
+  FLOW detailed_route_s 2052
+  FLOW antenna_round 1 violations 25
+  FLOW antenna_round 2 violations 4
+
 Not run
 -------
 
-The ECO stage and sign-off, so the final utilization, timing, antenna, DRC and LVS with the spares are
-not measured. A metal-only fix using the spares has not been tried.
+The end of the detailed route stage, the ECO stage and sign-off, so routed timing, the final utilization,
+antenna, DRC and LVS with the spares are not measured. A metal-only fix using the spares has not been
+tried.
