@@ -169,6 +169,46 @@ if {$corner ne ""} {
   write_verilog -include_pwr_gnd $views/${design}_pg.v
   check_view $views/${design}_pg.v
 
+  # SPARE CELLS
+  # One line a spare: instance, master, lower-left corner and orientation, then each signal pin with its net
+  # and the cell that drives it (a tie of the island; CLK is tied low until a fix connects it). Outputs are
+  # open. A later metal-only fix reads its candidates here.
+  set spares [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { set inst } else continue
+  }]]
+  if {![llength $spares]} { error "views: no spare_* instance in $database" }
+  set handle [open $views/${design}_spares.txt w]
+  puts $handle "# spare cells of $design in [file tail $database], written by flow/views.tcl (make views)"
+  puts $handle "# instance master x_um y_um orientation pin=net(driver) ... ; an open output reads pin=open"
+  set kinds {}
+  foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $spares] {
+    set master [[$inst getMaster] getName]
+    dict incr kinds $master
+    lassign [$inst getLocation] x y
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { lappend pins $pin=open; continue }
+      set driver -
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && $other ne $iterm} { set driver [[$other getInst] getName] }
+      }
+      if {[$iterm isOutputSignal]} {
+        set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        lappend pins "$pin=[$net getName]([expr {$loads ? "$loads loads" : "open"}])"
+      } else {
+        lappend pins "$pin=[$net getName]($driver)"
+      }
+    }
+    puts $handle "[$inst getName] $master [format %.3f [ord::dbu_to_microns $x]] [format %.3f [ord::dbu_to_microns $y]] [$inst getOrient] [join $pins { }]"
+  }
+  dict for {master count} $kinds { puts $handle "# $master $count" }
+  puts $handle "# [llength $spares] spares"
+  close $handle
+  check_view $views/${design}_spares.txt
+
 } elseif {$step eq "abstract_check"} {
   check_abstract $::env(VIEWS_LEF)
 
