@@ -45,6 +45,9 @@ OpenROAD session per corner, mode or view.
      - scan chains, element by element (see :doc:`test`)
    * - gander_t1d_bist.txt
      - memory BIST per macro, generated from the RTL (see :doc:`test`)
+   * - gander_t1d_spares.txt
+     - spare cells, one line each: instance, master, lower-left corner, orientation, and the net and
+       driving cell of every pin (see Spare cells below)
 
 The timing models carry the clocks, case analysis and crossing exceptions of
 func mode. They leave out the port budgets and the driving cells and loads of
@@ -495,6 +498,27 @@ Keep-outs and layers
   block and not a chip routing channel.
 - Signals of the block route on Metal2 to TopMetal1 and clocks on Metal3 to
   TopMetal1. Nothing of the block lies on TopMetal2.
+
+Spare cells
+-----------
+
+The block carries 1,504 spare cells in 94 islands of 16 (:doc:`plan`, Spare cells), 19,443 um2 of cell
+area, so that a late fix can be made in Metal1 to TopMetal1 and their vias with every base layer of the
+released database unchanged. Each island holds one sg13g2_sdfrbpq_1 flip-flop, two each of sg13g2_nand2_1,
+sg13g2_nor2_1 and sg13g2_inv_1, one each of sg13g2_mux2_1, sg13g2_a21oi_1, sg13g2_o21ai_1,
+sg13g2_xnor2_1 and sg13g2_buf_8, and two each of sg13g2_tielo and sg13g2_tiehi. For chip integration:
+
+- The spares are inside the outline and under the abstract's obstructions, so the LEF, the pins and the
+  supply taps do not change when a fix uses them, and the chip's TopMetal2 is not touched.
+- Every spare input is tied by a tie cell of its island and every spare output is open, and the spare
+  flip-flops' clocks and resets are tied low. Nothing in a spare switches, so the spares add only leakage,
+  which the power figures include, and no clock sink: the clock insertion and skew are those of the
+  design's registers.
+- A fix that uses a spare changes the netlist, the parasitics and the timing models. It comes as a new
+  release of the block with new views, and the chip's timing must be run again with them; the LEF stays.
+- The instances are named spare_NNN_KIND (NNN the island, KIND flop, nand_0, nor_1, tielo_0, ...), and
+  gander_t1d_spares.txt lists each with its place and its tie connections. Equivalence of the netlist
+  with the RTL holds with the spares in, since they drive nothing.
 
 What the neighbours must balance
 --------------------------------

@@ -186,6 +186,18 @@ Flops off the chains
   mode (IDCODE, BYPASS, BIST_START and BIST_STATUS).
 - The SRAM macros. Their outputs are registered in their wrappers, and those
   registers are on the chains. The macros are tested by BIST.
+- The 94 spare flip-flops (spare_NNN_flop, sg13g2_sdfrbpq_1), one in each
+  island of spare cells (:doc:`plan`, Spare cells). Their D, SCD, SCE, CLK and
+  RESET_B are tied low, so they hold 0 and never shift. Like the other 1,410
+  spare gates and ties, they have constant inputs and open outputs, and carry
+  no fault that a pattern can detect: a fault list should leave out every
+  spare_* instance. The views list them in gander_t1d_spares.txt.
+
+A later metal-only fix that uses a spare flip-flop threads it into the
+nearest chain at one hop, by rewiring SCD and the next element's scan input,
+and ties its SCE to scan_en. That chain is then one flop longer (992 or 993,
+still within 1%), and the fix's release comes with a new
+gander_t1d_chains.txt, from which the patterns must be generated again.
 
 Shift
 ~~~~~

@@ -229,6 +229,34 @@ lack of time, so it wrote no 5_route.odb and no extraction.
   FLOW antenna_round 1 violations 25
   FLOW antenna_round 2 violations 4
 
+Tree-stage paths against the islands
+-------------------------------------
+
+The failing paths after the tree were compared with the islands by a scratch OpenROAD script (not
+committed): on 4_cts.odb of this branch and of run 17 (release 1.1's build), func mode, slow corner,
+propagated clocks and placement estimates, the worst path to each endpoint within 0.15 ns of failing, with
+the place of every cell on it.
+
+- This branch has 315 such endpoints (121 failing, JTAG's tdo and tdo_en aside) against run 17's 84. They
+  are spread over both lanes' SP, CU and MR engines and the loader (worst per unit, in ns: lane 0 MR0
+  -0.320, lane 1 MR1 -0.315, loader -0.294, lane 1 CU0 -0.281, lane 0 CU1 -0.266, lane 0 MR1 -0.242,
+  lane 1 SP0 -0.230, lane 1 CU1 -0.136), where run 17's were in three units (lane 1 SP0 -0.052, lane 0 SP0
+  -0.018, lane 0 CU1 -0.014).
+- Of the 121 failing paths, 1 has a cell within 5 um of an island, 15 within 15 um and 77 none within
+  30 um; 0.47% of the cells on these paths lie within 5 um of an island. The paths span a median of
+  647 um from cell to cell (run 17: 676 um).
+
+So the islands are not in these paths' way: the loss is spread over the block, as a different placement
+gives, and the placement here ran on four threads where the release flow runs on eight, which alone gives
+a different placement. The flow's own figure at eight threads is that of the release run
+(runs/release.rst, Release 1.2).
+
+scripts/check_clock, run on run 17's 4_cts.odb with the same placement estimates, failed the SRAM clock
+lead in the same way (-0.242 to +0.055 ns from the register mean, against -0.048 to +0.057 here), while
+both flows' tree stages logged their SRAM branches at their targets (run 17: 2.318 ns, spares: 2.314 ns,
+after the split). The check's estimate on an unrouted tree is not the flow's, so its SRAM figure is read on
+the routed database with sign-off's extraction only, as in make signoff.
+
 Not run
 -------
 
