@@ -70,11 +70,18 @@ if {$setup >= 0.0 && $hold >= 0.0 && ![llength $feed_moves] && ![llength $clock_
 # (runs 13 and 14, and run 16's detailed route stage: +0.055 ns predicted, -0.092 ns routed), so the stage no
 # longer runs repair_timing for setup; the edits are few, chosen before any edit on the timing of the
 # database as read, and judged on the new wires below.
+# A cell other than a buffer with several loads, the farthest over $wire_reach um away, gets an sg13g2_buf_8 next to
+# it, which takes the loads beyond $buffer_reach um while the cell keeps the near ones. The spare cells'
+# placement left such nets on the worst path after the tree: lane 1's g_handoff[2].u_fifo.in_valid to
+# u_cu0.u_feed.read_pointer[2] runs through an sg13g2_nand3_1, an sg13g2_o21ai_1 and an sg13g2_a21oi_2, none
+# with a larger size, each driving two or three loads 190 to 400 um away (0.74 to 1.27 ns each), which the
+# tree stage's repair leaves once it takes out chains of its own buffers.
 set buffer_reach 40.0
 set wire_reach 150.0
 set setup_window 0.02                   ;# paths within this of failing are looked at too, for the reroute's spread
 set buffer_moves {}
 set buffer_inserts {}
+set buffer_splits {}
 set moved {}
 foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 10 -slack_max $setup_window] {
   # The path's pins run from its endpoint back to its clock's source (propagated clocks): the data pins end
@@ -85,9 +92,29 @@ foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_c
     if {$iterm eq "NULL"} continue
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} break
-    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} continue
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] < 2} continue
     if {[dict exists $moved [$net getName]]} continue
     set driver [$iterm getInst]
+    if {[llength [$net getITerms]] > 2} {
+      # A cell other than a buffer with several loads, the farthest over $wire_reach um away: an sg13g2_buf_8 next to the
+      # cell takes the loads beyond $buffer_reach um, and the cell keeps the near ones and a short wire.
+      if {[string match sg13g2_buf_* [[$driver getMaster] getName]] || [$driver isFixed]} continue
+      lassign [$driver getLocation] dx dy
+      set far {}
+      set farthest 0.0
+      foreach load [$net getITerms] {
+        if {$load eq $iterm} continue
+        lassign [[$load getInst] getLocation] lx ly
+        set distance [expr {(abs($lx - $dx) + abs($ly - $dy)) / double([$block getDefUnits])}]
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance > $buffer_reach} { lappend far [list [[$load getInst] getName] [[$load getMTerm] getName]] }
+      }
+      if {$farthest <= $wire_reach || ![llength $far]} continue
+      lappend buffer_splits [$net getName] [$driver getName] $far
+      puts "FLOW eco_buffer_split [$net getName] at [$driver getName] loads [llength $far] of [expr {[llength [$net getITerms]] - 1}] farthest_um [format %.1f $farthest] path_slack_ns [format %.3f [expr {[$path_end slack] * 1e9}]]"
+      dict set moved [$net getName] 1
+      continue
+    }
     foreach load [$net getITerms] { if {$load ne $iterm} { set load_iterm $load } }
     set load_inst [$load_iterm getInst]
     if {[$load_inst isFixed] || [$driver isFixed] || [[$load_inst getMaster] isBlock]} continue
@@ -112,7 +139,7 @@ foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_c
     dict set moved [$net getName] 1
   }
 }
-puts "FLOW eco_buffer_moves [expr {[llength $buffer_moves] / 2}] inserts [expr {[llength $buffer_inserts] / 2}]"
+puts "FLOW eco_buffer_moves [expr {[llength $buffer_moves] / 2}] inserts [expr {[llength $buffer_inserts] / 2}] splits [expr {[llength $buffer_splits] / 3}]"
 
 # SNAPSHOT
 # Every instance with its master, place, orientation and pin connections, so that the nets of new, resized,
@@ -156,6 +183,23 @@ foreach {net_name driver_name} $buffer_inserts {
   incr count
   $load disconnect
   $load connect $new_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $new_net
+  $buffer setOrient [$driver getOrient]
+  $buffer setLocation [expr {[lindex [$driver getLocation] 0] + [[$driver getMaster] getWidth]}] [lindex [$driver getLocation] 1]
+  $buffer setPlacementStatus PLACED
+}
+foreach {net_name driver_name loads} $buffer_splits {
+  set net [$block findNet $net_name]
+  set driver [$block findInst $driver_name]
+  set new_net [odb::dbNet_create $block eco_net_$count]
+  set buffer [odb::dbInst_create $block $eco_buffer eco_buffer_$count]
+  incr count
+  foreach load $loads {
+    set iterm [[$block findInst [lindex $load 0]] findITerm [lindex $load 1]]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $new_net
   $buffer setOrient [$driver getOrient]

@@ -247,9 +247,15 @@ the place of every cell on it.
   647 um from cell to cell (run 17: 676 um).
 
 So the islands are not in these paths' way: the loss is spread over the block, as a different placement
-gives, and the placement here ran on four threads where the release flow runs on eight, which alone gives
-a different placement. The flow's own figure at eight threads is that of the release run
-(runs/release.rst, Release 1.2).
+gives. Thread count is not the cause: the release run's global placement on eight threads wrote a
+3_1_global.odb equal by md5 to this branch's on four (47d73ca5d44c9ecdabb550a02a38f9ac).
+
+The worst path after the tree (lane 1, g_handoff[2].u_fifo.in_valid to u_cu0.u_feed.read_pointer[2],
+-0.35 ns) shows the kind of loss: three logic cells without a larger size in the library, an
+sg13g2_nand3_1, an sg13g2_o21ai_1 and an sg13g2_a21oi_2, each drive two or three loads 190 to 400 um away
+(0.07 to 0.10 pF, 0.74 to 1.27 ns each), along a line from x = 1432 to 2441 um. The tree stage's setup
+repair buffers such nets, but takes out chains of its own buffers afterwards and repairs again without
+buffering, which leaves them.
 
 scripts/check_clock, run on run 17's 4_cts.odb with the same placement estimates, failed the SRAM clock
 lead in the same way (-0.242 to +0.055 ns from the register mean, against -0.048 to +0.057 here), while
