@@ -104,10 +104,12 @@ detail-route: route
 	  flow/extract.tcl flow/extract_spef.tcl flow/detail_route.tcl $(SDC) \
 	  --outputs $(ROUTE)/5_route.odb -- $(OPENROAD) flow/detail_route.tcl
 
-# The last timing misses are repaired on the routed database, with only the touched nets routed again.
+# The last timing misses are repaired on the routed database, with only the touched nets routed again, in two
+# rounds (5_route to 5_2_eco_1 to 5_2_eco), so that the second reads the first one's wires.
 eco: detail-route
 	@BUILD_DIR=$(ROUTE) $(STAGE) eco $(ROUTE) --inputs $(ROUTE)/5_route.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/antennas.tcl flow/extract.tcl flow/extract_spef.tcl flow/clock_branch.tcl flow/tap_feed.tcl flow/eco.tcl $(SDC) \
-	  --outputs $(ROUTE)/5_2_eco.odb -- $(OPENROAD) flow/eco.tcl
+	  --outputs $(ROUTE)/5_2_eco.odb -- sh -c "ECO_IN=5_route ECO_OUT=5_2_eco_1 ECO_PREFIX=eco $(OPENROAD) flow/eco.tcl && \
+	  ECO_IN=5_2_eco_1 ECO_OUT=5_2_eco ECO_PREFIX=eco2 $(OPENROAD) flow/eco.tcl"
 
 finish: eco
 	@BUILD_DIR=$(ROUTE) QT_QPA_PLATFORM=offscreen $(STAGE) finish $(ROUTE) --inputs $(ROUTE)/5_2_eco.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/extract.tcl flow/extract_spef.tcl flow/finish.tcl $(SDC) \

@@ -6,8 +6,16 @@ source $flow_dir/extract.tcl
 source $flow_dir/clock_branch.tcl
 source $flow_dir/tap_feed.tcl
 
+# ROUNDS
+# The stage runs this script twice: 5_route to 5_2_eco_1, then 5_2_eco_1 to 5_2_eco, so that paths that
+# the first round's edits leave failing once routed get a second round on their own wires.
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_2_eco"}]
+set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]   ;# names of new cells and nets
+puts "FLOW eco_round $eco_in to $eco_out"
+
 set ::clock_tree_built 1
-read_stage $build/5_route.odb
+read_stage $build/$eco_in.odb
 
 # As at the route stage, the SRAM output buffers are free for the antenna repair (ODB-0373).
 set sram_output_buffers [get_cells sram_output_buffer_*]
@@ -17,8 +25,8 @@ set block [ord::get_db_block]
 set started [clock seconds]
 
 # EXTRACTED TIMING
-extract_routed $build/5_route.odb $build/5_route.spef
-report_figures 5_2_eco_before
+extract_routed $build/$eco_in.odb $build/$eco_in.spef
+report_figures ${eco_out}_before
 
 # TAP CLOCK FEED
 # The detailed route stage hands on its database as first routed, with the TAP clock feed where route.tcl put
@@ -52,8 +60,8 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts "FLOW eco_needed setup_wns_ns [format %.3f $setup] hold_wns_ns [format %.3f $hold] feed_moves [expr {[llength $feed_moves] / 3}] clock_upsizes [llength $clock_upsizes]"
 if {$setup >= 0.0 && $hold >= 0.0 && ![llength $feed_moves] && ![llength $clock_upsizes]} {
-  write_db $build/5_2_eco.odb
-  file copy -force $build/reports/5_route_drc.rpt $build/reports/5_2_eco_drc.rpt
+  write_db $build/$eco_out.odb
+  file copy -force $build/reports/${eco_in}_drc.rpt $build/reports/${eco_out}_drc.rpt
   exit
 }
 
@@ -141,6 +149,53 @@ foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_c
 }
 puts "FLOW eco_buffer_moves [expr {[llength $buffer_moves] / 2}] inserts [expr {[llength $buffer_inserts] / 2}] splits [expr {[llength $buffer_splits] / 3}]"
 
+# USEFUL SKEW
+# A failing path's launching register whose own inputs have room takes its clock one buffer earlier: its
+# clock pin moves from its leaf net to the net ahead of the leaf buffer, where that net drives fewer than 8
+# pins. After the spare cells went in, every path left failing by the first round started at one of four
+# registers (lane 1's u_sp0.state_qe[1], lane 0's u_cu1.state_qe[1] and u_mr1.u_mq.code[1], and the
+# loader's op_block[4]) whose inputs had 0.37 to 1.74 ns of setup slack, and whose leaf buffers' inputs
+# drove three to five pins. The register keeps its domain and gate; the tree's skew and insertion are held by
+# scripts/check_clock, and hold after the move is repaired below with the rest.
+set skew_margin 0.05                    ;# setup slack kept at the moved register's own inputs
+set skew_moves {}
+# The launching registers and their worst slacks are read first, and the pins queried after: with pin
+# queries inside the loop over find_timing_paths' path ends, OpenROAD stopped with signal 11. The launching
+# register is the owner of the first pin on a clock net, walking back from the endpoint.
+set launchers {}
+foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0] {
+  set register ""
+  foreach pin [[$path_end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set register [$iterm getInst]; break }
+  }
+  if {$register eq "" || [dict exists $launchers [$register getName]]} continue
+  dict set launchers [$register getName] [expr {[$path_end slack] * 1e9}]
+}
+dict for {name slack} $launchers {
+  set register [$block findInst $name]
+  set clock_pin [$register findITerm CLK]
+  set data_pin [$register findITerm D]
+  if {$clock_pin eq "NULL" || $data_pin eq "NULL"} continue
+  set leaf [$clock_pin getNet]
+  set leaf_buffer ""
+  foreach iterm [$leaf getITerms] { if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] } }
+  if {$leaf_buffer eq "" || ![string match sg13g2_buf_* [[$leaf_buffer getMaster] getName]]} continue
+  set upper [[$leaf_buffer findITerm A] getNet]
+  if {$upper eq "NULL" || [llength [$upper getBTerms]] || [llength [$upper getITerms]] > 8} continue
+  set saving [expr {[get_property [sta::find_pin $name/CLK] arrival_max_rise] - [get_property [sta::find_pin [$leaf_buffer getName]/A] arrival_max_rise]}]
+  set room [get_property [sta::find_pin $name/D] slack_max]
+  if {$room - $saving < $skew_margin} {
+    puts "FLOW eco_skew_refused $name path_slack_ns [format %.3f $slack] input_slack_ns [format %.3f $room] saving_ns [format %.3f $saving]"
+    continue
+  }
+  lappend skew_moves $name [$leaf getName] [$upper getName]
+  puts "FLOW eco_skew $name from [$leaf getName] to [$upper getName] path_slack_ns [format %.3f $slack] input_slack_ns [format %.3f $room] saving_ns [format %.3f $saving]"
+}
+puts "FLOW eco_skew_moves [expr {[llength $skew_moves] / 3}]"
+
 # SNAPSHOT
 # Every instance with its master, place, orientation and pin connections, so that the nets of new, resized,
 # moved or rewired cells can be found after the repair. A net left with wires to a pin that moved stops the
@@ -172,14 +227,20 @@ foreach {buffer_name driver_name} $buffer_moves {
   $buffer setLocation [expr {[lindex [$driver getLocation] 0] + [[$driver getMaster] getWidth]}] [lindex [$driver getLocation] 1]
 }
 foreach name $clock_upsizes { [$block findInst $name] swapMaster [[ord::get_db] findMaster sg13g2_buf_16] }
+foreach {name leaf upper} $skew_moves {
+  set iterm [[$block findInst $name] findITerm CLK]
+  set net [$block findNet $upper]
+  $iterm disconnect
+  $iterm connect $net
+}
 set eco_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set count 0
 foreach {net_name driver_name} $buffer_inserts {
   set net [$block findNet $net_name]
   set driver [$block findInst $driver_name]
   set load [lindex [lsearch -all -inline -not [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? "" : $iterm} }] ""] 0]
-  set new_net [odb::dbNet_create $block eco_net_$count]
-  set buffer [odb::dbInst_create $block $eco_buffer eco_buffer_$count]
+  set new_net [odb::dbNet_create $block ${eco_prefix}_net_$count]
+  set buffer [odb::dbInst_create $block $eco_buffer ${eco_prefix}_buffer_$count]
   incr count
   $load disconnect
   $load connect $new_net
@@ -192,8 +253,8 @@ foreach {net_name driver_name} $buffer_inserts {
 foreach {net_name driver_name loads} $buffer_splits {
   set net [$block findNet $net_name]
   set driver [$block findInst $driver_name]
-  set new_net [odb::dbNet_create $block eco_net_$count]
-  set buffer [odb::dbInst_create $block $eco_buffer eco_buffer_$count]
+  set new_net [odb::dbNet_create $block ${eco_prefix}_net_$count]
+  set buffer [odb::dbInst_create $block $eco_buffer ${eco_prefix}_buffer_$count]
   incr count
   foreach load $loads {
     set iterm [[$block findInst [lindex $load 0]] findITerm [lindex $load 1]]
@@ -216,6 +277,7 @@ check_placement -verbose
 # A moved feed's old net has lost a pin, and is routed again with the rest.
 set touched {}
 foreach {feed from to} $feed_moves { dict set touched [$from getName] $from }
+foreach {name leaf upper} $skew_moves { dict set touched $leaf [$block findNet $leaf] }
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [inst_state $inst]} continue
@@ -246,21 +308,21 @@ puts "FLOW eco_touched_nets [dict size $touched] removed_cells $removed"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-global_route -end_incremental -congestion_report_file $build/reports/5_2_eco_congestion.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $build/reports/${eco_out}_congestion.rpt -allow_congestion
 
 # ROUTE AND FILL
 # The touched nets are routed again; the rest of the routing stays.
 set_thread_count $route_threads
-detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/${eco_out}_drc.rpt -verbose 1
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-repair_routed_antennas $build/reports/5_2_eco_antennas.rpt $build/reports/5_2_eco_drc.rpt 3
+repair_routed_antennas $build/reports/${eco_out}_antennas.rpt $build/reports/${eco_out}_drc.rpt 3
 puts "FLOW eco_s [expr {[clock seconds] - $started}]"
-write_db $build/5_2_eco.odb
+write_db $build/$eco_out.odb
 
-extract_routed $build/5_2_eco.odb $build/5_2_eco.spef
-report_figures 5_2_eco
+extract_routed $build/$eco_out.odb $build/$eco_out.spef
+report_figures $eco_out
 
 # The repair is judged on the new wires. It stays if the sum of the worst setup and hold misses did not grow,
 # so that a feed move alone stays too; otherwise the routed database goes on unchanged.
@@ -269,6 +331,6 @@ set hold_after [sta::worst_slack -min]
 set kept [expr {min($setup_after, 0.0) + min($hold_after, 0.0) >= min($setup, 0.0) + min($hold, 0.0)}]
 puts "FLOW eco_result setup_wns_ns [format %.3f $setup_after] hold_wns_ns [format %.3f $hold_after] kept $kept"
 if {!$kept} {
-  file copy -force $build/5_route.odb $build/5_2_eco.odb
-  file copy -force $build/reports/5_route_drc.rpt $build/reports/5_2_eco_drc.rpt
+  file copy -force $build/$eco_in.odb $build/$eco_out.odb
+  file copy -force $build/reports/${eco_in}_drc.rpt $build/reports/${eco_out}_drc.rpt
 }
