@@ -83,7 +83,10 @@ foreach corner $islands index [lsearch -all $islands *] {
   dict for {name inst} $members {
     set master [[$inst getMaster] getName]
     if {![string match sg13g2_tie* $master]} continue
-    set net [odb::dbNet_create $block ${prefix}_$name]
+    # The net is not named after its tie: a SPEF node name such as spare_066_tielo_1:22 then reads as a pin
+    # of that instance, and a reader drops the net's parasitics (sign-off's parasitics check found 376 tie
+    # nets with none or part of theirs).
+    set net [odb::dbNet_create $block ${prefix}_${name}_net]
     [$inst findITerm [expr {$master eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]] connect $net
     dict set ties $name [list $net 0 [expr {$master eq "sg13g2_tielo" ? 0 : 1}]]
   }
