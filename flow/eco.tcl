@@ -151,29 +151,48 @@ puts "FLOW eco_buffer_moves [expr {[llength $buffer_moves] / 2}] inserts [expr {
 
 # USEFUL SKEW
 # A failing path's launching register whose own inputs have room takes its clock one buffer earlier: its
-# clock pin moves from its leaf net to the net ahead of the leaf buffer, where that net drives fewer than 8
-# pins. After the spare cells went in, every path left failing by the first round started at one of four
-# registers (lane 1's u_sp0.state_qe[1], lane 0's u_cu1.state_qe[1] and u_mr1.u_mq.code[1], and the
-# loader's op_block[4]) whose inputs had 0.37 to 1.74 ns of setup slack, and whose leaf buffers' inputs
-# drove three to five pins. The register keeps its domain and gate; the tree's skew and insertion are held by
-# scripts/check_clock, and hold after the move is repaired below with the rest.
-set skew_margin 0.05                    ;# setup slack kept at the moved register's own inputs
+# clock pin moves from its leaf net to the net ahead of the leaf buffer, where that net keeps at most 8
+# pins. After the spare cells went in, the first round's edits left -0.187 ns on paths that all started at
+# the MQ state registers of lane 1's SP0 and lane 0's CU1 and MR1 and at the loader's op_block, whose inputs
+# had 0.37 to 2.2 ns of setup slack and whose leaf buffers' inputs drove three to five pins; moving one
+# register of each (0.12 to 0.14 ns earlier) left the next bit of the same register (state_qe[2], [3]) as
+# the worst, so every launching register of every failing path is taken, not only each endpoint's worst.
+# Where an endpoint still misses after its launcher's move, its capturing register, if its own output has
+# room, takes its clock one sg13g2_buf_4 later, with the other such registers of its leaf on the same
+# buffer. Both keep each register's domain and gate and stay inside the tree's spread (the moved registers
+# were 0.15 to 0.45 ns from the latest and earliest clk arrivals); scripts/check_clock holds skew and
+# insertion, and hold after the moves is repaired below with the rest.
+set skew_margin 0.05                    ;# setup slack kept at a moved register's own inputs or outputs
+set capture_delay 0.10                  ;# what an sg13g2_buf_4 on a few clock pins is taken to add, slow corner
 set skew_moves {}
-# The launching registers and their worst slacks are read first, and the pins queried after: with pin
-# queries inside the loop over find_timing_paths' path ends, OpenROAD stopped with signal 11. The launching
-# register is the owner of the first pin on a clock net, walking back from the endpoint.
+set capture_moves {}
+# The paths are read first and the pins queried after: with pin queries inside the loop over
+# find_timing_paths' path ends, OpenROAD stopped with signal 11. The launching register is the owner of the
+# first pin on a clock net, walking back from the endpoint.
 set launchers {}
-foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0] {
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 10 -slack_max 0.0] {
   set register ""
+  set capture ""
+  set first 1
   foreach pin [[$path_end path] pins] {
     set iterm [sta::sta_to_db_pin $pin]
+    if {$first} {
+      # The endpoint: a register's data pin, or a port or macro pin, which no clock move serves.
+      set first 0
+      if {$iterm ne "NULL" && [[$iterm getMTerm] getName] eq "D"} { set capture [$iterm getInst] } else { set capture "-" }
+    }
     if {$iterm eq "NULL"} continue
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set register [$iterm getInst]; break }
   }
-  if {$register eq "" || [dict exists $launchers [$register getName]]} continue
-  dict set launchers [$register getName] [expr {[$path_end slack] * 1e9}]
+  if {$register eq ""} continue
+  set slack [expr {[$path_end slack] * 1e9}]
+  if {![dict exists $launchers [$register getName]]} { dict set launchers [$register getName] $slack }
+  if {$capture ne "-"} { dict lappend endpoints [$capture getName] [list [$register getName] $slack] }
 }
+set upper_loads {}
+set savings {}
 dict for {name slack} $launchers {
   set register [$block findInst $name]
   set clock_pin [$register findITerm CLK]
@@ -184,17 +203,42 @@ dict for {name slack} $launchers {
   foreach iterm [$leaf getITerms] { if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] } }
   if {$leaf_buffer eq "" || ![string match sg13g2_buf_* [[$leaf_buffer getMaster] getName]]} continue
   set upper [[$leaf_buffer findITerm A] getNet]
-  if {$upper eq "NULL" || [llength [$upper getBTerms]] || [llength [$upper getITerms]] > 8} continue
+  if {$upper eq "NULL" || [llength [$upper getBTerms]]} continue
+  if {![dict exists $upper_loads [$upper getName]]} { dict set upper_loads [$upper getName] [expr {[llength [$upper getITerms]] - 1}] }
+  if {[dict get $upper_loads [$upper getName]] >= 8} continue
   set saving [expr {[get_property [sta::find_pin $name/CLK] arrival_max_rise] - [get_property [sta::find_pin [$leaf_buffer getName]/A] arrival_max_rise]}]
   set room [get_property [sta::find_pin $name/D] slack_max]
   if {$room - $saving < $skew_margin} {
     puts "FLOW eco_skew_refused $name path_slack_ns [format %.3f $slack] input_slack_ns [format %.3f $room] saving_ns [format %.3f $saving]"
     continue
   }
+  dict incr upper_loads [$upper getName]
+  dict set savings $name $saving
   lappend skew_moves $name [$leaf getName] [$upper getName]
   puts "FLOW eco_skew $name from [$leaf getName] to [$upper getName] path_slack_ns [format %.3f $slack] input_slack_ns [format %.3f $room] saving_ns [format %.3f $saving]"
 }
-puts "FLOW eco_skew_moves [expr {[llength $skew_moves] / 3}]"
+dict for {name paths} $endpoints {
+  set left 0.0
+  foreach path $paths {
+    lassign $path launcher slack
+    set gain [expr {[dict exists $savings $launcher] ? [dict get $savings $launcher] : 0.0}]
+    set left [expr {min($left, $slack + $gain)}]
+  }
+  if {$left >= 0.0} continue
+  set register [$block findInst $name]
+  set clock_pin [$register findITerm CLK]
+  set output [$register findITerm Q]
+  if {$clock_pin eq "NULL" || $output eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  if {[dict exists $savings $name]} continue
+  set room [get_property [sta::find_pin $name/Q] slack_max]
+  if {$room - $capture_delay < $skew_margin} {
+    puts "FLOW eco_capture_refused $name left_ns [format %.3f $left] output_slack_ns [format %.3f $room]"
+    continue
+  }
+  dict lappend capture_moves [[$clock_pin getNet] getName] $name
+  puts "FLOW eco_capture $name left_ns [format %.3f $left] output_slack_ns [format %.3f $room] leaf [[$clock_pin getNet] getName]"
+}
+puts "FLOW eco_skew_moves [expr {[llength $skew_moves] / 3}] capture_leaves [dict size $capture_moves]"
 
 # SNAPSHOT
 # Every instance with its master, place, orientation and pin connections, so that the nets of new, resized,
@@ -232,6 +276,25 @@ foreach {name leaf upper} $skew_moves {
   set net [$block findNet $upper]
   $iterm disconnect
   $iterm connect $net
+}
+set delay_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set delays 0
+dict for {leaf names} $capture_moves {
+  set first [$block findInst [lindex $names 0]]
+  set new_net [odb::dbNet_create $block ${eco_prefix}_clock_delay_net_$delays]
+  $new_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $delay_buffer ${eco_prefix}_clock_delay_$delays]
+  incr delays
+  [$buffer findITerm A] connect [$block findNet $leaf]
+  [$buffer findITerm X] connect $new_net
+  foreach name $names {
+    set iterm [[$block findInst $name] findITerm CLK]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  $buffer setOrient [$first getOrient]
+  $buffer setLocation [expr {[lindex [$first getLocation] 0] + [[$first getMaster] getWidth]}] [lindex [$first getLocation] 1]
+  $buffer setPlacementStatus PLACED
 }
 set eco_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set count 0
