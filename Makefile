@@ -281,3 +281,18 @@ views-fault:
 	  then echo "views-fault: the BIST description read a March with no last element"; exit 1; fi
 	@grep "did not end with DONE" $(VIEWS_FAULT_DIR)/bist.log \
 	  || { echo "views-fault: the BIST description stopped for another reason, see $(VIEWS_FAULT_DIR)/bist.log"; exit 1; }
+
+# Trial metal-only change on the finished database, not released: a spare NAND2 and a spare flip-flop wired into
+# an AHB-Lite slave register's input in Metal1 to TopMetal1 (flow/eco_trial.tcl), written to build/trial, and the
+# frozen check of signoff/eco_trial.toml run on it against the unchanged build/route/6_final.odb.
+TRIAL := build/trial
+TRIAL_REGISTER ?= ahb_wdata\[0\]$$_DFFE_PN0P_
+.PHONY: eco-trial
+eco-trial:
+	@test -s $(ROUTE)/6_final.odb || { echo "eco-trial: $(ROUTE)/6_final.odb is missing, run make finish"; exit 1; }
+	@rm -rf $(TRIAL) && mkdir -p $(TRIAL)/reports
+	@BUILD_DIR=$(TRIAL) TRIAL_START=$(ROUTE)/6_final.odb TRIAL_REGISTER='$(TRIAL_REGISTER)' \
+	  $(OPENROAD) flow/eco_trial.tcl > $(TRIAL)/eco_trial.log 2>&1 \
+	  || { grep -m1 "^Error\|ERROR" $(TRIAL)/eco_trial.log; echo "eco-trial: failed, see $(TRIAL)/eco_trial.log"; exit 1; }
+	@grep "^TRIAL" $(TRIAL)/eco_trial.log
+	signoff run signoff/eco_trial.toml --only frozen --out build/signoff_trial -v

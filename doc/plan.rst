@@ -590,6 +590,13 @@ are 0.35 ns (within 0.1 ns) ahead of the register mean. This useful skew
 halves the hold delay that the SRAM inputs need, and it is reported on its own,
 outside the register skew.
 
+On the routed database, the ECO stage gives a register that launches a failing
+path its clock from ahead of its leaf buffer, where its own inputs have the
+room, and a capturing register with room at its output a clock one
+sg13g2_buf_4 later. Both stay within the domain's spread of arrivals, so the
+insertion and skew limits above still hold, and the hold repair that follows
+covers the paths out of an earlier register.
+
 hclk and tck enter near their own logic and need short trees, about 0.6 ns.
 In shift mode the tester runs every clock in phase, and the paths between the
 domains then carry hold checks against clk's 2.5 ns tree. Delay cells at the
@@ -692,7 +699,8 @@ the flip-flop is the scan twin that the registers become at scan insertion:
      - the other gate inputs
 
 Every spare input is tied through a tie cell of its own island, each tie
-driving at most 7 inputs. Liberty's default fanout limit is 8, so neither
+driving at most 7 inputs on a net named after it with _net added (a net
+named like its tie makes a SPEF node name read as one of the tie's pins). Liberty's default fanout limit is 8, so neither
 repair nor sign-off sees a fanout violation, and each tie keeps one load free
 for a constant that the fix may need. The flip-flop's D, SCD, SCE, CLK and
 RESET_B are all tied low: its clock is stopped and its reset held, so its

@@ -263,9 +263,63 @@ both flows' tree stages logged their SRAM branches at their targets (run 17: 2.3
 after the split). The check's estimate on an unrouted tree is not the flow's, so its SRAM figure is read on
 the routed database with sign-off's extraction only, as in make signoff.
 
+Routed, and the ECO stage with the spares
+------------------------------------------
+
+`make detail-route` (ROUTE_THREADS 12) then routed the branch's globally routed database again, to the
+end this time: 1,659 s with three antenna rounds (2, 1 and 0 nets left). The ECO stage of commit 0f666ae
+(release 1.1's rules) read it on its extraction:
+
+::
+
+  FLOW 5_2_eco_before slow setup_wns_ns -0.323 setup_tns_ns -6.9 hold_wns_ns 0.103
+  FLOW 5_2_eco_before fast setup_wns_ns 2.002 setup_tns_ns 0.0 hold_wns_ns 0.013
+
+Run 17 read -0.031 ns at the same point. The worst path is lane 1's MR1 byte feed again, now through
+_084103_ (the sg13g2_a221oi_1 of run 17's fanout2177 move) with two loads 185 um away, which release 1.1's
+rules, written for single-load nets, do not touch. Three changes to the ECO stage followed, each tried on
+this routed database in the branch's build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO stage
+     - edits
+     - slow setup WNS / TNS after
+     - fast hold after
+   * - release 1.1's rules (not run on it)
+     - --
+     - -0.323 / -6.9 ns, as read
+     - 0.013 ns
+   * - a buffer for multi-load weak drivers (commit f0aae2d)
+     - 4 buffers at single-load drivers, 6 at multi-load drivers; TAP feed moved
+     - -0.187 / -2.6 ns
+     - 0.039 ns
+   * - the same, and the launching register one buffer earlier, first round of two (ccd958a)
+     - the 10 buffers, 5 launching registers moved (0.12 to 0.14 ns each)
+     - -0.137 / -1.6 ns
+     - 0.039 ns
+
+After the second row, 25 endpoints failed, every one on a path from one of four registers: lane 1's
+u_sp0.state_qe[1] (-0.187 ns, to right_sign, right_word and right_sig), lane 0's u_cu1.state_qe[1]
+(-0.165 ns, to right_sign), lane 0's u_mr1.u_mq.code[1] (-0.088 ns, to u_feed.tail_byte) and the loader's
+op_block[4] (-0.061 ns, to writing[0]). Read on that database's extraction (scratch script), these
+registers had 0.374 to 1.735 ns of setup slack at their own D input, and the capturing registers 0.55 to
+7.3 ns at their outputs, while their leaf buffers' inputs drove three to five pins. The MQ state register
+is where the time was: taking its clock from ahead of its leaf buffer gives the whole group its 0.12 to
+0.14 ns. The first such round moved the worst register of each endpoint only, and the next bits of the same
+registers (u_cu1.state_qe[2] at -0.137 ns, u_sp0.state_qe[3]) became the worst, so commit 28d95f7 moves
+every launching register of every failing path, and gives a capturing register with room at its output a
+clock one sg13g2_buf_4 later where the launcher's move does not cover its miss.
+
+The same routed database, read by `signoff run --only parasitics` (a copy of the configuration with
+files.odb set to 5_route.odb), failed: 376 of 115,501 loaded nets with no or partial parasitics at each
+corner, every one a spare tie net. Each tie net bore its tie cell's name (spare_066_tielo_1), so a SPEF
+node such as spare_066_tielo_1:22 reads as pin 22 of the instance, and the reader drops it (the flow's own
+reads showed 1,001 STA-1652 warnings on such nodes). Commit fc89c33 names the nets spare_NNN_tieKIND_K_net.
+
 Not run
 -------
 
-The end of the detailed route stage, the ECO stage and sign-off, so routed timing, the final utilization,
-antenna, DRC and LVS with the spares are not measured. A metal-only fix using the spares has not been
-tried.
+On this branch's build: the finish stage and sign-off. Those are the release run's
+(:doc:`release`, Release 1.2).
