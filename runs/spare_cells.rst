@@ -299,6 +299,11 @@ this routed database in the branch's build:
      - the 10 buffers, 5 launching registers moved (0.12 to 0.14 ns each)
      - -0.137 / -1.6 ns
      - 0.039 ns
+   * - every launcher of every failing path, and later captures (28d95f7), both rounds
+     - the 10 buffers, 8 launching registers moved, 15 sg13g2_buf_4 clock delays for capturing registers;
+       the second round found nothing to do
+     - +0.010 / 0.0 ns
+     - 0.041 ns
 
 After the second row, 25 endpoints failed, every one on a path from one of four registers: lane 1's
 u_sp0.state_qe[1] (-0.187 ns, to right_sign, right_word and right_sig), lane 0's u_cu1.state_qe[1]
@@ -311,6 +316,11 @@ is where the time was: taking its clock from ahead of its leaf buffer gives the 
 registers (u_cu1.state_qe[2] at -0.137 ns, u_sp0.state_qe[3]) became the worst, so commit 28d95f7 moves
 every launching register of every failing path, and gives a capturing register with room at its output a
 clock one sg13g2_buf_4 later where the launcher's move does not cover its miss.
+
+With it the first round met setup (+0.010 ns slow, hold 0.041 ns fast) and the second had nothing to do.
+The flow's own clock figures moved to clk 2.876 ns insertion and 0.544 ns skew (from 2.798 and 0.467), inside
+the 3.0 and 0.6 ns limits, since the delayed capturing registers are now the latest. The ECO stage took
+1,391 s for both rounds on twelve routing threads.
 
 The same routed database, read by `signoff run --only parasitics` (a copy of the configuration with
 files.odb set to 5_route.odb), failed: 376 of 115,501 loaded nets with no or partial parasitics at each
