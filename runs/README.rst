@@ -209,6 +209,25 @@ cells and SRAMs, with the utilization of the core.
      - 0
      - 0 router violations before the antenna rounds
      - 3.12 mm2, 53.01% (scripts/check_outline)
+   * - spares, routed (:doc:`spare_cells`, Routed, and the ECO stage with the spares)
+     - branch spares' build, detailed route to the end; ECO stage of commits f0aae2d, ccd958a and 28d95f7 on
+       the same routed database; `signoff run --only parasitics`
+     - ECO
+     - -0.323 routed; -0.187, -0.137, then +0.010 after the ECO variants
+     - 0.0 with 28d95f7
+     - 0.143 slow, 0.041 fast in func (28d95f7)
+     - 0
+     - 0 router violations; parasitics failed on 376 spare tie nets (named like their ties)
+     - 3.12 mm2, 52.8% (flow figure)
+   * - trial metal-only change (:doc:`eco_trial`)
+     - flow/eco_trial.tcl on the spares branch's 5_route.odb
+     - a spare NAND2 and flip-flop wired to ahb_wdata[0] in metal, routed
+     - +6.513 through the NAND
+     - --
+     - 0.367 through the NAND
+     - --
+     - 0 router violations, 0 antenna violations, 0 cells changed; frozen could not read the netlist
+     - unchanged
 
 .. image:: layout.png
    :alt: routed gander_t1d, SRAMs labelled, signal wiring over the cells
