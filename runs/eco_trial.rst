@@ -51,3 +51,57 @@ The frozen check could not read that database: its netlist had each spare tie ne
 and Yosys stopped on the first (`Cannot add cell \spare_000_tiehi_0 because a signal with the same name
 was already created`). The release flow names the tie nets apart (:doc:`spare_cells`), and the trial on
 release 1.2's database follows.
+
+On release 1.2's database
+-------------------------
+
+`make eco-trial ROUTE_THREADS=8 FLOW_THREADS=4` then ran in the working checkout (commit 1a31dc6's
+flow/eco_trial.tcl and signoff/eco_trial.toml), on a copy of release 1.2's build/route/6_final.odb
+(md5 cf5bee981c1db88f23c40a6893723e59, :doc:`release`, Release 1.2) and its synthesized netlist, beside
+the release run's sign-off:
+
+::
+
+  TRIAL register ahb_wdata\[0\]$_DFFE_PN0P_ island 091 distance_um 89.7 flop spare_091_flop nand spare_091_nand_0
+  TRIAL spare_091_flop D=_004293_ CLK=clknet_4_1__leaf_hclk RESET_B=net14753 Q=trial_spare_q
+  TRIAL spare_091_nand_0 A=_004293_ B=trial_spare_q Y=trial_spare_y -> ahb_wdata\[0\]$_DFFE_PN0P_/D
+  TRIAL touched_nets 3177
+  TRIAL route_s 544
+  TRIAL cells_changed 0 cells_before 361365 cells_after 361365
+  TRIAL router_violations 0
+  TRIAL antenna_violations 0
+  TRIAL setup_slack_through_nand_ns 6.513
+  TRIAL hold_slack_through_nand_ns 0.368
+  TRIAL done_s 664
+
+  PASS  frozen       3 of 3 items passed, 156 s
+          pass base_layers: 0 changes
+          pass pins: 0 changes
+          pass outline: 0 changes
+  figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=689
+  SIGNOFF PARTIAL gander_t1d_eco_trial (not signed off): 1 passed; not run: ...
+
+The spares were reached: island 091, 89.7 um from the register, gave both cells; the flip-flop's clock came
+from the hclk leaf net that clocks the register and its reset from the register's reset net. The
+incremental global route and detailed route ran in 544 s on eight threads, with no router or antenna
+violation, and every one of the 361,365 instances, fill included, kept its master, place and orientation.
+The frozen check found the base layers, the pins and the outline unchanged, with 689 nets rerouted (the
+trial's nets and the SRAM and port nets that the script routes afresh). The trial's GDS
+(build/trial/6_final.gds, 149,866,350 bytes) was written and not checked by DRC or LVS, and the trial's
+timing was read only through the new NAND (+6.513 ns setup, 0.368 ns hold at the slow and fast corners
+on its own extraction); the full sign-off of a real fix is for its own job.
+
+As a check that the frozen check judges the base layers and does not pass everything, a copy of the
+trial database with spare_091_nand_1 moved by one site (0.48 um) was judged with the same configuration
+(build/trial_moved, a scratch copy of signoff/eco_trial.toml pointing at it, not committed) and failed:
+
+::
+
+  FAIL  frozen       2 of 3 items passed, 176 s
+          fail base_layers: 2 changes: spare_091_nand_1 (sg13g2_nand2_1 gone from 2424.96 1905.12 R0), spare_091_nand_1 (sg13g2_nand2_1 new at 2425.44 1905.12 R0)
+
+What a real fix needs beyond the trial: its functional change synthesised and mapped onto the spares by
+hand or by script (no tool here computes the patch), the flip-flop threaded into a scan chain (doc/test.rst,
+Flops off the chains), the spare's tie connections that it leaves checked, a full sign-off with the
+equivalence check against the new RTL, and [frozen] except entries for the added clock sink if the
+clock_tree item is kept.
