@@ -10,13 +10,14 @@ are in :doc:`interface`, and the design behind the numbers here is in
 :doc:`plan`.
 
 Figures that come from a layout run are given in tables with the run that made
-them. The block is handed over as release 1.1 (commit 7161626,
-:doc:`../runs/release`, Release 1.1), which built the flow from a clean
-checkout and ran ``make signoff`` on the locked outline. Its databases are
-those of run 17 (:doc:`../runs/utilization`) by md5, and its sign-off verdict
-stands in the README. Release 1.0, the earlier signed-off database, missed the
-utilization target and is not to be used. Where release 1.1 did not measure a
-figure, the figure of an earlier run is given and marked with that run.
+them. The block is handed over as release 1.2 (commit 28d95f7,
+:doc:`../runs/release`, Release 1.2), which built the flow from a clean
+checkout and ran ``make signoff`` on the outline grown for the spare cells;
+its sign-off verdict stands in the README. Release 1.1 (commit 7161626) is the
+same block without the spare cells, on a smaller outline, and release 1.0
+missed the utilization target; neither is to be used. Where release 1.2 did not
+measure a figure, the figure of an earlier run is given and marked with that
+run.
 
 Hand-off views
 --------------
@@ -73,10 +74,14 @@ utilization, as the plan's Floorplan section derives it.
      - die um
      - core um
      - from
+   * - release 1.2
+     - 3100.80 x 2094.12 (6.493 mm2, aspect 1.481)
+     - 2980.80 x 1973.16 (aspect 1.511)
+     - release 1.2's database, grown by 22.08 x 3.78 um for the spare cells
    * - release 1.1
      - 3078.72 x 2090.34 (6.436 mm2, aspect 1.473)
      - 2958.72 x 1969.38 (aspect 1.502)
-     - release 1.1's database, unchanged since run 9
+     - release 1.1's database, not to be used
 
 The origin is the lower-left corner of the die. The centre SRAM rows stand
 3.0 um apart, so they no longer abut on the horizontal centre line.
@@ -95,7 +100,7 @@ outline. Pins of a group are evenly spaced in the listed order.
      - ports, in order from south or west
      - layer
      - stretch, core fraction
-     - stretch in release 1.1, um
+     - stretch in release 1.2, um
    * - west
      - clk, rst_n, tck, trst_n
      - Metal3
@@ -105,24 +110,24 @@ outline. Pins of a group are evenly spaced in the listed order.
      - cb_valid, cb_ready, cb_last, cb_data[0] to [31]
      - Metal3
      - 0.44 to 0.56
-     - y 926.9 to 1163.0
+     - y 928.6 to 1165.1
    * - east
      - cf_valid, cf_ready, cf_last, cf_data[0] to [63]
      - Metal3
      - 0.40 to 0.60
-     - y 848.0 to 1241.9
+     - y 849.7 to 1244.0
    * - north
      - hclk, hresetn, hsel, htrans, hwrite, hsize, haddr, hready, hwdata,
        hrdata, hreadyout, hresp, irq
      - Metal2
      - east of the north SRAM row to 0.99
-     - x 2228.2 to 2989.0
+     - x 2228.2 to 3010.6
    * - south
      - tms, tdi, tdo, tdo_en, test_mode, scan_en, scan_in[0] to [15],
        scan_out[15] to [0]
      - Metal2
      - at 8.64 um, ending 20 um west of the keep-out of lane 1's segment rings
-     - x 510.2 to 829.9
+     - x 532.3 to 852.0
    * - north, south
      - VDD, VSS
      - TopMetal1
@@ -178,25 +183,27 @@ means balancing its own tree against the block's insertion delay below.
      - insertion / skew, slow, ns
      - run
    * - clk
-     - 2.735
-     - 2.856 / 0.513
-     - release 1.1
+     - 2.688
+     - 2.876 / 0.544
+     - release 1.2
    * - hclk
-     - 2.676
-     - 2.679 / 0.007
-     - release 1.1
+     - 2.594
+     - 2.601 / 0.015
+     - release 1.2
    * - tck
-     - 2.738
-     - 2.746 / 0.181
-     - release 1.1
+     - 2.673
+     - 2.686 / 0.109
+     - release 1.2
 
 All three are scripts/check_clock's figures on the extracted final database
 at the slow corner. hclk and tck are delayed at their pins so that their
 registers see the edge with clk's, which the chip must allow for when it
-balances its own sinks of hclk and tck. In release 1.1 the SRAM clock pins
-lead the clk register mean by 0.304 to 0.387 ns, inside the planned window of
+balances its own sinks of hclk and tck. In release 1.2 the SRAM clock pins
+lead the clk register mean by 0.303 to 0.396 ns, inside the planned window of
 0.35 +/- 0.1 ns (the plan's Clock tree section). This lead stays inside the
-block.
+block. The ECO stage takes the clock of 8 registers from ahead of their leaf
+buffers and gives 15 groups of registers a clock one sg13g2_buf_4 later
+(useful skew, the plan's Clock tree section); the figures above include them.
 
 The two falling-edge TAP registers (tdo and tdo_en) are clocked through the
 TAP's inverted branch, which runs about 3,500 um from the tck pin in the
@@ -204,7 +211,7 @@ southwest corner to the TAP with 8 sg13g2_buf_16 repeaters. Its feed takes
 tck from the point of the pin's delay chain that brings those two registers
 nearest tck's register mean, chosen again on the extracted wires at the
 ECO stage (flow/tap_feed.tcl, and :doc:`../runs/release`, TAP clock branch).
-In release 1.1 it takes tck after three of the pin's five delay cells. In run 10 the
+In release 1.2 it takes tck after three of the pin's five delay cells. In run 10 the
 feed hung behind the whole chain, and tck missed both its limits (3.396 /
 0.924 ns).
 
@@ -342,29 +349,29 @@ judged at the typical corner (1.2 V) and the drop also at the slow corner
      - value
      - run
    * - power, decode workload, sign-off (typical)
-     - 138.4 mW
-     - release 1.1
+     - 138.0 mW
+     - release 1.2
    * - power, decode workload, scripts/check_ir
      - 112.7 mW
-     - release 1.1
+     - release 1.2
    * - power, BIST on every macro, scripts/check_ir
-     - 98.2 mW
-     - release 1.1
-   * - 1.25 times the heavier (138.4 mW)
-     - 173.0 mW, 144.2 mA per rail
-     - release 1.1
+     - 98.3 mW
+     - release 1.2
+   * - 1.25 times the heavier (138.0 mW)
+     - 172.6 mW, 143.8 mA per rail
+     - release 1.2
    * - current per tap, 27% of the rail (largest share below, rounded up)
-     - 38.9 mA
-     - release 1.1
+     - 38.8 mA
+     - release 1.2
    * - power at slow_1p08V_125C, decode / BIST, scripts/check_ir
-     - 103.0 mW / 86.1 mW
-     - release 1.1
-   * - slow decode raised by the typical ratio (1.2285), times 1.25
-     - 158.1 mW, 146.4 mA per rail
-     - release 1.1
+     - 102.8 mW / 86.0 mW
+     - release 1.2
+   * - slow decode raised by the typical ratio (1.2253), times 1.25
+     - 157.4 mW, 145.7 mA per rail
+     - release 1.2
    * - current per tap at the slow corner, 27% of the rail
-     - 39.5 mA
-     - release 1.1
+     - 39.3 mA
+     - release 1.2
 
 scripts/check_ir computes both cases from their own switching activity, and
 scales both by the factor that takes the decode workload to 1.25 times
@@ -377,12 +384,12 @@ so the slow-corner figure per tap is the one to size for.
 The check also reads how each rail's current divides between its five taps
 from PDNSim's solution of each case, and writes the split to its log. The
 taps must deliver the current of the rail's sinks to within 1%, and the sinks
-must match the analysed power to within 1%. In release 1.1 both held to 0.01 mA.
+must match the analysed power to within 1%. In release 1.2 both held to 0.01 mA.
 The shares below are of the rail current, so they hold at any scale. The last
-column is the decode workload at 1.25 times sign-off's 138.4 mW (144.2 mA per
+column is the decode workload at 1.25 times sign-off's 138.0 mW (143.8 mA per
 rail).
 
-.. list-table:: Share of the rail current per tap, release 1.1
+.. list-table:: Share of the rail current per tap, release 1.2
    :header-rows: 1
 
    * - rail
@@ -392,64 +399,63 @@ rail).
      - decode, scaled
    * - VDD
      - north 525.0
-     - 19.8%
-     - 19.2%
-     - 28.6 mA
+     - 20.0%
+     - 19.4%
+     - 28.7 mA
    * - VDD
      - north 1545.0
-     - 21.5%
-     - 25.3%
-     - 31.0 mA
+     - 22.1%
+     - 25.9%
+     - 31.9 mA
    * - VDD
      - north 2505.0
-     - 14.9%
-     - 12.5%
-     - 21.5 mA
+     - 15.7%
+     - 13.1%
+     - 22.6 mA
    * - VDD
      - south 765.0
-     - 18.0%
-     - 16.6%
-     - 26.0 mA
+     - 17.8%
+     - 16.2%
+     - 25.6 mA
    * - VDD
      - south 2265.0
-     - 25.7%
-     - 26.5%
-     - 37.1 mA
+     - 24.4%
+     - 25.4%
+     - 35.1 mA
    * - VSS
      - north 555.0
-     - 20.9%
-     - 20.4%
-     - 30.2 mA
+     - 20.7%
+     - 20.3%
+     - 29.8 mA
    * - VSS
      - north 1575.0
-     - 21.9%
-     - 25.3%
-     - 31.6 mA
+     - 20.9%
+     - 24.2%
+     - 30.1 mA
    * - VSS
      - north 2535.0
-     - 16.0%
-     - 13.6%
-     - 23.1 mA
+     - 15.7%
+     - 13.3%
+     - 22.6 mA
    * - VSS
      - south 795.0
-     - 19.2%
-     - 18.3%
-     - 27.6 mA
+     - 18.7%
+     - 17.7%
+     - 26.9 mA
    * - VSS
      - south 2295.0
-     - 22.0%
-     - 22.4%
-     - 31.7 mA
+     - 24.0%
+     - 24.5%
+     - 34.5 mA
 
-The three north taps of a rail carry 56% to 59% of its current, and no tap
-carries more than 26.5% (VDD south 2265.0, BIST on every macro). The chip
+The three north taps of a rail carry 57% to 58% of its current, and no tap
+carries more than 25.9% (VDD north 1545.0, BIST on every macro). The chip
 should size each tap's connection for the largest share rather than the even
-fifth. The advice here is 27% of the rail current at 1.25 times the peak
-power, which is 38.9 mA of release 1.1's 144.2 mA per rail at the typical
-corner and 39.5 mA of 146.4 mA at the slow corner. At the slow corner the
-largest share of each rail and case moves by at most 0.1 point (26.4%
-against 26.5% for VDD in BIST). The same split read on run 16's database, which
-differs from release 1.1's in one clock buffer, agrees to 0.01 mA per tap.
+fifth. The advice stays 27% of the rail current at 1.25 times the peak
+power, which is 38.8 mA of release 1.2's 143.8 mA per rail at the typical
+corner and 39.3 mA of 145.7 mA at the slow corner. At the slow corner the
+largest share of each rail and case moves by at most 0.1 point (25.8%
+against 25.9% for VDD in BIST).
 
 IR budget
 ---------
@@ -467,21 +473,21 @@ budget.
    * - analysis
      - worst drop
      - run
-   * - sign-off, decode workload at 138.4 mW
-     - 4.09 mV VDD (0.34%), 5.08 mV VSS (0.42%)
-     - release 1.1
-   * - scripts/check_ir, decode at 1.25 times 138.4 mW (1.54 times its own power)
-     - 0.70% VDD, 0.71% VSS
-     - release 1.1
+   * - sign-off, decode workload at 138.0 mW
+     - 4.93 mV on the worst rail (0.41%)
+     - release 1.2
+   * - scripts/check_ir, decode at 1.25 times 138.0 mW (1.53 times its own power)
+     - 0.59% VDD, 0.69% VSS
+     - release 1.2
    * - scripts/check_ir, BIST on every macro at the same scale
-     - 0.74% VDD, 0.61% VSS
-     - release 1.1
-   * - scripts/check_ir, slow corner, decode at 1.25 times 126.5 mW, share of 1.08 V
-     - 6.3 mV at own power, 0.89% VDD; 5.7 mV, 0.81% VSS
-     - release 1.1
+     - 0.55% VDD, 0.66% VSS
+     - release 1.2
+   * - scripts/check_ir, slow corner, decode at 1.25 times 125.9 mW, share of 1.08 V
+     - 5.6 mV at own power, 0.79% VDD; 6.2 mV, 0.88% VSS
+     - release 1.2
    * - scripts/check_ir, slow corner, BIST on every macro at the same scale
-     - 5.6 mV, 0.79% VDD; 5.0 mV, 0.71% VSS
-     - release 1.1
+     - 4.4 mV, 0.62% VDD; 5.8 mV, 0.83% VSS
+     - release 1.2
 
 Both analyses treat the five taps of a rail as ideal sources at one voltage.
 
@@ -536,15 +542,21 @@ What the neighbours must balance
 Open points
 -----------
 
-- Release 1.1 is signed off (SIGNOFF PASS) and replaces release 1.0, whose
-  clock tree put the block at 54.40% utilization against 53%. Against
-  release 1.0 the chip sees a later clock insertion (clk 2.856 ns against
-  2.758 ns), lower power (138.4 mW against 168.1 mW) and new views. The
-  outline, pins and supply taps are unchanged.
-- DRC of release 1.1 passes with the SRAMs read as black boxes and
+- Release 1.2 is signed off (SIGNOFF PASS) and replaces release 1.1. Against
+  release 1.1 the chip sees a die 22.08 um wider and 3.78 um taller
+  (3100.80 x 2094.12 um), signal pins on the north, east and south edges and
+  the three north supply taps of each rail moved with the outline (the taps
+  keep their x positions), clk insertion 2.876 ns against 2.856 ns, and new
+  views, among them the spare cell list.
+- DRC of release 1.2 passes with the SRAMs read as black boxes and
   without the density rules. A flat run of the kit's deck with the macros'
   layouts on the centre SRAM rows finds nothing beyond the macros' own
   markers (scripts/check_seam).
-- Setup at the slow corner is met by 0.048 ns and shift-mode hold at the
-  fast corner by 0.031 ns. The chip's own derates and budgets must not
-  assume more margin inside the block.
+- Setup at the slow corner is met by 0.010 ns and hold at the fast corner by
+  0.041 ns, and clk's register skew is 0.544 ns against 0.6 ns. The chip's
+  own derates and budgets must not assume more margin inside the block. The
+  setup margin comes from the ECO stage's useful skew on the MQ state
+  registers' paths (:doc:`../runs/spare_cells`).
+- A metal-only fix on the spares has been tried on a copy of release 1.2's
+  database and kept every base layer, pin and the outline
+  (:doc:`../runs/eco_trial`); no fix has been made.

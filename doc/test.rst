@@ -50,14 +50,14 @@ leaves scan_out after as many shift cycles as the chain has flip-flops, and no
 chain inverts.
 
 Chains are stitched after placement, so their order and lengths change with
-every layout run. The table is that of release 1.1, whose database is run
-17's by md5, and each row was compared with the chain description that
-``make views`` wrote from it (build/views/gander_t1d_chains.txt). Release 1.0
-lists the same lengths, lockup latch places and first and last elements. Its
-record gives no more, so the order of the elements in between has not been
-compared with release 1.0.
+every layout run. The table is that of release 1.2, written from the chain
+description that ``make views`` wrote from its final database
+(build/views/gander_t1d_chains.txt), by reading each chain's header and its
+first and last elements. Release 1.1's chains, on the outline before the spare
+cells, had the same lengths and lockup latch count, with other elements at the
+ends.
 
-.. list-table:: Chains of release 1.1, scan_in[k] to scan_out[k]
+.. list-table:: Chains of release 1.2, scan_in[k] to scan_out[k]
    :header-rows: 1
 
    * - chain
@@ -68,98 +68,99 @@ compared with release 1.0.
    * - 0
      - 992
      - 2
-     - ``g_lane\[1\].u_lane.u_sp1.u_mq.pending_count\[3\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[54\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.first_bits\[3\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[35\]$_DFFE_PN0P_``
    * - 1
      - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.first_bits\[3\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[62\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.first_bits\[0\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].u_reader.buffer_second\[38\]$_DFFE_PN0P_``
    * - 2
      - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.first_bits\[2\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[51\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.head_count\[0\]$_DFF_PN0_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].u_reader.buffer_second\[49\]$_DFFE_PN0P_``
    * - 3
      - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.head_count\[0\]$_DFF_PN0_``
-     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[43\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.first_bits\[4\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[46\]$_DFFE_PN0P_``
    * - 4
      - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.first_bits\[5\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[28\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.first_bits\[2\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[35\]$_DFFE_PN0P_``
    * - 5
      - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.second_bits\[5\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.g_ring\[0\].u_reader.buffer_second\[38\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.first_bits\[6\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[29\]$_DFFE_PN0P_``
    * - 6
      - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.first_bits\[6\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.g_ring\[0\].u_reader.buffer_second\[51\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.second_bits\[5\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[51\]$_DFFE_PN0P_``
    * - 7
      - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.tail_byte\[7\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.g_ring\[0\].u_reader.buffer_second\[43\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.tail_byte\[6\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[38\]$_DFFE_PN0P_``
    * - 8
      - 992
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.read_pointer\[1\]$_DFF_PN0_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[46\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.byte_count\[0\]$_DFF_PN0_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[3\]$_DFFE_PN0P_``
    * - 9
      - 991
      - 0
      - ``g_lane\[1\].u_lane.u_sp1.u_feed.tail_byte\[2\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[62\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[19\]$_DFFE_PN0P_``
    * - 10
      - 991
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[19\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[30\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[0\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[43\]$_DFFE_PN0P_``
    * - 11
      - 991
      - 0
-     - ``g_lane\[1\].u_lane.g_ring\[0\].u_reader.buffer_second\[33\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.g_ring\[0\].u_reader.buffer_second\[46\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.tail_byte\[3\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[41\]$_DFFE_PN0P_``
    * - 12
      - 991
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.tail_byte\[3\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[14\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.tail_byte\[1\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[49\]$_DFFE_PN0P_``
    * - 13
      - 991
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.tail_byte\[5\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[54\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.read_pointer\[0\]$_DFF_PN0_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[43\]$_DFFE_PN0P_``
    * - 14
      - 991
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[41\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[46\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.read_pointer\[1\]$_DFF_PN0_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[51\]$_DFFE_PN0P_``
    * - 15
      - 991
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[59\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[22\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[33\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[11\]$_DFFE_PN0P_``
 
 The names are those of the netlist, with the brackets escaped as in the chain
-description. In release 1.1 the chains hold 15,865 flip-flops and the lengths spread
-by 0.10%. The longest hop is 232.5 um (chain 12), which meets the 250 um
-limit of the plan's Test section.
+description. In release 1.2 the chains hold 15,865 flip-flops and the lengths spread
+by 0.10%. The longest hop is 247.0 um (chain 0, from lane 1's SP1 MQ decoder to
+the reset synchronizer in the southwest corner), which meets the 250 um limit
+of the plan's Test section; release 1.1's was 232.5 um.
 
 Lockup latches
 ~~~~~~~~~~~~~~
 
-In release 1.1 the 92 hclk flip-flops form one block inside chain 0, between two
+In release 1.2 the 92 hclk flip-flops form one block inside chain 0, between two
 lockup latches (sg13g2_dllrq_1, transparent while its clock is low). Each
 latch is clocked by the domain of the flip-flop before it, so the bit it passes
 on is held through the next rising edge. No other chain changes clock domain.
 
-.. list-table:: Lockup latches of release 1.1
+.. list-table:: Lockup latches of release 1.2
    :header-rows: 1
 
    * - latch
@@ -167,11 +168,11 @@ on is held through the next rising edge. No other chain changes clock domain.
      - from
      - to
    * - ``scan_lockup_0_1``
-     - 476
+     - 469
      - clk
      - hclk
    * - ``scan_lockup_0_2``
-     - 569
+     - 562
      - hclk
      - clk
 
@@ -509,19 +510,19 @@ Results on the final netlist
      - result
      - run
    * - scripts/sim_scan_shift, shift through all 16 chains
-     - release 1.1 final netlist
+     - release 1.2 final netlist
      - 31,767 bits in 2,976 shift cycles, none wrong
-     - release 1.1
+     - release 1.2
    * - scripts/check_chains, chains read back from the database
-     - release 1.1 final database
-     - 16 chains of 991 and 992, 2 lockup latches, no flip-flop left out,
-       longest hop 232.5 um
-     - release 1.1
+     - release 1.2 final database
+     - 16 chains of 991 and 992, 2 lockup latches, no flip-flop left out
+       and no spare on a chain, longest hop 247.0 um
+     - release 1.2
    * - scripts/sim_bist, BIST of every macro from AHB-Lite and the TAP
-     - release 1.1 final netlist
+     - release 1.2 final netlist
      - 20 of 20 runs pass, with 5,893 cycles on the two-port macros and
        12,805 on the bit-plane macros
-     - release 1.1
+     - release 1.2
    * - scripts/sim_bist with CHECK_FAULT=stuck_b (B_DOUT[5] of macro 1 stuck
        at 1)
      - run 9 final netlist
@@ -533,16 +534,16 @@ Results on the final netlist
      - run lengths above, and stuck-at cells, stuck port B outputs and an
        ignored write mask all set FAIL
      - RTL of commit 9c40fc7, which runs 9 to 17 and
-       releases 1.0 and 1.1 took
+       releases 1.0 to 1.2 took
 
 Sign-off of run 10 missed hold in shift mode by 0.011 ns at the fast corner on
 seven paths from scan_in through the scan port buffers to the first flip-flop
 of their chain, because only the tree stage repaired hold with the shift
 constraints. The route stage now repairs hold with them as well. The timing
-reports of release 1.1's sign-off show shift-mode hold met in every corner, with
-0.031 ns at the fast corner on scan_in[11] to
-g_ring[0].u_reader.buffer_second[33], the first flip-flop of chain 11. The
-other fifteen scan_in paths have at least 0.240 ns there. The stuck port B case
+reports of release 1.2's sign-off show shift-mode hold met in every corner, with
+0.041 ns at the fast corner on lane 0's bitplane_write_mask[36] into its
+bit-plane SRAM, the same path and figure as in func mode. Release 1.1's worst
+shift-mode hold was 0.031 ns, on scan_in[11] to the first flip-flop of chain 11. The stuck port B case
 was not simulated again after run 9.
 
 The BIST simulation of the final netlist counts the cycles with BIST_EN high at

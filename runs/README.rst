@@ -229,9 +229,28 @@ cells and SRAMs, with the utilization of the core.
      - 0 router violations, 0 antenna violations, 0 cells changed; frozen could not read the netlist
      - unchanged
 
+   * - release 1.2 (:doc:`release`, Release 1.2)
+     - clean clone of commit 28d95f7 beside the locked limits: the spares, the grown outline, the two-round
+       ECO stage with useful skew
+     - full `make signoff SIGNOFF_FLAGS=--record`: SIGNOFF PASS with the lock check judged; `make views`
+     - +0.010 slow, sign-off
+     - 0
+     - 0.143 slow, 0.041 fast in func and in shift
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 3.12 mm2, 53.03% (scripts/check_outline)
+   * - trial on release 1.2 (:doc:`eco_trial`)
+     - make eco-trial on a copy of release 1.2's final database
+     - spare NAND2 and flip-flop wired in metal, routed, GDS written; signoff --only frozen
+     - +6.513 through the NAND
+     - --
+     - 0.368 through the NAND
+     - --
+     - 0 router and antenna violations, 0 cells changed; frozen PASS
+     - unchanged
+
 .. image:: layout.png
    :alt: routed gander_t1d, SRAMs labelled, signal wiring over the cells
 
-The picture is run 17's final database, which release 1.1's equals by md5. runs/signoff.csv holds the main
-figures of the last full sign-off run, as `signoff run --record` wrote them; release 1.1 wrote the same file
-as run 17. The record check compares later runs with it.
+The picture is release 1.2's final database. runs/signoff.csv holds the main figures of the last full
+sign-off run, as `signoff run --record` wrote them in the release 1.2 run. The record check compares later runs with it.

@@ -1,5 +1,5 @@
-Run 11, release 1.0 and release 1.1
-===================================
+Run 11 and releases 1.0 to 1.2
+==============================
 
 Run 11 took the RTL of commit 9c40fc7 through the make flow with the fixes that run 10's reports pointed to
 (:doc:`closure_fixes`, What is left). The stages up to the clock tree were unchanged, so it started from run
@@ -692,3 +692,354 @@ constraints/func.sdc, mbist.sdc and jtag.sdc differ only in a comment; capture h
 shift has its own periods and case analysis. The
 chain description's table of chains was compared row by row with doc/test.rst (lengths, lockup latches,
 first and last elements) and agrees.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 28d95f7: release 1.1's flow with the spare cells (:doc:`spare_cells`; the plan's
+Spare cells section), the outline grown for them, the spare tie nets named apart from their ties, the
+spare cell list among the views, and the ECO stage's buffers at multi-load weak drivers, useful skew and
+second round. The commit was cloned into a folder beside the working checkout, next to the copy of the
+locked limits, with build/ linked to an empty folder, and `make signoff SIGNOFF_FLAGS=--record` ran there
+at the flow's fixed thread counts (FLOW_THREADS 8, ROUTE_THREADS 12). It started at 01:37 UTC on
+2026-12-23 and ended at 05:10 UTC with exit status 0. Four earlier clones of this work (commits 0f666ae,
+f0aae2d, ccd958a and fc89c33) were stopped before their ECO stage, when the spares branch's build, which
+ran the same stages ahead of them, showed that their ECO stage would miss setup or that their spare tie
+nets would fail sign-off's parasitics check (:doc:`spare_cells`). Every stage of this run up to the
+detailed route gave the same flow figures as that build. The spares branch's build, a CI dry run and the
+trial change shared the machine's 15 cores with the release run.
+
+.. list-table:: Stage times, s
+   :header-rows: 1
+
+   * - stage
+     - release 1.2
+     - release 1.1
+   * - synthesis
+     - 124
+     - 128
+   * - floorplan
+     - 14
+     - 14
+   * - global placement
+     - 411
+     - 469
+   * - placement
+     - 1,064
+     - 498
+   * - clock tree
+     - 1,255
+     - 1,939
+   * - global route
+     - 387
+     - 450
+   * - detailed route
+     - 1,508
+     - 2,122
+   * - ECO, two rounds
+     - 1,450
+     - 984
+   * - finish
+     - 129
+     - 139
+   * - sign-off command
+     - 4,901 (DRC most of it)
+     - 4,784
+   * - own checks after sign-off (check_ir, both corners)
+     - about 1,450 (check_ir ran from 04:46 to 05:10)
+     - 1,633
+
+The flow's own figures follow the spares branch's build stage by stage (:doc:`spare_cells`): setup
+-0.347 ns after the tree, -1.136 ns at global route and -0.323 ns once routed, all slow corner. The ECO
+stage's first round then put buffers at 4 single-load and 6 multi-load weak drivers, moved the TAP clock
+feed, took 8 launching registers' clocks from ahead of their leaf buffers and gave 15 groups of capturing
+registers an sg13g2_buf_4 later clock, and read +0.010 ns slow setup and 0.041 ns fast hold on its routing;
+the second round found nothing to do and passed the database on.
+
+::
+
+  FLOW 5_2_eco_1 slow setup_wns_ns 0.010 setup_tns_ns 0.0 hold_wns_ns 0.143
+  FLOW 5_2_eco_1 fast setup_wns_ns 2.297 setup_tns_ns 0.0 hold_wns_ns 0.041
+  FLOW 6_final cells 116018 cell_area_um2 2114803 utilization_pct 52.8 hold_buffer_area_um2 27793 hold_buffer_pct 1.31
+  FLOW router_violations 0
+
+Sign-off
+~~~~~~~~
+
+`signoff run signoff/gander_t1d.toml --record` (signoff 1.6d), as `make signoff` ran it, with the lock
+check judged:
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 20 s
+   PASS  bench        17 of 17 items passed, 29 s
+   PASS  placement    3 of 3 items passed, 52 s
+   PASS  structure    7 of 7 items passed, 70 s
+   PASS  antenna      1 of 1 items passed, 133 s
+   PASS  equiv        6 of 6 items passed, 209 s
+   PASS  coverage     3 of 3 items passed, 243 s
+   PASS  crossings    20 of 20 items passed, 423 s
+   PASS  gatesim      24 of 24 items passed, 502 s
+   PASS  grid         7 of 7 items passed, 502 s
+   PASS  power        5 of 5 items passed, 638 s
+   PASS  parasitics   3 of 3 items passed, 644 s
+   PASS  electrical   46 of 46 items passed, 654 s
+   PASS  mutants      2 of 2 items passed, 660 s
+   PASS  slack        99 of 99 items passed, 763 s
+   PASS  corners      21 of 21 items passed, 764 s
+   PASS  macros       15 of 15 items passed, 802 s
+   PASS  rtl          6 of 6 items passed, 932 s
+   PASS  exceptions   3 of 3 items passed, 998 s
+   PASS  clocks       52 of 52 items passed, 999 s
+   PASS  constrained  40 of 40 items passed, 1000 s
+   PASS  sdc          54 of 54 items passed, 1000 s
+   PASS  ir           2 of 2 items passed, 1014 s
+   PASS  routing      6 of 6 items passed, 1106 s
+   PASS  lvs          12 of 12 items passed, 1390 s
+   PASS  drc          3 of 3 items passed, 4901 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gander_t1d: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Structure, equivalence with the synthesized netlist, the RTL comparison, crossings, gate-level simulation,
+power and parasitics all read the 1,504 spares without an entry in the configuration: no [[allow]],
+[[inserted]] or exception names them. The record check wrote runs/signoff.csv, committed from this run.
+
+Against release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+From the two release runs' sign-off reports (build/signoff/gander_t1d/report.json) and own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.1
+   * - die; core
+     - 3100.80 x 2094.12 um (6.493 mm2, aspect 1.481); 2980.80 x 1973.16 um (aspect 1.511)
+     - 3078.72 x 2090.34 um (6.436 mm2, aspect 1.473); 2958.72 x 1969.38 um (aspect 1.502)
+   * - utilization (check_outline); cell area
+     - 53.03%; 2.126 mm2, of it 19,443 um2 of spares (0.91%)
+     - 53.22%; 2.108 mm2
+   * - cells placed at the end
+     - 118,081 (1,504 spares)
+     - 116,727
+   * - setup, func, capture, mbist and jtag, slow / typical / fast
+     - 0.010 / 2.019 / 2.287 ns
+     - 0.048 / 2.127 / 2.365 ns
+   * - setup, shift, slow / typical / fast
+     - 17.712 / 18.047 / 18.259 ns
+     - 17.736 / 18.065 / 18.278 ns
+   * - hold, func, capture, mbist and jtag, slow / typical / fast
+     - 0.143 / 0.095 / 0.041 ns
+     - 0.137 / 0.112 / 0.050 ns
+   * - hold, shift, slow / typical / fast
+     - 0.143 / 0.095 / 0.041 ns
+     - 0.110 / 0.070 / 0.031 ns
+   * - MQ symbol loop (scripts/endpoint_groups, func, slow)
+     - 0.293 ns over 562 endpoints
+     - 0.178 ns over 561 endpoints
+   * - clk, hclk, tck insertion / register skew (check_clock)
+     - 2.876 / 0.544, 2.601 / 0.015, 2.686 / 0.109 ns
+     - 2.856 / 0.513, 2.679 / 0.007, 2.746 / 0.181 ns
+   * - SRAM clock pins ahead of the clk register mean
+     - 0.303 to 0.396 ns
+     - 0.304 to 0.387 ns
+   * - worst clock pin slew, typical; port skew (sign-off clocks)
+     - 88.6 ps; 0.133 ns
+     - 123.5 ps; 0.164 ns
+   * - power, decode workload, typical (clock network)
+     - 138.0 mW (50.7 mW)
+     - 138.4 mW (51.0 mW)
+   * - sign-off IR, worst rail
+     - 4.93 mV (0.41%)
+     - 5.08 mV (0.42%)
+   * - check_ir, typical, decode / BIST, VDD / VSS
+     - 0.59% / 0.69%, 0.55% / 0.66%
+     - 0.70% / 0.71%, 0.74% / 0.61%
+   * - check_ir, slow, decode / BIST, VDD / VSS
+     - 0.79% / 0.88%, 0.62% / 0.83%
+     - 0.89% / 0.81%, 0.79% / 0.71%
+   * - hold buffers
+     - 1.31% (1,702)
+     - 1.33% (1,714)
+   * - chains
+     - 16 of 991 and 992, 2 lockup latches, longest hop 247.0 um
+     - 16 of 991 and 992, 2 lockup latches, longest hop 232.5 um
+   * - wire length, vias, router violations
+     - 6.897 m, 901,099, 0
+     - 6.864 m, 895,219, 0
+   * - timed endpoints, exceptions
+     - 230,039; 24 over 33,166 endpoints
+     - 230,034; 24 over 33,156 endpoints
+
+Setup at the slow corner is the thinnest margin the block has had at a release: 0.010 ns, on paths that
+the ECO stage's useful skew brought from -0.323 ns. clk's register skew grew from 0.513 to 0.544 ns
+against the 0.6 ns limit, since the capturing registers given a later clock are now the latest. Shift-mode
+hold at the fast corner gained 0.010 ns.
+
+Digests
+~~~~~~~
+
+`make signoff` printed the md5 of each stage's database (build/checks/digests.txt). The synthesized
+netlist is release 1.1's, bit for bit; every later database differs, since the floorplan holds the spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - release 1.2
+   * - build/flow/1_synth.v
+     - 2c76e3ae6498eabc9bf79f00ad8eeda6 (equal to release 1.1's)
+   * - build/flow/3_place.odb
+     - a5fbae50b03e59ee770d28fe247fbc94
+   * - build/route/4_cts.odb
+     - 9a8c30982eaca026c7da1389f94936b5
+   * - build/route/5_route.odb
+     - 4583508bcaf5b473f8ae0c3a09146917
+   * - build/route/6_final.odb
+     - cf5bee981c1db88f23c40a6893723e59
+   * - build/route/6_final.gds
+     - f841d9a95ac5bba08c6391b9103afdfc
+
+Own checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - check_chains
+     - pass: 16 chains of 991 and 992 flip-flops (0.10%), 2 lockup latches, longest hop 247.0 um, no
+       flip-flop left out
+   * - sim_scan_shift
+     - pass: 31,767 bits, none wrong
+   * - sim_four_state
+     - pass: no unknown in 3,052 ns after reset, RTL and final netlist
+   * - check_clock
+     - pass: clk 2.876 / 0.544 ns, hclk 2.601 / 0.015 ns, tck 2.686 / 0.109 ns (insertion / register skew);
+       SRAM clock pins 0.303 to 0.396 ns ahead of the clk register mean
+   * - check_hold_buffers
+     - pass: 1,702 buffers, 1.31% of the cell area
+   * - check_outline
+     - pass: utilization 53.03%; die 3100.80 x 2094.12 um (6.493 mm2, aspect 1.481), core 2980.80 x
+       1973.16 um (aspect 1.511)
+   * - sim_bist
+     - pass: 20 of 20 runs, 5,893 and 12,805 cycles
+   * - check_seam
+     - pass: 3.0 um between the centre SRAM rows; 2,048 markers in the clip, all of them the macros' own
+   * - check_spares
+     - pass: all 1,504 spares at their floorplan master, place and orientation, LOCKED and dont_touch;
+       every input tied within its island; largest distance from a register to the nearest spare of each
+       kind 181.5 um (clk, sg13g2_sdfrbpq_1), 171.4 um (hclk, sg13g2_o21ai_1), 165.5 um (tck,
+       sg13g2_o21ai_1)
+   * - check_ir
+     - pass: see below
+
+At typ_1p20V_25C check_ir's own decode power is 112.66 mW and sign-off's 138.04 mW (ratio 1.2253), and BIST
+on every macro draws 98.26 mW. At slow_1p08V_125C the same activity draws 102.76 mW decoding and 86.04 mW in
+BIST; raised by the ratio the decode reference is 125.91 mW, the heavier case. Each drop is scaled to 1.25
+times its case's power (1.53 times its own) and taken as a share of the corner's supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case, rail
+     - typical, drop at own power / scaled share of 1.2 V
+     - slow, drop at own power / scaled share of 1.08 V
+   * - decode, VDD
+     - 4.6 mV / 0.59%
+     - 5.6 mV / 0.79%
+   * - decode, VSS
+     - 5.4 mV / 0.69%
+     - 6.2 mV / 0.88%
+   * - BIST on every macro, VDD
+     - 4.3 mV / 0.55%
+     - 4.4 mV / 0.62%
+   * - BIST on every macro, VSS
+     - 5.1 mV / 0.66%
+     - 5.8 mV / 0.83%
+
+The worst VSS point of three of the four cases is the clock split buffer at the south tap
+(clock_split_clock_tap_south_116213, 1568.4 / 528.8 um). The largest tap share is 25.9% at typical (VDD
+north 1545.0, BIST) and 25.8% at slow; the taps deliver the sinks' current to within 0.01 mA in every
+case. The check's faults were not run again for this release.
+
+Views
+~~~~~
+
+`make views` ran in the release checkout on the same final database while sign-off ran, from 03:29 to
+03:38 UTC (exit status 0, every stage kept). It wrote these files into build/views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - bytes
+     - md5
+   * - gander_t1d.gds
+     - 149,867,598
+     - f841d9a95ac5bba08c6391b9103afdfc
+   * - gander_t1d.lef
+     - 37,181
+     - 745bd9156bb4ef1f17355e18651add27
+   * - gander_t1d.v
+     - 26,047,176
+     - 9d1e2a51b3bd10c12d8ef9e0a700b35c
+   * - gander_t1d_bist.txt
+     - 14,245
+     - 5df12c596efe31f2348cbe644360b1cc
+   * - gander_t1d_capture.sdc
+     - 84,796
+     - ed5b67f409465f419b1c6d6c07b03b60
+   * - gander_t1d_chains.txt
+     - 1,565,378
+     - 88079a957d5950a139028e98e0b6a190
+   * - gander_t1d_fast.lib
+     - 143,491
+     - 8eca013712cc7ffbd6c97a8671d0184e
+   * - gander_t1d_fast.spef
+     - 130,996,476
+     - a0654bbd8803339c5729e46566a284b8
+   * - gander_t1d_func.sdc
+     - 84,796
+     - abae73152f19264dfb50ce8c3fb536cd
+   * - gander_t1d_jtag.sdc
+     - 84,796
+     - abae73152f19264dfb50ce8c3fb536cd
+   * - gander_t1d_mbist.sdc
+     - 84,796
+     - abae73152f19264dfb50ce8c3fb536cd
+   * - gander_t1d_pg.v
+     - 35,428,814
+     - a83f1f4ed7a3e5e61d2375bd96c20e9e
+   * - gander_t1d_shift.sdc
+     - 93,447
+     - b9a56b1944e49dea7631eb9cb057c4e0
+   * - gander_t1d_slow.lib
+     - 143,488
+     - ec0d9ace95dc9d637f90d98dfe4c6b72
+   * - gander_t1d_slow.spef
+     - 130,996,476
+     - 395e9a6d67f6060ff433d8d97f05718d
+   * - gander_t1d_spares.txt
+     - 208,652
+     - 112cd1115fdc58a16e1e3f6c96280aab
+   * - gander_t1d_typ.lib
+     - 143,487
+     - 172a7908b5547b5e0e032bbfb490fbe4
+   * - gander_t1d_typ.spef
+     - 130,996,473
+     - 124d994cc154d472ebc4693248a1deb3
+
+The GDS view is the finish stage's stream, copied. gander_t1d_spares.txt is new in this release: 1,504
+lines, one a spare, with its pins' nets and drivers, and a count per kind. The chain description's table of
+chains was written into doc/test.rst from this file.

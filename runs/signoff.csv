@@ -1,17 +1,17 @@
 name,figure,value
 gander_t1d,bench_cycles,68469
 gander_t1d,bench_lane_symbols_per_kcycle,2115
-gander_t1d,cell_area_um2,2.108e+06
-gander_t1d,core_area_um2,5.82684e+06
-gander_t1d,die_area_um2,6.43557e+06
-gander_t1d,die_aspect,1.47283
-gander_t1d,excepted_endpoints,33156
+gander_t1d,cell_area_um2,2.12603e+06
+gander_t1d,core_area_um2,5.8816e+06
+gander_t1d,die_area_um2,6.49345e+06
+gander_t1d,die_aspect,1.48072
+gander_t1d,excepted_endpoints,33166
 gander_t1d,exceptions,24
-gander_t1d,hold_slack_ns,0.030628
+gander_t1d,hold_slack_ns,0.040598
 gander_t1d,max_delays_ns,8.695
 gander_t1d,period_ns,8.695
-gander_t1d,power_mw,138.422
-gander_t1d,setup_slack_ns,0.048203
+gander_t1d,power_mw,138.04
+gander_t1d,setup_slack_ns,0.009949
 gander_t1d,synth_cells,97336
-gander_t1d,timed_endpoints,230034
-gander_t1d,wire_length_um,6.86361e+06
+gander_t1d,timed_endpoints,230039
+gander_t1d,wire_length_um,6.89743e+06

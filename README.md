@@ -12,31 +12,46 @@ in IHP SG13G2 at 115 MHz with ten SRAM macros.
 
 ![routed layout](runs/layout.png)
 
-**Status: release 1.1, SIGNOFF PASS.** Release 1.1 is commit 7161626. A clean
-clone of it, beside the copy of the locked limits and with an empty build
-folder, ran `make signoff SIGNOFF_FLAGS=--record`: every stage on the locked
-outline, the full `signoff run signoff/gander_t1d.toml --record` and the own
-checks in scripts/. `signoff run` gave SIGNOFF PASS with 29 checks passing,
-the lock check among them, and frozen, rebuilt, levels, faults and record with
-nothing to judge. Every own check passed, the utilization check included
-(53.22% against 53% within 1%), and `make signoff` exited 0.
+**Status: release 1.2, SIGNOFF PASS.** Release 1.2 is commit 28d95f7: release
+1.1's block with 1,504 spare cells in 94 islands in the base layers, for a
+later metal-only fix. A clean clone of it, beside the copy of the locked
+limits and with an empty build folder, ran `make signoff SIGNOFF_FLAGS=--record`:
+every stage on the grown outline, the full `signoff run
+signoff/gander_t1d.toml --record` and the own checks in scripts/. `signoff run` gave
+SIGNOFF PASS with 29 checks passing, the lock check among them, and frozen,
+rebuilt, levels, faults and record with nothing to judge. Every own check
+passed, the utilization check (53.03% against 53% within 1%) and the spare
+check included, and `make signoff` exited 0.
 signoff/pending is empty, and no testbench run is a listed miss (there is no
-tb/pending list). Its databases are those of run 17
-by md5 (the GDS differs only in its date fields), and every figure in the
-table comes from the release 1.1 run
-([runs/release.rst](runs/release.rst), Release 1.1), except the state handoff
+tb/pending list). Every figure in the table comes from the release 1.2 run
+([runs/release.rst](runs/release.rst), Release 1.2), except the state handoff
 wait and the SP1 drain case, which the lane's unit testbench measures on the
-same RTL. Commits after 7161626 change documents and records only. Release
-1.0 is described below as history.
+same RTL. Commits after 28d95f7 change documents, records and the trial
+change's script and configuration (`make eco-trial`, which `make signoff`
+does not run). Release 1.1 (commit 7161626) and release 1.0 are described
+below as history.
 
-| database | md5, release 1.1 run |
+Spare cells: each island holds one sg13g2_sdfrbpq_1 flip-flop, two each of
+NAND2, NOR2 and inverter, one each of MUX2, AOI21, OAI21, XNOR2 and
+sg13g2_buf_8, and two each of tie-low and tie-high, 19,443 um2 in all (0.91%
+of the final cell area). Inputs are tied within the island, outputs open, the
+flip-flops' clocks tied off and off the chains; every register lies within
+181.5 um (clk), 171.4 um (hclk) and 165.5 um (tck) of a spare of each kind
+(scripts/check_spares). The mix, placement and reasons are in doc/plan.rst
+(Spare cells), the picture of the islands is [runs/spares.png](runs/spares.png),
+and a trial change on release 1.2's database wired a spare NAND2 and flip-flop
+into an AHB-Lite register in metal alone, with `signoff run --only frozen`
+passing base layers, pins and outline
+([runs/eco_trial.rst](runs/eco_trial.rst)).
+
+| database | md5, release 1.2 run |
 |---|---|
 | build/flow/1_synth.v | 2c76e3ae6498eabc9bf79f00ad8eeda6 |
-| build/flow/3_place.odb | 50004c51d64e5e0e2e2f81f6c5dcc6a2 |
-| build/route/4_cts.odb | 5f087e2023db9119705d7975ec6ef31b |
-| build/route/5_route.odb | d6987d36984bbbfb4f7f136fdcc8ef98 |
-| build/route/6_final.odb | 2923a6108a601c3aa0e19929c8ab92e5 |
-| build/route/6_final.gds | ebfb365f0548546928ee80b64e00233d |
+| build/flow/3_place.odb | a5fbae50b03e59ee770d28fe247fbc94 |
+| build/route/4_cts.odb | 9a8c30982eaca026c7da1389f94936b5 |
+| build/route/5_route.odb | 4583508bcaf5b473f8ae0c3a09146917 |
+| build/route/6_final.odb | cf5bee981c1db88f23c40a6893723e59 |
+| build/route/6_final.gds | f841d9a95ac5bba08c6391b9103afdfc |
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -44,32 +59,52 @@ same RTL. Commits after 7161626 change documents and records only. Release
 | bench runs on the RTL | all pass | 17 of 17 items | signoff bench |
 | coverage, lines and branches | 90% | 98.8% lines, 97.7% branches | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20; 6 survivors, listed in doc/verification.rst; two are caught by unit testbenches and one is proved harmless | signoff mutants |
-| cells, synthesized / placed | planned 91,000, at most 136,500 | 97,336 synthesized (89,903 logic), 116,727 placed at the end; the size check passes | signoff size and placement |
-| setup, func, capture, mbist and jtag | met | 0.048 ns slow, 2.127 ns typical, 2.365 ns fast | signoff slack |
-| setup, shift | met | 17.736 ns slow | signoff slack |
-| hold, func, capture, mbist and jtag | met | 0.137 ns slow, 0.112 ns typical, 0.050 ns fast | signoff slack |
-| hold, shift | met | 0.110 ns slow, 0.070 ns typical, 0.031 ns fast | signoff slack |
-| MQ symbol loop, setup slow | met | 0.178 ns over 561 endpoints | scripts/endpoint_groups on sign-off's func/slow report |
+| cells, synthesized / placed | planned 91,000, at most 136,500 | 97,336 synthesized (89,903 logic), 118,081 placed at the end, 1,504 of them spares; the size check passes | signoff size and placement |
+| setup, func, capture, mbist and jtag | met | 0.010 ns slow, 2.019 ns typical, 2.287 ns fast | signoff slack |
+| setup, shift | met | 17.712 ns slow | signoff slack |
+| hold, func, capture, mbist and jtag | met | 0.143 ns slow, 0.095 ns typical, 0.041 ns fast | signoff slack |
+| hold, shift | met | 0.143 ns slow, 0.095 ns typical, 0.041 ns fast | signoff slack |
+| MQ symbol loop, setup slow | met | 0.293 ns over 562 endpoints | scripts/endpoint_groups on sign-off's func/slow report |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer on every switching port | all met, 46 of 46 items | signoff electrical |
-| clk insertion / register skew | 3.0 / 0.6 ns | 2.856 / 0.513 ns | scripts/check_clock |
-| hclk insertion / register skew | 3.0 / 0.6 ns | 2.679 / 0.007 ns | scripts/check_clock |
-| tck insertion / register skew | 3.0 / 0.6 ns | 2.746 / 0.181 ns | scripts/check_clock |
-| registers on port paths near their clock's mean, clock pin slew | sign-off's clocks check, 150 ps at typical | pass, 52 of 52 items; worst clock pin slew 123.5 ps | signoff clocks |
-| SRAM clock pins ahead of the clk register mean | 0.35 +/- 0.1 ns | 0.304 to 0.387 ns | scripts/check_clock |
-| scan chains | 16, lengths within 1%, hops up to 250 um | 16 of 991 and 992 flops, 0.10%, 2 lockup latches; longest hop 232.5 um | scripts/check_chains |
+| clk insertion / register skew | 3.0 / 0.6 ns | 2.876 / 0.544 ns | scripts/check_clock |
+| hclk insertion / register skew | 3.0 / 0.6 ns | 2.601 / 0.015 ns | scripts/check_clock |
+| tck insertion / register skew | 3.0 / 0.6 ns | 2.686 / 0.109 ns | scripts/check_clock |
+| registers on port paths near their clock's mean, clock pin slew | sign-off's clocks check, 150 ps at typical | pass, 52 of 52 items; worst clock pin slew 88.6 ps, port skew 0.133 ns | signoff clocks |
+| SRAM clock pins ahead of the clk register mean | 0.35 +/- 0.1 ns | 0.303 to 0.396 ns | scripts/check_clock |
+| scan chains | 16, lengths within 1%, hops up to 250 um | 16 of 991 and 992 flops, 0.10%, 2 lockup latches, no spare on a chain; longest hop 247.0 um | scripts/check_chains |
 | scan shift simulation, final netlist | no wrong bit | 31,767 bits, none wrong | scripts/sim_scan_shift |
 | BIST simulation, final netlist | every macro from AHB-Lite and TAP | 20 of 20 runs pass, 5,893 and 12,805 cycles | scripts/sim_bist |
 | four-state reset check, RTL and final netlist | no unknown after reset | none in 3,052 ns of each | scripts/sim_four_state |
 | five-cycle state handoff | under 5 cycles | longest wait 1 cycle over 46 workload code-blocks | tests/unit/lane/run.sh lane_workload |
 | SP1 job end with its output held by MR1 | no early job done | 192 of 276 SP1 job ends held, none early; the `!out_full` mutant fails | tests/unit/lane/run.sh lane_drain, lane_drain_early |
-| hold buffers | under 8% of cell area | 1.33% (1,714 buffers) | scripts/check_hold_buffers |
-| power, decode workload | | 138.4 mW at the typical corner (clock network 51.0 mW) | signoff power |
-| static IR drop per rail | 2% at 1.25 x peak | slow corner, share of 1.08 V: decode 0.89% VDD, 0.81% VSS (1.25 x 126.5 mW); BIST 0.79% / 0.71%. Typical, share of 1.2 V: decode 0.70% / 0.71% (1.25 x 138.4 mW); BIST 0.74% / 0.61%. Sign-off 0.34% VDD / 0.42% VSS at 138.4 mW | scripts/check_ir and signoff ir |
-| utilization, final database | 53% | 53.22% (cells 2.108 mm2, SRAMs 0.993 mm2) | scripts/check_outline |
-| outline | die 6.38 to 6.51 mm2, aspect 1.47 to 1.53 | 3078.72 x 2090.34 um, 6.436 mm2, aspect 1.473 | signoff goals |
+| hold buffers | under 8% of cell area | 1.31% (1,702 buffers) | scripts/check_hold_buffers |
+| power, decode workload | | 138.0 mW at the typical corner (clock network 50.7 mW) | signoff power |
+| static IR drop per rail | 2% at 1.25 x peak | slow corner, share of 1.08 V: decode 0.79% VDD, 0.88% VSS (1.25 x 125.9 mW); BIST 0.62% / 0.83%. Typical, share of 1.2 V: decode 0.59% / 0.69% (1.25 x 138.0 mW); BIST 0.55% / 0.66%. Sign-off 0.41% worst rail (4.93 mV) at 138.0 mW | scripts/check_ir and signoff ir |
+| spare cells | about 1% of cell area; every register within about 200 um of each kind | 1,504 in 94 islands, 19,443 um2 (0.91%); every register within 181.5 um (clk), 171.4 um (hclk) and 165.5 um (tck) of a spare of each kind; all tied and unmoved since the floorplan | scripts/check_spares |
+| utilization, final database | 53% | 53.03% (cells 2.126 mm2 with 0.019 mm2 of spares, SRAMs 0.993 mm2) | scripts/check_outline |
+| outline | die 6.38 to 6.51 mm2, aspect 1.47 to 1.53 | 3100.80 x 2094.12 um, 6.493 mm2, aspect 1.481 | signoff goals |
 | antenna | none over the kit's ratios | none | signoff antenna |
 | router violations, DRC, LVS | none | 0 router violations; DRC and LVS pass (SRAMs as black boxes, density not checked) | signoff routing, drc, lvs |
 | centre SRAM seam, flat DRC deck with the macros | no marker beyond the macros' own | none (3.0 um gap; 0 markers beyond the macros' own) | scripts/check_seam |
+| trial metal-only change on the release database | base layers, pins and outline unchanged | a spare NAND2 and flip-flop wired into ahb_wdata[0]; 0 cells changed, 0 router and antenna violations, frozen passes (689 nets rerouted) | make eco-trial, signoff frozen |
+
+## Release 1.1 and the way to release 1.2
+
+Release 1.1 is commit 7161626, the flow of run 17, which gave SIGNOFF PASS
+with every own check passing on the outline of 3078.72 x 2090.34 um
+(utilization 53.22%, setup +0.048 ns slow). Release 1.2 adds the spare cells:
+94 islands placed and locked at the floorplan, the outline grown by 22.08 x
+3.78 um to keep 53% with them, and the supply taps kept at their x positions
+(the north ones move up with the edge). With the islands in, the placement
+came out different and the routed database missed setup by 0.323 ns, on
+long nets of weak multi-load drivers and on the MQ state registers' paths, so
+the ECO stage gained buffers at such drivers, useful skew (a launching
+register's clock taken from ahead of its leaf buffer, a capturing register's
+one sg13g2_buf_4 later) and a second round. Spare tie nets are named apart
+from their tie cells, since the same name broke the SPEF and Verilog readers
+of sign-off. The record of this work is
+[runs/spare_cells.rst](runs/spare_cells.rst), and that of the release run
+[runs/release.rst](runs/release.rst), Release 1.2.
 
 ## Release 1.0 and the way to release 1.1
 
@@ -86,10 +121,10 @@ pin was over the clock slew limit. Release 1.1 builds the same databases. The
 record of runs 12 to 17 is [runs/utilization.rst](runs/utilization.rst), and
 that of both release runs [runs/release.rst](runs/release.rst).
 
-Against release 1.0, release 1.1 changes what chip integration sees in the
+Against release 1.0, release 1.1 changed what chip integration sees in the
 clock insertion (clk 2.856 ns against 2.758 ns), in power (138.4 mW against
-168.1 mW) and in the hand-off views, which `make views` wrote from the release
-1.1 database. doc/integration.rst and doc/test.rst give release 1.1's figures.
+168.1 mW) and in the hand-off views. doc/integration.rst and doc/test.rst now
+give release 1.2's figures.
 
 ## RTL freeze
 
@@ -130,9 +165,10 @@ counts as signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (below) |
-| `make finish` | synthesis, floorplan, scan, placement, clock tree, routing, ECO (TAP clock feed, edits at the drivers of the last failing paths, clock pin slew, hold) and GDS in build/route, each stage rerun only when its inputs change |
+| `make finish` | synthesis, floorplan with the spare cell islands, scan, placement, clock tree, routing, ECO in two rounds (TAP clock feed, buffers at the weak drivers of the last failing paths, launching registers' clocks earlier and capturing registers' later, clock pin slew, hold) and GDS in build/route, each stage rerun only when its inputs change |
 | `make signoff` | `make finish`, the databases' md5 (`make digests`, kept in build/checks/digests.txt), then `signoff run signoff/gander_t1d.toml` in full and the own checks in scripts/ on the final database; hours from a clean checkout |
-| `make views` | the hand-off views in build/views: GDS, LEF abstract, Liberty and SPEF for the typical, slow and fast corners, netlists with and without supply pins, SDC for every mode, the scan chain description and the BIST description |
+| `make views` | the hand-off views in build/views: GDS, LEF abstract, Liberty and SPEF for the typical, slow and fast corners, netlists with and without supply pins, SDC for every mode, the scan chain description, the BIST description and the spare cell list |
+| `make eco-trial` | a trial metal-only change on build/route/6_final.odb, never released: a spare NAND2 and flip-flop wired into ahb_wdata[0] in Metal1 to TopMetal1, written to build/trial, then `signoff run signoff/eco_trial.toml --only frozen` against the unchanged database ([runs/eco_trial.rst](runs/eco_trial.rst)) |
 
 ## Test
 
