@@ -27,8 +27,8 @@ tb/pending list). Every figure in the table comes from the release 1.2 run
 ([runs/release.rst](runs/release.rst), Release 1.2), except the state handoff
 wait and the SP1 drain case, which the lane's unit testbench measures on the
 same RTL. Commits after 28d95f7 change documents, records and the trial
-change's script and configuration (`make eco-trial`, which `make signoff`
-does not run). Release 1.1 (commit 7161626) and release 1.0 are described
+change's script, configuration and make target (`make eco-trial`, which
+`make signoff` does not run). Release 1.1 (commit 7161626) and release 1.0 are described
 below as history.
 
 Spare cells: each island holds one sg13g2_sdfrbpq_1 flip-flop, two each of
