@@ -4,7 +4,12 @@ SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 
 export BUILD_DIR := $(BUILD)
-export RTL_FILES ?= rtl/gander_pkg.sv $(filter-out rtl/gander_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The layout stages build release 1.2's database, the base of the metal-only change, from the frozen copy of
+# release 1.2's RTL in base/rtl (doc/plan.rst, Release 1.3). rtl/ holds the RTL of release 1.3, which
+# synth-new synthesises with the same script into $(SYNTH_NEW) (the reference of the equivalence check).
+BASE_RTL_FILES := base/rtl/gander_pkg.sv $(filter-out base/rtl/gander_pkg.sv,$(sort $(wildcard base/rtl/*.sv)))
+NEW_RTL_FILES := rtl/gander_pkg.sv $(filter-out rtl/gander_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export RTL_FILES ?= $(BASE_RTL_FILES)
 export CELL_LIB := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export MACRO_LIBS := $(foreach sram,$(SRAMS),$(SRAM_LIBS)/$(sram)_slow_1p08V_125C.lib)
 export CLOCK_PS := 8695
@@ -24,6 +29,13 @@ synth:
 	@mkdir -p $(BUILD)/reports
 	@$(STAGE) synth $(BUILD) --inputs flow/synth.tcl $(RTL_FILES) \
 	  --outputs $(BUILD)/1_synth.v -- yosys -c flow/synth.tcl
+
+SYNTH_NEW := build/synth_new
+.PHONY: synth-new
+synth-new:
+	@mkdir -p $(SYNTH_NEW)/reports
+	@BUILD_DIR=$(SYNTH_NEW) RTL_FILES="$(NEW_RTL_FILES)" $(STAGE) synth $(SYNTH_NEW) --inputs flow/synth.tcl $(NEW_RTL_FILES) \
+	  --outputs $(SYNTH_NEW)/1_synth.v -- yosys -c flow/synth.tcl
 
 floorplan: synth
 	@$(STAGE) floorplan $(BUILD) --inputs $(BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/power_grid.tcl \
@@ -134,6 +146,7 @@ unit:
 	tests/unit/engines/run.sh
 	tests/unit/lane/run.sh
 	tests/unit/top/run
+	tests/unit/sram/run
 
 bench:
 	$(SIGNOFF) --only lock,design,bench
@@ -145,6 +158,17 @@ signoff-early: global
 	$(SIGNOFF) --early $(BUILD)/3_1_global.odb
 
 ci: model-check signoff-rtl flow-ci signoff-early
+
+# METAL-ONLY CHANGE
+# Release 1.3 is release 1.2's finished database with the change of flow/metal_change.tcl made on its spare
+# cells in Metal1 to TopMetal1 (flow/metal_eco.tcl). No cell is added, moved, sized or removed.
+METAL := build/metal
+.PHONY: metal-eco
+metal-eco: finish
+	@mkdir -p $(METAL)/reports
+	@BUILD_DIR=$(METAL) METAL_START=$(ROUTE)/6_final.odb $(STAGE) metal_eco $(METAL) --inputs $(ROUTE)/6_final.odb flow/setup.tcl \
+	  flow/scan.tcl flow/extract.tcl flow/extract_spef.tcl flow/metal_eco.tcl flow/metal_change.tcl $(SDC) \
+	  --outputs $(METAL)/6_final.odb $(METAL)/6_final.gds $(METAL)/metal_change.spares -- $(OPENROAD) flow/metal_eco.tcl
 
 # OWN CHECKS
 # The placed database until the routed one exists; OWN_SPEF adds sign-off's extracted parasitics.
@@ -215,7 +239,7 @@ own-checks-fault: check-chains
 # The md5 of each stage's database, printed and kept in build/checks/digests.txt, so that a release record
 # can name the databases it signed off and a later build can be compared with them.
 DIGEST_FILES := $(BUILD)/1_synth.v $(BUILD)/3_place.odb $(ROUTE)/4_cts.odb $(ROUTE)/5_route.odb \
-  $(ROUTE)/6_final.odb $(ROUTE)/6_final.gds
+  $(ROUTE)/6_final.odb $(ROUTE)/6_final.gds $(SYNTH_NEW)/1_synth.v $(METAL)/6_final.odb $(METAL)/6_final.gds
 
 .PHONY: digests
 digests:
@@ -225,18 +249,18 @@ digests:
 
 # FULL SIGN-OFF
 # Rebuilds every stage whose inputs changed, prints the databases' digests, then runs the sign-off command
-# and the own checks.
+# and the own checks on the changed database.
 .PHONY: signoff
-signoff: finish
+signoff: metal-eco synth-new
 	@$(MAKE) --no-print-directory digests
-	$(MAKE) --no-print-directory own-checks OWN_DB=$(ROUTE)/6_final.odb
+	$(MAKE) --no-print-directory own-checks OWN_DB=$(METAL)/6_final.odb
 
 # VIEWS
 # Hand-off views of the finished block. With VIEWS_DB set to another database the layout stages are not run,
 # and VIEWS_PARASITICS=placement lets a placed database through, without SPEF.
 VIEWS_DIR ?= build/views
-VIEWS_DB ?= $(ROUTE)/6_final.odb
-VIEWS_GDS ?= $(ROUTE)/6_final.gds
+VIEWS_DB ?= $(METAL)/6_final.odb
+VIEWS_GDS ?= $(METAL)/6_final.gds
 VIEWS_PARASITICS ?= extract
 VIEWS_CORNERS := typ slow fast
 
@@ -244,7 +268,7 @@ VIEWS_CORNERS := typ slow fast
 
 # The corners come first, because the modes read their SPEFs, and typ first of them, because slow and fast
 # scale its SPEF.
-views: $(if $(filter $(ROUTE)/6_final.odb,$(VIEWS_DB)),finish)
+views: $(if $(filter $(METAL)/6_final.odb,$(VIEWS_DB)),metal-eco)
 	@for input in $(VIEWS_DB) $(VIEWS_GDS); do test -s $$input || { echo "views: $$input is missing"; exit 1; }; done
 	@mkdir -p $(VIEWS_DIR)/logs
 	@rm -f $(VIEWS_DIR)/gander_t1d* $(VIEWS_DIR)/logs/*.log

@@ -199,9 +199,17 @@ has ended and every older code-block has left.
 AHB-Lite registers
 ------------------
 
-The slave decodes haddr[11:2]. Every access is a 32-bit word, and reads of
-unlisted addresses return 0 with OKAY. Write-only fields read as 0. The slave
-inserts wait states only for the BIST registers, which live in the clk domain.
+The slave decodes haddr[11:2]. Every access is a 32-bit word. Write-only
+fields read as 0. The slave inserts wait states only for the BIST registers,
+which live in the clk domain, and for the ERROR response.
+
+An access is a transfer with hsel, hready and htrans NONSEQ or SEQ in its
+address phase; IDLE and BUSY transfers end at once with OKAY, as before. An
+access at an unlisted address, 0x010 to 0x01C or 0x030 to 0xFFC, ends with the
+two-cycle ERROR response: in its first data-phase cycle hreadyout is low and
+hresp high, in the second both are high. A write there has no effect and a read
+there returns 0 on hrdata. The next access may start in the second cycle, as
+AHB-Lite allows, and is then taken; the master may also cancel it and go IDLE.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +230,8 @@ inserts wait states only for the BIST registers, which live in the clk domain.
      - STATUS
      - RO, W1C
      - bit 0 BAD (sticky, write 1 to clear), bit 1 BIST_DONE (sticky, write 1
-       to clear), bit 8 CORE_RESET (RO, 1 while the clk domain is in reset)
+       to clear), bit 2 ERR (sticky, write 1 to clear), bit 8 CORE_RESET (RO,
+       1 while the clk domain is in reset)
    * - 0x00C
      - BAD_COUNT
      - RO, W1C
@@ -247,10 +256,34 @@ inserts wait states only for the BIST registers, which live in the clk domain.
 irq is STATUS[1:0] AND IRQ_EN[1:0], OR-reduced. The BAD and BIST_DONE events
 reach STATUS two to four hclk cycles after the event in the clk domain.
 
+STATUS.ERR is set at the rising edge of hclk that starts an ERROR response,
+whatever its cause: an access at an unlisted address, or a clk-domain access
+refused because the clk domain is in reset when it starts or enters reset
+before it ends. It reads 1 from the first cycle of that response on, so a read
+of STATUS whose address phase is the response's second cycle returns it set. A
+write to STATUS with bit 2 set clears ERR at the end of its data phase; if an
+ERROR response starts at that same edge (the next access, at an unlisted
+address, has its address phase in the write's data phase), the set wins and
+ERR stays 1. As for the other fields, a read of STATUS in the cycle after a
+write to it returns the value after the write. ERR does not drive irq, and
+IRQ_EN has no bit for it. hresetn clears ERR; rst_n alone leaves it as it is
+(and the clk-domain accesses that rst_n refuses set it).
+
 Macro m is lane m/5, and within the lane 0 seg_sp, 1 seg_mr, 2 seg_cu,
 3 state, 4 bitplane. A BIST start sets BUSY, clears DONE and FAIL for that
 macro, and at the end sets DONE, sets FAIL if a compare missed, and clears
 BUSY.
+
+A lane is in the rotation, and the loader may give it code-blocks, only while
+none of its five macros has BUSY or FAIL set. So a lane whose BIST found a
+fault in any of its macros stays out of the rotation until a new run of each
+such macro has passed (the new run clears that FAIL at its start and keeps the
+lane out with BUSY), or until rst_n, which clears every FAIL. Code-blocks given
+to the lane before it left the rotation are decoded and sent as before. The
+loader sees a lane leave or come back one clk cycle late, as it does for BUSY.
+With both lanes out of the rotation, by BUSY, FAIL or both, the loader takes
+the header and length words of up to two more code-blocks and at most two more
+words into its input buffer, then holds cb_ready low until a lane is back.
 
 Every access to 0x020 to 0x02C, a read of BIST_START included, is a
 clk-domain access. It waits (hreadyout low) while a request crosses to clk and
@@ -316,6 +349,26 @@ Requests that meet
      - the loader takes the header and length words of up to two more
        code-blocks and at most two more words into its input buffer, then
        holds cb_ready low until either lane's BIST runs have all ended
+   * - BIST of one lane's macro ends with FAIL while the other lane is
+       decoding
+     - the failing lane stays out of the rotation; the other lane's
+       code-block and every later one go to the other lane, decoded and sent
+       as before
+   * - both lanes out of the rotation after failed runs, with code-blocks
+       waiting
+     - as for BIST on every macro of both lanes: up to two more code-blocks'
+       header and length words are taken, then cb_ready stays low until a
+       rerun of every failed macro of one lane has passed, or rst_n
+   * - a lane with two failed macros, rerun one at a time
+     - the lane stays out after the first rerun passes and comes back one clk
+       cycle after the second passes (the loader sees it a cycle later); a
+       rerun that fails again keeps it out
+   * - an access at an unlisted address in the cycle after a clk-domain
+       access ends
+     - taken: two-cycle ERROR response, STATUS.ERR set
+   * - a write to STATUS clearing ERR in the cycle that a new ERROR response
+       starts
+     - ERR stays set (the set wins); BAD and BIST_DONE are cleared as written
    * - bit-plane writes against readout on the one SRAM port
      - writes go first; readout waits at most 256 cycles; beats keep their
        order
@@ -337,16 +390,18 @@ Resets
      - TAP
    * - rst_n
      - everything in flight is lost: code-blocks, beats, BIST runs, BIST
-       status; cb_ready and cf_valid low until the release
-     - registers keep their values; CORE_RESET reads 1; clk-domain accesses
-       end with ERROR
+       status; cb_ready and cf_valid low until the release; both lanes are
+       in the rotation after it, whatever FAIL held
+     - registers keep their values, STATUS.ERR included; CORE_RESET reads
+       1; clk-domain accesses end with ERROR and set ERR
      - BIST_START is refused and REFUSED set; BIST_STATUS reads CORE_RESET 1
        and zeros
    * - hresetn
      - decoding and BIST go on; an access being handed to the clk domain
        completes there or not at all, with no effect on later accesses
-     - registers go to their reset values; irq low; the first access after the
-       release is taken
+     - registers go to their reset values (STATUS.ERR 0); irq low; an ERROR
+       response in progress ends at once (hreadyout high, hresp low); the
+       first access after the release is taken, an unlisted one with ERROR
      - no effect
    * - trst_n
      - no effect; a BIST start already handed over proceeds

@@ -57,6 +57,7 @@ module ahb_regs #(
   logic        address_phase;
   logic [9:0]  word;
   logic        clk_access;
+  logic        unlisted;
   logic [31:0] read_value;
   logic [31:0] rdata;
   logic        ready_out;
@@ -80,10 +81,13 @@ module ahb_regs #(
   logic [1:0]  irq_en;
   logic        status_bad;
   logic        status_done;
+  logic        status_err;
   logic [15:0] bad_count;
   logic [1:0]  irq_en_next;
   logic        status_bad_next;
   logic        status_done_next;
+  logic        status_err_next;
+  logic        error_start;
   logic [15:0] bad_count_base;
   logic [16:0] bad_count_sum;
   logic [15:0] bad_count_next;
@@ -166,6 +170,8 @@ module ahb_regs #(
                          || (status_bad && !(write_pending && write_target == TARGET_STATUS && hwdata[0]));
   assign status_done_next = done_event
                          || (status_done && !(write_pending && write_target == TARGET_STATUS && hwdata[1]));
+  assign status_err_next  = error_start
+                         || (status_err && !(write_pending && write_target == TARGET_STATUS && hwdata[2]));
   assign bad_count_base   = (write_pending && write_target == TARGET_BAD_COUNT) ? '0 : bad_count;
   assign bad_count_sum    = {1'b0, bad_count_base} + (bad_event ? 17'(bad_delta) : 17'd0);
   assign bad_count_next   = bad_count_sum[16] ? 16'hFFFF : bad_count_sum[15:0];
@@ -175,11 +181,13 @@ module ahb_regs #(
       irq_en      <= '0;
       status_bad  <= 1'b0;
       status_done <= 1'b0;
+      status_err  <= 1'b0;
       bad_count   <= '0;
     end else begin
       irq_en      <= irq_en_next;
       status_bad  <= status_bad_next;
       status_done <= status_done_next;
+      status_err  <= status_err_next;
       bad_count   <= bad_count_next;
     end
   end
@@ -191,13 +199,20 @@ module ahb_regs #(
                       && (state == BUS_IDLE || state == BUS_ERROR_END);
   assign word          = haddr[11:2];
   assign clk_access    = (word[9:2] == WORD_BIST);
+  // Listed: ID to BAD_COUNT (0x000 to 0x00C) and the BIST registers (0x020 to 0x02C).
+  assign unlisted      = (word[9:2] != 8'h00) && !clk_access;
+
+  // An ERROR response starts at the edge that takes the bus to BUS_ERROR: an unlisted access, or a
+  // clk-domain access refused because the clk domain is in reset when it starts or before it ends.
+  assign error_start   = (address_phase && (unlisted || (clk_access && core_reset)))
+                      || ((state == BUS_CLK_WAIT || state == BUS_CLK_ACK) && core_reset);
 
   // A read in the cycle after a write sees the written value, since it reads the next values.
   always_comb begin
     case (word)
       WORD_ID:        read_value = ID_VALUE;
       WORD_IRQ_EN:    read_value = {30'd0, irq_en_next};
-      WORD_STATUS:    read_value = {23'd0, core_reset, 6'd0, status_done_next, status_bad_next};
+      WORD_STATUS:    read_value = {23'd0, core_reset, 5'd0, status_err_next, status_done_next, status_bad_next};
       WORD_BAD_COUNT: read_value = {16'd0, bad_count_next};
       default:        read_value = '0;
     endcase
@@ -234,6 +249,7 @@ module ahb_regs #(
                 state <= BUS_CLK_WAIT;
               end
             end else begin
+              // A write at an unlisted address sets write_pending with no target, so it has no effect.
               write_pending <= hwrite;
               state         <= BUS_IDLE;
               case (word)
@@ -242,6 +258,11 @@ module ahb_regs #(
                 WORD_BAD_COUNT: write_target <= TARGET_BAD_COUNT;
                 default:        write_target <= TARGET_NONE;
               endcase
+              if (unlisted) begin
+                ready_out <= 1'b0;
+                error_out <= 1'b1;
+                state     <= BUS_ERROR;
+              end
             end
           end else begin
             state <= BUS_IDLE;

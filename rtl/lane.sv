@@ -574,7 +574,8 @@ module lane
                   && !ring_wr_en
                   && !ring_write_en;
 
-  assign in_rotation = (bist_busy == 5'b00000);
+  // A macro whose last BIST run failed keeps the lane out until a new run of it passes, or rst_n.
+  assign in_rotation = (bist_busy == 5'b00000) && (bist_fail == 5'b00000);
 
   // BIST CONTROLLERS
   for (genvar m = 0; m < 5; m++) begin : g_bist_gate

@@ -1,0 +1,60 @@
+# Release 1.3's change of function, made on release 1.2's spare cells in Metal1 to TopMetal1 and their vias.
+#
+# One line for each spare: its kind, the new net that its output drives, and its inputs. An input is
+#   net:NAME    a net of release 1.2's database
+#   new:NAME    the output net of another line
+#   in:PORT     the net that the port's input buffer drives
+#   pin:INST/P  the net on that pin of release 1.2's database, before any change
+# -drive moves the listed pins off their nets onto the spare's output. The flip-flop's scan input and the next
+# element's come from the thread line. Registers that yosys maps with a reset value of 1 are stored inverted
+# (sg13g2_sdfrbpq_1 has no set), so on hreadyout and u_ahb.state[0] the OR with error_start sets ready_out to 0
+# and leaves BUS_IDLE.
+
+# AHB-LITE SLAVE, UNLISTED ADDRESS
+# unlisted = (word[9:2] != 8'h00) && !clk_access, that is haddr[4] or any of haddr[11:6]
+spare nand2 eco_high_word      {A net:_025370_ B net:_025371_}                         ;# haddr[11:6] != 0 (NOR4 and NOR2 of the decode)
+spare o21ai eco_unlisted_n     {A1 in:haddr[4] A2 new:eco_high_word B1 net:_025368_}    ;# !(address_phase && unlisted)
+spare inv   eco_unlisted       {A new:eco_unlisted_n}                                   ;# address_phase && unlisted
+
+# if (unlisted) begin ready_out <= 1'b0; error_out <= 1'b1; state <= BUS_ERROR; end
+spare nor2  eco_error_start_n  {A pin:u_ahb.state[4]$_DFF_PN0_/D B new:eco_unlisted}  ;# !(next state is BUS_ERROR), that is !error_start
+spare inv   eco_state_error    {A new:eco_error_start_n} -drive {u_ahb.state[4]$_DFF_PN0_/D}
+spare nor2  eco_idle_left_n    {A pin:u_ahb.state[0]$_DFF_PN1_/D B new:eco_unlisted}
+spare inv   eco_idle_left      {A new:eco_idle_left_n} -drive {u_ahb.state[0]$_DFF_PN1_/D}
+spare nor2  eco_error_out_n    {A pin:hresp$_DFFE_PN0P_/D B new:eco_unlisted}
+spare inv   eco_error_out      {A new:eco_error_out_n} -drive {hresp$_DFFE_PN0P_/D}
+spare nor2  eco_wait_n         {A pin:hreadyout$_DFFE_PN1P_/D B new:eco_unlisted}
+spare inv   eco_wait           {A new:eco_wait_n} -drive {hreadyout$_DFFE_PN1P_/D}
+
+# STATUS.ERR
+# status_err_next = error_start || (status_err && !(write_pending && write_target == TARGET_STATUS && hwdata[2]))
+spare nand2 eco_status_write_n {A pin:u_ahb.write_pending$_DFF_PN0_/Q B pin:u_ahb.write_target[1]$_DFF_PN0_/Q}
+spare inv   eco_hwdata2_n      {A in:hwdata[2]}
+spare o21ai eco_err_hold_n     {A1 new:eco_status_write_n A2 new:eco_hwdata2_n B1 new:u_ahb.status_err}
+spare nand2 eco_status_err_next {A new:eco_error_start_n B new:eco_err_hold_n}
+spare flop  u_ahb.status_err   {D new:eco_status_err_next CLK pin:u_ahb.status_bad$_DFF_PN0_/CLK \
+                                RESET_B pin:u_ahb.status_bad$_DFF_PN0_/RESET_B SCE pin:u_ahb.status_bad$_DFF_PN0_/SCE}
+thread u_ahb.status_err 0 hclk
+
+# WORD_STATUS: read_value = {23'd0, core_reset, 5'd0, status_err_next, status_done_next, status_bad_next}
+spare nand2 eco_status_read_n  {A net:_025368_ B net:_017815_}                          ;# !(address_phase && word == WORD_STATUS)
+spare nor2  eco_status_read    {A new:eco_status_read_n B in:hwrite}                    ;# rdata <= read_value on a read of STATUS
+spare aoi   eco_rdata2_n       {A1 new:eco_status_read A2 new:eco_status_err_next B1 pin:hrdata[2]$_DFFE_PN0P_/D}
+spare inv   eco_rdata2         {A new:eco_rdata2_n} -drive {hrdata[2]$_DFFE_PN0P_/D}
+
+# LANES
+# in_rotation = (bist_busy == 5'b00000) && (bist_fail == 5'b00000). Both the loader's rotation flag and the
+# lane's rotation_left store !in_rotation, through one chain of wire buffers from the lane.
+spare nor2  eco_lane0_fail_01_n {A pin:g_lane[0].u_lane.g_bist_seg[0].u_bist.fail$_DFFE_PN0P_/Q B pin:g_lane[0].u_lane.g_bist_seg[1].u_bist.fail$_DFFE_PN0P_/Q}
+spare nor2  eco_lane0_fail_23_n {A pin:g_lane[0].u_lane.g_bist_seg[2].u_bist.fail$_DFFE_PN0P_/Q B pin:g_lane[0].u_lane.u_bist_state.fail$_DFFE_PN0P_/Q}
+spare nand2 eco_lane0_fail_03   {A new:eco_lane0_fail_01_n B new:eco_lane0_fail_23_n}
+spare nor2  eco_lane0_pass      {A new:eco_lane0_fail_03 B pin:g_lane[0].u_lane.u_bist_bitplane.fail$_DFFE_PN0P_/Q} ;# bist_fail == 5'b00000
+spare inv   eco_lane0_idle      {A net:_000013_}                                    ;# bist_busy == 5'b00000
+spare nand2 eco_lane0_out       {A new:eco_lane0_idle B new:eco_lane0_pass} -drive {wire7615/A} ;# !in_rotation
+
+spare nor2  eco_lane1_fail_01_n {A pin:g_lane[1].u_lane.g_bist_seg[0].u_bist.fail$_DFFE_PN0P_/Q B pin:g_lane[1].u_lane.g_bist_seg[1].u_bist.fail$_DFFE_PN0P_/Q}
+spare nor2  eco_lane1_fail_23_n {A pin:g_lane[1].u_lane.g_bist_seg[2].u_bist.fail$_DFFE_PN0P_/Q B pin:g_lane[1].u_lane.u_bist_state.fail$_DFFE_PN0P_/Q}
+spare nand2 eco_lane1_fail_03   {A new:eco_lane1_fail_01_n B new:eco_lane1_fail_23_n}
+spare nor2  eco_lane1_pass      {A new:eco_lane1_fail_03 B pin:g_lane[1].u_lane.u_bist_bitplane.fail$_DFFE_PN0P_/Q} ;# bist_fail == 5'b00000
+spare inv   eco_lane1_idle      {A net:_000053_}                                    ;# bist_busy == 5'b00000
+spare nand2 eco_lane1_out       {A new:eco_lane1_idle B new:eco_lane1_pass} -drive {wire7784/A} ;# !in_rotation
