@@ -86,11 +86,11 @@
       "+test=passes",
       "+test=bad",
       "+test=backpressure +seed=1",
-      "+test=reset_core",
+      "+test=reset_core +sram_fault=0:1,7:1",
       "+test=reset_ahb",
       "+test=reset_tap",
       "+test=bist_ahb",
-      "+test=bist_tap",
+      "+test=bist_tap +sram_fault=1:2,3:1",
       "+test=regs",
       "+test=bist_all"
     ],

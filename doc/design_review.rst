@@ -7,7 +7,14 @@ fails. The plan in :doc:`plan` carries every fix. R1 to R17 come from the first
 reading, S1 to S6 from a second reading of the same plan, S7 from the
 work on the BIST controller, S8 and S9 from the crossings check on the
 first netlist with a clock tree, and S10 from the timing of the first routed
-database (run 8 in :doc:`../runs/routed_pass`).
+database (run 8 in :doc:`../runs/routed_pass`). E1 to E5 come from a reading of
+release 1.3's change (ERROR on unlisted AHB-Lite addresses with STATUS.ERR, and
+a lane with a failed macro kept out of the rotation) by a reader with no part
+in it, who had the requirements, the plan and the change's specification and
+RTL, worked cases through them cycle by cycle and ran short directed benches
+of the AHB-Lite slave, a lane and the loader. The RTL did what the
+specification said in every case worked; the faults were in the documents and
+in the tests that had not yet been written.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +249,58 @@ database (run 8 in :doc:`../runs/routed_pass`).
        without rotation_left, as with lane.sv of commit 9d3a2f3);
        tests/unit/top/tb_loader.sv with the rotation flags changed in every
        cycle
+   * - E1
+     - Both lanes run BIST on every macro and one run in each lane ends with
+       FAIL. The interface's row for BIST on every macro of both lanes still
+       let cb_ready rise once either lane's runs had ended, and the plan let
+       a lane return once no BIST of its macros was pending, so a bench
+       written from either expects the lanes back and the RTL stalls.
+     - serious
+     - One rule everywhere: a lane is in the rotation while none of its macros
+       has BUSY or FAIL set. The interface row and the plan's Memory BIST and
+       Loader sections now say so.
+     - bench run bist_ahb (both lanes out after failed runs, cb_ready held,
+       then one lane's reruns pass)
+   * - E2
+     - A lane with two failed macros, rerun one at a time: the new table row
+       put the lane's return a cycle later than the RTL and the new
+       paragraph, and named in_rotation, which no port shows.
+     - minor
+     - The row and the paragraph tie the return to the edge at which the last
+       rerun sets DONE without FAIL, with the loader giving a code-block from
+       the next edge on.
+     - bench run bist_ahb (rerun of one of two failed macros, then the other);
+       tests/unit/lane
+   * - E3
+     - With both lanes out and code-blocks with one length word waiting, the
+       loader took 5 words, where the text allowed the header and length
+       words and two more; behind a 31-word bad code-block it took 34. The
+       text dates from the BIST rules of release 1.0 and matters more now
+       that the stall can last until rst_n.
+     - minor
+     - The interface states the bound as the loader's queue holds it: words
+       are taken until two items wait for a lane (two code-block starts, or a
+       start and its first segment word), with a bad code-block's words
+       dropped at full rate, then at most two more words.
+     - the reader's loader bench only (5, 34 and 4 words for the three
+       streams); no project test counts the words
+   * - E4
+     - The change came without tests: the register unit test and the top
+       bench expected OKAY and 0 at unlisted addresses and STATUS without
+       bit 2, and no test kept a failed lane out, so no mutant in the new
+       logic could be caught.
+     - serious
+     - Tests written from the interface for every case of the reading, each
+       seen to fail on release 1.2's RTL.
+     - bench runs regs, reset_core, reset_ahb and bist_ahb;
+       tests/unit/top/tb_regs.sv; tests/unit/lane; :doc:`verification`
+   * - E5
+     - A driver written for release 1.2 that touches 0x010 to 0x01C or an
+       address above 0x02C now gets a bus fault, and after a BIST with one
+       failing macro the block decodes at half rate, or stalls with a failure
+       in each lane; the integration and test notes said none of this.
+     - minor
+     - :doc:`integration` and :doc:`test` give the ERROR response, STATUS.ERR,
+       the lane rule and its effect on throughput, and advise rst_n or a
+       passing rerun after a failed BIST before decoding resumes.
+     - the documents only

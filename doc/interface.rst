@@ -279,11 +279,17 @@ none of its five macros has BUSY or FAIL set. So a lane whose BIST found a
 fault in any of its macros stays out of the rotation until a new run of each
 such macro has passed (the new run clears that FAIL at its start and keeps the
 lane out with BUSY), or until rst_n, which clears every FAIL. Code-blocks given
-to the lane before it left the rotation are decoded and sent as before. The
-loader sees a lane leave or come back one clk cycle late, as it does for BUSY.
-With both lanes out of the rotation, by BUSY, FAIL or both, the loader takes
-the header and length words of up to two more code-blocks and at most two more
-words into its input buffer, then holds cb_ready low until a lane is back.
+to the lane before it left the rotation are decoded and sent as before. A
+lane is back in the rotation at the clk edge at which the last of its runs
+ends and passes (BUSY cleared and DONE set with no FAIL left in the lane), and
+the loader can give it a code-block from the next edge on, as after a run that
+passes in release 1.2.
+
+With both lanes out of the rotation, by BUSY, FAIL or both, the loader goes on
+taking words until two items wait for a lane (two code-block starts, or one
+start and the first segment word behind it). Every word of a bad code-block
+ahead of them is taken and dropped at full rate. It then takes at most two
+more words into its input buffer and holds cb_ready low until a lane is back.
 
 Every access to 0x020 to 0x02C, a read of BIST_START included, is a
 clk-domain access. It waits (hreadyout low) while a request crosses to clk and
@@ -346,9 +352,9 @@ Requests that meet
        has no code-block in decoding or readout; every code-block given to the
        lane is decoded and sent correctly
    * - BIST starts on every macro of both lanes
-     - the loader takes the header and length words of up to two more
-       code-blocks and at most two more words into its input buffer, then
-       holds cb_ready low until either lane's BIST runs have all ended
+     - the loader takes words as for both lanes out of the rotation (above),
+       then holds cb_ready low until every run of one lane has ended and
+       passed, or rst_n
    * - BIST of one lane's macro ends with FAIL while the other lane is
        decoding
      - the failing lane stays out of the rotation; the other lane's
@@ -356,13 +362,14 @@ Requests that meet
        as before
    * - both lanes out of the rotation after failed runs, with code-blocks
        waiting
-     - as for BIST on every macro of both lanes: up to two more code-blocks'
-       header and length words are taken, then cb_ready stays low until a
-       rerun of every failed macro of one lane has passed, or rst_n
+     - the loader takes words as for both lanes out of the rotation, then
+       cb_ready stays low until a rerun of every failed macro of one lane has
+       passed, or rst_n
    * - a lane with two failed macros, rerun one at a time
-     - the lane stays out after the first rerun passes and comes back one clk
-       cycle after the second passes (the loader sees it a cycle later); a
-       rerun that fails again keeps it out
+     - the lane stays out after the first rerun passes; it is back at the
+       edge at which the second rerun sets DONE without FAIL, and the loader
+       can give it a code-block from the next edge on; a rerun that fails
+       again keeps it out
    * - an access at an unlisted address in the cycle after a clk-domain
        access ends
      - taken: two-cycle ERROR response, STATUS.ERR set

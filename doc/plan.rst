@@ -784,3 +784,24 @@ Budgets
 - Placed timing at the slow corner in func mode, with scan flops, clock gates,
   derates and uncertainty, must be within 5% of the period (worst slack no
   worse than -0.43 ns) before the first full run.
+
+Release 1.3 change
+------------------
+
+Release 1.3 changes the function in two places. Release 1.2's RTL is kept in
+``base/rtl``, and ``rtl/`` holds the changed one.
+
+- An access at an unlisted address of the AHB-Lite window (0x010 to 0x01C and
+  0x030 to 0xFFC) ends with the two-cycle ERROR response instead of OKAY, and
+  every ERROR response, a refused clk-domain access included, sets the new
+  sticky STATUS.ERR. The chip's bus fabric reports a slave's ERROR response to
+  software as a bus fault. With OKAY and zero read data, a wrong pointer into
+  the window went unseen.
+- A lane stays out of the loader's rotation while any of its five macros has
+  FAIL set, until a new run of each failed macro passes or rst_n. In release
+  1.2 the lane came back as soon as its BIST runs had ended, whatever they
+  found, so a faulty memory went on decoding image data.
+
+The registers, the rotation rule and the cases where requests meet are
+specified in :doc:`interface`, and the tests are described in
+:doc:`verification`.

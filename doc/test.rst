@@ -194,11 +194,13 @@ Flops off the chains
   no fault that a pattern can detect: a fault list should leave out every
   spare_* instance. The views list them in gander_t1d_spares.txt.
 
-A later metal-only fix that uses a spare flip-flop threads it into the
-nearest chain at one hop, by rewiring SCD and the next element's scan input,
-and ties its SCE to scan_en. That chain is then one flop longer (992 or 993,
-still within 1%), and the fix's release comes with a new
-gander_t1d_chains.txt, from which the patterns must be generated again.
+A later metal-only fix that uses a spare flip-flop threads it into a chain
+between two flip-flops of its own clock domain, by rewiring SCD and the next
+element's scan input, and ties its SCE to scan_en. The nearest chain at one hop
+is not enough: where the nearest segment belongs to another domain, the hop
+would need a lockup latch, and the spares hold none. That chain is then one
+flop longer (992 or 993, still within 1%), and the fix's release comes with a
+new gander_t1d_chains.txt, from which the patterns must be generated again.
 
 Shift
 ~~~~~

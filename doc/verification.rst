@@ -32,9 +32,10 @@ Unit testbenches
        port-B read bits stuck at either value) with the exact run length, the
        segment reader, the state link and the lane controller against the
        model, and a whole lane on model code-blocks with BIST in mid-traffic
-       and BIST starts around a code-block start, and SP1's job end with MR1
-       held back (lane_drain, below); eleven fault-injected cases that must
-       fail
+       and BIST starts around a code-block start, failed BIST runs that keep
+       the lane out of the rotation (``+fail_test``), and SP1's job end with
+       MR1 held back (lane_drain, below); thirteen fault-injected cases that
+       must fail
    * - ``tests/unit/lane/run.sh lane_workload``
      - a whole lane on all 46 workload code-blocks (counts checked against
        ``tests/cases/workload.meta.hex``), with the handoff wait of the five
@@ -46,11 +47,201 @@ Unit testbenches
        link sees no handoff, which case lane_workload_dead_probe shows with
        the probe on a FIFO that is never written
    * - ``tests/unit/top/run``
-     - the registers in two- and four-state simulation, BIST completions
-       close together, the TAP after trst_n, every bad code-block class in the
+     - the registers in two- and four-state simulation (the ERROR response
+       and STATUS.ERR included), BIST completions close together, the TAP after trst_n, every bad code-block class in the
        loader, the lane choice against a model of the rule (rotation flags
        changing in every cycle included), the output unit, and the top with
        the real lanes
+
+Release 1.3 changes
+-------------------
+
+Release 1.3 changes two things (:doc:`plan`, Release 1.3 change). The
+AHB-Lite slave ends an access at an unlisted address with the two-cycle ERROR
+response and sets STATUS.ERR for every ERROR, and a lane stays out of the
+rotation while any of its macros has FAIL set. We test both at the ports of the
+top-level testbench, in the unit testbenches of the registers and the lane, and
+by running the new items on release 1.2's RTL.
+
+The top-level items are folded into existing runs, since the sign-off allows
+twelve. ``regs``, ``reset_ahb`` and ``reset_core`` carry the register items.
+``bist_tap`` and ``reset_core`` carry the failing BIST runs, with
+``+sram_fault`` plusargs for the SRAM models of ``tb/models``
+(``tb/README.rst``, Failing BIST runs). Where a failed lane might be wrongly
+back in the rotation, the bench sees it in one of two ways. Either a memory of
+that lane is still faulty and its beats come out wrong, or the other lane is
+held busy by a BIST run and the loader takes more words than the two-header
+hold allows. Every STATUS read is also checked against the value of ERR that
+the accesses before it leave.
+
+The register unit test, ``tb_regs``, covers the same cases on ``ahb_regs``
+alone. The lane unit test forces the BIST read data of a macro to all ones.
+It fails each of the five macros alone and reruns it, then fails seg_mr and
+state together, reruns them one at a time, fails state again and applies rst_n.
+``tb_lane`` counts every block started while a FAIL bit is set. Each macro is
+failed alone because a rotation flag that missed one macro's FAIL would pass
+every other case. Three such flags (seg_sp, seg_cu or the bit-plane macro left
+out) were built once by hand and each fails ``tb_lane``. The top-level runs
+leave a lane out on one FAIL bit alone for seg_sp of lane 0, seg_mr of lane 0
+and seg_cu of lane 1.
+
+Runs on release 1.2's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We copied the repository with the bench, the SRAM models and their
+configuration to a scratch folder, copied ``base/rtl`` over ``rtl/`` there and
+ran ``signoff run signoff/gander_t1d.toml --only lock,design,bench`` in it. The
+same command in an unchanged copy is the release 1.3 column. Each run that
+failed on the old RTL was then repeated from its ``.cmd`` file with
+``+errors_max=100000``, so that every failing check shows. Four runs fail on the
+old RTL (``regs`` with 86 failed checks, ``reset_ahb`` 11, ``reset_core`` 44,
+``bist_tap`` 296), the other eight pass on both, and all twelve pass on the new
+RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run
+     - release 1.2 RTL
+     - release 1.3 RTL
+   * - unlisted reads and writes at 0x010 to 0x01C, 0x030, 0x034, 0x03C,
+       0x040, 0x104, 0x420, 0x808, 0x824, 0x82C and 0xFFC: two-cycle ERROR,
+       read 0, no effect on IRQ_EN, STATUS.ERR and BIST, ERR set, W1C of ERR
+     - regs
+     - fail: every access ends with OKAY and no ERROR cycle; 16 reads of
+       STATUS give 00000000 where 00000004 is due
+     - pass
+   * - STATUS read in the second cycle of an ERROR response
+     - regs
+     - fail: STATUS 00000000, 00000004 expected
+     - pass
+   * - unlisted access in the cycle after a clk-domain access ends
+     - regs
+     - fail: OKAY, and STATUS 00000000 after it
+     - pass
+   * - clear of STATUS 0x7 in the cycle an ERROR starts
+     - regs
+     - fail: STATUS 00000000 after it, 00000004 expected
+     - pass
+   * - rst_n during a BIST register read with an unlisted access behind it,
+       refused accesses setting ERR, unlisted access in the second ERROR cycle
+       of a refused one
+     - reset_core
+     - fail: OKAY for 0x030 and 0x01C, STATUS 00000100 where 00000104 is due;
+       over the whole run 25 STATUS reads give ERR 0 after ERROR responses
+     - pass
+   * - unlisted access in the first hclk cycle after the rst_n release, ERR
+       kept through it
+     - reset_core
+     - fail: OKAY, STATUS 00000000 where ERR alone is due
+     - pass
+   * - hresetn in the second and in the first ERROR cycle, STATUS after the
+       release, unlisted access in the first cycle after it
+     - reset_ahb
+     - fail: hreadyout 1 and hresp 0 where ERROR is due, the read not cut,
+       OKAY in the first cycle
+     - pass
+   * - lane 0 fails seg_mr and state while lane 1 holds a code-block
+     - bist_tap
+     - fail: 16 wrong beats in code-block 35, the first taken after the runs
+       ended
+     - pass, code-blocks 33 to 35 in flight when the runs ended
+   * - state passes a rerun, lane 0 stays out while seg_mr holds FAIL
+     - bist_tap
+     - fail: 121 wrong beats in code-blocks 40, 42, 44 and 48
+     - pass
+   * - seg_mr fails its rerun while lane 1 runs BIST on macro 9
+     - bist_tap
+     - fail: 27 to 60 words taken where at most 18 are allowed, 158 failed
+       checks
+     - pass
+   * - seg_mr passes the next rerun, lane 0 takes code-blocks while lane 1
+       is busy
+     - bist_tap
+     - pass, 84 words taken
+     - pass, 134 words taken in the 966 cycles before macro 9 ended
+   * - both lanes fail (seg_sp of lane 0, seg_cu of lane 1) with code-blocks
+       waiting
+     - reset_core
+     - fail: 561 words taken after the runs, at most 18 allowed
+     - pass, 10 words taken
+   * - rst_n in an ERROR response with both lanes out, then each lane takes
+       code-blocks while the other runs BIST
+     - reset_core
+     - fail: no ERROR in flight, ERR lost through rst_n; the lanes take
+       code-blocks after it on both
+     - pass
+
+Three checks also pass on the old RTL, because release 1.2 already behaves so
+there. Each was seen to fail on a copy of the new RTL with one fault put in:
+
+- irq with STATUS.ERR set and both enables: with ERR ORed into irq, ``regs``
+  and ``reset_core`` fail on ``irq high before any enabled event`` and
+  ``reset_ahb`` on ``irq is 1, expected 0 after hresetn with STATUS.ERR set``.
+- lane 0 back after seg_mr passes: with a lane flag that any FAIL sets and
+  only rst_n clears, ``bist_tap`` fails on ``lane 0 took 0 words while lane 1
+  was busy after macro 1 passed``.
+- both lanes taking code-blocks after rst_n: with the FAIL register of
+  ``mbist`` left out of rst_n, ``reset_core`` fails on ``read of 0x028 gave
+  00000081`` and ``lane 1 took 4 words while lane 0 was busy after rst_n``.
+
+Unit tests on the old RTL:
+
+- ``tb_regs`` on the register files of ``base/rtl``: 31 failed checks in
+  Verilator and 31 in Icarus Verilog. On ``rtl/`` it passes with 1,135
+  checks in both.
+- ``lane_fail_ignored`` builds the lane with the release 1.2 rotation flag.
+  It fails with the lane in the rotation in 2,000 of 2,000 cycles after both
+  runs failed and after seg_mr passed again. ``lane_fail_kept`` leaves FAIL
+  out of the reset of ``mbist`` and fails on the lane still out after rst_n.
+
+Coverage and mutants on release 1.3's RTL, from ``signoff run
+signoff/gander_t1d.toml --only lock,design,bench,coverage,mutants`` in the
+repository (``make signoff-rtl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.2 bench on release 1.2's RTL
+     - this bench on release 1.3's RTL
+   * - bench
+     - 12 of 12 runs
+     - 12 of 12 runs, 9.3 s of simulation in all
+   * - lines
+     - 98.8%
+     - 99.1% (1,864 of 1,881)
+   * - branches
+     - 97.7%
+     - 97.9% (902 of 921)
+   * - mutants, all modules
+     - 27 of 30
+     - 27 of 30
+   * - mutants, control logic
+     - 17 of 20
+     - 17 of 20
+
+The six survivors are those listed under Surviving mutants below. The fixed
+draw puts no mutant on the lines that release 1.3 added (STATUS.ERR, the
+unlisted term, the FAIL term of in_rotation), so the mutants check says nothing
+about them, and the faults above stand in for it. The two
+refusal paths of a clk-domain access (in its wait for the request and in its
+wait for the acknowledge) are both reached, by the two rst_n of
+``reset_core``. In ``ahb_regs`` only BAD_COUNT saturation and the wait for an
+old acknowledge to fall stay unreached.
+
+Limits of these tests:
+
+- The bench cannot name the lane that took a code-block. It infers it from
+  wrong beats or from the words taken while the other lane is busy.
+- A failed lane wrongly back is seen in the beats only while one of its
+  memories is still faulty, and a stuck bit may leave a code-block's
+  coefficients unchanged. The runs above show 16 to 121 wrong beats for each
+  such window.
+- The window in which lane 0 is back while lane 1 still runs BIST on macro 9
+  is 966 cycles. If BIST runs grew by about that much, the check would find
+  no window and fail.
 
 Lane availability and the port-B BIST step
 ------------------------------------------

@@ -5,10 +5,12 @@
 #   new:NAME    the output net of another line
 #   in:PORT     the net that the port's input buffer drives
 #   pin:INST/P  the net on that pin of release 1.2's database, before any change
-# -drive moves the listed pins off their nets onto the spare's output. The flip-flop's scan input and the next
+#   tie:hi      the tie-high net of the spare's own island
+# -drive moves the listed pins off their nets onto the spare's output. -near places the spare by the listed
+# cells instead of by the cells it joins. The flip-flop's scan input and the next
 # element's come from the thread line. Registers that yosys maps with a reset value of 1 are stored inverted
-# (sg13g2_sdfrbpq_1 has no set), so on hreadyout and u_ahb.state[0] the OR with error_start sets ready_out to 0
-# and leaves BUS_IDLE.
+# (sg13g2_sdfrbpq_1 has no set), so on hreadyout and u_ahb.state[0] the 1 that an unlisted access selects sets
+# ready_out to 0 and leaves BUS_IDLE. A read of STATUS loads 0 into hrdata[2] in release 1.2, so ERR is ORed in.
 
 # AHB-LITE SLAVE, UNLISTED ADDRESS
 # unlisted = (word[9:2] != 8'h00) && !clk_access, that is haddr[4] or any of haddr[11:6]
@@ -19,12 +21,9 @@ spare inv   eco_unlisted       {A new:eco_unlisted_n}                           
 # if (unlisted) begin ready_out <= 1'b0; error_out <= 1'b1; state <= BUS_ERROR; end
 spare nor2  eco_error_start_n  {A pin:u_ahb.state[4]$_DFF_PN0_/D B new:eco_unlisted}  ;# !(next state is BUS_ERROR), that is !error_start
 spare inv   eco_state_error    {A new:eco_error_start_n} -drive {u_ahb.state[4]$_DFF_PN0_/D}
-spare nor2  eco_idle_left_n    {A pin:u_ahb.state[0]$_DFF_PN1_/D B new:eco_unlisted}
-spare inv   eco_idle_left      {A new:eco_idle_left_n} -drive {u_ahb.state[0]$_DFF_PN1_/D}
-spare nor2  eco_error_out_n    {A pin:hresp$_DFFE_PN0P_/D B new:eco_unlisted}
-spare inv   eco_error_out      {A new:eco_error_out_n} -drive {hresp$_DFFE_PN0P_/D}
-spare nor2  eco_wait_n         {A pin:hreadyout$_DFFE_PN1P_/D B new:eco_unlisted}
-spare inv   eco_wait           {A new:eco_wait_n} -drive {hreadyout$_DFFE_PN1P_/D}
+spare mux   eco_idle_left      {A0 pin:u_ahb.state[0]$_DFF_PN1_/D A1 tie:hi S new:eco_unlisted} -drive {u_ahb.state[0]$_DFF_PN1_/D}
+spare mux   eco_error_out      {A0 pin:hresp$_DFFE_PN0P_/D A1 tie:hi S new:eco_unlisted} -drive {hresp$_DFFE_PN0P_/D}
+spare mux   eco_wait           {A0 pin:hreadyout$_DFFE_PN1P_/D A1 tie:hi S new:eco_unlisted} -drive {hreadyout$_DFFE_PN1P_/D}
 
 # STATUS.ERR
 # status_err_next = error_start || (status_err && !(write_pending && write_target == TARGET_STATUS && hwdata[2]))
@@ -44,17 +43,20 @@ spare inv   eco_rdata2         {A new:eco_rdata2_n} -drive {hrdata[2]$_DFFE_PN0P
 
 # LANES
 # in_rotation = (bist_busy == 5'b00000) && (bist_fail == 5'b00000). Both the loader's rotation flag and the
-# lane's rotation_left store !in_rotation, through one chain of wire buffers from the lane.
-spare nor2  eco_lane0_fail_01_n {A pin:g_lane[0].u_lane.g_bist_seg[0].u_bist.fail$_DFFE_PN0P_/Q B pin:g_lane[0].u_lane.g_bist_seg[1].u_bist.fail$_DFFE_PN0P_/Q}
-spare nor2  eco_lane0_fail_23_n {A pin:g_lane[0].u_lane.g_bist_seg[2].u_bist.fail$_DFFE_PN0P_/Q B pin:g_lane[0].u_lane.u_bist_state.fail$_DFFE_PN0P_/Q}
-spare nand2 eco_lane0_fail_03   {A new:eco_lane0_fail_01_n B new:eco_lane0_fail_23_n}
-spare nor2  eco_lane0_pass      {A new:eco_lane0_fail_03 B pin:g_lane[0].u_lane.u_bist_bitplane.fail$_DFFE_PN0P_/Q} ;# bist_fail == 5'b00000
-spare inv   eco_lane0_idle      {A net:_000013_}                                    ;# bist_busy == 5'b00000
-spare nand2 eco_lane0_out       {A new:eco_lane0_idle B new:eco_lane0_pass} -drive {wire7615/A} ;# !in_rotation
+# lane's rotation_left store !in_rotation, through one chain of wire buffers from the lane. The gates sit by
+# the lane's BUSY OR (-near), beside the BIST_FAIL read mux that every FAIL net already reaches, so that each
+# FAIL net gains a short branch only: a long one to a spare broke the antenna rule on those nets.
 
-spare nor2  eco_lane1_fail_01_n {A pin:g_lane[1].u_lane.g_bist_seg[0].u_bist.fail$_DFFE_PN0P_/Q B pin:g_lane[1].u_lane.g_bist_seg[1].u_bist.fail$_DFFE_PN0P_/Q}
-spare nor2  eco_lane1_fail_23_n {A pin:g_lane[1].u_lane.g_bist_seg[2].u_bist.fail$_DFFE_PN0P_/Q B pin:g_lane[1].u_lane.u_bist_state.fail$_DFFE_PN0P_/Q}
-spare nand2 eco_lane1_fail_03   {A new:eco_lane1_fail_01_n B new:eco_lane1_fail_23_n}
-spare nor2  eco_lane1_pass      {A new:eco_lane1_fail_03 B pin:g_lane[1].u_lane.u_bist_bitplane.fail$_DFFE_PN0P_/Q} ;# bist_fail == 5'b00000
-spare inv   eco_lane1_idle      {A net:_000053_}                                    ;# bist_busy == 5'b00000
-spare nand2 eco_lane1_out       {A new:eco_lane1_idle B new:eco_lane1_pass} -drive {wire7784/A} ;# !in_rotation
+spare nor2  eco_lane0_pass_01 {A pin:g_lane[0].u_lane.g_bist_seg[0].u_bist.fail$_DFFE_PN0P_/Q B pin:g_lane[0].u_lane.g_bist_seg[1].u_bist.fail$_DFFE_PN0P_/Q} -near _088643_
+spare nor2  eco_lane0_pass_23 {A pin:g_lane[0].u_lane.g_bist_seg[2].u_bist.fail$_DFFE_PN0P_/Q B pin:g_lane[0].u_lane.u_bist_state.fail$_DFFE_PN0P_/Q} -near _088643_
+spare nand2 eco_lane0_fail_03 {A new:eco_lane0_pass_01 B new:eco_lane0_pass_23} -near _088643_
+spare nor2  eco_lane0_pass    {A new:eco_lane0_fail_03 B pin:g_lane[0].u_lane.u_bist_bitplane.fail$_DFFE_PN0P_/Q} -near _088643_ ;# bist_fail == 5'b00000
+spare inv   eco_lane0_idle    {A net:_000013_} -near _088643_                      ;# bist_busy == 5'b00000
+spare nand2 eco_lane0_out     {A new:eco_lane0_idle B new:eco_lane0_pass} -drive {wire7615/A} ;# !in_rotation
+
+spare nor2  eco_lane1_pass_01 {A pin:g_lane[1].u_lane.g_bist_seg[0].u_bist.fail$_DFFE_PN0P_/Q B pin:g_lane[1].u_lane.g_bist_seg[1].u_bist.fail$_DFFE_PN0P_/Q} -near _084725_
+spare nor2  eco_lane1_pass_23 {A pin:g_lane[1].u_lane.g_bist_seg[2].u_bist.fail$_DFFE_PN0P_/Q B pin:g_lane[1].u_lane.u_bist_state.fail$_DFFE_PN0P_/Q} -near _084725_
+spare nand2 eco_lane1_fail_03 {A new:eco_lane1_pass_01 B new:eco_lane1_pass_23} -near _084725_
+spare nor2  eco_lane1_pass    {A new:eco_lane1_fail_03 B pin:g_lane[1].u_lane.u_bist_bitplane.fail$_DFFE_PN0P_/Q} -near _084725_ ;# bist_fail == 5'b00000
+spare inv   eco_lane1_idle    {A net:_000053_} -near _084725_                      ;# bist_busy == 5'b00000
+spare nand2 eco_lane1_out     {A new:eco_lane1_idle B new:eco_lane1_pass} -drive {wire7784/A} ;# !in_rotation

@@ -31,12 +31,12 @@ proc find_iterm {spec} {
 set lines {}
 set threads {}
 proc spare {kind output inputs args} {
-  set drive {}
-  if {[llength $args]} {
-    if {[lindex $args 0] ne "-drive" || [llength $args] != 2} { error "metal_eco: bad line for $output: $args" }
-    set drive [lindex $args 1]
+  set options [dict create -drive {} -near {}]
+  foreach {option value} $args {
+    if {![dict exists $options $option]} { error "metal_eco: bad option $option for $output" }
+    dict set options $option $value
   }
-  lappend ::lines [list $kind $output $inputs $drive]
+  lappend ::lines [list $kind $output $inputs [dict get $options -drive] [dict get $options -near]]
 }
 proc thread {output chain domain} { lappend ::threads [list $output $chain $domain] }
 source $change_file
@@ -80,6 +80,10 @@ proc resolve {ref} {
       if {![dict exists $new_nets $name]} { error "metal_eco: $name is no spare's output" }
       return [list new $name]
     }
+    tie {
+      if {$name ni {hi lo}} { error "metal_eco: bad reference $ref" }
+      return [list tie $name]
+    }
     default { error "metal_eco: bad reference $ref" }
   }
   if {$net eq "NULL"} { error "metal_eco: $ref has no net" }
@@ -88,16 +92,16 @@ proc resolve {ref} {
 
 set resolved {}
 foreach line $lines {
-  lassign $line kind output inputs drive
+  lassign $line kind output inputs drive near
   set pins {}
   dict for {pin ref} $inputs { dict set pins $pin [resolve $ref] }
   set moved [lmap spec $drive { find_iterm $spec }]
-  lappend resolved [list $kind $output $pins $moved]
+  lappend resolved [list $kind $output $pins $moved [lmap name $near { find_inst $name }]]
 }
 
 # SPARES
 # Each line takes the free spare of its kind nearest to the centre of the cells that it joins: the drivers of
-# its inputs, the pins that it drives, and spares already taken for its new inputs.
+# its inputs, the pins that it drives, and spares already taken for its new inputs, or of its -near cells.
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -107,18 +111,20 @@ set taken {}
 set used {}
 set chosen {}
 foreach line $resolved {
-  lassign $line kind output pins moved
-  set anchors {}
-  dict for {pin ref} $pins {
-    lassign $ref how what
-    if {$how eq "net"} {
-      set driver [driver_of $what]
-      if {$driver ne "NULL"} { lappend anchors [centre [$driver getInst]] }
-    } elseif {[dict exists $taken $what]} {
-      lappend anchors [centre [dict get $taken $what]]
+  lassign $line kind output pins moved near
+  set anchors [lmap inst $near { centre $inst }]
+  if {![llength $near]} {
+    dict for {pin ref} $pins {
+      lassign $ref how what
+      if {$how eq "net"} {
+        set driver [driver_of $what]
+        if {$driver ne "NULL"} { lappend anchors [centre [$driver getInst]] }
+      } elseif {[dict exists $taken $what]} {
+        lappend anchors [centre [dict get $taken $what]]
+      }
     }
+    foreach iterm $moved { lappend anchors [centre [$iterm getInst]] }
   }
-  foreach iterm $moved { lappend anchors [centre [$iterm getInst]] }
   if {![llength $anchors]} { error "metal_eco: $output joins no placed cell" }
   set x [expr {[tcl::mathop::+ {*}[lmap point $anchors { lindex $point 0 }]] / [llength $anchors]}]
   set y [expr {[tcl::mathop::+ {*}[lmap point $anchors { lindex $point 1 }]] / [llength $anchors]}]
@@ -162,6 +168,10 @@ proc attach {iterm net} {
 }
 unset_dont_touch [get_cells [lmap item $chosen { [lindex $item 0] getName }]]
 
+# The global router's layer adjustments of the layout stages.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 global_route -start_incremental
 set nets {}
 foreach item $chosen {
@@ -174,7 +184,15 @@ foreach item $chosen {
   set wiring {}
   dict for {pin ref} $pins {
     lassign $ref how what
-    set net [expr {$how eq "net" ? $what : [dict get $nets $what]}]
+    switch $how {
+      net { set net $what }
+      new { set net [dict get $nets $what] }
+      tie {
+        regexp {^spare_(\d+)_} [$inst getName] -> island
+        set net [$block findNet spare_${island}_tie${what}_0_net]
+        if {$net eq "NULL"} { error "metal_eco: island $island has no spare_${island}_tie${what}_0_net" }
+      }
+    }
     attach [$inst findITerm $pin] $net
     lappend wiring $pin=[$net getName]
   }
@@ -269,7 +287,40 @@ puts "METAL changed_nets $changed_nets touched_nets [dict size $touched]"
 global_route -end_incremental -congestion_report_file $build/reports/metal_congestion.rpt -allow_congestion
 set_thread_count $route_threads
 detailed_route -output_drc $build/reports/metal_drc.rpt -verbose 1
+
+# ANTENNAS
+# No diode can be added, so a net that breaks the antenna rule is routed again with Metal2 and Metal3 nearly
+# closed to it, and Metal4 too from the second round, which puts its long runs on the layers where its driver
+# is already joined.
+proc antenna_nets {report} {
+  set nets {}
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> name]} { set net $name }
+    if {[string match *VIOLATED* $line]} { dict set nets $net 1 }
+  }
+  close $handle
+  return [dict keys $nets]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set antennas [check_antennas -report_file $build/reports/metal_antennas_$round.rpt]
+  puts "METAL antenna_round $round violations $antennas"
+  if {$antennas == 0} break
+  global_route -start_incremental
+  foreach name [antenna_nets $build/reports/metal_antennas_$round.rpt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "metal_eco: antenna report names no net $name" }
+    touch $net
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  set_global_routing_layer_adjustment Metal2 0.9
+  set_global_routing_layer_adjustment Metal3 0.9
+  if {$round > 1} { set_global_routing_layer_adjustment Metal4 0.9 }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $build/reports/metal_drc.rpt -verbose 1
+}
 puts "METAL route_s [expr {[clock seconds] - $started}]"
+write_db $build/6_0_metal_routed.odb
 
 # BASE LAYERS
 set after [snapshot $block]

@@ -6,7 +6,7 @@ module gander_t1d_tb;
   localparam int WORDS_MAX = 32768;
   localparam int BEATS_MAX = 32768;
   localparam int BLOCKS_MAX = 2048;
-  localparam int ERRORS_MAX = 20;
+  int errors_max = 20;
 
   // A bit-plane BIST run holds cb_ready low for about 21,000 cycles, so the
   // stall watchdog sits well above that.
@@ -151,7 +151,7 @@ module gander_t1d_tb;
   function automatic void fail(input string text);
     errors++;
     $display("BENCH FAIL %s (at %0.3f ns)", text, $realtime);
-    if (errors >= ERRORS_MAX) begin
+    if (errors >= errors_max) begin
       $display("BENCH FAIL run stopped after %0d errors", errors);
       $finish;
     end
@@ -354,6 +354,33 @@ module gander_t1d_tb;
   function automatic void add_word(input logic [31:0] data, input bit last);
     in_words[word_total] = {3'b000, last, data};
     word_total++;
+  endfunction
+
+  // Copies of the loaded case after it, for runs that need more code-blocks
+  function automatic void case_repeat(input int copies);
+    int words;
+    int beats;
+    words = word_total;
+    beats = beat_total;
+    if (words * (copies + 1) >= WORDS_MAX || beats * (copies + 1) >= BEATS_MAX)
+      fatal("case too long to repeat");
+    for (int c = 0; c < copies; c++) begin
+      for (int i = 0; i < words; i++)
+        in_words[word_total + i] = in_words[i];
+      for (int i = 0; i < beats; i++)
+        out_beats[beat_total + i] = out_beats[i];
+      word_total += words;
+      beat_total += beats;
+    end
+    bad_total *= copies + 1;
+    symbol_total *= copies + 1;
+    check(index_blocks() == bad_total, "repeated case: bad code-blocks miscounted");
+    deadline_cycles += 60 * longint'(copies) * longint'(words + beats);
+  endfunction
+
+  // Header and length words of a code-block
+  function automatic int header_words(input int block);
+    return 1 + (int'(in_words[blk_word_first[block]][23:18]) + 3) / 4;
   endfunction
 
   function automatic void add_zero_beats(input int count, input bit bad);
@@ -571,9 +598,10 @@ module gander_t1d_tb;
     bit error;
     bit aborted;
     int waits;
+    realtime ended;
   } transfer_t;
 
-  transfer_t ahb_list [8];
+  transfer_t ahb_list [16];
   int ahb_length = 0;
   bit ahb_in_data = 1'b0;  // a data phase of the bench is open
   bit ahb_checks = 1'b0;
@@ -581,6 +609,11 @@ module gander_t1d_tb;
 
   function automatic bit core_register(input logic [11:0] addr);
     return addr == ADDR_BIST_START || addr == ADDR_BIST_DONE || addr == ADDR_BIST_FAIL || addr == ADDR_BIST_BUSY;
+  endfunction
+
+  // Listed: 0x000 to 0x00C and 0x020 to 0x02C
+  function automatic bit listed_register(input logic [11:0] addr);
+    return addr[11:4] == 8'h00 || addr[11:4] == 8'h02;
   endfunction
 
   function automatic void drive_address(input int index);
@@ -606,13 +639,40 @@ module gander_t1d_tb;
     if (ahb_list[index].write)
       kind = "write";
     name = $sformatf("%s of 0x%03h", kind, ahb_list[index].addr);
-    if (!core_register(ahb_list[index].addr)) begin
+    if (!listed_register(ahb_list[index].addr)) begin
+      check(ahb_list[index].error, {name, " ended with OKAY, expected ERROR"});
+      check(ahb_list[index].waits == 1,
+            $sformatf("%s had %0d cycles with hreadyout low, expected the first ERROR cycle alone", name,
+                      ahb_list[index].waits));
+      if (!ahb_list[index].write)
+        check(ahb_list[index].rdata == '0, $sformatf("%s returned %08h, expected 0", name, ahb_list[index].rdata));
+    end else if (!core_register(ahb_list[index].addr)) begin
       check(!ahb_list[index].error, {name, " ended with ERROR"});
       check(ahb_list[index].waits == 0, $sformatf("%s had %0d wait states", name, ahb_list[index].waits));
     end else if (!ahb_list[index].error) begin
       check(ahb_list[index].waits >= 4 && ahb_list[index].waits <= 6,
             $sformatf("%s had %0d wait states, not 4 to 6", name, ahb_list[index].waits));
     end
+  endfunction
+
+  // STATUS.ERR follows the accesses in the order they end: an ERROR sets it
+  // and a write of STATUS bit 2 clears it. A write whose data phase holds the
+  // address phase of an access that ends with ERROR ends first, so the set wins.
+  bit err_model = 1'b0;
+
+  always @(negedge hresetn)
+    err_model = 1'b0;
+
+  function automatic void track_err(input int index);
+    bit status;
+    status = ahb_list[index].addr[11:2] == ADDR_STATUS[11:2];
+    if (status && !ahb_list[index].write && !ahb_list[index].error)
+      check(ahb_list[index].rdata[2] == err_model,
+            $sformatf("STATUS.ERR read %b, expected %b", ahb_list[index].rdata[2], err_model));
+    if (ahb_list[index].error)
+      err_model = 1'b1;
+    else if (status && ahb_list[index].write && ahb_list[index].wdata[2])
+      err_model = 1'b0;
   endfunction
 
   // Runs ahb_list back to back, each address phase in the data phase of the
@@ -665,7 +725,9 @@ module gander_t1d_tb;
         check(!(!hresp && error_seen), "first ERROR cycle not followed by the second");
         ahb_list[data].error = hresp;
         ahb_list[data].rdata = hrdata;
+        ahb_list[data].ended = $realtime;
         check_response(data);
+        track_err(data);
         data = -1;
         error_seen = 1'b0;
       end
@@ -752,6 +814,41 @@ module gander_t1d_tb;
     bit error;
     ahb_access(write, addr, wdata, rdata, error);
     check(error, $sformatf("access of 0x%03h (write %b) ended with OKAY, expected ERROR", addr, write));
+  endtask
+
+  // check_response judges the ERROR, its two cycles and the read value
+  task automatic ahb_unlisted(input bit write, input logic [11:0] addr, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit error;
+    ahb_access(write, addr, wdata, rdata, error);
+  endtask
+
+  // hresetn in the first or second cycle of the ERROR response to an unlisted
+  // read; the response must end at once
+  task automatic hresetn_in_error(input int error_cycle, input logic [11:0] addr);
+    fork
+      begin
+        ahb_clear();
+        ahb_add(1'b0, addr, '0);
+        ahb_go(1'b0);
+        check(ahb_list[0].aborted, $sformatf("the read of 0x%03h was not cut by hresetn", addr));
+      end
+      begin
+        wait (ahb_in_data);
+        if (error_cycle == 2) begin
+          @(posedge hclk);
+          #(HCLK_SKEW);
+        end
+        check(hresp && hreadyout == (error_cycle == 2),
+              $sformatf("hreadyout %b hresp %b in cycle %0d of the response to 0x%03h, expected ERROR", hreadyout,
+                        hresp, error_cycle, addr));
+        hresetn = 1'b0;
+        $display("hresetn asserted in ERROR cycle %0d at beat %0d, word %0d", error_cycle, exp_next, src_next);
+        #0.5;
+        check(hreadyout && !hresp, $sformatf("hreadyout %b hresp %b after hresetn in ERROR cycle %0d", hreadyout,
+                                             hresp, error_cycle));
+      end
+    join
   endtask
 
   // irq may follow a register change one cycle late
@@ -990,6 +1087,237 @@ module gander_t1d_tb;
     ahb_expect(ADDR_BIST_BUSY, 32'h0);
   endtask
 
+  // FAILING BIST
+  // The SRAM models read +sram_fault=M:K[,M:K...] and fail macro M in its
+  // first K runs. A run written for such faults checks that it was given them.
+  string fault_list = "";
+
+  function automatic int fault_runs(input int macro);
+    string item;
+    int start;
+    int listed;
+    int runs;
+    start = 0;
+    for (int i = 0; i <= fault_list.len(); i++) begin
+      if (i == fault_list.len() || fault_list[i] == ",") begin
+        item = fault_list.substr(start, i - 1);
+        if ($sscanf(item, "%d:%d", listed, runs) == 2 && listed == macro)
+          return runs;
+        start = i + 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void need_fault(input int macro, input int runs);
+    check(fault_runs(macro) == runs, $sformatf("this run needs +sram_fault with %0d:%0d, given '%s'", macro, runs,
+                                               fault_list));
+  endfunction
+
+  // Code-blocks whose first word has been taken
+  function automatic int blocks_begun();
+    int count;
+    count = 0;
+    while (count < block_total && blk_word_first[count] < src_next)
+      count++;
+    return count;
+  endfunction
+
+  // Starts BIST on the macros of one lane and offers the code-blocks before
+  // block stop. Returns the words taken between the first and the last read
+  // of BIST_BUSY that showed the run busy, each counted before its read.
+  task automatic bist_taken(input logic [9:0] mask, input int stop, output int words);
+    logic [31:0] value;
+    int from;
+    int counted;
+    int last;
+    longint start;
+    ahb_write(ADDR_BIST_START, 32'(mask));
+    ahb_read(ADDR_BIST_BUSY, value);
+    check((value[9:0] & mask) == mask, $sformatf("BIST_BUSY %03h after the start of %03h", value[9:0], mask));
+    from = src_next;
+    last = from;
+    start = cycle;
+    src_stop = stop < block_total ? blk_word_first[stop] : word_total;
+    forever begin
+      counted = src_next;
+      ahb_read(ADDR_BIST_BUSY, value);
+      if ((value[9:0] & mask) == 0)
+        break;
+      last = counted;
+      if (cycle - start > 30000) begin
+        fail($sformatf("BIST_BUSY still %03h", value[9:0]));
+        break;
+      end
+      repeat (10) @(posedge hclk);
+    end
+    words = last - from;
+  endtask
+
+  // Lane 0 fails the BIST of seg_mr and state (macros 1 and 3) while lane 1
+  // decodes, and stays out until a rerun of each has passed. Macro 1 fails
+  // two runs, so its memory is faulty between its first two runs, and a lane 0
+  // wrongly in the rotation then decodes wrong coefficients. Later, lane 1
+  // runs BIST on macro 9, so that cb_ready shows whether lane 0 is back.
+  task automatic lane_fail_rerun();
+    logic [31:0] value;
+    int first;
+    int from;
+    int counted;
+    int back;
+    int last;
+    int bound;
+    int reruns;
+    longint start;
+    longint back_cycle;
+    need_fault(1, 2);
+    need_fault(3, 1);
+    first = block_total;
+    case_repeat(2);
+
+    // Both runs fail while lane 1 holds a code-block
+    src_stop = blk_word_first[first + 20];
+    wait (src_next > blk_word_first[first + 1]);
+    ahb_write(ADDR_BIST_START, 32'h00A);
+    ahb_read(ADDR_BIST_BUSY, value);
+    check(value[9:0] == 10'h00A, $sformatf("BIST_BUSY %03h after the start of macros 1 and 3", value[9:0]));
+    bist_wait(10'h00A, 20000);
+    $display("macros 1 and 3 ended at beat %0d, code-block %0d of %0d begun", exp_next, exp_block, blocks_begun());
+    check(blocks_begun() > exp_block, "no code-block was in lane 1 when the runs of macros 1 and 3 ended");
+    ahb_expect(ADDR_BIST_DONE, 32'h3EA);
+    ahb_expect(ADDR_BIST_FAIL, 32'h00A);
+    tap_expect_status(32'h0000_2BEA);
+
+    // A passing rerun of macro 3 leaves lane 0 out while macro 1 holds FAIL
+    ahb_write(ADDR_BIST_START, 32'h008);
+    bist_wait(10'h008, 20000);
+    ahb_expect(ADDR_BIST_FAIL, 32'h002);
+    src_stop = blk_word_first[first + 30];
+    wait (exp_next > blk_beat_last[first + 29]);
+
+    // While lane 1 runs BIST on macro 9, macro 1 fails its rerun and lane 0
+    // stays out, then passes the next and lane 0 takes the code-blocks
+    bound = header_words(first + 30) + header_words(first + 31) + 2;
+    ahb_write(ADDR_BIST_START, 32'h202);
+    ahb_read(ADDR_BIST_BUSY, value);
+    check(value[9:0] == 10'h202, $sformatf("BIST_BUSY %03h after the start of macros 1 and 9", value[9:0]));
+    from = src_next;
+    back = -1;
+    last = -1;
+    reruns = 1;
+    start = cycle;
+    src_stop = word_total;
+    forever begin
+      counted = src_next;
+      ahb_read(ADDR_BIST_BUSY, value);
+      if (!value[9])
+        break;
+      last = counted;
+      if (value[1] || reruns == 1)
+        check(src_next - from <= bound, $sformatf("%0d words taken with lane 0 failed and lane 1 busy, at most %0d",
+                                                  src_next - from, bound));
+      if (!value[1] && reruns == 1) begin
+        ahb_expect(ADDR_BIST_FAIL, 32'h002);
+        ahb_write(ADDR_BIST_START, 32'h002);
+        reruns = 2;
+      end else if (!value[1] && back < 0) begin
+        back = src_next;
+        back_cycle = cycle;
+      end
+      if (cycle - start > 30000) begin
+        fail($sformatf("BIST_BUSY still %03h", value[9:0]));
+        break;
+      end
+      repeat (10) @(posedge hclk);
+    end
+    if (back >= 0)
+      $display("macro 1 passed %0d cycles before macro 9 ended, %0d words taken meanwhile", cycle - back_cycle,
+               last - back);
+    check(back >= 0 && last - back > bound,
+          $sformatf("lane 0 took %0d words while lane 1 was busy after macro 1 passed, more than %0d expected",
+                    back >= 0 ? last - back : 0, bound));
+    ahb_expect(ADDR_BIST_DONE, 32'h3EA);
+    ahb_expect(ADDR_BIST_FAIL, 32'h0);
+    wait_stream_done();
+  endtask
+
+  // Both lanes fail BIST, lane 0 on seg_sp and lane 1 on seg_cu (macros 0
+  // and 7), with code-blocks waiting, stay out until rst_n, and after it each lane takes code-blocks
+  // while the other runs BIST. The code-blocks after rst_n have no pass and
+  // read no segment ring, so a fault still on would not change their beats.
+  task automatic both_lanes_fail_reset();
+    logic [31:0] value;
+    int first;
+    int from;
+    int bound;
+    int words;
+    need_fault(0, 1);
+    need_fault(7, 1);
+    first = block_total;
+    case_repeat(1);
+
+    // Both runs fail; the loader takes at most two more code-blocks' header
+    // and length words and two words into its buffer
+    src_stop = blk_word_first[first];
+    ahb_write(ADDR_BIST_START, 32'h081);
+    ahb_expect(ADDR_BIST_BUSY, 32'h081);
+    from = src_next;
+    bound = header_words(first) + header_words(first + 1) + 2;
+    src_stop = word_total;
+    bist_wait(10'h081, 20000);
+    ahb_expect(ADDR_BIST_DONE, 32'h181);
+    ahb_expect(ADDR_BIST_FAIL, 32'h081);
+    tap_expect_status(32'h0002_0581);
+    repeat (3000) @(posedge clk);
+    $display("%0d words taken with both lanes out after failed runs", src_next - from);
+    check(src_next - from <= bound, $sformatf("%0d words taken with both lanes out after failed runs, at most %0d",
+                                              src_next - from, bound));
+
+    // rst_n with both lanes out, in the first cycle of an ERROR response with
+    // a clk-domain read behind it, and with STATUS.ERR clear before it
+    ahb_write(ADDR_STATUS, 32'h4);
+    fork
+      begin
+        ahb_clear();
+        ahb_add(1'b0, 12'h030, '0);
+        ahb_add(1'b0, ADDR_BIST_DONE, '0);
+        ahb_go(1'b0);
+        check(ahb_list[1].error, "a read of BIST_DONE right after rst_n ended with OKAY");
+      end
+      begin
+        wait (ahb_in_data);
+        check(!hreadyout && hresp, "no ERROR response in flight when rst_n was asserted");
+        #1.3;
+        rst_n = 1'b0;
+        $display("rst_n asserted with both lanes out at word %0d", src_next);
+      end
+    join
+    case_clear();
+    for (int block = 0; block < 24; block++) begin
+      add_word(header(8, 8, block % 4, 0, 0, STYLE_GOOD), 1'b1);
+      add_zero_beats(16, 1'b0);
+    end
+    void'(index_blocks());
+    stream_restart();
+    src_stop = 0;
+    repeat (4) @(posedge hclk);
+    #(HCLK_SKEW);
+    rst_n = 1'b1;
+    wait_core_out_of_reset();
+    ahb_read(ADDR_STATUS, value);
+    check(value[2], "STATUS.ERR lost through rst_n");
+    ahb_expect(ADDR_BIST_DONE, 32'h0);
+    ahb_expect(ADDR_BIST_FAIL, 32'h0);
+
+    // Each lane takes more than the two-header hold while the other is busy
+    bist_taken(10'h001, 12, words);
+    check(words > 4, $sformatf("lane 1 took %0d words while lane 0 was busy after rst_n", words));
+    bist_taken(10'h080, 24, words);
+    check(words > 4, $sformatf("lane 0 took %0d words while lane 1 was busy after rst_n", words));
+    bist_expect(10'h081);
+    wait_stream_done();
+  endtask
+
   // RUNS
   task automatic run_stream(input string name, input bit stalls);
     load_case(name);
@@ -1056,14 +1384,17 @@ module gander_t1d_tb;
     src_stop = word_total;
     wait (exp_next >= beat_total / 3);
 
-    // BIST and an access in flight
+    // BIST and an access in flight, with an unlisted one behind it
     ahb_write(ADDR_BIST_START, 32'h008);
     ahb_read(ADDR_BIST_BUSY, value);
     check(value[3], "BIST_BUSY bit 3 clear after its start");
     fork
       begin
-        ahb_access(1'b0, ADDR_BIST_DONE, '0, value, error);
-        check(error, "a read in flight when rst_n was asserted ended with OKAY");
+        ahb_clear();
+        ahb_add(1'b0, ADDR_BIST_DONE, '0);
+        ahb_add(1'b0, 12'h030, '0);
+        ahb_go(1'b0);
+        check(ahb_list[0].error, "a read in flight when rst_n was asserted ended with OKAY");
       end
       begin
         wait (ahb_in_data);
@@ -1074,20 +1405,35 @@ module gander_t1d_tb;
       end
     join
 
-    // Accesses during the reset
+    // Accesses during the reset. STATUS.ERR stays, and every refused
+    // clk-domain access sets it again.
     repeat (4) @(posedge hclk);
     ahb_read(ADDR_STATUS, value);
     check(value[8], "STATUS.CORE_RESET clear while rst_n is asserted");
+    check(value[2], "STATUS.ERR clear after the ERROR responses");
     ahb_expect_error(1'b0, ADDR_BIST_BUSY, '0);
     ahb_expect_error(1'b1, ADDR_BIST_START, 32'h3FF);
     ahb_expect_error(1'b0, ADDR_BIST_FAIL, '0);
-    ahb_expect(12'h030, 32'h0);
+    ahb_unlisted(1'b0, 12'h030, '0);
     ahb_expect(ADDR_ID, ID_VALUE);
     ahb_expect(ADDR_IRQ_EN, 32'h2);
     ahb_write(ADDR_BAD_COUNT, 32'h0);
     ahb_expect(ADDR_BAD_COUNT, 32'h0);
     ahb_write(ADDR_STATUS, 32'h3);
+    ahb_expect(ADDR_STATUS, 32'h104);
+    ahb_write(ADDR_STATUS, 32'h4);
     ahb_expect(ADDR_STATUS, 32'h100);
+    ahb_expect_error(1'b0, ADDR_BIST_DONE, '0);
+    ahb_expect(ADDR_STATUS, 32'h104);
+    ahb_write(ADDR_STATUS, 32'h4);
+    ahb_clear();
+    ahb_add(1'b0, ADDR_BIST_BUSY, '0);
+    ahb_add(1'b0, 12'h01C, '0);
+    ahb_add(1'b0, ADDR_STATUS, '0);
+    ahb_go(1'b0);
+    check(ahb_list[0].error, "read of BIST_BUSY in rst_n ended with OKAY");
+    check(ahb_list[2].rdata == 32'h104, $sformatf("STATUS %08h after two ERROR responses in a row, expected 00000104",
+                                                  ahb_list[2].rdata));
     tap_bist_start(10'h200);
     tap_expect_status(32'hC000_0000);
     stream_restart();
@@ -1099,13 +1445,19 @@ module gander_t1d_tb;
     release_ns = $realtime;
     fork
       begin
-        for (int i = 0; i < 10; i++) begin
-          ahb_read(ADDR_STATUS, value);
-          if (!value[8])
-            break;
-        end
+        int cleared;
+        ahb_clear();
+        ahb_add(1'b0, 12'hFFC, '0);
+        for (int i = 0; i < 15; i++)
+          ahb_add(1'b0, ADDR_STATUS, '0);
+        ahb_go(1'b0);
+        cleared = 1;
+        while (cleared < ahb_length - 1 && ahb_list[cleared].rdata[8])
+          cleared++;
+        value = ahb_list[cleared].rdata;
         check(!value[8], "STATUS.CORE_RESET still set after the release");
-        check($realtime - release_ns < 2.0 * clk_period + 8.0 * HCLK_PERIOD,
+        check(value == 32'h4, $sformatf("STATUS %08h after the rst_n release, expected ERR alone", value));
+        check(ahb_list[cleared].ended - release_ns < 2.0 * clk_period + 8.0 * HCLK_PERIOD,
               "STATUS.CORE_RESET cleared late after the release");
         ahb_expect(ADDR_BIST_DONE, 32'h0);
         ahb_expect(ADDR_BIST_BUSY, 32'h0);
@@ -1128,6 +1480,7 @@ module gander_t1d_tb;
     check_bad_status(bad_total);
     expect_status_bit(1, 1'b1);
     expect_irq(1'b1, "with STATUS.BIST_DONE and IRQ_EN.BIST_DONE");
+    both_lanes_fail_reset();
   endtask
 
   // hresetn comes after a stretch of good code-blocks, so that no BAD event
@@ -1196,6 +1549,35 @@ module gander_t1d_tb;
     for (int i = 0; i < 6; i++)
       check(!ahb_list[i].error && !ahb_list[i].aborted, $sformatf("access %0d after hresetn failed", i));
     expect_irq(1'b0, "after hresetn");
+
+    // hresetn in the second cycle of an ERROR response, STATUS.ERR clear after it
+    hresetn_in_error(2, 12'h030);
+    repeat (3) @(posedge hclk);
+    #(HCLK_SKEW);
+    hresetn = 1'b1;
+    ahb_clear();
+    ahb_add(1'b0, ADDR_STATUS, '0);
+    ahb_add(1'b1, 12'h104, 32'h3);
+    ahb_add(1'b0, ADDR_IRQ_EN, '0);
+    ahb_go(1'b1);
+    check(ahb_list[0].rdata == 32'h0, $sformatf("STATUS %08h after hresetn in an ERROR response", ahb_list[0].rdata));
+    check(ahb_list[2].rdata == 32'h0, $sformatf("IRQ_EN %08h after hresetn and a write to 0x104", ahb_list[2].rdata));
+
+    // hresetn in the first cycle of an ERROR response, and an unlisted access
+    // in the first cycle after the release
+    hresetn_in_error(1, 12'hFFC);
+    repeat (3) @(posedge hclk);
+    #(HCLK_SKEW);
+    hresetn = 1'b1;
+    ahb_clear();
+    ahb_add(1'b0, 12'h01C, '0);
+    ahb_add(1'b0, ADDR_STATUS, '0);
+    ahb_add(1'b1, ADDR_IRQ_EN, 32'h1);
+    ahb_go(1'b1);
+    check(ahb_list[1].rdata == 32'h4, $sformatf("STATUS %08h after an unlisted access in the first cycle after hresetn",
+                                                ahb_list[1].rdata));
+    check(exp_next <= blk_beat_last[quiet + zone - 1], "the stream ended before the last hresetn");
+    expect_irq(1'b0, "after hresetn with STATUS.ERR set");
 
     src_stop = word_total;
     wait_stream_done();
@@ -1392,6 +1774,7 @@ module gander_t1d_tb;
     ahb_write(ADDR_STATUS, 32'h2);
     expect_irq(1'b0, "after STATUS.BIST_DONE was cleared");
     check_bad_status(bad_total);
+    lane_fail_rerun();
   endtask
 
   task automatic run_bist_all();
@@ -1509,6 +1892,8 @@ module gander_t1d_tb;
     add_zero_beats(4, 1'b1);
     add_word(header(32, 32, 0, 0, 0, STYLE_GOOD | 6'b010000), 1'b1);
     add_zero_beats(256, 1'b0);
+    add_word(header(4, 4, 0, 0, 0, STYLE_GOOD | 6'b000001), 1'b1);
+    add_zero_beats(4, 1'b1);
     check(index_blocks() == bad_total, "hand-made stream: bad code-blocks miscounted");
     power_on();
     irq_must_be_low = 1'b1;
@@ -1546,14 +1931,51 @@ module gander_t1d_tb;
     ahb_expect(ADDR_BIST_FAIL, 32'h0);
     ahb_expect(ADDR_BIST_BUSY, 32'h0);
 
-    // Unlisted addresses read 0 and take writes without effect
+    // Unlisted addresses end with ERROR, read as 0 and take writes without
+    // effect. The written data would clear IRQ_EN, STATUS.ERR and start BIST
+    // runs if it reached a listed register, and irq must stay low throughout.
+    ahb_write(ADDR_IRQ_EN, 32'h3);
     foreach (unmapped[i]) begin
-      ahb_write(unmapped[i], 32'hFFFF_FFFF);
-      ahb_expect(unmapped[i], 32'h0);
+      ahb_unlisted(1'b1, unmapped[i], 32'hFFFF_FFFC);
+      ahb_expect(ADDR_STATUS, 32'h4);
+      ahb_unlisted(1'b0, unmapped[i], '0);
     end
-    ahb_expect(ADDR_IRQ_EN, 32'h0);
-    ahb_expect(ADDR_STATUS, 32'h0);
+    expect_irq(1'b0, "with STATUS.ERR set and both enables");
+    ahb_expect(ADDR_IRQ_EN, 32'h3);
+    ahb_expect(ADDR_STATUS, 32'h4);
+    ahb_expect(ADDR_BAD_COUNT, 32'h0);
     ahb_expect(ADDR_BIST_BUSY, 32'h0);
+    ahb_expect(ADDR_BIST_DONE, 32'h0);
+    ahb_write(ADDR_IRQ_EN, 32'h0);
+
+    // STATUS.ERR is cleared by a write of bit 2 alone
+    ahb_write(ADDR_STATUS, 32'hFFFF_FFFB);
+    ahb_expect(ADDR_STATUS, 32'h4);
+    ahb_write(ADDR_STATUS, 32'h4);
+    ahb_expect(ADDR_STATUS, 32'h0);
+
+    // STATUS read in the second cycle of an ERROR response, and an unlisted
+    // access in the cycle after a clk-domain access ends
+    ahb_clear();
+    ahb_add(1'b0, 12'h030, '0);
+    ahb_add(1'b0, ADDR_STATUS, '0);
+    ahb_add(1'b1, ADDR_STATUS, 32'h4);
+    ahb_add(1'b0, ADDR_BIST_DONE, '0);
+    ahb_add(1'b0, 12'h010, '0);
+    ahb_add(1'b0, ADDR_STATUS, '0);
+    ahb_add(1'b1, ADDR_STATUS, 32'h4);
+    ahb_add(1'b1, ADDR_BIST_START, 32'h0);
+    ahb_add(1'b1, 12'h01C, 32'h3FF);
+    ahb_add(1'b0, ADDR_STATUS, '0);
+    ahb_add(1'b0, ADDR_BIST_BUSY, '0);
+    ahb_go(1'b0);
+    check(ahb_list[1].rdata == 32'h4, $sformatf("STATUS %08h in the second ERROR cycle, expected 00000004",
+                                                ahb_list[1].rdata));
+    check(ahb_list[5].rdata == 32'h4 && ahb_list[9].rdata == 32'h4,
+          $sformatf("STATUS %08h and %08h after unlisted accesses behind clk-domain ones, expected 00000004",
+                    ahb_list[5].rdata, ahb_list[9].rdata));
+    check(ahb_list[10].rdata == 32'h0, $sformatf("BIST_BUSY %08h after a write to 0x01C", ahb_list[10].rdata));
+    ahb_write(ADDR_STATUS, 32'h4);
 
     // Back-to-back transfers
     ahb_clear();
@@ -1628,9 +2050,11 @@ module gander_t1d_tb;
     expect_irq(1'b0, "after clearing STATUS.BAD");
     ahb_expect(ADDR_BAD_COUNT, 32'h1);
 
-    src_stop = word_total;
-    wait_stream_done();
-    check_bad_status(bad_total);
+    // The last bad code-block is held back for the STATUS clear further down
+    src_stop = blk_word_first[block_total - 1];
+    wait (exp_next >= blk_beat_first[block_total - 1]);
+    repeat (200) @(posedge clk);
+    check_bad_status(bad_total - 1);
     expect_irq(1'b1, "after the other bad code-blocks");
     ahb_write(ADDR_BAD_COUNT, 32'h0);
     ahb_expect(ADDR_BAD_COUNT, 32'h0);
@@ -1655,6 +2079,25 @@ module gander_t1d_tb;
     bist_expect(10'h008);
     expect_status_bit(1, 1'b1);
     expect_irq(1'b1, "after the second run");
+
+    // A clear of all three STATUS bits in the cycle that an ERROR response
+    // starts: BAD and BIST_DONE are cleared, ERR stays set
+    src_stop = word_total;
+    wait_stream_done();
+    expect_status_bit(0, 1'b1);
+    ahb_unlisted(1'b0, 12'hFFC, '0);
+    ahb_clear();
+    ahb_add(1'b1, ADDR_STATUS, 32'h7);
+    ahb_add(1'b0, 12'h01C, '0);
+    ahb_add(1'b0, ADDR_STATUS, '0);
+    ahb_add(1'b1, ADDR_STATUS, 32'h4);
+    ahb_add(1'b0, ADDR_STATUS, '0);
+    ahb_go(1'b0);
+    check(ahb_list[2].rdata == 32'h4,
+          $sformatf("STATUS %08h after a clear in the cycle an ERROR started, expected 00000004", ahb_list[2].rdata));
+    check(ahb_list[4].rdata == 32'h0, $sformatf("STATUS %08h after clearing ERR, expected 0", ahb_list[4].rdata));
+    expect_irq(1'b0, "after clearing STATUS");
+    ahb_expect(ADDR_BAD_COUNT, 32'h1);
     ahb_write(ADDR_STATUS, 32'h2);
     expect_irq(1'b0, "after clearing STATUS.BIST_DONE again");
 
@@ -1751,6 +2194,8 @@ module gander_t1d_tb;
       snk_random = xorshift(32'(seed) ^ 32'h0BAD_5EED);
     end
     void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("sram_fault=%s", fault_list));
+    void'($value$plusargs("errors_max=%d", errors_max));
     $display("test %s, clk period %0.3f ns", test, clk_period);
     case (test)
       "workload": run_stream("workload", 1'b0);

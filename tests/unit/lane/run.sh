@@ -251,6 +251,17 @@ fi
 inject lane_bist_early lane.sv "rotation_left <= !in_rotation;" "rotation_left <= 1'b1;"
 run lane_bist_early tb_lane "$STDCELL_MODELS" assert "+cases=$LANE_CASES +verilator+seed+3 +bist_cycle=3000 +bist_offset=-1" $LANE
 
+# A failed BIST run keeps the lane out of the rotation until each failed macro has passed a rerun, or rst_n.
+check lane_model pass +cases=$LANE_CASES +verilator+seed+7 +fail_test +bist_cycle=3000
+
+# With the rotation flag blind to FAIL, as in release 1.2, blocks start on the failed lane.
+inject lane_fail_ignored lane.sv "&& (bist_fail == 5'b00000);" ";"
+run lane_fail_ignored tb_lane "$STDCELL_MODELS" fail "+cases=$LANE_CASES +verilator+seed+7 +fail_test +bist_cycle=3000" $LANE
+
+# With FAIL kept through rst_n, the lane stays out after the reset.
+inject lane_fail_kept mbist.sv "      fail       <= 1'b0;" ""
+run lane_fail_kept tb_lane "$STDCELL_MODELS" fail "+cases=$LANE_CASES +verilator+seed+7 +fail_test +bist_cycle=3000" $LANE
+
 # The state SRAM must hold CU1 back once full, or the next code-block overwrites state SP0 still needs.
 inject lane_state_overrun state_link.sv "assign in_ready   = (stored != 9'd256);" "assign in_ready   = 1'b1;"
 run lane_state_overrun tb_lane "$STDCELL_MODELS" assert "+cases=$LANE_CASES +verilator+seed+1" $LANE

@@ -424,45 +424,197 @@ module tb_lane;
   // The start is driven at the falling edge, because the controllers run on gated clocks.
   // With +bist_offset the loader is held until the lane is empty, then starts one block at a set
   // cycle, and the BIST start comes that many cycles after it.
+  bit fail_test;
+  bit fail_test_done;
+
   initial begin
     int bist_cycle;
     int bist_offset;
     bit directed;
     bist_start = '0;
+    fail_test = $test$plusargs("fail_test");
     if (!$value$plusargs("bist_cycle=%d", bist_cycle)) bist_cycle = 20000;
     directed = $value$plusargs("bist_offset=%d", bist_offset);
     wait (rst_n);
-    repeat (bist_cycle) @(negedge clk);
-    if (directed) begin
-      hold = 1'b1;
-      wait (loader == L_IDLE && block > 0 && beats == beats_after[block - 1]);
-      repeat (20) @(negedge clk);
-      start_cycle = cycles + 5;
-      while (cycles != start_cycle + bist_offset) @(negedge clk);
-    end
-    bist_start = 5'b11111;
-    @(negedge clk);
-    bist_start = '0;
-    @(negedge clk);
-    if (in_rotation) begin
-      $display("ERROR lane still in rotation after a BIST start");
-      errors++;
-    end
-    wait (bist_busy == '0);
-    $display("BIST ended at cycle %0d: done %b fail %b", cycles, bist_done, bist_fail);
-    if (bist_done != 5'b11111 || bist_fail != '0) begin
-      errors++;
-    end
-    if (directed) begin
-      $display("held block started at cycle %0d, BIST start at cycle %0d", started_cycle,
-               start_cycle + bist_offset);
-      if (started_cycle != start_cycle) begin
-        $display("ERROR the held block did not start at cycle %0d", start_cycle);
+    if (fail_test) begin
+      failed_runs(bist_cycle);
+      fail_test_done = 1'b1;
+    end else begin
+      repeat (bist_cycle) @(negedge clk);
+      if (directed) begin
+        hold = 1'b1;
+        wait (loader == L_IDLE && block > 0 && beats == beats_after[block - 1]);
+        repeat (20) @(negedge clk);
+        start_cycle = cycles + 5;
+        while (cycles != start_cycle + bist_offset) @(negedge clk);
+      end
+      bist_start = 5'b11111;
+      @(negedge clk);
+      bist_start = '0;
+      @(negedge clk);
+      if (in_rotation) begin
+        $display("ERROR lane still in rotation after a BIST start");
         errors++;
       end
-      hold = 1'b0;
+      wait (bist_busy == '0);
+      $display("BIST ended at cycle %0d: done %b fail %b", cycles, bist_done, bist_fail);
+      if (bist_done != 5'b11111 || bist_fail != '0) begin
+        errors++;
+      end
+      if (directed) begin
+        $display("held block started at cycle %0d, BIST start at cycle %0d", started_cycle,
+                 start_cycle + bist_offset);
+        if (started_cycle != start_cycle) begin
+          $display("ERROR the held block did not start at cycle %0d", start_cycle);
+          errors++;
+        end
+        hold = 1'b0;
+      end
     end
   end
+
+  // FAILED BIST RUNS
+  // With +fail_test each macro fails alone first, its port A BIST data forced to all ones, then
+  // seg_mr and state together. The lane must stay out of the rotation until a rerun of each failed
+  // macro has passed, and rst_n must bring it back after a failed run. No block may start while a
+  // FAIL bit is set.
+  int blocks_while_failed;
+
+  always @(posedge clk) begin
+    if (rst_n && blk_valid && blk_ready && bist_fail != '0) begin
+      blocks_while_failed++;
+    end
+  end
+
+  function automatic bit bist_en_any(input int macro);
+    case (macro)
+      0: return u_lane.u_seg_sp.bist_mode;
+      1: return u_lane.u_seg_mr.bist_mode;
+      2: return u_lane.u_seg_cu.bist_mode;
+      3: return u_lane.u_state.bist_mode;
+      default: return u_lane.u_bitplane.bist_mode;
+    endcase
+  endfunction
+
+  task automatic bist_run(input logic [4:0] mask, input logic [4:0] fail_expected);
+    @(negedge clk);
+    bist_start = mask;
+    @(negedge clk);
+    bist_start = '0;
+    wait ((bist_busy & mask) == '0);
+    @(negedge clk);
+    $display("BIST of %b ended at cycle %0d: done %b fail %b, in_rotation %b", mask, cycles, bist_done, bist_fail,
+             in_rotation);
+    if ((bist_done & mask) != mask || bist_fail != fail_expected) begin
+      $display("ERROR BIST of %b: done %b fail %b, expected fail %b", mask, bist_done, bist_fail, fail_expected);
+      errors++;
+    end
+  endtask
+
+  task automatic stay_out(input int count, input string where);
+    int seen;
+    seen = 0;
+    repeat (count) begin
+      @(negedge clk);
+      if (in_rotation) seen++;
+    end
+    if (seen != 0) begin
+      $display("ERROR lane in rotation in %0d of %0d cycles %s", seen, count, where);
+      errors++;
+    end
+  endtask
+
+  // The bit-plane macro's output register also feeds readout, so it is forced only while the lane
+  // holds no block.
+  task automatic fault(input int macro, input bit on);
+    case (macro)
+      0: if (on) force u_lane.u_seg_sp.dout_a = '1; else release u_lane.u_seg_sp.dout_a;
+      1: if (on) force u_lane.u_seg_mr.dout_a = '1; else release u_lane.u_seg_mr.dout_a;
+      2: if (on) force u_lane.u_seg_cu.dout_a = '1; else release u_lane.u_seg_cu.dout_a;
+      3: if (on) force u_lane.u_state.dout_a = '1; else release u_lane.u_state.dout_a;
+      default: if (on) force u_lane.u_bitplane.dout = '1; else release u_lane.u_bitplane.dout;
+    endcase
+  endtask
+
+  task automatic failed_runs(input int start);
+    int begun;
+    repeat (start) @(negedge clk);
+
+    // Each macro alone fails and then passes
+    for (int m = 0; m < 5; m++) begin
+      bist_start = 5'(1 << m);
+      @(negedge clk);
+      bist_start = '0;
+      while (!bist_en_any(m)) @(negedge clk);
+      fault(m, 1'b1);
+      wait ((bist_busy & 5'(1 << m)) == '0);
+      @(negedge clk);
+      if (bist_fail != 5'(1 << m)) begin
+        $display("ERROR macro %0d alone: fail %b", m, bist_fail);
+        errors++;
+      end
+      stay_out(300, $sformatf("after macro %0d alone failed", m));
+      fault(m, 1'b0);
+      bist_run(5'(1 << m), 5'b00000);
+      if (!in_rotation) begin
+        $display("ERROR lane not in rotation after macro %0d passed again", m);
+        errors++;
+      end
+      repeat (500) @(negedge clk);
+    end
+
+    // seg_mr and state fail
+    force u_lane.u_seg_mr.dout_a = '1;
+    force u_lane.u_state.dout_a = '1;
+    bist_run(5'b01010, 5'b01010);
+    stay_out(2000, "after failed runs of seg_mr and state");
+
+    // seg_mr passes a rerun, state still failed
+    release u_lane.u_seg_mr.dout_a;
+    bist_run(5'b00010, 5'b01000);
+    stay_out(2000, "after seg_mr passed again, with state failed");
+
+    // state passes a rerun: back at once, and blocks start again
+    release u_lane.u_state.dout_a;
+    bist_run(5'b01000, 5'b00000);
+    if (!in_rotation) begin
+      $display("ERROR lane not in rotation in the cycle after the last failed macro passed");
+      errors++;
+    end
+    begun = block;
+    repeat (3000) @(negedge clk);
+    if (block == begun) begin
+      $display("ERROR no block started after the lane came back");
+      errors++;
+    end
+
+    // state fails again, and rst_n with the lane empty brings it back
+    force u_lane.u_state.dout_a = '1;
+    bist_run(5'b01000, 5'b01000);
+    release u_lane.u_state.dout_a;
+    wait (loader == L_IDLE && beats == beats_after[block - 1]);
+    stay_out(200, "after state failed again");
+    rst_n = 1'b0;
+    for (int t = 0; t < 3; t++) begin
+      position[t]    = '0;
+      used[t]        = 0;
+      ring_wr_ptr[t] = '0;
+    end
+    rotation = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+    if (!in_rotation || bist_fail != '0) begin
+      $display("ERROR after rst_n: in_rotation %b fail %b", in_rotation, bist_fail);
+      errors++;
+    end
+    begun = block;
+    repeat (3000) @(negedge clk);
+    if (block == begun) begin
+      $display("ERROR no block started after rst_n");
+      errors++;
+    end
+  endtask
 
   initial begin
     string path;
@@ -519,7 +671,9 @@ module tb_lane;
 
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
-    wait (beats == expected_count || cycles == TIMEOUT);
+    // A failed sequence ends the run at once, since its lane may never drain.
+    wait ((beats == expected_count && (fail_test_done || !fail_test)) || (fail_test_done && errors != 0)
+          || cycles == TIMEOUT);
     repeat (20) @(posedge clk);
 
     if (beats != expected_count) begin
@@ -534,6 +688,14 @@ module tb_lane;
              last_cycle - first_cycle, (symbols * 1000) / (last_cycle - first_cycle + 1));
     report_handoffs();
     report_drain();
+    if (fail_test && !fail_test_done) begin
+      $display("ERROR the failed BIST sequence did not finish");
+      errors++;
+    end
+    if (blocks_while_failed != 0) begin
+      $display("ERROR %0d blocks started with a BIST FAIL bit set", blocks_while_failed);
+      errors++;
+    end
     if (errors == 0) begin
       $display("PASS tb_lane");
     end else begin

@@ -157,11 +157,16 @@ module tb_regs;
   endtask
 
   // Waits for the end of the current data phase; returns the response and the wait states.
+  // error_first tells whether hresp was already high in the last wait state.
+  logic error_first;
+
   task automatic ahb_finish(output logic [31:0] rdata, output logic error, output int waits);
     waits = 0;
+    error_first = 0;
     forever begin
       @(negedge hclk);
       if (hreadyout) break;
+      error_first = hresp;
       waits++;
     end
     rdata = hrdata;
@@ -197,6 +202,41 @@ module tb_regs;
     int waits;
     ahb_access(addr, 1, data, rdata, error, waits);
     expect_equal({what, " response"}, 32'(error), 32'(want_error));
+  endtask
+
+  // Two transfers back to back: the second address phase is driven in the first data phase and
+  // taken in the cycle in which that data phase ends.
+  task automatic ahb_pair(input logic [11:0] first_addr, input logic first_write, input logic [31:0] first_data,
+                          input logic [11:0] second_addr, input logic second_write,
+                          input logic [31:0] second_data, output logic first_error, output logic [31:0] rdata,
+                          output logic error, output int waits);
+    ahb_address(first_addr, first_write);
+    @(posedge hclk);
+    #1;
+    hwdata = first_data;
+    ahb_address(second_addr, second_write);
+    forever begin
+      @(negedge hclk);
+      if (hreadyout) break;
+    end
+    first_error = hresp;
+    @(posedge hclk);
+    #1;
+    ahb_idle();
+    hwdata = second_data;
+    ahb_finish(rdata, error, waits);
+  endtask
+
+  // An unlisted address: ERROR in two cycles, the first with hreadyout low and hresp high, and a
+  // read returns 0.
+  task automatic ahb_error_check(input string what, input logic [11:0] addr, input logic write,
+                                 input logic [31:0] data = '0);
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    ahb_access(addr, write, data, rdata, error, waits);
+    expect_equal({what, " response"}, {error_first, error, 30'(waits)}, {2'b11, 30'd1});
+    if (!write) expect_equal({what, " read value"}, rdata, 32'h0);
   endtask
 
   // TAP MASTER
@@ -369,8 +409,44 @@ module tb_regs;
     ahb_write_check("IRQ_EN write", ADDR_IRQ_EN, 32'hFFFF_FFFF);
     ahb_read_check("IRQ_EN", ADDR_IRQ_EN, 32'h3);
     ahb_read_check("BAD_COUNT after reset", ADDR_BAD_COUNT, 32'h0);
-    ahb_read_check("unlisted 0x010", 12'h010, 32'h0);
-    ahb_read_check("unlisted 0xFFC", 12'hFFC, 32'h0);
+
+    // Unlisted addresses: ERROR, no effect of a write, STATUS.ERR set without irq
+    ahb_error_check("unlisted read 0x010", 12'h010, 0);
+    ahb_read_check("STATUS.ERR after an unlisted read", ADDR_STATUS, 32'h4);
+    expect_equal("irq with STATUS.ERR and both enables", 32'(irq), 0);
+    ahb_write_check("STATUS W1C of ERR", ADDR_STATUS, 32'h4);
+    ahb_read_check("STATUS.ERR cleared", ADDR_STATUS, 32'h0);
+    ahb_error_check("unlisted write 0x014", 12'h014, 1, 32'h0);
+    ahb_read_check("IRQ_EN after a write to 0x014", ADDR_IRQ_EN, 32'h3);
+    ahb_read_check("STATUS.ERR after an unlisted write", ADDR_STATUS, 32'h4);
+    ahb_error_check("unlisted write 0x018", 12'h018, 1, 32'h4);
+    ahb_read_check("STATUS.ERR after a write of 4 to 0x018", ADDR_STATUS, 32'h4);
+    ahb_error_check("unlisted write 0x01C", 12'h01C, 1, 32'hFFFF_FFFF);
+    ahb_error_check("unlisted read 0x01C", 12'h01C, 0);
+    ahb_error_check("unlisted write 0x030", 12'h030, 1, 32'h3FF);
+    ahb_error_check("unlisted read 0x030", 12'h030, 0);
+    ahb_error_check("unlisted write 0x420", 12'h420, 1, 32'h3FF);
+    ahb_error_check("unlisted write 0xFFC", 12'hFFC, 1, 32'h3FF);
+    ahb_error_check("unlisted read 0xFFC", 12'hFFC, 0);
+    ahb_write_check("STATUS W1C of BAD and BIST_DONE", ADDR_STATUS, 32'hFFFF_FFFB);
+    ahb_read_check("STATUS.ERR kept by a clear of the other bits", ADDR_STATUS, 32'h4);
+    ahb_read_check("IRQ_EN after unlisted writes", ADDR_IRQ_EN, 32'h3);
+    ahb_read_check("BIST_BUSY after unlisted writes", ADDR_BIST_BUSY, 32'h0);
+    expect_equal("irq after unlisted accesses", 32'(irq), 0);
+
+    // STATUS read in the second ERROR cycle
+    ahb_write_check("STATUS W1C of ERR again", ADDR_STATUS, 32'h4);
+    ahb_pair(12'h030, 0, '0, ADDR_STATUS, 0, '0, seen, rdata, error, waits);
+    expect_equal("unlisted 0x030 then STATUS, responses", {seen, error, 30'(waits)}, {2'b10, 30'd0});
+    expect_equal("STATUS read in the second ERROR cycle", rdata, 32'h4);
+
+    // An unlisted access in the cycle after a clk-domain access ends
+    ahb_write_check("STATUS W1C of ERR before the clk-domain pair", ADDR_STATUS, 32'h4);
+    ahb_pair(ADDR_BIST_DONE, 0, '0, 12'h010, 0, '0, seen, rdata, error, waits);
+    expect_equal("BIST_DONE then unlisted 0x010, responses", {seen, error, error_first, 29'(waits)},
+                 {3'b011, 29'd1});
+    ahb_read_check("STATUS.ERR after the access behind BIST_DONE", ADDR_STATUS, 32'h4);
+    ahb_write_check("STATUS W1C of ERR after the clk-domain pair", ADDR_STATUS, 32'h4);
     ahb_write_check("ID write ignored", ADDR_ID, 32'h1234_5678);
     ahb_read_check("ID", ADDR_ID, 32'h4754_3144);
 
@@ -428,6 +504,31 @@ module tb_regs;
     ahb_read_check("BAD_COUNT after 12 events", ADDR_BAD_COUNT, 32'd12);
     ahb_read_check("STATUS.BAD", ADDR_STATUS, 32'h1);
     expect_equal("irq on BAD", 32'(irq), 1);
+
+    // A clear of all three STATUS bits in the cycle that an ERROR starts: ERR stays set
+    @(posedge clk);
+    done_drop <= 10'h001;
+    @(posedge clk);
+    done_drop <= '0;
+    @(posedge clk);
+    done_raise <= 10'h001;
+    @(posedge clk);
+    done_raise <= '0;
+    wait_hclk(6);
+    ahb_error_check("unlisted read before the clear", 12'hFFC, 0);
+    ahb_read_check("STATUS before the clear", ADDR_STATUS, 32'h7);
+    ahb_pair(ADDR_STATUS, 1, 32'h7, 12'h01C, 0, '0, seen, rdata, error, waits);
+    expect_equal("STATUS clear then unlisted 0x01C, responses", {seen, error, 30'(waits)}, {2'b01, 30'd1});
+    ahb_read_check("STATUS after a clear in the cycle an ERROR starts", ADDR_STATUS, 32'h4);
+    expect_equal("irq with ERR alone", 32'(irq), 0);
+    ahb_write_check("STATUS W1C of ERR after the clear", ADDR_STATUS, 32'h4);
+    ahb_read_check("STATUS clear after the set-wins case", ADDR_STATUS, 32'h0);
+    @(posedge clk);
+    bad_event <= 1;
+    @(posedge clk);
+    bad_event <= 0;
+    wait_hclk(6);
+    ahb_read_check("BAD_COUNT after 13 events", ADDR_BAD_COUNT, 32'd13);
     ahb_write_check("BAD_COUNT clear", ADDR_BAD_COUNT, 32'h0);
     ahb_read_check("BAD_COUNT cleared", ADDR_BAD_COUNT, 32'd0);
     ahb_write_check("STATUS W1C of BAD", ADDR_STATUS, 32'h1);
@@ -495,10 +596,16 @@ module tb_regs;
     hwdata = 32'h3FF;
     ahb_finish(rdata, error, waits);
     expect_equal("BIST_START open when rst_n falls", 32'(error), 1);
-    ahb_read_check("STATUS in rst_n", ADDR_STATUS, 32'h100);
+    ahb_read_check("STATUS in rst_n", ADDR_STATUS, 32'h104);
+    ahb_write_check("STATUS W1C of ERR in rst_n", ADDR_STATUS, 32'h4);
+    ahb_read_check("STATUS.ERR cleared in rst_n", ADDR_STATUS, 32'h100);
     ahb_read_check("IRQ_EN kept in rst_n", ADDR_IRQ_EN, 32'h1);
     ahb_read_check("BIST_DONE in rst_n", ADDR_BIST_DONE, 32'h0, 1);
+    ahb_read_check("STATUS.ERR set by a refused read", ADDR_STATUS, 32'h104);
     ahb_write_check("BIST_START in rst_n", ADDR_BIST_START, 32'h3FF, 1);
+    ahb_pair(ADDR_BIST_BUSY, 0, '0, 12'h01C, 0, '0, seen, rdata, error, waits);
+    expect_equal("refused BIST_BUSY then unlisted 0x01C, responses", {seen, error, error_first, 29'(waits)},
+                 {3'b111, 29'd1});
     tap_bist_start(10'h3FF);
     tap_status(status);
     expect_equal("BIST_STATUS in rst_n", status, {1'b1, 1'b1, 30'h0});
@@ -507,6 +614,8 @@ module tb_regs;
     @(posedge clk);
     #1;
     rst_n = 1;
+    ahb_access(ADDR_STATUS, 0, '0, rdata, error, waits);
+    expect_equal("STATUS.ERR in the first access after the rst_n release", 32'(rdata[2]), 1);
     waits = 0;
     do begin
       ahb_access(ADDR_BIST_DONE, 0, '0, rdata, error, max_waits);
@@ -519,13 +628,44 @@ module tb_regs;
       $display("FAIL clk registers answered ERROR for %0d accesses after rst_n", waits);
     end
     ahb_read_check("BIST_BUSY after rst_n, nothing started", ADDR_BIST_BUSY, 32'h0);
-    ahb_read_check("STATUS after rst_n", ADDR_STATUS, 32'h0);
+    ahb_read_check("STATUS after rst_n, ERR kept", ADDR_STATUS, 32'h4);
     tap_status(status);
     expect_equal("REFUSED kept after rst_n", status, {1'b1, 1'b0, 30'h0});
     tap_bist_start(10'h001);
     tap_status(status);
     expect_equal("REFUSED cleared by an accepted start", status, {1'b0, 1'b0, 10'h001, 10'h000, 10'h000});
     wait_hclk(BIST_CYCLES / 2 + 40);
+
+    // hresetn in the second cycle of an ERROR response ends it at once and clears STATUS.ERR
+    ahb_address(12'hFFC, 0);
+    @(posedge hclk);
+    #1;
+    ahb_idle();
+    @(posedge hclk);
+    #1;
+    expect_equal("second ERROR cycle before hresetn", 32'({hreadyout, hresp}), 32'b11);
+    hresetn = 0;
+    #1;
+    expect_equal("ERROR response ended by hresetn", 32'({hreadyout, hresp}), 32'b10);
+    @(posedge hclk);
+    #1;
+    hresetn = 1;
+    ahb_read_check("STATUS in the first cycle after hresetn in an ERROR response", ADDR_STATUS, 32'h0);
+
+    // hresetn in the first ERROR cycle, then an unlisted access in the first cycle after it
+    ahb_address(12'h030, 1);
+    @(posedge hclk);
+    #1;
+    ahb_idle();
+    expect_equal("first ERROR cycle before hresetn", 32'({hreadyout, hresp}), 32'b01);
+    hresetn = 0;
+    #1;
+    expect_equal("first ERROR cycle ended by hresetn", 32'({hreadyout, hresp}), 32'b10);
+    @(posedge hclk);
+    #1;
+    hresetn = 1;
+    ahb_error_check("unlisted read in the first cycle after hresetn", 12'h01C, 0);
+    ahb_read_check("STATUS.ERR after that read", ADDR_STATUS, 32'h4);
 
     // hresetn alone as a BIST_START is raised: not taken, and the first access after it works
     ahb_address(ADDR_BIST_START, 1);
