@@ -287,8 +287,9 @@ picks a lane. A code-block goes to the next lane in turn, after the one that
 took the last code-block, whose three rings each have room for the sum of its
 declared segment lengths of that type. If no lane has room, it goes to the
 lane with the most free ring words in total, lower index first on a tie, and
-the loader waits for room segment by segment. A lane taken out of rotation by
-a BIST start is skipped. The loader registers the lanes' rotation flags,
+the loader waits for room segment by segment. A lane with a BIST run pending
+or running, or with a macro whose last run failed, is out of the rotation and
+is skipped. The loader registers the lanes' rotation flags,
 because they come from the far side of the block, so it sees a lane leave the
 rotation one cycle late.
 
@@ -388,7 +389,8 @@ of the rotation for a cycle, when such a code-block shows in loader_active.
 The wrapper holds both functional and BIST ports idle for one cycle on each
 side of a BIST_EN change, as the datasheet requires. After the run the
 lane's rings and state link restart empty and the lane returns to the rotation
-once no BIST of its macros is pending. All ten controllers can run at once.
+once none of its macros has a run pending or a FAIL set, so a lane whose run
+found a fault stays out until a new run of that macro passes, or rst_n. All ten controllers can run at once.
 A start that comes while that macro's run is pending or running is merged with
 it, so AHB-Lite and the TAP asking together give one run, seen by both.
 
@@ -742,7 +744,10 @@ they are not on the scan chains, for these reasons:
 - A fix made in metal can reach everything the flip-flop needs: CLK joins the
   nearest leaf net of its domain that drives fewer than 8 sinks, RESET_B the
   domain's reset net, and SCD and the next element's scan input are rewired
-  to thread the flip-flop into the nearest chain at one hop. One flip-flop more
+  to thread the flip-flop into a chain between two flip-flops of its own clock
+  domain. The nearest chain at one hop is not enough where its segment there
+  belongs to another domain, since that hop would need a lockup latch and the
+  spares hold none. One flip-flop more
   in a chain of 991 or 992 keeps the lengths within 1%. The added load moves
   that leaf's arrival by a few picoseconds, which the fix's timing run must
   show within the 0.6 ns skew limit.
@@ -805,3 +810,36 @@ Release 1.3 changes the function in two places. Release 1.2's RTL is kept in
 The registers, the rotation rule and the cases where requests meet are
 specified in :doc:`interface`, and the tests are described in
 :doc:`verification`.
+
+The base stays release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is release 1.2's finished database changed in Metal1 to TopMetal1
+and their vias only, on the spare cells, as a chip team changes a block after
+its base masks are out. The layout stages must therefore go on building
+release 1.2's database, with its digests, while rtl/ holds the changed RTL.
+
+We keep a frozen copy of release 1.2's RTL in base/rtl, taken from the release
+commit (28d95f7), and the layout stages synthesize it. We chose the copy over
+building from the release commit in the flow: a clean clone then needs no git
+history or second checkout, CI builds the base exactly as the release run
+does, and a reader sees in one diff (base/rtl against rtl) what the change is.
+The synthesized netlist is the same file either way, since write_verilog leaves
+out source attributes (1_synth.v 2c76e3ae6498eabc9bf79f00ad8eeda6 from
+base/rtl, as release 1.2's). base/rtl is never edited. Release 1.2 itself
+stays buildable from its commit.
+
+The changed RTL is synthesized by the same script into build/synth_new (make
+synth-new). That netlist is the sign-off's files.synth, the reference of the
+equivalence check after a functional change, and design.json names rtl/, so
+the rtl check compares the changed database with the changed RTL.
+
+make metal-eco reads build/route/6_final.odb and writes build/metal. The change
+is data (flow/metal_change.tcl): for each spare its kind and its connections,
+each line with the RTL statement that it implements. The stage picks each
+spare from the island nearest the cells that it joins that still has a free
+one of its kind, takes dont_touch off only the spares that it uses,
+reconnects, routes the changed nets and writes the database, netlist, DEF and
+GDS. No cell is added, moved, sized or removed, fill included, so antenna
+violations are repaired by routing alone. The spare flip-flop for STATUS.ERR
+takes its clock from an hclk leaf and is threaded into chain 0's hclk block.
