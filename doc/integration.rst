@@ -526,6 +526,34 @@ sg13g2_xnor2_1 and sg13g2_buf_8, and two each of sg13g2_tielo and sg13g2_tiehi. 
   gander_t1d_spares.txt lists each with its place and its tie connections. Equivalence of the netlist
   with the RTL holds with the spares in, since they drive nothing.
 
+Release 1.3: what changes for the chip
+--------------------------------------
+
+Release 1.3 is release 1.2 changed in Metal1 to TopMetal1 and their vias
+only, on the spare cells (:doc:`plan`, Release 1.3 change). The outline, the
+pins, the LEF and every base layer stay as they are, so the chip's floorplan
+and its base masks do not change. The netlist, the parasitics, the timing
+models, the chain description and the spare list are new, and the chip's
+timing and its test patterns must be run again with them.
+
+- AHB-Lite: an access at an unlisted address (0x010 to 0x01C, and 0x030 to
+  0xFFC) now ends with the two-cycle ERROR response, which the fabric reports
+  to software as a bus fault. A driver written for release 1.2 that touched
+  those addresses, expecting OKAY and zero read data, must be checked.
+  STATUS bit 2 (ERR) is sticky, set by every ERROR response, cleared by
+  writing 1 or by hresetn, and drives no interrupt (:doc:`interface`).
+- Lanes: a lane whose BIST run found a fault in any of its macros stays out
+  of the rotation until a new run of each failed macro passes, or rst_n. With
+  one lane out the block decodes at half its rate, and with a failed macro in
+  each lane the code-block stream stops (cb_ready low) until a rerun passes or
+  rst_n. After a BIST with any BIST_FAIL bit set, software should rerun the
+  failed macros or assert rst_n before it resumes decoding.
+- Masks: only the wiring layers change. The hand-off view
+  gander_t1d_masks.txt lists the GDS layers whose shapes differ from release
+  1.2's, from a per-layer XOR of the two GDS files; every base layer shows
+  none. The sign-off of the base layers is the frozen check (base_layers,
+  pins and outline kept against release 1.2's database).
+
 What the neighbours must balance
 --------------------------------
 

@@ -194,6 +194,16 @@ Flops off the chains
   no fault that a pattern can detect: a fault list should leave out every
   spare_* instance. The views list them in gander_t1d_spares.txt.
 
+In release 1.3 the metal-only change uses spare_091_flop for STATUS.ERR (its
+output net is u_ahb.status_err) and 33 spare gates (the list of used
+spares in gander_t1d_spares.txt). Those cells are now part of the logic and
+carry faults that patterns must cover, so release 1.3's fault list leaves out
+only the unused spare_* instances. spare_091_flop is clocked by an hclk leaf,
+reset by hresetn and shifted by scan_en like every other
+hclk flip-flop, and it sits in chain 0's hclk block between
+u_ahb.g_done_sync[1].u_sync.q and u_ahb.done_last[1], so the block holds 93
+hclk flip-flops and the second lockup latch moves one element on.
+
 A later metal-only fix that uses a spare flip-flop threads it into a chain
 between two flip-flops of its own clock domain, by rewiring SCD and the next
 element's scan input, and ties its SCE to scan_en. The nearest chain at one hop

@@ -10,7 +10,8 @@
 # cells instead of by the cells it joins. The flip-flop's scan input and the next
 # element's come from the thread line. Registers that yosys maps with a reset value of 1 are stored inverted
 # (sg13g2_sdfrbpq_1 has no set), so on hreadyout and u_ahb.state[0] the 1 that an unlisted access selects sets
-# ready_out to 0 and leaves BUS_IDLE. A read of STATUS loads 0 into hrdata[2] in release 1.2, so ERR is ORed in.
+# ready_out to 0 and leaves BUS_IDLE. Each changed register takes release 1.2's next state unless an override
+# of rtl/ahb_regs.sv applies.
 
 # AHB-LITE SLAVE, UNLISTED ADDRESS
 # unlisted = (word[9:2] != 8'h00) && !clk_access, that is haddr[4] or any of haddr[11:6]
@@ -18,10 +19,18 @@ spare nand2 eco_high_word      {A net:_025370_ B net:_025371_}                  
 spare o21ai eco_unlisted_n     {A1 in:haddr[4] A2 new:eco_high_word B1 net:_025368_}    ;# !(address_phase && unlisted)
 spare inv   eco_unlisted       {A new:eco_unlisted_n}                                   ;# address_phase && unlisted
 
-# if (unlisted) begin ready_out <= 1'b0; error_out <= 1'b1; state <= BUS_ERROR; end
-spare nor2  eco_error_start_n  {A pin:u_ahb.state[4]$_DFF_PN0_/D B new:eco_unlisted}  ;# !(next state is BUS_ERROR), that is !error_start
+# if (address_phase && unlisted) begin ready_out <= 1'b0; error_out <= 1'b1; state <= BUS_ERROR; end
+# state is one-hot (u_ahb.state[0] to [4]: BUS_IDLE stored inverted, BUS_ERROR_END, BUS_CLK_ACK, BUS_CLK_WAIT,
+# BUS_ERROR), so the override sets BUS_ERROR's bit and clears each other one.
+spare nor2  eco_error_start_n  {A pin:u_ahb.state[4]$_DFF_PN0_/D B new:eco_unlisted}    ;# !(next state is BUS_ERROR), that is !error_start
 spare inv   eco_state_error    {A new:eco_error_start_n} -drive {u_ahb.state[4]$_DFF_PN0_/D}
 spare mux   eco_idle_left      {A0 pin:u_ahb.state[0]$_DFF_PN1_/D A1 tie:hi S new:eco_unlisted} -drive {u_ahb.state[0]$_DFF_PN1_/D}
+spare nand2 eco_error_end_n    {A pin:u_ahb.state[1]$_DFF_PN0_/D B new:eco_unlisted_n}
+spare inv   eco_error_end      {A new:eco_error_end_n} -drive {u_ahb.state[1]$_DFF_PN0_/D}
+spare nand2 eco_clk_ack_n      {A pin:u_ahb.state[2]$_DFF_PN0_/D B new:eco_unlisted_n}
+spare inv   eco_clk_ack        {A new:eco_clk_ack_n} -drive {u_ahb.state[2]$_DFF_PN0_/D}
+spare nand2 eco_clk_wait_n     {A pin:u_ahb.state[3]$_DFF_PN0_/D B new:eco_unlisted_n}
+spare inv   eco_clk_wait       {A new:eco_clk_wait_n} -drive {u_ahb.state[3]$_DFF_PN0_/D}
 spare mux   eco_error_out      {A0 pin:hresp$_DFFE_PN0P_/D A1 tie:hi S new:eco_unlisted} -drive {hresp$_DFFE_PN0P_/D}
 spare mux   eco_wait           {A0 pin:hreadyout$_DFFE_PN1P_/D A1 tie:hi S new:eco_unlisted} -drive {hreadyout$_DFFE_PN1P_/D}
 
@@ -35,11 +44,10 @@ spare flop  u_ahb.status_err   {D new:eco_status_err_next CLK pin:u_ahb.status_b
                                 RESET_B pin:u_ahb.status_bad$_DFF_PN0_/RESET_B SCE pin:u_ahb.status_bad$_DFF_PN0_/SCE}
 thread u_ahb.status_err 0 hclk
 
-# WORD_STATUS: read_value = {23'd0, core_reset, 5'd0, status_err_next, status_done_next, status_bad_next}
+# if (address_phase && !hwrite && word == WORD_STATUS) rdata[2] <= status_err_next;
 spare nand2 eco_status_read_n  {A net:_025368_ B net:_017815_}                          ;# !(address_phase && word == WORD_STATUS)
-spare nor2  eco_status_read    {A new:eco_status_read_n B in:hwrite}                    ;# rdata <= read_value on a read of STATUS
-spare aoi   eco_rdata2_n       {A1 new:eco_status_read A2 new:eco_status_err_next B1 pin:hrdata[2]$_DFFE_PN0P_/D}
-spare inv   eco_rdata2         {A new:eco_rdata2_n} -drive {hrdata[2]$_DFFE_PN0P_/D}
+spare nor2  eco_status_read    {A new:eco_status_read_n B in:hwrite}
+spare mux   eco_rdata2         {A0 pin:hrdata[2]$_DFFE_PN0P_/D A1 new:eco_status_err_next S new:eco_status_read} -drive {hrdata[2]$_DFFE_PN0P_/D}
 
 # LANES
 # in_rotation = (bist_busy == 5'b00000) && (bist_fail == 5'b00000). Both the loader's rotation flag and the

@@ -289,9 +289,10 @@ set_thread_count $route_threads
 detailed_route -output_drc $build/reports/metal_drc.rpt -verbose 1
 
 # ANTENNAS
-# No diode can be added, so a net that breaks the antenna rule is routed again with Metal2 and Metal3 nearly
-# closed to it, and Metal4 too from the second round, which puts its long runs on the layers where its driver
-# is already joined.
+# No diode can be added, so a net that breaks the antenna rule is routed again, so that its gates are joined
+# to its driver on the layer of their long runs: in odd rounds kept below Metal4 (Metal4 to TopMetal1 nearly
+# closed), which suits the long nets of release 1.2 that gained a spare, and in even rounds lifted above
+# Metal3 (Metal2 and Metal3 nearly closed), which suits a new net from spare to spare.
 proc antenna_nets {report} {
   set nets {}
   set handle [open $report]
@@ -302,7 +303,7 @@ proc antenna_nets {report} {
   close $handle
   return [dict keys $nets]
 }
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   set antennas [check_antennas -report_file $build/reports/metal_antennas_$round.rpt]
   puts "METAL antenna_round $round violations $antennas"
   if {$antennas == 0} break
@@ -313,9 +314,14 @@ for {set round 1} {$round <= 3} {incr round} {
     touch $net
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  set_global_routing_layer_adjustment Metal2 0.9
-  set_global_routing_layer_adjustment Metal3 0.9
-  if {$round > 1} { set_global_routing_layer_adjustment Metal4 0.9 }
+  if {$round % 2} {
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.9
+  } else {
+    set_global_routing_layer_adjustment Metal2-Metal3 0.9
+    set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
+  }
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $build/reports/metal_drc.rpt -verbose 1
 }

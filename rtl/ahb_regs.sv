@@ -212,7 +212,7 @@ module ahb_regs #(
     case (word)
       WORD_ID:        read_value = ID_VALUE;
       WORD_IRQ_EN:    read_value = {30'd0, irq_en_next};
-      WORD_STATUS:    read_value = {23'd0, core_reset, 5'd0, status_err_next, status_done_next, status_bad_next};
+      WORD_STATUS:    read_value = {23'd0, core_reset, 6'd0, status_done_next, status_bad_next};
       WORD_BAD_COUNT: read_value = {16'd0, bad_count_next};
       default:        read_value = '0;
     endcase
@@ -258,11 +258,6 @@ module ahb_regs #(
                 WORD_BAD_COUNT: write_target <= TARGET_BAD_COUNT;
                 default:        write_target <= TARGET_NONE;
               endcase
-              if (unlisted) begin
-                ready_out <= 1'b0;
-                error_out <= 1'b1;
-                state     <= BUS_ERROR;
-              end
             end
           end else begin
             state <= BUS_IDLE;
@@ -300,6 +295,19 @@ module ahb_regs #(
           state     <= BUS_ERROR_END;
         end
       endcase
+
+      // UNLISTED ADDRESS AND STATUS.ERR
+      // Both are overrides after the bus state machine, because release 1.3 makes them in metal on release
+      // 1.2's netlist: the synthesized next state is then release 1.2's with these terms in front, in every
+      // state of the one-hot registers, which the equivalence check compares.
+      if (address_phase && unlisted) begin
+        ready_out <= 1'b0;
+        error_out <= 1'b1;
+        state     <= BUS_ERROR;
+      end
+      if (address_phase && !hwrite && word == WORD_STATUS) begin
+        rdata[2] <= status_err_next;
+      end
     end
   end
 

@@ -1,25 +1,4 @@
-// GANDER-T1D's behavioural model of the IHP SG13G2 two-port SRAM RM_IHPSG13_2P_256x16_c2_bm_bist
-// (256 words of 16 bits, bit mask, BIST port mux), written from the macro's pin list, Liberty and
-// datasheet. The sign-off simulates it in place of the kit's model ([[macro]] model in
-// signoff/gander_t1d.toml), so that a bench can make a macro's BIST fail through plusargs alone.
-//
-// Behaviour, for each port P (A and B) alike:
-// - P_BIST_EN high selects the port's BIST pins (clock included), low its functional pins.
-// - At the rising edge of the selected clock, with MEN high: WEN high writes DIN into the bits that
-//   BM selects (BM[i] = 1), and REN high as well gives the written word at DOUT (write-through);
-//   REN alone reads the addressed word to DOUT. Otherwise DOUT holds its value.
-// - DOUT changes at the rising edge only, with no delay; P_DLY is not used. The two ports have no
-//   conflict handling: a read takes the word from before the other port's write on the same edge.
-// - The array and DOUT start unknown (no initial value), as in the kit's model.
-//
-// Fault injection, read at time 0 (tb/models/README.rst, "Failing BIST runs"):
-//   +sram_fault=M:K[,M:K...]   macro M = 5 * lane + (0 seg_sp, 1 seg_mr, 2 seg_cu, 3 state, 4 bitplane),
-//                              found from the instance's path; its first K BIST runs fail
-//   +sram_fault_bit=N          the stuck data-out bit (default 0)
-//   +sram_fault_value=V        its stuck value (default 0)
-// In a listed instance, bit N of A_DOUT and B_DOUT reads V from the rising edge of A_BIST_EN that
-// begins its first BIST run (one high period of A_BIST_EN) to the falling edge that ends its K-th.
-// Edges at time 0, where a simulation sets its start values, begin or end no run.
+// Behavioural model of the SRAM macro RM_IHPSG13_2P_256x16_c2_bm_bist, with BIST faults set by plusargs (tb/models/README.rst).
 module RM_IHPSG13_2P_256x16_c2_bm_bist (
   A_CLK, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_DLY, A_DOUT, A_BM,
   A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM,
