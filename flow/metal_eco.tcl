@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/extract.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/metal_antennas.tcl
 
 set start_db $::env(METAL_START)
 set change_file $flow_dir/metal_change.tcl
@@ -289,42 +290,9 @@ set_thread_count $route_threads
 detailed_route -output_drc $build/reports/metal_drc.rpt -verbose 1
 
 # ANTENNAS
-# No diode can be added, so a net that breaks the antenna rule is routed again, so that its gates are joined
-# to its driver on the layer of their long runs: in odd rounds kept below Metal4 (Metal4 to TopMetal1 nearly
-# closed), which suits the long nets of release 1.2 that gained a spare, and in even rounds lifted above
-# Metal3 (Metal2 and Metal3 nearly closed), which suits a new net from spare to spare.
-proc antenna_nets {report} {
-  set nets {}
-  set handle [open $report]
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^Net: (\S+)} $line -> name]} { set net $name }
-    if {[string match *VIOLATED* $line]} { dict set nets $net 1 }
-  }
-  close $handle
-  return [dict keys $nets]
-}
-for {set round 1} {$round <= 4} {incr round} {
-  set antennas [check_antennas -report_file $build/reports/metal_antennas_$round.rpt]
-  puts "METAL antenna_round $round violations $antennas"
-  if {$antennas == 0} break
-  global_route -start_incremental
-  foreach name [antenna_nets $build/reports/metal_antennas_$round.rpt] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "metal_eco: antenna report names no net $name" }
-    touch $net
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  if {$round % 2} {
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.5
-    set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.9
-  } else {
-    set_global_routing_layer_adjustment Metal2-Metal3 0.9
-    set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
-  }
-  global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $build/reports/metal_drc.rpt -verbose 1
-}
+write_db $build/6_0_metal_first_route.odb
+repair_metal_antennas $block $build 6 $build/reports/metal_drc.rpt
+puts "METAL rerouted_nets [dict size $touched]"
 puts "METAL route_s [expr {[clock seconds] - $started}]"
 write_db $build/6_0_metal_routed.odb
 

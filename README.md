@@ -12,7 +12,18 @@ in IHP SG13G2 at 115 MHz with ten SRAM macros.
 
 ![routed layout](runs/layout.png)
 
-**Status: release 1.2, SIGNOFF PASS.** Release 1.2 is commit 28d95f7: release
+**Status: release 1.2, SIGNOFF PASS, is the block in the chip. Release 1.3 is
+open.** Main carries release 1.3's change of function (RTL freeze, below)
+and the metal-only stage that makes it on release 1.2's database
+(`make metal-eco`, flow/metal_eco.tcl with the change written as data in
+flow/metal_change.tcl). The RTL, the testbench items, the model and the
+sign-off configuration of release 1.3 are in place, and `signoff run --only
+lock,design,bench,coverage,mutants` passes on the new RTL. The changed
+database has not yet been signed off, so the figures below are still release
+1.2's; the state of the metal-only change is in
+[runs/metal_eco.rst](runs/metal_eco.rst).
+
+Release 1.2 is commit 28d95f7: release
 1.1's block with 1,504 spare cells in 94 islands in the base layers, for a
 later metal-only fix. A clean clone of it, beside the copy of the locked
 limits and with an empty build folder, ran `make signoff SIGNOFF_FLAGS=--record`:
@@ -22,13 +33,10 @@ SIGNOFF PASS with 29 checks passing, the lock check among them, and frozen,
 rebuilt, levels, faults and record with nothing to judge. Every own check
 passed, the utilization check (53.03% against 53% within 1%) and the spare
 check included, and `make signoff` exited 0.
-signoff/pending is empty, and no testbench run is a listed miss (there is no
-tb/pending list). Every figure in the table comes from the release 1.2 run
+Every figure in the table comes from the release 1.2 run
 ([runs/release.rst](runs/release.rst), Release 1.2), except the state handoff
 wait and the SP1 drain case, which the lane's unit testbench measures on the
-same RTL. Commits after 28d95f7 change documents, records and the trial
-change's script, configuration and make target (`make eco-trial`, which
-`make signoff` does not run). Release 1.1 (commit 7161626) and release 1.0 are described
+same RTL. Release 1.1 (commit 7161626) and release 1.0 are described
 below as history.
 
 Spare cells: each island holds one sg13g2_sdfrbpq_1 flip-flop, two each of
@@ -177,8 +185,10 @@ counts as signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (below) |
-| `make finish` | synthesis, floorplan with the spare cell islands, scan, placement, clock tree, routing, ECO in two rounds (TAP clock feed, buffers at the weak drivers of the last failing paths, launching registers' clocks earlier and capturing registers' later, clock pin slew, hold) and GDS in build/route, each stage rerun only when its inputs change |
-| `make signoff` | `make finish`, the databases' md5 (`make digests`, kept in build/checks/digests.txt), then `signoff run signoff/gander_t1d.toml` in full and the own checks in scripts/ on the final database; hours from a clean checkout |
+| `make finish` | release 1.2 from base/rtl: synthesis, floorplan with the spare cell islands, scan, placement, clock tree, routing, ECO in two rounds (TAP clock feed, buffers at the weak drivers of the last failing paths, launching registers' clocks earlier and capturing registers' later, clock pin slew, hold) and GDS in build/route, each stage rerun only when its inputs change |
+| `make metal-eco` | release 1.3's metal-only change on build/route/6_final.odb (flow/metal_change.tcl), written with its netlist, DEF and GDS to build/metal; no cell is added, moved, sized or removed |
+| `make synth-new` | synthesis of rtl/ (release 1.3) with the same script into build/synth_new, the reference of the equivalence check |
+| `make signoff` | `make metal-eco` and `make synth-new`, the databases' md5 (`make digests`, kept in build/checks/digests.txt), then `signoff run signoff/gander_t1d.toml` in full and the own checks in scripts/ on build/metal/6_final.odb; hours from a clean checkout |
 | `make views` | the hand-off views in build/views: GDS, LEF abstract, Liberty and SPEF for the typical, slow and fast corners, netlists with and without supply pins, SDC for every mode, the scan chain description, the BIST description and the spare cell list |
 | `make eco-trial` | a trial metal-only change on build/route/6_final.odb, never released: a spare NAND2 and flip-flop wired into ahb_wdata[0] in Metal1 to TopMetal1, written to build/trial, then `signoff run signoff/eco_trial.toml --only frozen` against the unchanged database ([runs/eco_trial.rst](runs/eco_trial.rst)) |
 
