@@ -167,7 +167,7 @@ METAL := build/metal
 metal-eco: finish
 	@mkdir -p $(METAL)/reports
 	@BUILD_DIR=$(METAL) METAL_START=$(ROUTE)/6_final.odb $(STAGE) metal_eco $(METAL) --inputs $(ROUTE)/6_final.odb flow/setup.tcl \
-	  flow/scan.tcl flow/extract.tcl flow/extract_spef.tcl flow/metal_eco.tcl flow/metal_change.tcl $(SDC) \
+	  flow/scan.tcl flow/extract.tcl flow/extract_spef.tcl flow/metal_eco.tcl flow/metal_antennas.tcl flow/metal_change.tcl $(SDC) \
 	  --outputs $(METAL)/6_final.odb $(METAL)/6_final.gds $(METAL)/metal_change.spares -- $(OPENROAD) flow/metal_eco.tcl
 
 # OWN CHECKS
