@@ -355,4 +355,6 @@ foreach clock {clk hclk tck} {
     puts "METAL worst_${check}_ns $clock $slack"
   }
 }
+# ELECTRICAL
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts "METAL done_s [expr {[clock seconds] - $started}]"
