@@ -355,6 +355,7 @@ foreach clock {clk hclk tck} {
     puts "METAL worst_${check}_ns $clock $slack"
   }
 }
+
 # ELECTRICAL
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts "METAL done_s [expr {[clock seconds] - $started}]"
