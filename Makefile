@@ -5,7 +5,7 @@ SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPS
 
 export BUILD_DIR := $(BUILD)
 # The layout stages build release 1.2's database, the base of the metal-only change, from the frozen copy of
-# release 1.2's RTL in base/rtl (doc/plan.rst, Release 1.3). rtl/ holds the RTL of release 1.3, which
+# release 1.2's RTL in base/rtl (doc/plan.rst, The base stays release 1.2). rtl/ holds the RTL of release 1.3, which
 # synth-new synthesises with the same script into $(SYNTH_NEW) (the reference of the equivalence check).
 BASE_RTL_FILES := base/rtl/gander_pkg.sv $(filter-out base/rtl/gander_pkg.sv,$(sort $(wildcard base/rtl/*.sv)))
 NEW_RTL_FILES := rtl/gander_pkg.sv $(filter-out rtl/gander_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -178,7 +178,7 @@ OWN_CHECKS := check-chains check-scan-shift check-four-state check-clock check-h
   check-bist check-seam check-spares
 OWN_FAULTS := check_chains:open check_chains:lockup sim_scan_shift:open sim_four_state:noreset \
   check_clock:skew check_hold_buffers:many check_ir:one_tap check_ir:cut_deck check_outline:outline \
-  sim_bist:stuck sim_bist:stuck_b check_seam:abut check_spares:island check_spares:floating
+  sim_bist:stuck sim_bist:stuck_b check_seam:abut check_spares:island check_spares:floating check_spares:rewired
 
 .PHONY: own-checks own-checks-fault $(OWN_CHECKS)
 
@@ -209,9 +209,13 @@ check-bist:
 check-seam:
 	scripts/check_seam $(OWN_DB)
 
-# The spares are held to the floorplan's record of them.
+# The spares are held to the floorplan's record of them, and those that the metal-only change used to its list.
+# The list is taken from beside the database, so release 1.2's database is checked with none. The metal stage's
+# database is never checked without its list, so a missing list stops the check.
+SPARES_RECORD ?= $(BUILD)/2_floorplan.spares
+SPARES_CHANGE ?= $(if $(filter $(METAL)/%,$(OWN_DB)),$(METAL)/metal_change.spares,$(wildcard $(dir $(OWN_DB))metal_change.spares))
 check-spares:
-	scripts/check_spares $(OWN_DB) $(BUILD)/2_floorplan.spares
+	scripts/check_spares $(OWN_DB) $(SPARES_RECORD) $(SPARES_CHANGE)
 
 # The own checks run beside the sign-off command, which reads none of their files, and print once it has
 # ended; check_ir reads sign-off's power report, so it runs last. The target fails if any of them failed.
@@ -231,7 +235,8 @@ own-checks:
 own-checks-fault: check-chains
 	@for pair in $(OWN_FAULTS); do script=$${pair%%:*}; fault=$${pair##*:}; \
 	  out=build/checks/fault_$${script}_$${fault}.txt; \
-	  if CHECK_TREE=estimate CHECK_FAULT=$$fault scripts/$$script $(OWN_DB) > $$out 2>&1; \
+	  case $$script in check_spares) inputs="$(SPARES_RECORD) $(SPARES_CHANGE)";; *) inputs=;; esac; \
+	  if CHECK_TREE=estimate CHECK_FAULT=$$fault scripts/$$script $(OWN_DB) $$inputs > $$out 2>&1; \
 	  then echo "$$script passed the fault $$fault"; exit 1; \
 	  else echo "$$script $$fault: $$(tail -1 $$out)"; fi; done
 
@@ -261,6 +266,8 @@ signoff: metal-eco synth-new
 VIEWS_DIR ?= build/views
 VIEWS_DB ?= $(METAL)/6_final.odb
 VIEWS_GDS ?= $(METAL)/6_final.gds
+VIEWS_BASE_GDS ?= $(ROUTE)/6_final.gds
+VIEWS_SPARES_CHANGE ?= $(if $(filter $(METAL)/%,$(VIEWS_DB)),$(METAL)/metal_change.spares,$(wildcard $(dir $(VIEWS_DB))metal_change.spares))
 VIEWS_PARASITICS ?= extract
 VIEWS_CORNERS := typ slow fast
 
@@ -273,10 +280,10 @@ views: $(if $(filter $(METAL)/6_final.odb,$(VIEWS_DB)),metal-eco)
 	@mkdir -p $(VIEWS_DIR)/logs
 	@rm -f $(VIEWS_DIR)/gander_t1d* $(VIEWS_DIR)/logs/*.log
 	@cp $(VIEWS_GDS) $(VIEWS_DIR)/gander_t1d.gds
-	@for step in $(VIEWS_CORNERS) abstract $(MODES); do \
+	@for step in $(VIEWS_CORNERS) abstract spares $(MODES); do \
 	  log=$(VIEWS_DIR)/logs/$$step.log; \
 	  VIEWS_STEP=$$step VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
-	    $(OPENROAD) flow/views.tcl > $$log 2>&1 \
+	    VIEWS_SPARES_CHANGE=$(VIEWS_SPARES_CHANGE) $(OPENROAD) flow/views.tcl > $$log 2>&1 \
 	  || { grep -m1 "^Error\|ERROR\|FAIL" $$log; echo "views: $$step failed, see $$log"; exit 1; }; done
 	@scripts/check_chains $(VIEWS_DB) > $(VIEWS_DIR)/logs/chains.log 2>&1 || tail -1 $(VIEWS_DIR)/logs/chains.log
 	@head -1 build/checks/chains.txt 2>/dev/null | grep -qx "design gander_t1d from $(VIEWS_DB)" \
@@ -284,10 +291,13 @@ views: $(if $(filter $(METAL)/6_final.odb,$(VIEWS_DB)),metal-eco)
 	@cp build/checks/chains.txt $(VIEWS_DIR)/gander_t1d_chains.txt
 	@scripts/write_bist_description $(VIEWS_DIR)/gander_t1d_bist.txt > $(VIEWS_DIR)/logs/bist.log 2>&1 \
 	  || { cat $(VIEWS_DIR)/logs/bist.log; echo "views: no BIST description"; exit 1; }
+	@scripts/mask_list $(VIEWS_BASE_GDS) $(VIEWS_GDS) $(VIEWS_DIR)/gander_t1d_masks.txt > $(VIEWS_DIR)/logs/masks.log 2>&1 \
+	  || { grep "FAIL" $(VIEWS_DIR)/logs/masks.log; echo "views: the mask list failed, see $(VIEWS_DIR)/logs/masks.log"; exit 1; }
 	@find $(VIEWS_DIR) -maxdepth 1 -type f -name "gander_t1d*" -printf "%p %s bytes\n" | sort
 
-# The abstract check must reject a LEF whose TopMetal1 obstruction was moved to TopMetal2, and the BIST
-# description must refuse an RTL tree whose March it cannot read.
+# The abstract check must reject a LEF whose TopMetal1 obstruction was moved to TopMetal2, the BIST
+# description must refuse an RTL tree whose March it cannot read, the spare list must refuse a change list
+# that names one more spare than the database uses, and the mask list must see a base-layer shape moved.
 VIEWS_FAULT_DIR := $(VIEWS_DIR)/fault
 views-fault:
 	@test -s $(VIEWS_DIR)/gander_t1d.lef || { echo "views-fault: $(VIEWS_DIR)/gander_t1d.lef is missing, run make views"; exit 1; }
@@ -305,6 +315,18 @@ views-fault:
 	  then echo "views-fault: the BIST description read a March with no last element"; exit 1; fi
 	@grep "did not end with DONE" $(VIEWS_FAULT_DIR)/bist.log \
 	  || { echo "views-fault: the BIST description stopped for another reason, see $(VIEWS_FAULT_DIR)/bist.log"; exit 1; }
+	@{ if [ -n "$(VIEWS_SPARES_CHANGE)" ]; then cat $(VIEWS_SPARES_CHANGE); fi; \
+	  grep -v "^#" $(VIEWS_DIR)/gander_t1d_spares.txt | grep -v " used$$" | head -1 | cut -d" " -f1,2 | sed "s/$$/ A=unlisted/"; } \
+	  > $(VIEWS_FAULT_DIR)/one_more.spares
+	@if VIEWS_STEP=spares VIEWS_DIR=$(VIEWS_FAULT_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
+	  VIEWS_SPARES_CHANGE=$(VIEWS_FAULT_DIR)/one_more.spares $(OPENROAD) flow/views.tcl > $(VIEWS_FAULT_DIR)/spares.log 2>&1; \
+	  then echo "views-fault: the spare list passed a change list with an unused spare in it"; exit 1; fi
+	@grep "FAIL .* is listed in the change, not marked used" $(VIEWS_FAULT_DIR)/spares.log \
+	  || { echo "views-fault: the spare list stopped for another reason, see $(VIEWS_FAULT_DIR)/spares.log"; exit 1; }
+	@if CHECK_FAULT=moved scripts/mask_list $(VIEWS_BASE_GDS) $(VIEWS_GDS) $(VIEWS_FAULT_DIR)/masks_moved.txt \
+	  > $(VIEWS_FAULT_DIR)/masks.log 2>&1; then echo "views-fault: the mask list passed a moved Activ shape"; exit 1; fi
+	@grep "CHECK FAIL mask_list no base layer differs (Activ" $(VIEWS_FAULT_DIR)/masks.log \
+	  || { echo "views-fault: the mask list stopped for another reason, see $(VIEWS_FAULT_DIR)/masks.log"; exit 1; }
 
 # Trial metal-only change on the finished database, not released: a spare NAND2 and a spare flip-flop wired into
 # an AHB-Lite slave register's input in Metal1 to TopMetal1 (flow/eco_trial.tcl), written to build/trial, and the

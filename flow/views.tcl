@@ -169,45 +169,130 @@ if {$corner ne ""} {
   write_verilog -include_pwr_gnd $views/${design}_pg.v
   check_view $views/${design}_pg.v
 
+} elseif {$step eq "spares"} {
   # SPARE CELLS
   # One line a spare: instance, master, lower-left corner and orientation, then each signal pin with its net
-  # and the cell that drives it (a tie of the island; CLK is tied low until a fix connects it). Outputs are
-  # open. A later metal-only fix reads its candidates here.
-  set spares [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+  # and the cell or port that drives it (a tie of the island; CLK is tied low until a fix connects it).
+  # Outputs are open. A spare that a metal-only change has connected ends in "used", and its output lists
+  # the pins that it drives. A later fix reads its candidates here.
+  set spares [lmap inst [[ord::get_db_block] getInsts] {
     if {[string match spare_* [$inst getName]]} { set inst } else continue
-  }]]
+  }]
   if {![llength $spares]} { error "views: no spare_* instance in $database" }
+  proc island_of {name} { lindex [split $name _] 1 }
   set handle [open $views/${design}_spares.txt w]
   puts $handle "# spare cells of $design in [file tail $database], written by flow/views.tcl (make views)"
   puts $handle "# instance master x_um y_um orientation pin=net(driver) ... ; an open output reads pin=open"
+  puts $handle "# a used spare's output reads pin=net(instance/pin,...), and its line ends in used"
   set kinds {}
+  set connected {}
   foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $spares] {
+    set name [$inst getName]
     set master [[$inst getMaster] getName]
     dict incr kinds $master
     lassign [$inst getLocation] x y
     set pins {}
+    set nets {}
+    set used 0
+    set outputs {}
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} continue
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
       if {$net eq "NULL"} { lappend pins $pin=open; continue }
+      dict set nets $pin [$net getName]
       set driver -
+      set loads {}
       foreach other [$net getITerms] {
-        if {[$other isOutputSignal] && $other ne $iterm} { set driver [[$other getInst] getName] }
+        if {$other eq $iterm} continue
+        if {[$other isOutputSignal]} { set driver [[$other getInst] getName] }
+        if {[$other isInputSignal]} { lappend loads [[$other getInst] getName]/[[$other getMTerm] getName] }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { set driver [$bterm getName] } else { lappend loads [$bterm getName] }
       }
       if {[$iterm isOutputSignal]} {
-        set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-        lappend pins "$pin=[$net getName]([expr {$loads ? "$loads loads" : "open"}])"
+        # A tie counts as used only when it drives more than the spares of its own island.
+        set foreign [lmap load $loads { if {[string match spare_[island_of $name]_* $load]} continue; set load }]
+        if {[string match sg13g2_tie* $master] ? [llength $foreign] : [llength $loads]} { set used 1 }
+        dict set outputs $pin $loads
+        lappend pins "$pin=[$net getName]([expr {[llength $loads] ? "[llength $loads] loads" : "open"}])"
       } else {
+        if {![string match spare_[island_of $name]_tie* $driver]} { set used 1 }
         lappend pins "$pin=[$net getName]($driver)"
       }
     }
-    puts $handle "[$inst getName] $master [format %.3f [ord::dbu_to_microns $x]] [format %.3f [ord::dbu_to_microns $y]] [$inst getOrient] [join $pins { }]"
+    if {$used} {
+      dict set connected $name [list $nets [concat {*}[dict values $outputs]]]
+      set pins [lmap entry $pins {
+        set pin [lindex [split $entry =] 0]
+        if {[dict exists $outputs $pin]} {
+          set loads [dict get $outputs $pin]
+          set entry "$pin=[dict get $nets $pin]([expr {[llength $loads] ? [join $loads ,] : "open"}])"
+        }
+        set entry
+      }]
+      lappend pins used
+    }
+    puts $handle "$name $master [format %.3f [ord::dbu_to_microns $x]] [format %.3f [ord::dbu_to_microns $y]] [$inst getOrient] [join $pins { }]"
   }
   dict for {master count} $kinds { puts $handle "# $master $count" }
-  puts $handle "# [llength $spares] spares"
+  puts $handle "# [llength $spares] spares, [dict size $connected] used"
   close $handle
   check_view $views/${design}_spares.txt
+
+  # USED SPARES AGAINST THE CHANGE
+  # The spares marked used must be exactly those of the metal stage's list, each pin on the net that the list
+  # gives and each pin that it drives among its output's loads. Without a list no spare may be marked used.
+  set listed {}
+  set change [expr {[info exists ::env(VIEWS_SPARES_CHANGE)] ? $::env(VIEWS_SPARES_CHANGE) : ""}]
+  if {$change ne ""} {
+    set handle [open $change]
+    while {[gets $handle line] >= 0} {
+      set words [regexp -all -inline {\S+} $line]
+      if {![llength $words]} continue
+      set name [lindex $words 0]
+      if {[lindex $words 1] eq "chain"} {
+        if {![regexp {^SCD=(\S+)$} [lindex $words end] -> scan_net]} { error "views: unreadable line in $change: $line" }
+        dict set listed $name nets SCD $scan_net
+        continue
+      }
+      set drives {}
+      for {set index 2} {$index < [llength $words]} {incr index} {
+        set word [lindex $words $index]
+        if {$word eq "drives" && $index + 1 < [llength $words]} {
+          lappend drives [lindex $words [incr index]]
+        } elseif {[regexp {^([A-Z0-9_]+)=(\S+)$} $word -> pin net]} {
+          dict set listed $name nets $pin $net
+        } else {
+          error "views: unreadable line in $change: $line"
+        }
+      }
+      dict set listed $name drives $drives
+    }
+    close $handle
+    puts "views: [dict size $listed] spares in $change"
+  }
+  set failures {}
+  dict for {name entry} $listed {
+    if {![dict exists $entry drives]} { lappend failures "$name is threaded into a chain but has no line of its own"; continue }
+    if {![dict exists $connected $name]} { lappend failures "$name is listed in the change, not marked used"; continue }
+    lassign [dict get $connected $name] nets loads
+    if {[lsort -stride 2 [dict get $entry nets]] ne [lsort -stride 2 $nets]} {
+      lappend failures "$name is on [lsort -stride 2 $nets], listed [lsort -stride 2 [dict get $entry nets]]"
+    }
+    foreach spec [dict get $entry drives] {
+      if {$spec ni $loads} { lappend failures "$name does not drive $spec" }
+    }
+  }
+  dict for {name entry} $connected {
+    if {![dict exists $listed $name]} { lappend failures "$name is marked used, not listed in the change" }
+  }
+  if {[llength $failures]} {
+    foreach failure [lrange $failures 0 9] { puts "views: FAIL $failure" }
+    error "views: the spare list does not match the change ([llength $failures] failures)"
+  }
+  puts "views: [dict size $connected] spares marked used, as the change lists"
 
 } elseif {$step eq "abstract_check"} {
   check_abstract $::env(VIEWS_LEF)

@@ -164,9 +164,74 @@ module bist_tb;
 
   // STUCK DATA OUTPUT
   // +stuck=M holds bit 5 of macro M's A_DOUT (B_DOUT with +stuck_port=b) at +stuck_value.
+  // Each force takes a constant, since the right-hand side of a force may not name an automatic variable.
   int stuck = -1;
   int stuck_value = 0;
   string stuck_port = "a";
+
+  task automatic stick(input int m, input string port, input int value);
+    if (port == "a") begin
+      case (m)
+        0: if (value != 0) force dut.\g_lane[0].u_lane.u_seg_sp.u_mem .A_DOUT[STUCK_BIT] = 1'b1;
+           else force dut.\g_lane[0].u_lane.u_seg_sp.u_mem .A_DOUT[STUCK_BIT] = 1'b0;
+        1: if (value != 0) force dut.\g_lane[0].u_lane.u_seg_mr.u_mem .A_DOUT[STUCK_BIT] = 1'b1;
+           else force dut.\g_lane[0].u_lane.u_seg_mr.u_mem .A_DOUT[STUCK_BIT] = 1'b0;
+        2: if (value != 0) force dut.\g_lane[0].u_lane.u_seg_cu.u_mem .A_DOUT[STUCK_BIT] = 1'b1;
+           else force dut.\g_lane[0].u_lane.u_seg_cu.u_mem .A_DOUT[STUCK_BIT] = 1'b0;
+        3: if (value != 0) force dut.\g_lane[0].u_lane.u_state.u_mem .A_DOUT[STUCK_BIT] = 1'b1;
+           else force dut.\g_lane[0].u_lane.u_state.u_mem .A_DOUT[STUCK_BIT] = 1'b0;
+        4: if (value != 0) force dut.\g_lane[0].u_lane.u_bitplane.u_mem .A_DOUT[STUCK_BIT] = 1'b1;
+           else force dut.\g_lane[0].u_lane.u_bitplane.u_mem .A_DOUT[STUCK_BIT] = 1'b0;
+        5: if (value != 0) force dut.\g_lane[1].u_lane.u_seg_sp.u_mem .A_DOUT[STUCK_BIT] = 1'b1;
+           else force dut.\g_lane[1].u_lane.u_seg_sp.u_mem .A_DOUT[STUCK_BIT] = 1'b0;
+        6: if (value != 0) force dut.\g_lane[1].u_lane.u_seg_mr.u_mem .A_DOUT[STUCK_BIT] = 1'b1;
+           else force dut.\g_lane[1].u_lane.u_seg_mr.u_mem .A_DOUT[STUCK_BIT] = 1'b0;
+        7: if (value != 0) force dut.\g_lane[1].u_lane.u_seg_cu.u_mem .A_DOUT[STUCK_BIT] = 1'b1;
+           else force dut.\g_lane[1].u_lane.u_seg_cu.u_mem .A_DOUT[STUCK_BIT] = 1'b0;
+        8: if (value != 0) force dut.\g_lane[1].u_lane.u_state.u_mem .A_DOUT[STUCK_BIT] = 1'b1;
+           else force dut.\g_lane[1].u_lane.u_state.u_mem .A_DOUT[STUCK_BIT] = 1'b0;
+        9: if (value != 0) force dut.\g_lane[1].u_lane.u_bitplane.u_mem .A_DOUT[STUCK_BIT] = 1'b1;
+           else force dut.\g_lane[1].u_lane.u_bitplane.u_mem .A_DOUT[STUCK_BIT] = 1'b0;
+        default: ;
+      endcase
+    end else begin
+      case (m)
+        0: if (value != 0) force dut.\g_lane[0].u_lane.u_seg_sp.u_mem .B_DOUT[STUCK_BIT] = 1'b1;
+           else force dut.\g_lane[0].u_lane.u_seg_sp.u_mem .B_DOUT[STUCK_BIT] = 1'b0;
+        1: if (value != 0) force dut.\g_lane[0].u_lane.u_seg_mr.u_mem .B_DOUT[STUCK_BIT] = 1'b1;
+           else force dut.\g_lane[0].u_lane.u_seg_mr.u_mem .B_DOUT[STUCK_BIT] = 1'b0;
+        2: if (value != 0) force dut.\g_lane[0].u_lane.u_seg_cu.u_mem .B_DOUT[STUCK_BIT] = 1'b1;
+           else force dut.\g_lane[0].u_lane.u_seg_cu.u_mem .B_DOUT[STUCK_BIT] = 1'b0;
+        3: if (value != 0) force dut.\g_lane[0].u_lane.u_state.u_mem .B_DOUT[STUCK_BIT] = 1'b1;
+           else force dut.\g_lane[0].u_lane.u_state.u_mem .B_DOUT[STUCK_BIT] = 1'b0;
+        5: if (value != 0) force dut.\g_lane[1].u_lane.u_seg_sp.u_mem .B_DOUT[STUCK_BIT] = 1'b1;
+           else force dut.\g_lane[1].u_lane.u_seg_sp.u_mem .B_DOUT[STUCK_BIT] = 1'b0;
+        6: if (value != 0) force dut.\g_lane[1].u_lane.u_seg_mr.u_mem .B_DOUT[STUCK_BIT] = 1'b1;
+           else force dut.\g_lane[1].u_lane.u_seg_mr.u_mem .B_DOUT[STUCK_BIT] = 1'b0;
+        7: if (value != 0) force dut.\g_lane[1].u_lane.u_seg_cu.u_mem .B_DOUT[STUCK_BIT] = 1'b1;
+           else force dut.\g_lane[1].u_lane.u_seg_cu.u_mem .B_DOUT[STUCK_BIT] = 1'b0;
+        8: if (value != 0) force dut.\g_lane[1].u_lane.u_state.u_mem .B_DOUT[STUCK_BIT] = 1'b1;
+           else force dut.\g_lane[1].u_lane.u_state.u_mem .B_DOUT[STUCK_BIT] = 1'b0;
+        default: ;
+      endcase
+    end
+  endtask
+
+  task automatic unstick(input int m);
+    case (m)
+      0: release dut.\g_lane[0].u_lane.u_seg_sp.u_mem .A_DOUT[STUCK_BIT];
+      1: release dut.\g_lane[0].u_lane.u_seg_mr.u_mem .A_DOUT[STUCK_BIT];
+      2: release dut.\g_lane[0].u_lane.u_seg_cu.u_mem .A_DOUT[STUCK_BIT];
+      3: release dut.\g_lane[0].u_lane.u_state.u_mem .A_DOUT[STUCK_BIT];
+      4: release dut.\g_lane[0].u_lane.u_bitplane.u_mem .A_DOUT[STUCK_BIT];
+      5: release dut.\g_lane[1].u_lane.u_seg_sp.u_mem .A_DOUT[STUCK_BIT];
+      6: release dut.\g_lane[1].u_lane.u_seg_mr.u_mem .A_DOUT[STUCK_BIT];
+      7: release dut.\g_lane[1].u_lane.u_seg_cu.u_mem .A_DOUT[STUCK_BIT];
+      8: release dut.\g_lane[1].u_lane.u_state.u_mem .A_DOUT[STUCK_BIT];
+      9: release dut.\g_lane[1].u_lane.u_bitplane.u_mem .A_DOUT[STUCK_BIT];
+      default: ;
+    endcase
+  endtask
 
   initial begin
     void'($value$plusargs("stuck=%d", stuck));
@@ -178,33 +243,34 @@ module bist_tb;
                stuck_value);
       $display("note: %s_DOUT[%0d] of macro %0d (%s) stuck at %0d", stuck_port == "a" ? "A" : "B", STUCK_BIT, stuck,
                macro_name[stuck], stuck_value);
+      stick(stuck, stuck_port, stuck_value);
     end
-    if (stuck_port == "a") begin
-      case (stuck)
-        0: force dut.\g_lane[0].u_lane.u_seg_sp.u_mem .A_DOUT[STUCK_BIT] = 1'(stuck_value);
-        1: force dut.\g_lane[0].u_lane.u_seg_mr.u_mem .A_DOUT[STUCK_BIT] = 1'(stuck_value);
-        2: force dut.\g_lane[0].u_lane.u_seg_cu.u_mem .A_DOUT[STUCK_BIT] = 1'(stuck_value);
-        3: force dut.\g_lane[0].u_lane.u_state.u_mem .A_DOUT[STUCK_BIT] = 1'(stuck_value);
-        4: force dut.\g_lane[0].u_lane.u_bitplane.u_mem .A_DOUT[STUCK_BIT] = 1'(stuck_value);
-        5: force dut.\g_lane[1].u_lane.u_seg_sp.u_mem .A_DOUT[STUCK_BIT] = 1'(stuck_value);
-        6: force dut.\g_lane[1].u_lane.u_seg_mr.u_mem .A_DOUT[STUCK_BIT] = 1'(stuck_value);
-        7: force dut.\g_lane[1].u_lane.u_seg_cu.u_mem .A_DOUT[STUCK_BIT] = 1'(stuck_value);
-        8: force dut.\g_lane[1].u_lane.u_state.u_mem .A_DOUT[STUCK_BIT] = 1'(stuck_value);
-        9: force dut.\g_lane[1].u_lane.u_bitplane.u_mem .A_DOUT[STUCK_BIT] = 1'(stuck_value);
-        default: ;
-      endcase
-    end else begin
-      case (stuck)
-        0: force dut.\g_lane[0].u_lane.u_seg_sp.u_mem .B_DOUT[STUCK_BIT] = 1'(stuck_value);
-        1: force dut.\g_lane[0].u_lane.u_seg_mr.u_mem .B_DOUT[STUCK_BIT] = 1'(stuck_value);
-        2: force dut.\g_lane[0].u_lane.u_seg_cu.u_mem .B_DOUT[STUCK_BIT] = 1'(stuck_value);
-        3: force dut.\g_lane[0].u_lane.u_state.u_mem .B_DOUT[STUCK_BIT] = 1'(stuck_value);
-        5: force dut.\g_lane[1].u_lane.u_seg_sp.u_mem .B_DOUT[STUCK_BIT] = 1'(stuck_value);
-        6: force dut.\g_lane[1].u_lane.u_seg_mr.u_mem .B_DOUT[STUCK_BIT] = 1'(stuck_value);
-        7: force dut.\g_lane[1].u_lane.u_seg_cu.u_mem .B_DOUT[STUCK_BIT] = 1'(stuck_value);
-        8: force dut.\g_lane[1].u_lane.u_state.u_mem .B_DOUT[STUCK_BIT] = 1'(stuck_value);
-        default: ;
-      endcase
+  end
+
+  // ROTATION FLAGS
+  // Both flip-flops hold 1 while the lane is out of the loader's rotation: the loader's flag resets to "in"
+  // and is stored inverted, since the scan flop has no set.
+  logic [1:0] loader_out;
+  logic [1:0] lane_out;
+
+  assign loader_out[0] = dut.\u_loader.rotation[0]$_DFF_PN1_ .Q;
+  assign loader_out[1] = dut.\u_loader.rotation[1]$_DFF_PN1_ .Q;
+  assign lane_out[0] = dut.\g_lane[0].u_lane.rotation_left$_DFF_PN0_ .Q;
+  assign lane_out[1] = dut.\g_lane[1].u_lane.rotation_left$_DFF_PN0_ .Q;
+
+  // While watch_lane is set, every clk cycle in which that lane reads as in the rotation is counted.
+  int watch_lane = -1;
+  int watch_cycles = 0;
+  int watch_loader_in = 0;
+  int watch_lane_in = 0;
+
+  always @(negedge clk) begin
+    if (watch_lane >= 0) begin
+      watch_cycles++;
+      if (loader_out[watch_lane] !== 1'b1)
+        watch_loader_in++;
+      if (lane_out[watch_lane] !== 1'b1)
+        watch_lane_in++;
     end
   end
 
@@ -385,6 +451,62 @@ module bist_tb;
              enable_cycles[m], operations[m], least, most, least_b, enable[m]);
   endtask
 
+  // FAILED RUN AND ROTATION
+  // Macro 7 runs from AHB-Lite with A_DOUT bit 5 stuck at 0, so its FAIL is set, and its lane must stay out
+  // of the rotation after BUSY clears. Then the fault is taken off, a second run passes, and the lane must
+  // come back. Each step prints the macro's status bits and the flags of both lanes.
+  localparam int ROTATION_MACRO = 7;
+  localparam int ROTATION_HOLD = 2000;  // clk cycles watched after the failed run
+
+  task automatic rotation_report(input string step, input int m, input logic [31:0] busy, input logic [31:0] done,
+                                 input logic [31:0] failed);
+    @(negedge clk);
+    $display("ROTATION %s %0d %0d busy %b done %b fail %b loader %b %b left %b %b watched %0d %0d %0d",
+             step, m, m / 5, busy[m], done[m], failed[m], loader_out[0], loader_out[1], lane_out[0], lane_out[1],
+             watch_cycles, watch_loader_in, watch_lane_in);
+  endtask
+
+  task automatic rotation_run(input int m, input string step);
+    logic [31:0] busy, done, failed;
+    longint start;
+    start = cycle;
+    ahb_write(ADDR_BIST_START, 32'(1 << m));
+    ahb_read(ADDR_BIST_BUSY, busy);
+    repeat (100) @(posedge clk);
+    rotation_report({step, "_busy"}, m, busy, 32'h0, 32'h0);
+    while (busy[m] !== 1'b0 && cycle - start < RUN_LIMIT) begin
+      repeat (10) @(posedge hclk);
+      ahb_read(ADDR_BIST_BUSY, busy);
+    end
+    ahb_read(ADDR_BIST_DONE, done);
+    ahb_read(ADDR_BIST_FAIL, failed);
+    repeat (20) @(posedge clk);
+    rotation_report(step, m, busy, done, failed);
+  endtask
+
+  task automatic rotation_case();
+    logic [31:0] value;
+    int m = ROTATION_MACRO;
+    rotation_report("before", m, 32'h0, 32'h0, 32'h0);
+
+    stick(m, "a", 0);
+    rotation_run(m, "failed");
+
+    watch_cycles = 0;
+    watch_loader_in = 0;
+    watch_lane_in = 0;
+    watch_lane = m / 5;
+    repeat (ROTATION_HOLD) @(posedge clk);
+    ahb_read(ADDR_STATUS, value);
+    watch_lane = -1;
+    rotation_report("held", m, 32'h0, 32'h0, 32'h0);
+
+    unstick(m);
+    if (stuck >= 0)
+      stick(stuck, stuck_port, stuck_value);
+    rotation_run(m, "rerun");
+  endtask
+
   // SEQUENCE
   initial begin
     logic [31:0] value;
@@ -401,6 +523,7 @@ module bist_tb;
       run(m, 1'b0);
     for (int m = 0; m < MACROS; m++)
       run(m, 1'b1);
+    rotation_case();
 
     $display("FIGURE bist_sim_clk_cycles %0d", cycle);
     $display("BIST END");
