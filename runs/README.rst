@@ -248,6 +248,15 @@ cells and SRAMs, with the utilization of the core.
      - --
      - 0 router and antenna violations, 0 cells changed; frozen PASS
      - unchanged
+   * - release 1.3 change, first run (:doc:`metal_eco`)
+     - make metal-eco on a rebuild of release 1.2 (digests equal)
+     - 33 spare gates and one flip-flop wired in metal, routed, six antenna rounds; no final database
+     - --
+     - --
+     - --
+     - --
+     - 0 router violations, 0 cells changed; 3 antenna violations left
+     - unchanged
 
 .. image:: layout.png
    :alt: routed gander_t1d, SRAMs labelled, signal wiring over the cells

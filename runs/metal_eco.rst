@@ -99,3 +99,54 @@ Bring-up
   violations in one trial and is not used.
 - The detailed router's result depends on its thread count, so the stage is run at the flow's
   ROUTE_THREADS of 12 only.
+
+First full run of the stage
+---------------------------
+
+A clean clone at commit 544870a rebuilt release 1.2 with `make finish FLOW_THREADS=8 ROUTE_THREADS=12`
+from an empty build folder. Its digests equal release 1.2's: 1_synth.v 2c76e3ae6498eabc9bf79f00ad8eeda6,
+3_place.odb a5fbae50b03e59ee770d28fe247fbc94, 4_cts.odb 9a8c30982eaca026c7da1389f94936b5, 5_route.odb
+4583508bcaf5b473f8ae0c3a09146917 and 6_final.odb cf5bee981c1db88f23c40a6893723e59. Its 6_final.gds
+(9727332ebc2f359fe654a718586f8595) differs from release 1.2's by md5, which the GDS time stamps can
+explain; the date fields were not compared this time. `make metal-eco` then ran on that database and
+stopped after 5,663 s:
+
+::
+
+  METAL spare_091_flop threaded into chain 0 (scan_in[0]) between u_ahb.g_done_sync\[1\].u_sync.q$_DFF_PN0_ and u_ahb.done_last\[1\]$_DFF_PN0_: hops 48.2 and 63.5 um, 96.5 um added
+  METAL changed_nets 94 touched_nets 3261
+  METAL antenna_round 1 violations 6
+  METAL antenna_round 2 violations 4
+  METAL antenna_round 4 violations 3
+  METAL antenna_round 6 violations 3
+  METAL antenna_net 6 g_lane\[0\].u_lane.g_bist_seg\[1\].u_bist.fail Metal3,Metal4 up
+  METAL antenna_net 6 g_lane\[1\].u_lane.g_bist_seg\[2\].u_bist.fail Metal4 up
+  METAL antenna_net 6 eco_rdata2 Metal4 up
+  METAL cells_changed 0 cells 361365
+  METAL router_violations 0
+  METAL antenna_violations 3
+
+Every one of the 361,365 instances kept its master, place and orientation, and the router left no
+violation, but three nets still break the antenna rule, so the stage wrote no 6_final and nothing was
+signed off. The 34 spares came from islands 043, 044, 051, 065, 078, 090, 091 and 092; the farthest
+(spare_078_nand_0, eco_status_read_n) lies 427.6 um from the cells it joins. 3,261 nets were routed
+again: 94 whose pins the change moved, and the SRAM and port nets.
+
+The rounds cured _013139_ (a neighbour that the reroute disturbed) and two FAIL nets, but not the last
+three. Each of them breaks the rule on Metal4 both after a round kept below Metal4 and after rounds lifted
+off Metal2 and Metal3, so steering layers through the global router's adjustments does not reach them.
+The choice of way also has a fault: a net that has been tried both ways is lifted in every later round,
+which rounds 3 to 6 show. The stage took 93 minutes of routing while other runs shared the cores.
+
+What is open
+------------
+
+- The three antenna violations. The next changes to try are a spare sg13g2_buf_8 at the STATUS read mux,
+  so that eco_rdata2 becomes two short nets, and the FAIL taps taken where each FAIL net already passes
+  within a few microns of a free spare, read from the routed wires rather than from the cell places.
+- The full sign-off of the changed database, the own checks on it, the views and the mask list, and
+  release 1.3's run from a clean clone.
+- The figures of the own checks for the metal-only change come from release 1.2's database and from a
+  stand-in change on a placed database: check_spares and the spare list pass with no change list and
+  fail on their faults, sim_bist fails the two lane-out verdicts on release 1.2's netlist as it must, and
+  mask_list finds no layer differing between a GDS and itself and fails on one moved Activ shape.

@@ -18,9 +18,12 @@ and the metal-only stage that makes it on release 1.2's database
 (`make metal-eco`, flow/metal_eco.tcl with the change written as data in
 flow/metal_change.tcl). The RTL, the testbench items, the model and the
 sign-off configuration of release 1.3 are in place, and `signoff run --only
-lock,design,bench,coverage,mutants` passes on the new RTL. The changed
-database has not yet been signed off, so the figures below are still release
-1.2's; the state of the metal-only change is in
+lock,design,bench,coverage,mutants` passes on the new RTL. The stage's
+first full run on a rebuild of release 1.2 (digests equal to release 1.2's)
+kept every cell in place with no router violation, but left three nets over
+the antenna rule, so it wrote no final database and nothing of release 1.3
+has been signed off. The figures below are still release 1.2's; the state of
+the metal-only change and what is open are in
 [runs/metal_eco.rst](runs/metal_eco.rst).
 
 Release 1.2 is commit 28d95f7: release
