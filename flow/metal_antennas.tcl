@@ -1,9 +1,10 @@
 # No diode can be added on a metal-only change, so a net that breaks the antenna rule is routed again with its
 # layers steered. A gate that sees a long run on Metal4 or above is joined to its driver only through a higher
-# layer, so such a net is kept below Metal4 (Metal4 to TopMetal1 nearly closed to it). A gate that sees a long
-# Metal2 or Metal3 run is lifted off them instead. A net that still breaks the rule after one way is tried the
-# other way. The incremental global router reroutes only the nets whose pins changed, so one pin of each net
-# is taken off and put back.
+# layer, so such a net is first kept below Metal4 (down: Metal4 to TopMetal1 nearly closed to it). A gate that
+# sees a long Metal2 or Metal3 run is first lifted off them (up). A net that still breaks the rule is tried the
+# next way in the cycle down, up, low (low: Metal4 to TopMetal1 all but closed, Metal2 and Metal3 opened up),
+# since the router repeats itself on the same inputs. The incremental global router reroutes only the nets
+# whose pins changed, so one pin of each net is taken off and put back.
 proc antenna_layers {report} {
   set nets {}
   set handle [open $report]
@@ -18,13 +19,21 @@ proc antenna_layers {report} {
 
 proc steer_layers {way} {
   global max_routing_layer
-  if {$way eq "down"} {
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.5
-    set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.9
-  } else {
-    set_global_routing_layer_adjustment Metal2-Metal3 0.9
-    set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
+  switch $way {
+    down {
+      set_global_routing_layer_adjustment Metal2 0.65
+      set_global_routing_layer_adjustment Metal3 0.5
+      set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.9
+    }
+    up {
+      set_global_routing_layer_adjustment Metal2-Metal3 0.9
+      set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
+    }
+    low {
+      set_global_routing_layer_adjustment Metal2-Metal3 0.3
+      set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.95
+    }
+    default { error "metal_eco: no antenna way $way" }
   }
 }
 
@@ -35,11 +44,13 @@ proc repair_metal_antennas {block build rounds drc_report} {
     set antennas [check_antennas -report_file $report]
     puts "METAL antenna_round $round violations $antennas"
     if {$antennas == 0} { return 0 }
-    set ways {down {} up {}}
+    set ways {down {} up {} low {}}
     dict for {name layers} [antenna_layers $report] {
-      set way [expr {[llength [lsearch -all -inline -regexp $layers {^(Metal[45]|TopMetal1)$}]] ? "down" : "up"}]
-      if {[dict exists $tried $name] && $way in [dict get $tried $name]} {
-        set way [expr {$way eq "down" ? "up" : "down"}]
+      if {[dict exists $tried $name]} {
+        set cycle {down up low}
+        set way [lindex $cycle [expr {([lsearch $cycle [lindex [dict get $tried $name] end]] + 1) % 3}]]
+      } else {
+        set way [expr {[llength [lsearch -all -inline -regexp $layers {^(Metal[45]|TopMetal1)$}]] ? "down" : "up"}]
       }
       dict lappend tried $name $way
       dict lappend ways $way $name

@@ -47,24 +47,31 @@ thread u_ahb.status_err 0 hclk
 # if (address_phase && !hwrite && word == WORD_STATUS) rdata[2] <= status_err_next;
 spare nand2 eco_status_read_n  {A net:_025368_ B net:_017815_}                          ;# !(address_phase && word == WORD_STATUS)
 spare nor2  eco_status_read    {A new:eco_status_read_n B in:hwrite}
-spare mux   eco_rdata2         {A0 pin:hrdata[2]$_DFFE_PN0P_/D A1 new:eco_status_err_next S new:eco_status_read} -drive {hrdata[2]$_DFFE_PN0P_/D}
+spare mux   eco_rdata2_next    {A0 pin:hrdata[2]$_DFFE_PN0P_/D A1 new:eco_status_err_next S new:eco_status_read}
+# The islands by the bus registers have one mux each, all taken above, so the mux sits 300 um off; the register
+# takes it through the buffer of the island nearest to it, so that no gate hangs on a 600 um net (one that did
+# broke the antenna rule on Metal4).
+spare buffer eco_rdata2        {A new:eco_rdata2_next} -drive {hrdata[2]$_DFFE_PN0P_/D} -near {hrdata[2]$_DFFE_PN0P_}
 
 # LANES
 # in_rotation = (bist_busy == 5'b00000) && (bist_fail == 5'b00000). Both the loader's rotation flag and the
-# lane's rotation_left store !in_rotation, through one chain of wire buffers from the lane. The gates sit by
-# the lane's BUSY OR (-near), beside the BIST_FAIL read mux that every FAIL net already reaches, so that each
-# FAIL net gains a short branch only: a long one to a spare broke the antenna rule on those nets.
+# lane's rotation_left store !in_rotation, through one chain of wire buffers from the lane. The five FAIL nets
+# of a lane meet at its BIST_FAIL read muxes (lane 0 by x 2310 to 2360, y 1290 to 1330 um; lane 1 by x 2300 to
+# 2410, y 1185 to 1210 um), so each gate that takes a FAIL net is placed by the read muxes of its nets (-near),
+# and the OR is grouped by which nets pass the same island. Two FAIL nets of lane 0 and one of lane 1 reach the
+# read muxes only through a wire buffer, so the gate takes the buffer's output, which carries the same value.
+# A branch of 600 um to a gate broke the antenna rule on those nets.
 
-spare nor2  eco_lane0_pass_01 {A pin:g_lane[0].u_lane.g_bist_seg[0].u_bist.fail$_DFFE_PN0P_/Q B pin:g_lane[0].u_lane.g_bist_seg[1].u_bist.fail$_DFFE_PN0P_/Q} -near _088643_
-spare nor2  eco_lane0_pass_23 {A pin:g_lane[0].u_lane.g_bist_seg[2].u_bist.fail$_DFFE_PN0P_/Q B pin:g_lane[0].u_lane.u_bist_state.fail$_DFFE_PN0P_/Q} -near _088643_
-spare nand2 eco_lane0_fail_03 {A new:eco_lane0_pass_01 B new:eco_lane0_pass_23} -near _088643_
-spare nor2  eco_lane0_pass    {A new:eco_lane0_fail_03 B pin:g_lane[0].u_lane.u_bist_bitplane.fail$_DFFE_PN0P_/Q} -near _088643_ ;# bist_fail == 5'b00000
+spare nor2  eco_lane0_pass_34 {A pin:g_lane[0].u_lane.u_bist_state.fail$_DFFE_PN0P_/Q B pin:g_lane[0].u_lane.u_bist_bitplane.fail$_DFFE_PN0P_/Q} -near {g_lane[0].u_lane.u_bist_bitplane.fail$_DFFE_PN0P_}
+spare nor2  eco_lane0_pass_01 {A pin:wire10470/X B pin:wire10452/X} -near {_132561_ _132560_} ;# seg0 and seg1 FAIL after their wire buffers
+spare nand2 eco_lane0_fail_0134 {A new:eco_lane0_pass_34 B new:eco_lane0_pass_01}
+spare nor2  eco_lane0_pass    {A new:eco_lane0_fail_0134 B pin:g_lane[0].u_lane.g_bist_seg[2].u_bist.fail$_DFFE_PN0P_/Q} -near _132559_ ;# bist_fail == 5'b00000
 spare inv   eco_lane0_idle    {A net:_000013_} -near _088643_                      ;# bist_busy == 5'b00000
 spare nand2 eco_lane0_out     {A new:eco_lane0_idle B new:eco_lane0_pass} -drive {wire7615/A} ;# !in_rotation
 
-spare nor2  eco_lane1_pass_01 {A pin:g_lane[1].u_lane.g_bist_seg[0].u_bist.fail$_DFFE_PN0P_/Q B pin:g_lane[1].u_lane.g_bist_seg[1].u_bist.fail$_DFFE_PN0P_/Q} -near _084725_
-spare nor2  eco_lane1_pass_23 {A pin:g_lane[1].u_lane.g_bist_seg[2].u_bist.fail$_DFFE_PN0P_/Q B pin:g_lane[1].u_lane.u_bist_state.fail$_DFFE_PN0P_/Q} -near _084725_
-spare nand2 eco_lane1_fail_03 {A new:eco_lane1_pass_01 B new:eco_lane1_pass_23} -near _084725_
-spare nor2  eco_lane1_pass    {A new:eco_lane1_fail_03 B pin:g_lane[1].u_lane.u_bist_bitplane.fail$_DFFE_PN0P_/Q} -near _084725_ ;# bist_fail == 5'b00000
+spare nor2  eco_lane1_pass_12 {A pin:g_lane[1].u_lane.g_bist_seg[1].u_bist.fail$_DFFE_PN0P_/Q B pin:g_lane[1].u_lane.g_bist_seg[2].u_bist.fail$_DFFE_PN0P_/Q} -near {_132555_ _132554_}
+spare nor2  eco_lane1_pass_03 {A pin:g_lane[1].u_lane.g_bist_seg[0].u_bist.fail$_DFFE_PN0P_/Q B pin:wire9633/X} -near {_132556_ _132553_} ;# state FAIL after its wire buffer
+spare nand2 eco_lane1_fail_0123 {A new:eco_lane1_pass_12 B new:eco_lane1_pass_03}
+spare nor2  eco_lane1_pass    {A new:eco_lane1_fail_0123 B pin:g_lane[1].u_lane.u_bist_bitplane.fail$_DFFE_PN0P_/Q} -near _156290_ ;# bist_fail == 5'b00000
 spare inv   eco_lane1_idle    {A net:_000053_} -near _084725_                      ;# bist_busy == 5'b00000
 spare nand2 eco_lane1_out     {A new:eco_lane1_idle B new:eco_lane1_pass} -drive {wire7784/A} ;# !in_rotation
