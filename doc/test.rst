@@ -195,7 +195,7 @@ Flops off the chains
   spare_* instance. The views list them in gander_t1d_spares.txt.
 
 In release 1.3 the metal-only change uses spare_091_flop for STATUS.ERR (its
-output net is u_ahb.status_err) and 33 spare gates (the list of used
+output net is u_ahb.status_err) and 35 spare gates (the list of used
 spares in gander_t1d_spares.txt). Those cells are now part of the logic and
 carry faults that patterns must cover, so release 1.3's fault list leaves out
 only the unused spare_* instances. spare_091_flop is clocked by an hclk leaf,

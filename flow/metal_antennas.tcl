@@ -4,7 +4,9 @@
 # sees a long Metal2 or Metal3 run is first lifted off them (up). A net that still breaks the rule is tried the
 # next way in the cycle down, up, low (low: Metal4 to TopMetal1 all but closed, Metal2 and Metal3 opened up),
 # since the router repeats itself on the same inputs. The incremental global router reroutes only the nets
-# whose pins changed, so one pin of each net is taken off and put back.
+# whose pins changed, so one pin of each net is taken off and put back. The steering has been seen to leave a
+# net's route as it was (the same ratios in three rounds), so a round whose report equals the last one's ends
+# the rounds; the fix is then in the change data, such as a spare buffer at the far gate.
 proc antenna_layers {report} {
   set nets {}
   set handle [open $report]
@@ -44,6 +46,15 @@ proc repair_metal_antennas {block build rounds drc_report} {
     set antennas [check_antennas -report_file $report]
     puts "METAL antenna_round $round violations $antennas"
     if {$antennas == 0} { return 0 }
+    # A round whose report equals the last one's has routed every net as before, and so would the next.
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    if {$round > 1 && $text eq $last_text} {
+      puts "METAL antenna_round $round repeats round [expr {$round - 1}], no more rounds"
+      break
+    }
+    set last_text $text
     set ways {down {} up {} low {}}
     dict for {name layers} [antenna_layers $report] {
       if {[dict exists $tried $name]} {

@@ -47,10 +47,14 @@ thread u_ahb.status_err 0 hclk
 # if (address_phase && !hwrite && word == WORD_STATUS) rdata[2] <= status_err_next;
 spare nand2 eco_status_read_n  {A net:_025368_ B net:_017815_}                          ;# !(address_phase && word == WORD_STATUS)
 spare nor2  eco_status_read    {A new:eco_status_read_n B in:hwrite}
-spare mux   eco_rdata2_next    {A0 pin:hrdata[2]$_DFFE_PN0P_/D A1 new:eco_status_err_next S new:eco_status_read}
-# The islands by the bus registers have one mux each, all taken above, so the mux sits 300 um off; the register
-# takes it through the buffer of the island nearest to it, so that no gate hangs on a 600 um net (one that did
-# broke the antenna rule on Metal4).
+# The islands by the bus registers have one mux each, all taken above, so the mux sits 300 um off, where it
+# would hang on two nets of 600 um: its output reaches the register through the buffer of the island nearest
+# to the register, and release 1.2's next value of hrdata[2] reaches it through the buffer of its own island,
+# so that each long net ends at a buffer's wide gate. Release 1.2's next value ending at the mux's A0 broke the
+# antenna rule on Metal3 (ratio 257 against 200), and the output ending at the register broke it on Metal4.
+spare mux   eco_rdata2_next    {A0 new:eco_rdata2_held A1 new:eco_status_err_next S new:eco_status_read} \
+                               -near {_153527_ new:eco_status_err_next new:eco_status_read}
+spare buffer eco_rdata2_held   {A pin:hrdata[2]$_DFFE_PN0P_/D} -near new:eco_rdata2_next
 spare buffer eco_rdata2        {A new:eco_rdata2_next} -drive {hrdata[2]$_DFFE_PN0P_/D} -near {hrdata[2]$_DFFE_PN0P_}
 
 # LANES

@@ -97,12 +97,20 @@ foreach line $lines {
   set pins {}
   dict for {pin ref} $inputs { dict set pins $pin [resolve $ref] }
   set moved [lmap spec $drive { find_iterm $spec }]
-  lappend resolved [list $kind $output $pins $moved [lmap name $near { find_inst $name }]]
+  # -near names cells, or spares taken by earlier lines (new:NAME).
+  set near [lmap name $near {
+    if {[string match new:* $name]} {
+      if {![dict exists $new_nets [string range $name 4 end]]} { error "metal_eco: -near $name is no spare's output" }
+      set name
+    } else { find_inst $name }
+  }]
+  lappend resolved [list $kind $output $pins $moved $near]
 }
 
 # SPARES
 # Each line takes the free spare of its kind nearest to the centre of the cells that it joins: the drivers of
-# its inputs, the pins that it drives, and spares already taken for its new inputs, or of its -near cells.
+# its inputs, the pins that it drives, and spares already taken for its new inputs, or of its -near cells and
+# spares.
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -113,7 +121,13 @@ set used {}
 set chosen {}
 foreach line $resolved {
   lassign $line kind output pins moved near
-  set anchors [lmap inst $near { centre $inst }]
+  set anchors [lmap inst $near {
+    if {[string match new:* $inst]} {
+      set name [string range $inst 4 end]
+      if {![dict exists $taken $name]} { error "metal_eco: -near new:$name of $output is not taken yet" }
+      centre [dict get $taken $name]
+    } else { centre $inst }
+  }]
   if {![llength $near]} {
     dict for {pin ref} $pins {
       lassign $ref how what

@@ -22,6 +22,7 @@ the unchanged database and takes the free spare of the kind nearest to the cells
      - inverter
      - OAI21
      - MUX2
+     - BUF8
      - flip-flop
      - total
    * - unlisted address, ERROR response
@@ -31,6 +32,7 @@ the unchanged database and takes the free spare of the kind nearest to the cells
      - 1
      - 3
      - 0
+     - 0
      - 14
    * - STATUS.ERR, set, clear and read
      - 3
@@ -38,12 +40,14 @@ the unchanged database and takes the free spare of the kind nearest to the cells
      - 1
      - 1
      - 1
+     - 2
      - 1
-     - 8
+     - 10
    * - lane 0 kept out after a failed BIST
      - 2
      - 3
      - 1
+     - 0
      - 0
      - 0
      - 0
@@ -55,6 +59,7 @@ the unchanged database and takes the free spare of the kind nearest to the cells
      - 0
      - 0
      - 0
+     - 0
      - 6
    * - total
      - 11
@@ -62,15 +67,21 @@ the unchanged database and takes the free spare of the kind nearest to the cells
      - 8
      - 2
      - 4
+     - 2
      - 1
-     - 34
+     - 36
 
 The AHB-Lite slave's bus state is one-hot, with BUS_IDLE stored inverted because the scan flip-flop
 sg13g2_sdfrbpq_1 has no set. The override for an unlisted address therefore sets BUS_ERROR's bit, clears
 the other three, sets the stored-inverted idle bit through a MUX2 with a tie-high input, and does the same on
-hresp and hreadyout. The lanes' rule needs no register, since the loader's rotation flag and the lane's
+hresp and hreadyout. The STATUS read mux lies 250 um from the cells it joins, since the one mux of each
+island by the bus registers is taken, so each of its two long nets ends at an sg13g2_buf_8: hrdata[2] takes
+the mux through the buffer of the island nearest to that register, and the mux takes release 1.2's next
+value of hrdata[2] through the buffer of its own island. The lanes' rule needs no register, since the loader's rotation flag and the lane's
 rotation_left already store !in_rotation; one NAND2 a lane replaces the BUSY OR's drive of the wire buffer
-chain that feeds both.
+chain that feeds both. The gates that take the FAIL nets sit by the lane's BIST_FAIL read muxes, where all
+five nets of the lane meet, and take the two of lane 0 and the one of lane 1 that reach those muxes only
+through a wire buffer from the buffer's output.
 
 Bring-up
 --------
