@@ -19,8 +19,13 @@ set_propagated_clock [all_clocks]
 # Pin properties crash until the timing graph is built.
 report_wns -digits 3
 
+# Late arrival of the rising edge, as an insertion delay: a pin behind an inverted clock sees its rising edge
+# half a period after its falling edge, and that half period is taken off, as in scripts/check_clock.tcl.
 proc arrival {pin} {
-  expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
+  set clock [lindex [get_property $pin clocks] 0]
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  expr {$rise > $fall ? $rise - [get_property $clock period] / 2 : $rise}
 }
 
 set flops {}
