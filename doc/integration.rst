@@ -570,6 +570,15 @@ What the neighbours must balance
 Open points
 -----------
 
+- Release 1.3 (commit d79937d) is signed off and replaces release 1.2. Against
+  release 1.2 the chip sees the same outline, pins and abstract (the LEF's
+  md5 is release 1.2's, 745bd9156bb4ef1f17355e18651add27) and base masks, a
+  netlist with 36 spares in use (35 gates and spare_091_flop), new SPEF and
+  Liberty views, chain 0 one flip-flop longer (993), hclk insertion 2.618 ns
+  against 2.601 ns (spare_091_flop is the latest hclk register, its leaf's
+  seven sinks within 2.609 to 2.618 ns), and the register and lane changes
+  above. Figures and the release record are in :doc:`../runs/release`,
+  Release 1.3.
 - Release 1.2 is signed off (SIGNOFF PASS) and replaces release 1.1. Against
   release 1.1 the chip sees a die 22.08 um wider and 3.78 um taller
   (3100.80 x 2094.12 um), signal pins on the north, east and south edges and
@@ -585,6 +594,10 @@ Open points
   own derates and budgets must not assume more margin inside the block. The
   setup margin comes from the ECO stage's useful skew on the MQ state
   registers' paths (:doc:`../runs/spare_cells`).
-- A metal-only fix on the spares has been tried on a copy of release 1.2's
-  database and kept every base layer, pin and the outline
-  (:doc:`../runs/eco_trial`); no fix has been made.
+- A metal-only fix on the spares was first tried on a copy of release 1.2's
+  database (:doc:`../runs/eco_trial`); release 1.3 is the first made
+  (:doc:`../runs/metal_eco`). The spares it used were the nearest to the
+  AHB-Lite slave and to the lanes' BIST_FAIL read muxes, so for what is left
+  14 of 33 kinds and domains lie over 200 um from some register, at most
+  388.1 um (hclk registers to a free MUX2; scripts/check_spares). A further
+  fix in those regions reaches farther.

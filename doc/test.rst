@@ -50,14 +50,17 @@ leaves scan_out after as many shift cycles as the chain has flip-flops, and no
 chain inverts.
 
 Chains are stitched after placement, so their order and lengths change with
-every layout run. The table is that of release 1.2, written from the chain
-description that ``make views`` wrote from its final database
-(build/views/gander_t1d_chains.txt), by reading each chain's header and its
-first and last elements. Release 1.1's chains, on the outline before the spare
-cells, had the same lengths and lockup latch count, with other elements at the
-ends.
+every layout run. The table is that of release 1.3, written from the chain
+description that ``make views`` wrote from its final database in the release
+run (build/views/gander_t1d_chains.txt), by reading each chain's header and
+its first and last elements. Release 1.3's metal-only change threads
+spare_091_flop into chain 0 as element 474, so chain 0 holds 993 flip-flops
+against release 1.2's 992; every other chain, and every chain's first and last
+element, is release 1.2's. Release 1.1's chains, on the outline before the
+spare cells, had release 1.2's lengths and lockup latch count, with other
+elements at the ends.
 
-.. list-table:: Chains of release 1.2, scan_in[k] to scan_out[k]
+.. list-table:: Chains of release 1.3, scan_in[k] to scan_out[k]
    :header-rows: 1
 
    * - chain
@@ -66,7 +69,7 @@ ends.
      - first element (next to scan_in)
      - last element (next to scan_out)
    * - 0
-     - 992
+     - 993
      - 2
      - ``g_lane\[1\].u_lane.u_sp1.first_bits\[3\]$_DFFE_PN0P_``
      - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[35\]$_DFFE_PN0P_``
@@ -147,20 +150,21 @@ ends.
      - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[11\]$_DFFE_PN0P_``
 
 The names are those of the netlist, with the brackets escaped as in the chain
-description. In release 1.2 the chains hold 15,865 flip-flops and the lengths spread
-by 0.10%. The longest hop is 247.0 um (chain 0, from lane 1's SP1 MQ decoder to
+description. In release 1.3 the chains hold 15,866 flip-flops (release 1.2:
+15,865) and the lengths spread by 0.20% (0.10%). The new flip-flop's hops are
+48.2 and 63.5 um. The longest hop is 247.0 um (chain 0, from lane 1's SP1 MQ decoder to
 the reset synchronizer in the southwest corner), which meets the 250 um limit
 of the plan's Test section; release 1.1's was 232.5 um.
 
 Lockup latches
 ~~~~~~~~~~~~~~
 
-In release 1.2 the 92 hclk flip-flops form one block inside chain 0, between two
-lockup latches (sg13g2_dllrq_1, transparent while its clock is low). Each
+In release 1.3 the 93 hclk flip-flops (release 1.2: 92) form one block inside
+chain 0, between two lockup latches (sg13g2_dllrq_1, transparent while its clock is low). Each
 latch is clocked by the domain of the flip-flop before it, so the bit it passes
 on is held through the next rising edge. No other chain changes clock domain.
 
-.. list-table:: Lockup latches of release 1.2
+.. list-table:: Lockup latches of release 1.3
    :header-rows: 1
 
    * - latch
@@ -172,7 +176,7 @@ on is held through the next rising edge. No other chain changes clock domain.
      - clk
      - hclk
    * - ``scan_lockup_0_2``
-     - 562
+     - 563 (release 1.2: 562)
      - hclk
      - clk
 

@@ -106,6 +106,18 @@ Bring-up
   joined to its driver only through a higher layer, so that net is kept below Metal4. A gate that sees
   a long Metal2 or Metal3 run gets the opposite treatment, and a net that still fails after one way is tried
   the other way.
+- The first full run (below) left three nets over the rule. The lanes' gates then moved by the BIST_FAIL
+  read muxes of their own FAIL nets, and two FAIL nets of lane 0 and one of lane 1 are taken after their wire
+  buffers, where the copy reaches those muxes; the OR is grouped by which nets pass the same island, so that
+  no FAIL net gains a branch longer than about 130 um. hrdata[2] took the STATUS read mux through the buffer
+  of the island nearest to the register. A second run of the stage at commit 8f6c381 then left one net over
+  the rule after the first route: _013139_, release 1.2's next value of hrdata[2], 619 um from its driver
+  to the mux's A0, with a ratio of 257 on Metal3 against 200. Three antenna rounds, lifted, all but closed
+  above Metal3 and kept below Metal4, gave the same report to the byte each time, so the steering through
+  the global router's adjustments did not reach that net; the run was stopped. The mux now takes that
+  value through the buffer of its own island (5.5 um away), so the long net ends at the buffer's gate
+  (0.7254 um2 against the mux input's 0.2262), and a round whose report repeats the last one's ends the
+  rounds.
 - repair_antennas -jumper_only after the incremental global route left the design with 161,958 router
   violations in one trial and is not used.
 - The detailed router's result depends on its thread count, so the stage is run at the flow's
@@ -148,6 +160,42 @@ three. Each of them breaks the rule on Metal4 both after a round kept below Meta
 off Metal2 and Metal3, so steering layers through the global router's adjustments does not reach them.
 The choice of way also has a fault: a net that has been tried both ways is lifted in every later round,
 which rounds 3 to 6 show. The stage took 93 minutes of routing while other runs shared the cores.
+
+The stage in the release run
+----------------------------
+
+Release 1.3's run (runs/release.rst, Release 1.3) ran the stage at commit d79937d on the same rebuilt base,
+in 1,237 s, 953 s of it routing. The 36 spares came from islands 043, 051, 052, 065, 066, 078, 090, 091 and
+092; the farthest from the cells it joins is spare_078_nand_0 (eco_status_read_n, 427.6 um), and the
+gates that take a FAIL net lie 70.6 to 177.3 um from the read muxes of their nets. spare_091_flop was
+threaded into chain 0 between u_ahb.g_done_sync[1].u_sync.q and u_ahb.done_last[1] (hops 48.2 and 63.5
+um). The first detailed route left no antenna violation, so no antenna round ran.
+
+::
+
+  METAL changed_nets 99 touched_nets 3266
+  METAL antenna_round 1 violations 0
+  METAL rerouted_nets 3266
+  METAL route_s 953
+  METAL cells_changed 0 cells 361365
+  METAL router_violations 0
+  METAL antenna_violations 0
+  METAL worst_setup_ns clk 0.01
+  METAL worst_hold_ns clk 0.041
+  METAL worst_setup_ns hclk 1.973
+  METAL worst_hold_ns hclk 0.145
+  METAL worst_setup_ns tck 1.633
+  METAL worst_hold_ns tck 0.067
+
+3,266 nets were routed again: the 99 whose pins the change moved (the spares' new nets, the nets they
+tap and the nets they take over) and the SRAM and port nets, whose off-grid jogs the router cannot read
+back (DRT-1010). On the stage's own extraction (slow corner for setup, fast for hold, func mode), the
+worst paths through the used spares have a setup slack of 1.973 ns (hclk, through eco_unlisted_n,
+eco_error_start_n and eco_status_err_next) and a hold slack of 0.250 ns (at u_ahb.status_err); every
+lane gate's paths keep 3.549 ns of setup and 0.502 ns of hold. clk's worst setup and hold, 0.010 and
+0.041 ns, are release 1.2's. report_check_types lists nine fanout violators over the Liberty limit of 8
+(fanout12008/X with 16 at most), all base-layer repair buffers and registers that the change does not
+load; sign-off's electrical check, which applies the design's limits, passes.
 
 What is open
 ------------
