@@ -257,9 +257,28 @@ cells and SRAMs, with the utilization of the core.
      - --
      - 0 router violations, 0 cells changed; 3 antenna violations left
      - unchanged
+   * - release 1.3 change, second run (:doc:`metal_eco`)
+     - commit 8f6c381: lane gates by the BIST_FAIL read muxes, buffer at hrdata[2]
+     - make signoff in the release clone, stopped in the metal-only stage
+     - --
+     - --
+     - --
+     - --
+     - 1 antenna violation (_013139_, Metal3) in three rounds with the same report
+     - unchanged
+   * - release 1.3 (:doc:`release`, Release 1.3)
+     - release clone at commit d79937d, base kept from its rebuild at 544870a; 35 spare gates and one
+       flip-flop
+     - full `make signoff SIGNOFF_FLAGS=--record`: SIGNOFF PASS, frozen judged; `make views`
+     - +0.010 slow, sign-off
+     - 0
+     - 0.143 slow, 0.041 fast in func and in shift
+     - 0
+     - 0 router and antenna violations, 0 cells changed; DRC and LVS pass
+     - unchanged (53.03%)
 
 .. image:: layout.png
    :alt: routed gander_t1d, SRAMs labelled, signal wiring over the cells
 
-The picture is release 1.2's final database. runs/signoff.csv holds the main figures of the last full
-sign-off run, as `signoff run --record` wrote them in the release 1.2 run. The record check compares later runs with it.
+The picture is release 1.2's final database; release 1.3 changes only its wiring. runs/signoff.csv holds the
+main figures of the last full sign-off run, as `signoff run --record` wrote them in the release 1.3 run. The record check compares later runs with it.

@@ -200,12 +200,12 @@ load; sign-off's electrical check, which applies the design's limits, passes.
 What is open
 ------------
 
-- The three antenna violations. The next changes to try are a spare sg13g2_buf_8 at the STATUS read mux,
-  so that eco_rdata2 becomes two short nets, and the FAIL taps taken where each FAIL net already passes
-  within a few microns of a free spare, read from the routed wires rather than from the cell places.
-- The full sign-off of the changed database, the own checks on it, the views and the mask list, and
-  release 1.3's run from a clean clone.
-- The figures of the own checks for the metal-only change come from release 1.2's database and from a
-  stand-in change on a placed database: check_spares and the spare list pass with no change list and
-  fail on their faults, sim_bist fails the two lane-out verdicts on release 1.2's netlist as it must, and
-  mask_list finds no layer differing between a GDS and itself and fails on one moved Activ shape.
+- The antenna rounds' steering through the global router's layer adjustments has not been seen to change a
+  net's route in the runs above (the second run's three rounds gave the same report to the byte). The
+  change needed none in the release run; a later change whose first route breaks the rule must be fixed in
+  its data (a spare buffer at the far gate), and the rounds then end after the first repeat.
+- The detailed router's result depends on its thread count, so the stage repeats exactly only at the
+  flow's ROUTE_THREADS of 12.
+- The remaining reach of the spares is over 200 um for 14 of 33 kinds and domains (scripts/check_spares,
+  release run), since this change took the spares nearest to the AHB-Lite slave and to the lanes' BIST_FAIL
+  read muxes.

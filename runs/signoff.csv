@@ -7,11 +7,11 @@ gander_t1d,die_area_um2,6.49345e+06
 gander_t1d,die_aspect,1.48072
 gander_t1d,excepted_endpoints,33166
 gander_t1d,exceptions,24
-gander_t1d,hold_slack_ns,0.040598
+gander_t1d,hold_slack_ns,0.041001
 gander_t1d,max_delays_ns,8.695
 gander_t1d,period_ns,8.695
-gander_t1d,power_mw,138.04
-gander_t1d,setup_slack_ns,0.009949
-gander_t1d,synth_cells,97336
-gander_t1d,timed_endpoints,230039
-gander_t1d,wire_length_um,6.89743e+06
+gander_t1d,power_mw,138.048
+gander_t1d,setup_slack_ns,0.009774
+gander_t1d,synth_cells,97501
+gander_t1d,timed_endpoints,230053
+gander_t1d,wire_length_um,6.91052e+06

@@ -12,19 +12,78 @@ in IHP SG13G2 at 115 MHz with ten SRAM macros.
 
 ![routed layout](runs/layout.png)
 
-**Status: release 1.2, SIGNOFF PASS, is the block in the chip. Release 1.3 is
-open.** Main carries release 1.3's change of function (RTL freeze, below)
-and the metal-only stage that makes it on release 1.2's database
-(`make metal-eco`, flow/metal_eco.tcl with the change written as data in
-flow/metal_change.tcl). The RTL, the testbench items, the model and the
-sign-off configuration of release 1.3 are in place, and `signoff run --only
-lock,design,bench,coverage,mutants` passes on the new RTL. The stage's
-first full run on a rebuild of release 1.2 (digests equal to release 1.2's)
-kept every cell in place with no router violation, but left three nets over
-the antenna rule, so it wrote no final database and nothing of release 1.3
-has been signed off. The figures below are still release 1.2's; the state of
-the metal-only change and what is open are in
-[runs/metal_eco.rst](runs/metal_eco.rst).
+**Status: release 1.3, SIGNOFF PASS, is the block for the chip.** Release
+1.3 is commit d79937d: release 1.2's database, rebuilt from committed files
+with release 1.2's digests, changed in Metal1 to TopMetal1 and their vias on
+its spare cells (`make metal-eco`, flow/metal_eco.tcl, with the change written
+as data in flow/metal_change.tcl), for two changes of function (RTL freeze,
+below). The change took 35 spare gates (11 NAND2, 8 NOR2, 8 inverters, 2
+OAI21, 4 MUX2, 2 sg13g2_buf_8) and spare_091_flop, from 9 islands; no cell
+was added, moved, sized or removed, 3,266 nets were routed again, and the
+first route left no router or antenna violation. In a clean clone, `make
+signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS with 30 checks passing,
+the frozen check among them (base layers, pins and outline kept against
+release 1.2's database), and every own check passed; `make own-checks-fault`
+on the changed database saw each of the 13 faults of the other own checks
+fail, while its two check_ir faults had not finished at this commit. The clone's base
+stages were built from an empty build folder at commit 544870a and kept by
+content for the release run, which ran the metal-only stage and sign-off
+([runs/release.rst](runs/release.rst), Release 1.3). Every figure in the
+table comes from the release 1.3 run, except the state handoff wait and the
+SP1 drain case, which the lane's unit testbench measures. The record of the
+change is [runs/metal_eco.rst](runs/metal_eco.rst). The GDS layers that
+differ from release 1.2's are Metal1 to TopMetal1 and Via1 to TopVia1 (11 of
+34 layers; build/views/gander_t1d_masks.txt), and every base layer shows
+none. Release 1.2, 1.1 and 1.0 are described below as history.
+
+| database | md5, release 1.3 run | release 1.2 |
+|---|---|---|
+| build/flow/1_synth.v (base) | 2c76e3ae6498eabc9bf79f00ad8eeda6 | equal |
+| build/flow/3_place.odb | a5fbae50b03e59ee770d28fe247fbc94 | equal |
+| build/route/4_cts.odb | 9a8c30982eaca026c7da1389f94936b5 | equal |
+| build/route/5_route.odb | 4583508bcaf5b473f8ae0c3a09146917 | equal |
+| build/route/6_final.odb (base) | cf5bee981c1db88f23c40a6893723e59 | equal |
+| build/route/6_final.gds (base) | 9727332ebc2f359fe654a718586f8595 | f841d9a95ac5bba08c6391b9103afdfc (GDS date fields) |
+| build/synth_new/1_synth.v | e6046fc6aac7301b429924a352c77b14 | new |
+| build/metal/6_final.odb | 6ce3b28c8cf58efb08f9cf8db235a059 | new |
+| build/metal/6_final.gds | 14264a01395f8ac6b487cc56eca28add | new |
+
+| target | limit | measured | from |
+|---|---|---|---|
+| throughput, symbols per lane per 1000 cycles | at least 2000 | 2115 | signoff bench, workload run |
+| bench runs on the RTL | all pass | 17 of 17 items | signoff bench |
+| coverage, lines and branches | 90% | 99.1% lines, 97.9% branches | signoff coverage |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20; 6 survivors, listed in doc/verification.rst; two are caught by unit testbenches and one is proved harmless | signoff mutants |
+| cells, synthesized / placed | planned 91,000, at most 136,500 | 97,501 synthesized from the changed RTL (90,080 logic; release 1.2's base 97,336), 118,081 placed at the end, 1,504 of them spares, 36 in use; the size check passes | signoff size and placement |
+| setup, func, capture, mbist and jtag | met | 0.010 ns slow, 2.031 ns typical, 2.295 ns fast | signoff slack |
+| setup, shift | met | 16.372 ns slow (release 1.2: 17.712), on hready to hrdata[2] through the STATUS read mux | signoff slack |
+| hold, func, capture, mbist and jtag | met | 0.143 ns slow, 0.095 ns typical, 0.041 ns fast | signoff slack |
+| hold, shift | met | 0.143 ns slow, 0.095 ns typical, 0.041 ns fast | signoff slack |
+| MQ symbol loop, setup slow | met | 0.293 ns over 562 endpoints | scripts/endpoint_groups on sign-off's func/slow report |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer on every switching port | all met, 46 of 46 items | signoff electrical |
+| clk insertion / register skew | 3.0 / 0.6 ns | 2.874 / 0.543 ns | scripts/check_clock |
+| hclk insertion / register skew | 3.0 / 0.6 ns | 2.618 / 0.029 ns; spare_091_flop is the latest hclk register, at 2.618 ns, its leaf's 7 sinks within 2.609 to 2.618 ns | scripts/check_clock, scripts/clock_leaf.tcl on sign-off's slow SPEF |
+| tck insertion / register skew | 3.0 / 0.6 ns | 2.686 / 0.107 ns | scripts/check_clock |
+| registers on port paths near their clock's mean, clock pin slew | sign-off's clocks check, 150 ps at typical | pass, 52 of 52 items; worst clock pin slew 88.1 ps, port skew 0.124 ns | signoff clocks |
+| SRAM clock pins ahead of the clk register mean | 0.35 +/- 0.1 ns | 0.302 to 0.397 ns | scripts/check_clock |
+| scan chains | 16, lengths within 1%, hops up to 250 um | 16 of 991 to 993 flops, 0.20%, 2 lockup latches; spare_091_flop in chain 0's hclk block (hops 48.2 and 63.5 um), no unused spare on a chain; longest hop 247.0 um | scripts/check_chains |
+| scan shift simulation, final netlist | no wrong bit | 31,814 bits, none wrong | scripts/sim_scan_shift |
+| BIST simulation, final netlist | every macro from AHB-Lite and TAP; a lane with a failed macro kept out | 20 of 20 runs pass, 5,893 and 12,805 cycles; with macro 7's data-out bit 5 stuck, lane 1 stays out of the rotation for 2,005 cycles after the failed run and comes back after a passing rerun | scripts/sim_bist |
+| four-state reset check, RTL and final netlist | no unknown after reset | none in 3,052 ns of each | scripts/sim_four_state |
+| five-cycle state handoff | under 5 cycles | longest wait 1 cycle over 46 workload code-blocks | tests/unit/lane/run.sh lane_workload |
+| SP1 job end with its output held by MR1 | no early job done | 192 of 276 SP1 job ends held, none early; the `!out_full` mutant fails | tests/unit/lane/run.sh lane_drain, lane_drain_early |
+| hold buffers | under 8% of cell area | 1.31% (1,702 buffers) | scripts/check_hold_buffers |
+| power, decode workload | | 138.0 mW at the typical corner (clock network 50.7 mW) | signoff power |
+| static IR drop per rail | 2% at 1.25 x peak | slow corner, share of 1.08 V: decode 0.79% VDD, 0.88% VSS (1.25 x 125.9 mW); BIST 0.62% / 0.83%. Typical, share of 1.2 V: decode 0.59% / 0.69% (1.25 x 138.0 mW); BIST 0.55% / 0.66%. Sign-off 0.41% worst rail (4.93 mV) at 138.0 mW | scripts/check_ir and signoff ir |
+| spare cells | about 1% of cell area; every register within about 200 um of each kind | 1,504 in 94 islands, 19,443 um2 (0.91%), all unmoved since the floorplan; 36 used, each on the nets of the change list; every unused one tied and under dont_touch; for what is left, 14 of 33 kinds and domains over 200 um, at most 388.1 um (hclk registers to a free MUX2) | scripts/check_spares |
+| utilization, final database | 53% | 53.03% (cells 2.126 mm2 with 0.019 mm2 of spares, SRAMs 0.993 mm2) | scripts/check_outline |
+| outline | die 6.38 to 6.51 mm2, aspect 1.47 to 1.53 | 3100.80 x 2094.12 um, 6.493 mm2, aspect 1.481 | signoff goals |
+| antenna | none over the kit's ratios | none; the metal-only change's first route left none | signoff antenna, make metal-eco |
+| router violations, DRC, LVS | none | 0 router violations; DRC and LVS pass (SRAMs as black boxes, density not checked) | signoff routing, drc, lvs |
+| centre SRAM seam, flat DRC deck with the macros | no marker beyond the macros' own | none (3.0 um gap; 0 markers beyond the macros' own) | scripts/check_seam |
+| metal-only change on release 1.2's database | base layers, pins and outline unchanged | 35 gates and a flip-flop on spares, 0 of 361,365 instances changed, 3,266 nets routed again, 0 router and antenna violations; frozen passes; GDS differs from release 1.2's on Metal1 to TopMetal1 and their vias only | make metal-eco, signoff frozen, scripts/mask_list |
+
+## Release 1.2 and the spare cells
 
 Release 1.2 is commit 28d95f7: release
 1.1's block with 1,504 spare cells in 94 islands in the base layers, for a
@@ -36,11 +95,7 @@ SIGNOFF PASS with 29 checks passing, the lock check among them, and frozen,
 rebuilt, levels, faults and record with nothing to judge. Every own check
 passed, the utilization check (53.03% against 53% within 1%) and the spare
 check included, and `make signoff` exited 0.
-Every figure in the table comes from the release 1.2 run
-([runs/release.rst](runs/release.rst), Release 1.2), except the state handoff
-wait and the SP1 drain case, which the lane's unit testbench measures on the
-same RTL. Release 1.1 (commit 7161626) and release 1.0 are described
-below as history.
+Its figures are in [runs/release.rst](runs/release.rst), Release 1.2.
 
 Spare cells: each island holds one sg13g2_sdfrbpq_1 flip-flop, two each of
 NAND2, NOR2 and inverter, one each of MUX2, AOI21, OAI21, XNOR2 and
@@ -63,41 +118,6 @@ passing base layers, pins and outline
 | build/route/5_route.odb | 4583508bcaf5b473f8ae0c3a09146917 |
 | build/route/6_final.odb | cf5bee981c1db88f23c40a6893723e59 |
 | build/route/6_final.gds | f841d9a95ac5bba08c6391b9103afdfc |
-
-| target | limit | measured | from |
-|---|---|---|---|
-| throughput, symbols per lane per 1000 cycles | at least 2000 | 2115 | signoff bench, workload run |
-| bench runs on the RTL | all pass | 17 of 17 items | signoff bench |
-| coverage, lines and branches | 90% | 98.8% lines, 97.7% branches | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20; 6 survivors, listed in doc/verification.rst; two are caught by unit testbenches and one is proved harmless | signoff mutants |
-| cells, synthesized / placed | planned 91,000, at most 136,500 | 97,336 synthesized (89,903 logic), 118,081 placed at the end, 1,504 of them spares; the size check passes | signoff size and placement |
-| setup, func, capture, mbist and jtag | met | 0.010 ns slow, 2.019 ns typical, 2.287 ns fast | signoff slack |
-| setup, shift | met | 17.712 ns slow | signoff slack |
-| hold, func, capture, mbist and jtag | met | 0.143 ns slow, 0.095 ns typical, 0.041 ns fast | signoff slack |
-| hold, shift | met | 0.143 ns slow, 0.095 ns typical, 0.041 ns fast | signoff slack |
-| MQ symbol loop, setup slow | met | 0.293 ns over 562 endpoints | scripts/endpoint_groups on sign-off's func/slow report |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer on every switching port | all met, 46 of 46 items | signoff electrical |
-| clk insertion / register skew | 3.0 / 0.6 ns | 2.876 / 0.544 ns | scripts/check_clock |
-| hclk insertion / register skew | 3.0 / 0.6 ns | 2.601 / 0.015 ns | scripts/check_clock |
-| tck insertion / register skew | 3.0 / 0.6 ns | 2.686 / 0.109 ns | scripts/check_clock |
-| registers on port paths near their clock's mean, clock pin slew | sign-off's clocks check, 150 ps at typical | pass, 52 of 52 items; worst clock pin slew 88.6 ps, port skew 0.133 ns | signoff clocks |
-| SRAM clock pins ahead of the clk register mean | 0.35 +/- 0.1 ns | 0.303 to 0.396 ns | scripts/check_clock |
-| scan chains | 16, lengths within 1%, hops up to 250 um | 16 of 991 and 992 flops, 0.10%, 2 lockup latches, no spare on a chain; longest hop 247.0 um | scripts/check_chains |
-| scan shift simulation, final netlist | no wrong bit | 31,767 bits, none wrong | scripts/sim_scan_shift |
-| BIST simulation, final netlist | every macro from AHB-Lite and TAP | 20 of 20 runs pass, 5,893 and 12,805 cycles | scripts/sim_bist |
-| four-state reset check, RTL and final netlist | no unknown after reset | none in 3,052 ns of each | scripts/sim_four_state |
-| five-cycle state handoff | under 5 cycles | longest wait 1 cycle over 46 workload code-blocks | tests/unit/lane/run.sh lane_workload |
-| SP1 job end with its output held by MR1 | no early job done | 192 of 276 SP1 job ends held, none early; the `!out_full` mutant fails | tests/unit/lane/run.sh lane_drain, lane_drain_early |
-| hold buffers | under 8% of cell area | 1.31% (1,702 buffers) | scripts/check_hold_buffers |
-| power, decode workload | | 138.0 mW at the typical corner (clock network 50.7 mW) | signoff power |
-| static IR drop per rail | 2% at 1.25 x peak | slow corner, share of 1.08 V: decode 0.79% VDD, 0.88% VSS (1.25 x 125.9 mW); BIST 0.62% / 0.83%. Typical, share of 1.2 V: decode 0.59% / 0.69% (1.25 x 138.0 mW); BIST 0.55% / 0.66%. Sign-off 0.41% worst rail (4.93 mV) at 138.0 mW | scripts/check_ir and signoff ir |
-| spare cells | about 1% of cell area; every register within about 200 um of each kind | 1,504 in 94 islands, 19,443 um2 (0.91%); every register within 181.5 um (clk), 171.4 um (hclk) and 165.5 um (tck) of a spare of each kind; all tied and unmoved since the floorplan | scripts/check_spares |
-| utilization, final database | 53% | 53.03% (cells 2.126 mm2 with 0.019 mm2 of spares, SRAMs 0.993 mm2) | scripts/check_outline |
-| outline | die 6.38 to 6.51 mm2, aspect 1.47 to 1.53 | 3100.80 x 2094.12 um, 6.493 mm2, aspect 1.481 | signoff goals |
-| antenna | none over the kit's ratios | none | signoff antenna |
-| router violations, DRC, LVS | none | 0 router violations; DRC and LVS pass (SRAMs as black boxes, density not checked) | signoff routing, drc, lvs |
-| centre SRAM seam, flat DRC deck with the macros | no marker beyond the macros' own | none (3.0 um gap; 0 markers beyond the macros' own) | scripts/check_seam |
-| trial metal-only change on the release database | base layers, pins and outline unchanged | a spare NAND2 and flip-flop wired into ahb_wdata[0]; 0 cells changed, 0 router and antenna violations, frozen passes (689 nets rerouted) | make eco-trial, signoff frozen |
 
 ## Release 1.1 and the way to release 1.2
 
@@ -192,7 +212,7 @@ counts as signed off.
 | `make metal-eco` | release 1.3's metal-only change on build/route/6_final.odb (flow/metal_change.tcl), written with its netlist, DEF and GDS to build/metal; no cell is added, moved, sized or removed |
 | `make synth-new` | synthesis of rtl/ (release 1.3) with the same script into build/synth_new, the reference of the equivalence check |
 | `make signoff` | `make metal-eco` and `make synth-new`, the databases' md5 (`make digests`, kept in build/checks/digests.txt), then `signoff run signoff/gander_t1d.toml` in full and the own checks in scripts/ on build/metal/6_final.odb; hours from a clean checkout |
-| `make views` | the hand-off views in build/views: GDS, LEF abstract, Liberty and SPEF for the typical, slow and fast corners, netlists with and without supply pins, SDC for every mode, the scan chain description, the BIST description and the spare cell list |
+| `make views` | the hand-off views in build/views: GDS, LEF abstract, Liberty and SPEF for the typical, slow and fast corners, netlists with and without supply pins, SDC for every mode, the scan chain description, the BIST description, the spare cell list (used spares marked with their new nets) and the mask list (the GDS layers that differ from build/route/6_final.gds, by per-layer XOR in KLayout, scripts/mask_list) |
 | `make eco-trial` | a trial metal-only change on build/route/6_final.odb, never released: a spare NAND2 and flip-flop wired into ahb_wdata[0] in Metal1 to TopMetal1, written to build/trial, then `signoff run signoff/eco_trial.toml --only frozen` against the unchanged database ([runs/eco_trial.rst](runs/eco_trial.rst)) |
 
 ## Test
