@@ -172,9 +172,11 @@ A code-block is bad if any of these holds: a style bit differs from the values
 in the header table; W or H is outside 1 to 32; P is above 14; N is above
 3P + 1; a length is above 80; or cb_last is not on the word that the lengths
 declare last. For each bad code-block, STATUS.BAD is set and BAD_COUNT counts
-one when the output unit starts sending its zeros, and the interrupt follows
-if enabled. Decoding of every other code-block
-is unaffected.
+one when the output unit takes the code-block up. That is once its verdict is
+queued (at cb_last, or after the padding) and the code-block before it has
+passed its last beat to the output stage. For a code-block decoded by a lane,
+this can be long before its zeros start. The interrupt follows if enabled.
+Decoding of every other code-block is unaffected.
 
 - A header or length fault: the words up to cb_last are taken at full rate
   and dropped.
@@ -191,7 +193,8 @@ Timing of the streams
 
 cb_ready is low while rst_n is asserted and until the loader has left reset,
 and cf_valid is low while rst_n is asserted. The loader takes one word per
-cycle while the chosen lane's ring has room. Decoding keeps at least two
+cycle while the chosen lane's ring has room, and it spends one cycle more on
+each segment of length 0. Decoding keeps at least two
 symbols per cycle per lane on sustained lossless data (see the plan's
 Throughput section). A code-block's first beat can leave once its decoding
 has ended and every older code-block has left.
@@ -200,7 +203,8 @@ AHB-Lite registers
 ------------------
 
 The slave decodes haddr[11:2]. Every access is a 32-bit word. Write-only
-fields read as 0. The slave inserts wait states only for the BIST registers,
+fields, and bits that no field names, read as 0. Writes to bits that no field
+names are ignored. The slave inserts wait states only for the BIST registers,
 which live in the clk domain, and for the ERROR response.
 
 An access is a transfer with hsel, hready and htrans NONSEQ or SEQ in its
@@ -239,35 +243,36 @@ AHB-Lite allows, and is then taken; the master may also cancel it and go IDLE.
    * - 0x020
      - BIST_START
      - WO, clk domain
-     - bits 9:0, a 1 starts the BIST of that macro
+     - bits 5L-1:0 (L is LANES, 2 as built), a 1 starts the BIST of that
+       macro
    * - 0x024
      - BIST_DONE
      - RO, clk domain
-     - bits 9:0, the macro's last run has ended
+     - bits 5L-1:0, the macro's last run has ended
    * - 0x028
      - BIST_FAIL
      - RO, clk domain
-     - bits 9:0, the macro's last run found a fault
+     - bits 5L-1:0, the macro's last run found a fault
    * - 0x02C
      - BIST_BUSY
      - RO, clk domain
-     - bits 9:0, a run is pending or in progress
+     - bits 5L-1:0, a run is pending or in progress
 
 irq is STATUS[1:0] AND IRQ_EN[1:0], OR-reduced. The BAD and BIST_DONE events
 reach STATUS two to four hclk cycles after the event in the clk domain.
 
 STATUS.ERR is set at the rising edge of hclk that starts an ERROR response,
 whatever its cause: an access at an unlisted address, or a clk-domain access
-refused because the clk domain is in reset when it starts or enters reset
-before it ends. It reads 1 from the first cycle of that response on, so a read
-of STATUS whose address phase is the response's second cycle returns it set. A
-write to STATUS with bit 2 set clears ERR at the end of its data phase; if an
-ERROR response starts at that same edge (the next access, at an unlisted
-address, has its address phase in the write's data phase), the set wins and
-ERR stays 1. As for the other fields, a read of STATUS in the cycle after a
-write to it returns the value after the write. ERR does not drive irq, and
-IRQ_EN has no bit for it. hresetn clears ERR; rst_n alone leaves it as it is
-(and the clk-domain accesses that rst_n refuses set it).
+refused because of the clk domain's reset (below). It reads 1 from the first
+cycle of that response on, so a read of STATUS whose address phase is the
+response's second cycle returns it set. A write to STATUS with bit 2 set clears
+ERR at the end of its data phase; if an ERROR response starts at that same edge
+(the next access, at an unlisted address, has its address phase in the write's
+data phase), the set wins and ERR stays 1. As for the other fields, a read of
+STATUS in the cycle after a write to it returns the value after the write. ERR
+does not drive irq, and IRQ_EN has no bit for it. hresetn clears ERR; rst_n
+alone leaves it as it is (and the clk-domain accesses that rst_n refuses set
+it).
 
 Macro m is lane m/5, and within the lane 0 seg_sp, 1 seg_mr, 2 seg_cu,
 3 state, 4 bitplane. A BIST start sets BUSY, clears DONE and FAIL for that
@@ -293,10 +298,13 @@ more words into its input buffer and holds cb_ready low until a lane is back.
 
 Every access to 0x020 to 0x02C, a read of BIST_START included, is a
 clk-domain access. It waits (hreadyout low) while a request crosses to clk and
-its acknowledge comes back, four to six hclk cycles. It
-ends with OKAY once the clk domain has done it, or with the two-cycle ERROR
-response if the clk domain is in reset when the access starts or enters reset
-before it ends. A write that ended with ERROR had no effect. STATUS.CORE_RESET
+its acknowledge comes back, four to six hclk cycles, or up to seven when its
+address phase is the last cycle of another clk-domain access. It ends with OKAY
+once the clk domain has done it, or with the two-cycle ERROR response if the
+clk domain is in reset when the access starts or enters reset at least three
+hclk cycles before it would end. An access that ends with OKAY closer to the
+reset was carried out in the clk domain before the reset, which then undoes
+it. A write that ended with ERROR had no effect. STATUS.CORE_RESET
 is set by rst_n within three hclk cycles and is cleared four to six hclk cycles
 after the clk domain leaves reset. A request still open when rst_n was asserted
 is never carried out after the release.
@@ -318,19 +326,23 @@ register. Capture-IR loads 0b0001.
      - 32 bits, 0x0A7D1001
    * - BIST_START
      - 0b1000
-     - 10 bits; at Update-DR, each 1 starts that macro's BIST
+     - 5L bits (L is LANES, 2 as built); at Update-DR, each 1 starts that
+       macro's BIST
    * - BIST_STATUS
      - 0b1001
-     - 32 bits, captured at Capture-DR: 9:0 DONE, 19:10 FAIL, 29:20 BUSY,
-       30 CORE_RESET, 31 REFUSED
+     - 15L+2 bits (32 for two lanes, 47 for three), captured at Capture-DR:
+       DONE 5L-1:0, FAIL 10L-1:5L, BUSY 15L-1:10L, CORE_RESET 15L,
+       REFUSED 15L+1
    * - BYPASS
      - 0b1111 and every other code
      - 1 bit
 
 A BIST start from the TAP while the clk domain is in reset, or one that rst_n
-cuts off before the clk domain took it, has no effect and sets REFUSED. The
-next BIST_START update that is accepted clears it. Capture-DR of BIST_START
-loads 0.
+cuts off before the clk domain took it, has no effect and sets REFUSED.
+trst_n clears REFUSED. Every BIST_START update, all zeros included, sets
+REFUSED while the clk domain is in reset and clears it otherwise. BIST_STATUS
+reads CORE_RESET 1, and starts are refused, for up to six tck cycles after
+rst_n is released. Capture-DR of BIST_START loads 0.
 tdo_en is high in Shift-IR and Shift-DR, from the falling edge after
 entering the state to the falling edge after leaving it.
 
@@ -376,6 +388,10 @@ Requests that meet
    * - a write to STATUS clearing ERR in the cycle that a new ERROR response
        starts
      - ERR stays set (the set wins); BAD and BIST_DONE are cleared as written
+   * - a write to STATUS that clears BAD or BIST_DONE, or a write to
+       BAD_COUNT, at the edge at which a new event of that kind arrives
+     - the event wins: the bit stays set, and BAD_COUNT holds the events of
+       that edge
    * - bit-plane writes against readout on the one SRAM port
      - writes go first; readout waits at most 256 cycles; beats keep their
        order
@@ -402,7 +418,7 @@ Resets
      - registers keep their values, STATUS.ERR included; CORE_RESET reads
        1; clk-domain accesses end with ERROR and set ERR
      - BIST_START is refused and REFUSED set; BIST_STATUS reads CORE_RESET 1
-       and zeros
+       and zeros; both hold for up to six tck cycles after the release
    * - hresetn
      - decoding and BIST go on; an access being handed to the clk domain
        completes there or not at all, with no effect on later accesses
@@ -411,7 +427,9 @@ Resets
        first access after the release is taken, an unlisted one with ERROR
      - no effect
    * - trst_n
-     - no effect; a BIST start already handed over proceeds
+     - no effect; a BIST start already handed over proceeds (a start is
+       handed over by the second rising edge of tck after the one that enters
+       Update-DR; trst_n before then may cancel it)
      - no effect
      - Test-Logic-Reset, IR holds IDCODE; the first tms edge after the release
        counts
