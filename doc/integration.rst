@@ -546,8 +546,10 @@ timing and its test patterns must be run again with them.
   of the rotation until a new run of each failed macro passes, or rst_n. With
   one lane out the block decodes at half its rate, and with a failed macro in
   each lane the code-block stream stops (cb_ready low) until a rerun passes or
-  rst_n. After a BIST with any BIST_FAIL bit set, software should rerun the
-  failed macros or assert rst_n before it resumes decoding.
+  rst_n. rst_n clears every FAIL and returns both lanes to the rotation
+  untested. After a BIST has set a FAIL bit, and after every rst_n that
+  follows it, software reruns the failed macros before the parser sends
+  code-blocks.
 - Masks: only the wiring layers change. The hand-off view
   gander_t1d_masks.txt lists the GDS layers whose shapes differ from release
   1.2's, from a per-layer XOR of the two GDS files; every base layer shows

@@ -803,9 +803,10 @@ Release 1.3 changes the function in two places. Release 1.2's RTL is kept in
   software as a bus fault. With OKAY and zero read data, a wrong pointer into
   the window went unseen.
 - A lane stays out of the loader's rotation while any of its five macros has
-  FAIL set, until a new run of each failed macro passes or rst_n. In release
-  1.2 the lane came back as soon as its BIST runs had ended, whatever they
-  found, so a faulty memory went on decoding image data.
+  FAIL set, until a new run of each failed macro passes. In release 1.2 the
+  lane came back as soon as its BIST runs had ended, whatever they found, so a
+  faulty memory went on decoding image data. rst_n ends the hold, since it
+  clears every FAIL and returns both lanes to the rotation untested.
 
 The registers, the rotation rule and the cases where requests meet are
 specified in :doc:`interface`, and the tests are described in

@@ -171,8 +171,9 @@ two-cycle ERROR response and records every ERROR in the new STATUS.ERR, because
 the chip's bus fabric reports a slave's ERROR response to software as a bus
 fault, and a wrong pointer into the window went unseen with OKAY. A lane whose
 BIST found a fault stays out of the loader's rotation until each failed macro
-has passed a new run, or until rst_n, because in release 1.2 such a lane went
-back into the rotation and its faulty memory decoded image data. Release 1.2's
+has passed a new run, because in release 1.2 such a lane went back into the
+rotation and its faulty memory decoded image data. rst_n ends the hold, since it
+clears every FAIL and returns both lanes to the rotation untested. Release 1.2's
 RTL is kept unchanged in base/rtl, and rtl/ holds release 1.3's. The testbench
 items for the two changes fail on base/rtl and pass on rtl/
 (doc/verification.rst, Release 1.3 changes).
