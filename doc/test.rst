@@ -251,8 +251,9 @@ the lockup latches covering the clk to hclk hops.
 Capture
 ~~~~~~~
 
-1. With test_mode at 1 and scan_en at 1, shift the load in for 992 cycles,
-   the length of the longest chain. Shorter chains take leading filler bits.
+1. With test_mode at 1 and scan_en at 1, shift the load in for as many cycles
+   as the longest chain in the chain description has flip-flops. Shorter
+   chains take leading filler bits.
 2. Stop clk and hclk low, set scan_en to 0 and let it settle. scan_en is a
    constant in every timing mode, so its change is not timed and must happen
    with the clocks stopped.
