@@ -4,12 +4,8 @@ SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 
 export BUILD_DIR := $(BUILD)
-# The layout stages build release 1.2's database, the base of the metal-only change, from the frozen copy of
-# release 1.2's RTL in base/rtl (doc/plan.rst, The base stays release 1.2). rtl/ holds the RTL of release 1.3, which
-# synth-new synthesises with the same script into $(SYNTH_NEW) (the reference of the equivalence check).
-BASE_RTL_FILES := base/rtl/gander_pkg.sv $(filter-out base/rtl/gander_pkg.sv,$(sort $(wildcard base/rtl/*.sv)))
-NEW_RTL_FILES := rtl/gander_pkg.sv $(filter-out rtl/gander_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-export RTL_FILES ?= $(BASE_RTL_FILES)
+RTL_FILES := rtl/gander_pkg.sv $(filter-out rtl/gander_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export RTL_FILES
 export CELL_LIB := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export MACRO_LIBS := $(foreach sram,$(SRAMS),$(SRAM_LIBS)/$(sram)_slow_1p08V_125C.lib)
 export CLOCK_PS := 8695
@@ -29,13 +25,6 @@ synth:
 	@mkdir -p $(BUILD)/reports
 	@$(STAGE) synth $(BUILD) --inputs flow/synth.tcl $(RTL_FILES) \
 	  --outputs $(BUILD)/1_synth.v -- yosys -c flow/synth.tcl
-
-SYNTH_NEW := build/synth_new
-.PHONY: synth-new
-synth-new:
-	@mkdir -p $(SYNTH_NEW)/reports
-	@BUILD_DIR=$(SYNTH_NEW) RTL_FILES="$(NEW_RTL_FILES)" $(STAGE) synth $(SYNTH_NEW) --inputs flow/synth.tcl $(NEW_RTL_FILES) \
-	  --outputs $(SYNTH_NEW)/1_synth.v -- yosys -c flow/synth.tcl
 
 floorplan: synth
 	@$(STAGE) floorplan $(BUILD) --inputs $(BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/power_grid.tcl \
@@ -159,17 +148,6 @@ signoff-early: global
 
 ci: model-check signoff-rtl flow-ci signoff-early
 
-# METAL-ONLY CHANGE
-# Release 1.3 is release 1.2's finished database with the change of flow/metal_change.tcl made on its spare
-# cells in Metal1 to TopMetal1 (flow/metal_eco.tcl). No cell is added, moved, sized or removed.
-METAL := build/metal
-.PHONY: metal-eco
-metal-eco: finish
-	@mkdir -p $(METAL)/reports
-	@BUILD_DIR=$(METAL) METAL_START=$(ROUTE)/6_final.odb $(STAGE) metal_eco $(METAL) --inputs $(ROUTE)/6_final.odb flow/setup.tcl \
-	  flow/scan.tcl flow/extract.tcl flow/extract_spef.tcl flow/metal_eco.tcl flow/metal_antennas.tcl flow/metal_change.tcl $(SDC) \
-	  --outputs $(METAL)/6_final.odb $(METAL)/6_final.gds $(METAL)/metal_change.spares -- $(OPENROAD) flow/metal_eco.tcl
-
 # OWN CHECKS
 # The placed database until the routed one exists; OWN_SPEF adds sign-off's extracted parasitics.
 OWN_DB ?= $(BUILD)/3_place.odb
@@ -209,11 +187,9 @@ check-bist:
 check-seam:
 	scripts/check_seam $(OWN_DB)
 
-# The spares are held to the floorplan's record of them, and those that the metal-only change used to its list.
-# The list is taken from beside the database, so release 1.2's database is checked with none. The metal stage's
-# database is never checked without its list, so a missing list stops the check.
+# The spares are held to the floorplan's record of them, all unused.
 SPARES_RECORD ?= $(BUILD)/2_floorplan.spares
-SPARES_CHANGE ?= $(if $(filter $(METAL)/%,$(OWN_DB)),$(METAL)/metal_change.spares,$(wildcard $(dir $(OWN_DB))metal_change.spares))
+SPARES_CHANGE ?=
 check-spares:
 	scripts/check_spares $(OWN_DB) $(SPARES_RECORD) $(SPARES_CHANGE)
 
@@ -244,7 +220,7 @@ own-checks-fault: check-chains
 # The md5 of each stage's database, printed and kept in build/checks/digests.txt, so that a release record
 # can name the databases it signed off and a later build can be compared with them.
 DIGEST_FILES := $(BUILD)/1_synth.v $(BUILD)/3_place.odb $(ROUTE)/4_cts.odb $(ROUTE)/5_route.odb \
-  $(ROUTE)/6_final.odb $(ROUTE)/6_final.gds $(SYNTH_NEW)/1_synth.v $(METAL)/6_final.odb $(METAL)/6_final.gds
+  $(ROUTE)/6_final.odb $(ROUTE)/6_final.gds
 
 .PHONY: digests
 digests:
@@ -254,20 +230,19 @@ digests:
 
 # FULL SIGN-OFF
 # Rebuilds every stage whose inputs changed, prints the databases' digests, then runs the sign-off command
-# and the own checks on the changed database.
+# and the own checks on the finished database.
 .PHONY: signoff
-signoff: metal-eco synth-new
+signoff: finish
 	@$(MAKE) --no-print-directory digests
-	$(MAKE) --no-print-directory own-checks OWN_DB=$(METAL)/6_final.odb
+	$(MAKE) --no-print-directory own-checks OWN_DB=$(ROUTE)/6_final.odb
 
 # VIEWS
 # Hand-off views of the finished block. With VIEWS_DB set to another database the layout stages are not run,
 # and VIEWS_PARASITICS=placement lets a placed database through, without SPEF.
 VIEWS_DIR ?= build/views
-VIEWS_DB ?= $(METAL)/6_final.odb
-VIEWS_GDS ?= $(METAL)/6_final.gds
-VIEWS_BASE_GDS ?= $(ROUTE)/6_final.gds
-VIEWS_SPARES_CHANGE ?= $(if $(filter $(METAL)/%,$(VIEWS_DB)),$(METAL)/metal_change.spares,$(wildcard $(dir $(VIEWS_DB))metal_change.spares))
+VIEWS_DB ?= $(ROUTE)/6_final.odb
+VIEWS_GDS ?= $(ROUTE)/6_final.gds
+VIEWS_SPARES_CHANGE ?=
 VIEWS_PARASITICS ?= extract
 VIEWS_CORNERS := typ slow fast
 
@@ -275,7 +250,7 @@ VIEWS_CORNERS := typ slow fast
 
 # The corners come first, because the modes read their SPEFs, and typ first of them, because slow and fast
 # scale its SPEF.
-views: $(if $(filter $(METAL)/6_final.odb,$(VIEWS_DB)),metal-eco)
+views: $(if $(filter $(ROUTE)/6_final.odb,$(VIEWS_DB)),finish)
 	@for input in $(VIEWS_DB) $(VIEWS_GDS); do test -s $$input || { echo "views: $$input is missing"; exit 1; }; done
 	@mkdir -p $(VIEWS_DIR)/logs
 	@rm -f $(VIEWS_DIR)/gander_t1d* $(VIEWS_DIR)/logs/*.log
@@ -291,13 +266,11 @@ views: $(if $(filter $(METAL)/6_final.odb,$(VIEWS_DB)),metal-eco)
 	@cp build/checks/chains.txt $(VIEWS_DIR)/gander_t1d_chains.txt
 	@scripts/write_bist_description $(VIEWS_DIR)/gander_t1d_bist.txt > $(VIEWS_DIR)/logs/bist.log 2>&1 \
 	  || { cat $(VIEWS_DIR)/logs/bist.log; echo "views: no BIST description"; exit 1; }
-	@scripts/mask_list $(VIEWS_BASE_GDS) $(VIEWS_GDS) $(VIEWS_DIR)/gander_t1d_masks.txt > $(VIEWS_DIR)/logs/masks.log 2>&1 \
-	  || { grep "FAIL" $(VIEWS_DIR)/logs/masks.log; echo "views: the mask list failed, see $(VIEWS_DIR)/logs/masks.log"; exit 1; }
 	@find $(VIEWS_DIR) -maxdepth 1 -type f -name "gander_t1d*" -printf "%p %s bytes\n" | sort
 
 # The abstract check must reject a LEF whose TopMetal1 obstruction was moved to TopMetal2, the BIST
 # description must refuse an RTL tree whose March it cannot read, the spare list must refuse a change list
-# that names one more spare than the database uses, and the mask list must see a base-layer shape moved.
+# that names one more spare than the database uses.
 VIEWS_FAULT_DIR := $(VIEWS_DIR)/fault
 views-fault:
 	@test -s $(VIEWS_DIR)/gander_t1d.lef || { echo "views-fault: $(VIEWS_DIR)/gander_t1d.lef is missing, run make views"; exit 1; }
@@ -323,22 +296,3 @@ views-fault:
 	  then echo "views-fault: the spare list passed a change list with an unused spare in it"; exit 1; fi
 	@grep "FAIL .* is listed in the change, not marked used" $(VIEWS_FAULT_DIR)/spares.log \
 	  || { echo "views-fault: the spare list stopped for another reason, see $(VIEWS_FAULT_DIR)/spares.log"; exit 1; }
-	@if CHECK_FAULT=moved scripts/mask_list $(VIEWS_BASE_GDS) $(VIEWS_GDS) $(VIEWS_FAULT_DIR)/masks_moved.txt \
-	  > $(VIEWS_FAULT_DIR)/masks.log 2>&1; then echo "views-fault: the mask list passed a moved Activ shape"; exit 1; fi
-	@grep "CHECK FAIL mask_list no base layer differs (Activ" $(VIEWS_FAULT_DIR)/masks.log \
-	  || { echo "views-fault: the mask list stopped for another reason, see $(VIEWS_FAULT_DIR)/masks.log"; exit 1; }
-
-# Trial metal-only change on the finished database, not released: a spare NAND2 and a spare flip-flop wired into
-# an AHB-Lite slave register's input in Metal1 to TopMetal1 (flow/eco_trial.tcl), written to build/trial, and the
-# frozen check of signoff/eco_trial.toml run on it against the unchanged build/route/6_final.odb.
-TRIAL := build/trial
-TRIAL_REGISTER ?= ahb_wdata\[0\]$$_DFFE_PN0P_
-.PHONY: eco-trial
-eco-trial:
-	@test -s $(ROUTE)/6_final.odb || { echo "eco-trial: $(ROUTE)/6_final.odb is missing, run make finish"; exit 1; }
-	@rm -rf $(TRIAL) && mkdir -p $(TRIAL)/reports
-	@BUILD_DIR=$(TRIAL) TRIAL_START=$(ROUTE)/6_final.odb TRIAL_REGISTER='$(TRIAL_REGISTER)' \
-	  $(OPENROAD) flow/eco_trial.tcl > $(TRIAL)/eco_trial.log 2>&1 \
-	  || { grep -m1 "^Error\|ERROR" $(TRIAL)/eco_trial.log; echo "eco-trial: failed, see $(TRIAL)/eco_trial.log"; exit 1; }
-	@grep "^TRIAL" $(TRIAL)/eco_trial.log
-	signoff run signoff/eco_trial.toml --only frozen --out build/signoff_trial -v

@@ -238,6 +238,14 @@ The loader writes port A, and the segment reader reads port B. Segments of one
 type lie in the ring in stream order, each starting where the last ended. A
 segment is at most 80 words, so three always fit. The reader serves the
 engines of both sets, each through a two-word buffer, one read per cycle.
+
+Descriptors wait in one queue per type, in stream order, as a set bit and a
+length. The queue holds 15, the CU segments of a code-block with P = 14 and 43
+passes, so a lane always has room for the largest code-block once its earlier
+ones are freed. Each start is the previous start plus its length, so the
+reader adds it back as it moves a descriptor on to its set's register, which
+holds the segment being read. Leaving the start out of the queue halves its
+flip-flops.
 Reads never pass the loader's written pointer, which is a 9-bit position with
 a wrap bit. Past its declared length a segment reads as 0xFFFFFFFF without an
 SRAM access.
@@ -255,7 +263,9 @@ assertion in the ring wrapper checks that.
 Deadlock freedom follows from the write order. The loader blocks only when a
 ring holds at least three segments of one type, for planes p, p-1 and p-2. The
 six passes in flight then all come before SP(p-2) or its equal in the stream,
-so all their segments are written and each of them can finish.
+so all their segments are written and each of them can finish. A code-block
+that waits for room before it starts holds no lane, and every code-block
+already given to a lane is written in full, so the lanes drain and room comes.
 
 Bit-plane SRAM
 --------------
@@ -284,10 +294,20 @@ Loader and lane choice
 
 The loader reads the header and the length words, checks them, and only then
 picks a lane. A code-block goes to the next lane in turn, after the one that
-took the last code-block, whose three rings each have room for the sum of its
-declared segment lengths of that type. If no lane has room, it goes to the
-lane with the most free ring words in total, lower index first on a tie, and
-the loader waits for room segment by segment. A lane with a BIST run pending
+took the last code-block, that has room for all of it:
+
+- a free block register;
+- in each of its three rings, the sum of the declared segment lengths of that
+  type;
+- in each of its three descriptor queues, the segments of that type.
+
+The loader counts each lane's free descriptors per type and adds one back with
+every free. If no lane has room, the code-block waits until one has, so a busy
+lane never holds up the stream while the other drains. Only a code-block that
+declares more than 256 words of one type can never have ring room. It goes to
+the lane with the most free ring words in total among those with a free block
+register and descriptor room, lower index first on a tie, and the loader waits
+for ring words segment by segment. A lane with a BIST run pending
 or running, or with a macro whose last run failed, is out of the rotation and
 is skipped. The loader registers the lanes' rotation flags,
 because they come from the far side of the block, so it sees a lane leave the

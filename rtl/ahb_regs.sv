@@ -70,9 +70,11 @@ module ahb_regs #(
 
   logic [3:0]  bad_gray_seen;
   logic [3:0]  bad_last;
+  logic [3:0]  bad_gray_held;
   logic [2:0]  done_seen;
+  logic [2:0]  done_held;
   logic [2:0]  done_last;
-  logic [2:0]  events_armed;
+  logic [3:0]  events_armed;
   logic        events_valid;
   logic [3:0]  bad_delta;
   logic        bad_event;
@@ -146,21 +148,27 @@ module ahb_regs #(
   end
 
   // Events count only once both samples of a difference are real, and never while the clk domain
-  // is in reset, since its counters then jump to zero.
-  assign events_valid = events_armed[2] && !core_reset;
-  assign bad_delta    = gray_to_binary(bad_gray_seen) - gray_to_binary(bad_last);
+  // is in reset, since its counters then jump to zero. The counts are held one hclk stage past their
+  // synchronizers, so that the core reset flag, which rst_n sets through two flops, is up at least
+  // one period before a cleared count can reach the difference, whatever skew rst_n has between them.
+  assign events_valid = events_armed[3] && !core_reset;
+  assign bad_delta    = gray_to_binary(bad_gray_held) - gray_to_binary(bad_last);
   assign bad_event    = events_valid && (bad_delta != '0);
-  assign done_event   = events_valid && (done_seen != done_last);
+  assign done_event   = events_valid && (done_held != done_last);
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      events_armed <= '0;
-      bad_last     <= '0;
-      done_last    <= '0;
+      events_armed  <= '0;
+      bad_gray_held <= '0;
+      bad_last      <= '0;
+      done_held     <= '0;
+      done_last     <= '0;
     end else begin
-      events_armed <= {events_armed[1:0], 1'b1};
-      bad_last     <= bad_gray_seen;
-      done_last    <= done_seen;
+      events_armed  <= {events_armed[2:0], 1'b1};
+      bad_gray_held <= bad_gray_seen;
+      bad_last      <= bad_gray_held;
+      done_held     <= done_seen;
+      done_last     <= done_held;
     end
   end
 
@@ -228,9 +236,6 @@ module ahb_regs #(
       ready_out     <= 1'b1;
       error_out     <= 1'b0;
       core_req      <= 1'b0;
-      core_sel      <= '0;
-      core_write    <= 1'b0;
-      core_wdata    <= '0;
     end else begin
       write_pending <= 1'b0;
       case (state)
@@ -239,8 +244,6 @@ module ahb_regs #(
           if (address_phase) begin
             rdata <= hwrite ? '0 : read_value;
             if (clk_access) begin
-              core_sel   <= word[1:0];
-              core_write <= hwrite;
               ready_out  <= 1'b0;
               if (core_reset) begin
                 error_out <= 1'b1;
@@ -270,7 +273,6 @@ module ahb_regs #(
             state     <= BUS_ERROR;
           end else if (!ack_seen) begin
             core_req   <= 1'b1;
-            core_wdata <= hwdata[MACROS-1:0];
             state      <= BUS_CLK_ACK;
           end
         end
@@ -308,6 +310,20 @@ module ahb_regs #(
       if (address_phase && !hwrite && word == WORD_STATUS) begin
         rdata[2] <= status_err_next;
       end
+    end
+  end
+
+  // REQUEST DATA
+  // No reset, because the clk domain can still take a request that hresetn has just withdrawn, and a
+  // clear arriving bit by bit at that edge would hand over part of a write. The fields change only
+  // at the address phase and at the request, so they are stable under every open request.
+  always_ff @(posedge hclk) begin
+    if (address_phase && clk_access) begin
+      core_sel   <= word[1:0];
+      core_write <= hwrite;
+    end
+    if (state == BUS_CLK_WAIT && !core_reset && !ack_seen) begin
+      core_wdata <= hwdata[MACROS-1:0];
     end
   end
 

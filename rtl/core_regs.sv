@@ -71,17 +71,22 @@ module core_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_start <= '0;
-      ahb_rdata  <= '0;
     end else begin
       bist_start <= ahb_start | (tap_take ? tap_start : '0);
-      if (ahb_take && !ahb_write) begin
-        case (ahb_sel)
-          SEL_START: ahb_rdata <= '0;
-          SEL_DONE:  ahb_rdata <= bist_done;
-          SEL_FAIL:  ahb_rdata <= bist_fail;
-          default:   ahb_rdata <= bist_busy;
-        endcase
-      end
+    end
+  end
+
+  // Read data and snapshots have no reset, because the other side can take them under an
+  // acknowledge or request that rst_n is just clearing, and a clear arriving bit by bit would
+  // hand over a mix. Each is written before its handshake raises.
+  always_ff @(posedge clk) begin
+    if (ahb_take && !ahb_write) begin
+      case (ahb_sel)
+        SEL_START: ahb_rdata <= '0;
+        SEL_DONE:  ahb_rdata <= bist_done;
+        SEL_FAIL:  ahb_rdata <= bist_fail;
+        default:   ahb_rdata <= bist_busy;
+      endcase
     end
   end
 
@@ -97,13 +102,17 @@ module core_regs #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snap_req  <= 1'b0;
-      snap_data <= '0;
+      snap_req <= 1'b0;
     end else if (!snap_req && !snap_ack_seen) begin
-      snap_req  <= 1'b1;
-      snap_data <= {bist_busy, bist_fail, bist_done};
+      snap_req <= 1'b1;
     end else if (snap_req && snap_ack_seen) begin
       snap_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!snap_req && !snap_ack_seen) begin
+      snap_data <= {bist_busy, bist_fail, bist_done};
     end
   end
 

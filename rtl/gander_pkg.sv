@@ -1,7 +1,8 @@
 // Types shared by the lanes, the loader and the output unit.
 package gander_pkg;
 
-  localparam int LANES_MAX = 3;
+  localparam int LANES_MAX     = 3;
+  localparam int SEGMENT_QUEUE = 15;    // segment descriptors a lane holds per pass type, (43 + 2) / 3
 
   typedef enum logic [1:0] {
     MODE_DECODE  = 2'd0,

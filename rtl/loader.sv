@@ -463,14 +463,23 @@ module loader
   assign op_given   = op_head.given;
 
   // LANE CHOICE
-  // The next lane in turn whose three rings each hold the declared words of their type, else the
-  // lane with the most free words in total. A lane's rotation flag is registered here, because it
-  // comes from the far side of the block. The loader can therefore start a code-block on a lane one
-  // cycle after that lane took a BIST start, and the lane holds its BIST back for that cycle.
+  // The next lane in turn that can take the whole code-block: a free block register, each type's
+  // segments in its descriptor queues and the declared words of each type in its rings. When no lane
+  // can, the code-block waits for one, so that a busy lane never holds up the stream while another
+  // drains. Only a code-block with more declared words of one type than a ring holds goes to the lane
+  // with the most free words among those open to it, and streams through its rings. Descriptors are
+  // counted until their segment is freed, so a lane's queues never fill. A lane's rotation flag is
+  // registered here, because it comes from the far side of the block. The loader can therefore start
+  // a code-block on a lane one cycle after that lane took a BIST start, and the lane holds its BIST
+  // back for that cycle.
   logic [LANES-1:0]     rotation;
   logic [8:0]           free_words [LANES][3];
   logic [8:0]           write_ptr [LANES][3];
+  logic [3:0]           free_segments [LANES][3];
   logic [10:0]          block_words [3];
+  logic [3:0]           block_segments [3];
+  logic                 block_oversize;
+  logic [LANES-1:0]     lane_open;
   logic [LANES-1:0]     lane_room;
   logic [9:0]           lane_total [LANES];
   logic                 pick_found;
@@ -489,17 +498,27 @@ module loader
   end
 
   // A code-block without passes needs no room. Its start can still wait in the queue while the
-  // parser adds up the next code-block's lengths.
+  // parser adds up the next code-block's lengths. Pass i has type i mod 3 (0 CU, 1 SP, 2 MR), so
+  // N passes hold (N + 2) / 3 CU segments, (N + 1) / 3 SP and N / 3 MR.
   always_comb begin
+    block_oversize = 1'b0;
     for (int t = 0; t < 3; t++) begin
       block_words[t] = (op_data[23:18] == 6'd0) ? 11'd0 : type_words[t];
+      block_oversize = block_oversize || block_words[t] > 11'(RING_WORDS);
     end
+    block_segments[PASS_CU] = 4'((7'(op_data[23:18]) + 7'd2) / 7'd3);
+    block_segments[PASS_SP] = 4'((7'(op_data[23:18]) + 7'd1) / 7'd3);
+    block_segments[PASS_MR] = 4'(7'(op_data[23:18]) / 7'd3);
     for (int l = 0; l < LANES; l++) begin
-      lane_room[l]  = rotation[l]
-                   && 11'(free_words[l][PASS_SP]) >= block_words[PASS_SP]
-                   && 11'(free_words[l][PASS_MR]) >= block_words[PASS_MR]
-                   && 11'(free_words[l][PASS_CU]) >= block_words[PASS_CU];
-      lane_total[l] = 10'(free_words[l][0]) + 10'(free_words[l][1]) + 10'(free_words[l][2]);
+      lane_open[l]       = rotation[l] && (!blk_valid[l] || blk_ready[l])
+                        && free_segments[l][PASS_SP] >= block_segments[PASS_SP]
+                        && free_segments[l][PASS_MR] >= block_segments[PASS_MR]
+                        && free_segments[l][PASS_CU] >= block_segments[PASS_CU];
+      lane_room[l]       = lane_open[l]
+                        && 11'(free_words[l][PASS_SP]) >= block_words[PASS_SP]
+                        && 11'(free_words[l][PASS_MR]) >= block_words[PASS_MR]
+                        && 11'(free_words[l][PASS_CU]) >= block_words[PASS_CU];
+      lane_total[l]      = 10'(free_words[l][0]) + 10'(free_words[l][1]) + 10'(free_words[l][2]);
     end
   end
 
@@ -518,9 +537,9 @@ module loader
         pick_lane  = candidate[LANE_BITS-1:0];
       end
     end
-    if (!pick_found) begin
+    if (!pick_found && block_oversize) begin
       for (int l = 0; l < LANES; l++) begin
-        if (rotation[l] && (!pick_found || lane_total[l] > pick_total)) begin
+        if (lane_open[l] && (!pick_found || lane_total[l] > pick_total)) begin
           pick_found = 1'b1;
           pick_lane  = LANE_BITS'(l);
           pick_total = lane_total[l];
@@ -642,21 +661,25 @@ module loader
       end
     end
 
-    // Free words come back as the lane ends passes.
+    // Free words and descriptors come back as the lane ends passes, one free per segment.
     for (genvar t = 0; t < 3; t++) begin : g_type
       logic spend;
+      logic segment_sent;
 
-      assign spend = lane_write && op_type == pass_e'(t);
+      assign spend        = lane_write && op_type == pass_e'(t);
+      assign segment_sent = lane_desc && op_type == pass_e'(t);
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          free_words[l][t] <= RING_WORDS;
-          write_ptr[l][t]  <= '0;
+          free_words[l][t]    <= RING_WORDS;
+          write_ptr[l][t]     <= '0;
+          free_segments[l][t] <= 4'(SEGMENT_QUEUE);
         end else begin
-          free_words[l][t] <= free_words[l][t]
-                            + (ring_free_valid[l][t] ? 9'(ring_free_len[l][t]) : 9'd0)
-                            - 9'(spend);
-          write_ptr[l][t]  <= write_ptr[l][t] + 9'(spend);
+          free_words[l][t]    <= free_words[l][t]
+                               + (ring_free_valid[l][t] ? 9'(ring_free_len[l][t]) : 9'd0)
+                               - 9'(spend);
+          write_ptr[l][t]     <= write_ptr[l][t] + 9'(spend);
+          free_segments[l][t] <= free_segments[l][t] + 4'(ring_free_valid[l][t]) - 4'(segment_sent);
         end
       end
 

@@ -1,5 +1,7 @@
 // Segment reader of one pass type, serving the engines of both sets from one ring.
-module seg_reader (
+module seg_reader
+  import gander_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             desc_valid,      // segment descriptors in stream order
@@ -20,9 +22,13 @@ module seg_reader (
   output logic             idle
 );
 
-  localparam int QUEUE_DEPTH = 4;
-  localparam int ORDER_DEPTH = 2 * QUEUE_DEPTH + 2;
+  localparam int ORDER_DEPTH = 4;              // descriptors in the set registers or waiting to free
 
+  logic             waiting_valid;
+  logic [7:0]       waiting_head;     // {set, length}
+  logic             waiting_set;
+  logic             dispatch;
+  logic [8:0]       dispatch_start;
   logic [1:0]       queue_in_ready;
   logic [1:0]       queue_valid;
   logic [1:0][15:0] queue_head;
@@ -58,18 +64,48 @@ module seg_reader (
   logic             free_select;
   logic [1:0][8:0]  free_pending_start;   // checks only
   logic [8:0]       free_position;        // checks only
+  logic [8:0]       desc_position;        // checks only
 
-  // DESCRIPTOR QUEUES
+  // DESCRIPTOR QUEUE
+  // Descriptors of both sets wait in stream order without their start. The segments of one pass
+  // type lie back to back in the ring, so each start is the one before plus its length, and it is
+  // added back as the descriptor moves on to its set.
+  sync_fifo #(
+    .WIDTH (8),
+    .DEPTH (SEGMENT_QUEUE)
+  ) u_waiting (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (desc_valid),
+    .in_ready  (desc_ready),
+    .in_data   ({desc_set, desc_len}),
+    .out_valid (waiting_valid),
+    .out_ready (dispatch),
+    .out_data  (waiting_head)
+  );
+
+  assign waiting_set = waiting_head[7];
+  assign dispatch    = waiting_valid && queue_in_ready[waiting_set] && order_in_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dispatch_start <= '0;
+    end else if (dispatch) begin
+      dispatch_start <= dispatch_start + 9'(waiting_head[6:0]);
+    end
+  end
+
+  // One descriptor per set: the segment being read.
   for (genvar n = 0; n < 2; n++) begin : g_queue
     sync_fifo #(
       .WIDTH (16),
-      .DEPTH (QUEUE_DEPTH)
+      .DEPTH (1)
     ) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
-      .in_valid  (desc_valid && desc_ready && desc_set == 1'(n)),
+      .in_valid  (dispatch && waiting_set == 1'(n)),
       .in_ready  (queue_in_ready[n]),
-      .in_data   ({desc_start, desc_len}),
+      .in_data   ({dispatch_start, waiting_head[6:0]}),
       .out_valid (queue_valid[n]),
       .out_ready (seg_end[n]),
       .out_data  (queue_head[n])
@@ -79,22 +115,20 @@ module seg_reader (
     assign head_len[n]   = queue_head[n][6:0];
   end
 
-  // Set of each descriptor in stream order, which is the order of the frees.
+  // Set of each dispatched descriptor in stream order, which is the order of the frees.
   sync_fifo #(
     .WIDTH (1),
     .DEPTH (ORDER_DEPTH)
   ) u_order (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (desc_valid && desc_ready),
+    .in_valid  (dispatch),
     .in_ready  (order_in_ready),
-    .in_data   (desc_set),
+    .in_data   (waiting_set),
     .out_valid (order_valid),
     .out_ready (order_pop),
     .out_data  (order_head)
   );
-
-  assign desc_ready = queue_in_ready[desc_set] && order_in_ready;
 
   // REQUESTS
   // A word may be read once the loader's written pointer is past it. The difference is taken
@@ -240,7 +274,7 @@ module seg_reader (
     end
   end
 
-  assign idle = !queue_valid[0] && !queue_valid[1] && !order_valid && !free_valid;
+  assign idle = !waiting_valid && !queue_valid[0] && !queue_valid[1] && !order_valid && !free_valid;
 
   // CHECKS
   // Frees leave in ring order, each starting where the last one ended, and a set ends at most
@@ -256,8 +290,8 @@ module seg_reader (
           free_pending_start[s] <= head_start[s];
         end
       end
-      if (desc_valid && desc_ready && !order_valid) begin
-        free_position <= desc_start;
+      if (dispatch && !order_valid) begin
+        free_position <= dispatch_start;
       end else if (order_pop) begin
         free_position <= free_position + 9'(free_pending_len[free_select]);
       end
@@ -271,5 +305,18 @@ module seg_reader (
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !order_pop || (free_pending[free_select] && free_pending_start[free_select] == free_position));
+
+  // The loader's start of each descriptor is the one that the queue adds back.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_position <= '0;
+    end else if (desc_valid && desc_ready) begin
+      desc_position <= desc_start + 9'(desc_len);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(desc_valid && desc_ready) || desc_start == desc_position)
+    else $error("descriptor start %0d, expected %0d", desc_start, desc_position);
 
 endmodule

@@ -215,7 +215,6 @@ module tap #(
       refused     <= 1'b0;
       start_queue <= '0;
       start_req   <= 1'b0;
-      start_bits  <= '0;
     end else if (core_reset) begin
       start_queue <= '0;
       start_req   <= 1'b0;
@@ -234,10 +233,17 @@ module tap #(
       end else if (!ack_seen && queue_next != '0) begin
         start_queue <= '0;
         start_req   <= 1'b1;
-        start_bits  <= queue_next;
       end else begin
         start_queue <= queue_next;
       end
+    end
+  end
+
+  // The start bits have no reset, so that trst_n cannot clear part of a start that the clk domain
+  // is taking. They change only as a request is raised.
+  always_ff @(posedge tck) begin
+    if (!core_reset && !start_req && !ack_seen && queue_next != '0) begin
+      start_bits <= queue_next;
     end
   end
 

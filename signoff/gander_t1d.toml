@@ -2,20 +2,10 @@ include = "signoff/gander_t1d.limits.toml"
 design = "design.json"
 patience = 4
 
-# Release 1.3: release 1.2's database (build/route) changed in metal only (build/metal), against the netlist of
-# the changed RTL.
 [files]
-synth = "build/synth_new/1_synth.v"
-odb = "build/metal/6_final.odb"
-gds = "build/metal/6_final.gds"
-
-# A metal-only change: every cell of release 1.2's database, spares and fill included, keeps its master,
-# place and orientation, and the pins and the outline stay as they are. Only Metal1 to TopMetal1 and their
-# vias change.
-[frozen]
-start = "build/route/6_final.odb"
-keep = ["base_layers", "pins", "outline"]
-reason = "release 1.3 changes the function on release 1.2's spare cells, after its base masks, in Metal1 to TopMetal1 and their vias only"
+synth = "build/flow/1_synth.v"
+odb = "build/route/6_final.odb"
+gds = "build/route/6_final.gds"
 
 # MACROS
 [[macro]]

@@ -594,6 +594,9 @@ module tb_lane;
     release u_lane.u_state.dout_a;
     wait (loader == L_IDLE && beats == beats_after[block - 1]);
     stay_out(200, "after state failed again");
+
+    // The loader model has no reset, so a block that a faulty lane took must end before rst_n.
+    wait (loader == L_IDLE);
     rst_n = 1'b0;
     for (int t = 0; t < 3; t++) begin
       position[t]    = '0;
