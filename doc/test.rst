@@ -406,8 +406,9 @@ Start and status over AHB-Lite
      - bit 1 raises irq on STATUS.BIST_DONE
 
 Registers 0x020 to 0x02C live in the clk domain. Each access waits four to
-six hclk cycles with hreadyout low, and ends with ERROR if the clk domain is
-in reset. A start sets BUSY and clears DONE and FAIL of that macro. The end
+six hclk cycles with hreadyout low, or up to seven when its address phase is
+the last cycle of another clk-domain access, and ends with ERROR if the clk
+domain is in reset. A start sets BUSY and clears DONE and FAIL of that macro. The end
 sets DONE, sets FAIL on a miscompare and clears BUSY. To test every macro:
 
 1. Write 0x000003FF to 0x020.
@@ -512,8 +513,9 @@ A start that reaches a macro while its run is pending or running is merged
 with it. When AHB-Lite and the TAP start the same macro together, or one of
 them starts it twice, there is one run and both see its DONE and FAIL. A start
 after the end begins a new run. A TAP start that the clk domain cannot take
-because rst_n is asserted is lost and sets REFUSED, which the next accepted
-BIST_START update clears. An AHB-Lite start in that case ends with ERROR and
+because rst_n is asserted is lost and sets REFUSED. trst_n clears REFUSED,
+and every BIST_START update, all zeros included, sets it while the clk domain
+is in reset and clears it otherwise. An AHB-Lite start in that case ends with ERROR and
 has no effect.
 
 Results on the final netlist
