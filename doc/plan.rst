@@ -813,8 +813,7 @@ Budgets
 Release 1.3 change
 ------------------
 
-Release 1.3 changes the function in two places. Release 1.2's RTL is kept in
-``base/rtl``, and ``rtl/`` holds the changed one.
+Release 1.3 changes the function in two places.
 
 - An access at an unlisted address of the AHB-Lite window (0x010 to 0x01C and
   0x030 to 0xFFC) ends with the two-cycle ERROR response instead of OKAY, and
@@ -832,35 +831,20 @@ The registers, the rotation rule and the cases where requests meet are
 specified in :doc:`interface`, and the tests are described in
 :doc:`verification`.
 
-The base stays release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.4 layout
+~~~~~~~~~~~~~~~~~~
 
-Release 1.3 is release 1.2's finished database changed in Metal1 to TopMetal1
-and their vias only, on the spare cells, as a chip team changes a block after
-its base masks are out. The layout stages must therefore go on building
-release 1.2's database, with its digests, while rtl/ holds the changed RTL.
+Release 1.3 made these two changes in Metal1 to TopMetal1 on release 1.2's
+spare cells. Release 1.4 adds three repairs that need new flip-flops (a
+descriptor queue per pass type in each segment reader, a hold stage on the
+STATUS and BAD_COUNT events, and crossing data without reset), so it is a new
+layout of the whole block from ``rtl/``, on release 1.2's outline and
+floorplan, with every spare unused. The RTL changes of release 1.3 are in that
+layout as ordinary logic.
 
-We keep a frozen copy of release 1.2's RTL in base/rtl, taken from the release
-commit (28d95f7), and the layout stages synthesize it. We chose the copy over
-building from the release commit in the flow: a clean clone then needs no git
-history or second checkout, CI builds the base exactly as the release run
-does, and a reader sees in one diff (base/rtl against rtl) what the change is.
-The synthesized netlist is the same file either way, since write_verilog leaves
-out source attributes (1_synth.v 2c76e3ae6498eabc9bf79f00ad8eeda6 from
-base/rtl, as release 1.2's). base/rtl is never edited. Release 1.2 itself
-stays buildable from its commit.
-
-The changed RTL is synthesized by the same script into build/synth_new (make
-synth-new). That netlist is the sign-off's files.synth, the reference of the
-equivalence check after a functional change, and design.json names rtl/, so
-the rtl check compares the changed database with the changed RTL.
-
-make metal-eco reads build/route/6_final.odb and writes build/metal. The change
-is data (flow/metal_change.tcl): for each spare its kind and its connections,
-each line with the RTL statement that it implements. The stage picks each
-spare from the island nearest the cells that it joins that still has a free
-one of its kind, takes dont_touch off only the spares that it uses,
-reconnects, routes the changed nets and writes the database, netlist, DEF and
-GDS. No cell is added, moved, sized or removed, fill included, so antenna
-violations are repaired by routing alone. The spare flip-flop for STATUS.ERR
-takes its clock from an hclk leaf and is threaded into chain 0's hclk block.
+The scripts of the metal-only change (flow/metal_eco.tcl, flow/metal_change.tcl,
+flow/metal_antennas.tcl, scripts/mask_list and the frozen copy of release 1.2's
+RTL in base/rtl) and of the trial ECO (flow/eco_trial.tcl,
+signoff/eco_trial.toml) stay in the tree, outside the build and CI. They run
+at commit d79937d (make metal-eco, make eco-trial), where the Makefile still
+has their targets.
