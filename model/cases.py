@@ -6,18 +6,30 @@ import random
 from . import dwt, images, stream, t1
 from .t1 import LL, HL, LH, HH
 
-CASE_NAMES = ('workload', 'sizes', 'passes', 'bad', 'mixed')
+CASE_NAMES = ('workload', 'sizes', 'passes', 'bad', 'mixed', 'loader', 'noisy')
+
+# The noisy slice: detector noise in HU, and the phantom's seed
+NOISY_HU = 44.0
+NOISY_SEED = 4
 
 
-def workload_blocks():
+def slice_blocks(seed, noise):
     """Every code-block of a 192 x 192 phantom with four levels, parser order."""
-    image = images.ct_phantom(192, 192, seed=1)
+    image = images.ct_phantom(192, 192, seed=seed, noise=noise)
     bands = dwt.forward(images.level_shift(image), 4)
     blocks = []
     for entry in dwt.code_blocks(bands):
         name = 'L%d_%s_%d_%d' % (entry['level'], entry['band'], entry['y'], entry['x'])
         blocks.append(stream.make_block(entry['coeffs'], entry['orient'], name=name))
     return blocks
+
+
+def workload_blocks():
+    return slice_blocks(1, 6.0)
+
+
+def noisy_blocks():
+    return slice_blocks(NOISY_SEED, NOISY_HU)
 
 
 def _crop(image, y, x, height, width):
@@ -176,9 +188,33 @@ def mixed_blocks():
     return blocks
 
 
+def _two_word_block(seed):
+    """A 32x32 LL block with P = 14 and N = 43 whose codewords are cut to two words each."""
+    rng = random.Random(seed)
+    coeffs = [[rng.randrange(-32767, 32768) for _ in range(32)] for _ in range(32)]
+    coeffs[0][0] = 32767
+    block = stream.make_block(coeffs, LL, name='two_words_%d' % seed)
+    assert block['first_plane'] == 14 and block['passes'] == 43
+
+    # A cut codeword decodes to other coefficients, which the model gives from the cut bytes. The
+    # decoder reads 0xFF past the end of a segment, so short codewords are padded with it.
+    raw = [(data + b'\xff' * 8)[:8] for data in block['raw']]
+    records = t1.pass_trace(32, 32, LL, 14, raw)
+    block.update(raw=raw, segments=[stream.pad_segment(data) for data in raw], lengths=[2] * 43,
+                 coeffs=t1.decode_block(32, 32, LL, 14, raw),
+                 symbols=sum(record['symbols'] for record in records))
+    del block['pass_symbols']
+    return block
+
+
+def loader_blocks():
+    return [_two_word_block(1), _two_word_block(2)]
+
+
 def build_all():
     return dict(workload=workload_blocks(), sizes=sizes_blocks(), passes=passes_blocks(),
-                bad=bad_blocks(), mixed=mixed_blocks())
+                bad=bad_blocks(), mixed=mixed_blocks(), loader=loader_blocks(),
+                noisy=noisy_blocks())
 
 
 def write_all(directory, sets):

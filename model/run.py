@@ -107,6 +107,14 @@ and its synthetic images. Each case NAME has three files read with
      - 20 medium blocks of mixed sizes, orientations and pass counts, some with
        PTERM or the reserved header bits set, for the back-pressure, reset and
        BIST runs
+   * - loader
+     - two 32x32 LL blocks of random coefficients with P = 14 and N = 43,
+       each codeword cut or padded to two words (98 words a block), so that
+       the loader holds many segments of one block at once
+   * - noisy
+     - a 192 x 192 synthetic CT slice like the workload's, from phantom seed 4
+       with Gaussian noise of 44 HU instead of 6, coded and sent in the same
+       way (the throughput run on noisy data)
 """
 
 
