@@ -83,7 +83,7 @@
     "plusargs": [
       "+test=workload",
       "+test=sizes",
-      "+test=passes",
+      "+test=rate",
       "+test=bad",
       "+test=backpressure +seed=1",
       "+test=reset_core +sram_fault=0:1,7:1",

@@ -12,6 +12,13 @@ module gander_t1d_tb;
   // stall watchdog sits well above that.
   localparam longint STALL_CYCLES = 40000;
 
+  // THROUGHPUT
+  localparam int LANES = 2;
+  localparam longint LANE_RATE_MIN = 2000;  // symbols per lane per 1000 cycles
+  // From the first word taken, cb_ready may be low for this many cycles in a row while a word is offered.
+  // The bound leaves a few cycles for the input buffer at the first word and between code-blocks.
+  localparam longint READY_GAP_MAX = 4;
+
   // REGISTERS
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_IRQ_EN = 12'h004;
@@ -339,7 +346,7 @@ module gander_t1d_tb;
     check(bad == bad_total, $sformatf("%s: %0d bad code-blocks by the header rules, meta says %0d", base, bad, bad_total));
     $display("case %s: %0d words, %0d beats, %0d code-blocks, %0d symbols, %0d bad", name, word_total, beat_total,
              block_total, symbol_total, bad_total);
-    deadline_cycles = 150000 + 60 * longint'(word_total + beat_total);
+    deadline_cycles = cycle + 150000 + 60 * longint'(word_total + beat_total);
   endtask
 
   // Hand-made streams, built word by word
@@ -508,6 +515,10 @@ module gander_t1d_tb;
   longint longest_gap = 0;
   longint stalled_beats = 0;
   bit irq_must_be_low = 1'b0;
+  bit ready_watch = 1'b0;
+  longint ready_gap = 0;  // run of cycles with a word offered and cb_ready low
+  longint longest_ready_gap = 0;
+  longint ready_gap_cycles = 0;
 
   function automatic void take_word();
     if (src_next >= word_total) begin
@@ -559,6 +570,13 @@ module gander_t1d_tb;
           longest_stall = ready_low;
         if (valid_low > longest_gap)
           longest_gap = valid_low;
+        if (ready_watch && src_next > 0 && src_next < word_total) begin
+          ready_gap = (cb_valid && !cb_ready) ? ready_gap + 1 : 0;
+          if (ready_gap > 0)
+            ready_gap_cycles++;
+          if (ready_gap > longest_ready_gap)
+            longest_ready_gap = ready_gap;
+        end
         if (cb_valid && cb_ready)
           take_word();
         if (cf_valid && exp_next >= beat_total)
@@ -1341,9 +1359,47 @@ module gander_t1d_tb;
     if (name == "workload") begin
       longint window;
       window = last_beat_cycle - first_word_cycle + 1;
-      $display("FIGURE lane_symbols_per_kcycle %0d", symbol_total * 1000 / (2 * window));
+      $display("FIGURE lane_symbols_per_kcycle %0d", symbol_total * 1000 / (LANES * window));
       $display("FIGURE cycles %0d", window);
     end
+  endtask
+
+  // Another case at full rate once every beat of the last one has left
+  task automatic next_case(input string name);
+    src_stop = 0;
+    load_case(name);
+    stream_restart();
+    first_word_cycle = -1;
+    src_stop = word_total;
+    wait_stream_done();
+    check_bad_status(bad_total);
+  endtask
+
+  task automatic run_rate();
+    longint window;
+    longint rate;
+
+    // Loader input rate: cb_valid high in every cycle, rings far from full
+    load_case("loader");
+    power_on();
+    ready_watch = 1'b1;
+    src_stop = word_total;
+    wait_stream_done();
+    ready_watch = 1'b0;
+    check_bad_status(0);
+    $display("loader case: longest cb_ready-low run %0d cycles, %0d such cycles in all", longest_ready_gap,
+             ready_gap_cycles);
+    check(longest_ready_gap <= READY_GAP_MAX,
+          $sformatf("cb_ready was low for %0d cycles in a row with a word offered, at most %0d allowed",
+                    longest_ready_gap, READY_GAP_MAX));
+
+    // Lane rate on the noisy slice, measured as for the workload
+    next_case("noisy");
+    window = last_beat_cycle - first_word_cycle + 1;
+    rate = symbol_total * 1000 / (LANES * window);
+    $display("noisy case: %0d symbols per lane per 1000 cycles over %0d cycles", rate, window);
+    check(rate >= LANE_RATE_MIN, $sformatf("noisy case: %0d symbols per lane per 1000 cycles, below %0d", rate,
+                                           LANE_RATE_MIN));
   endtask
 
   task automatic run_bad();
@@ -2199,8 +2255,12 @@ module gander_t1d_tb;
     $display("test %s, clk period %0.3f ns", test, clk_period);
     case (test)
       "workload": run_stream("workload", 1'b0);
-      "sizes": run_stream("sizes", 1'b0);
+      "sizes": begin
+        run_stream("sizes", 1'b0);
+        next_case("passes");
+      end
       "passes": run_stream("passes", 1'b0);
+      "rate": run_rate();
       "bad": run_bad();
       "backpressure": run_stream("mixed", 1'b1);
       "reset_core": run_reset_core();
