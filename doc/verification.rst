@@ -50,8 +50,10 @@ Unit testbenches
      - the registers in two- and four-state simulation (the ERROR response
        and STATUS.ERR included), BIST completions close together, the TAP after trst_n, every bad code-block class in the
        loader, the lane choice against a model of the rule (rotation flags
-       changing in every cycle included), the output unit, and the top with
-       the real lanes
+       changing in every cycle included), the output unit, the top with
+       the real lanes, rst_n reaching the CORE_RESET flag later than the
+       event counters, the data of the four-phase crossings across hresetn,
+       trst_n and rst_n, and the noisy slice on a top with three lanes
 
 Release 1.3 changes
 -------------------
@@ -341,6 +343,83 @@ The old counts follow the share of the 20 ns hclk period during which the
 toggle stayed flipped (8.7 ns and 17.4 ns). The old block fails ``tb_regs``
 with 56 failed checks in Verilator and 54 in Icarus Verilog, and the current
 one passes in both.
+
+Loader rate and reset crossings
+-------------------------------
+
+Four rules got tests ahead of the RTL changes for them. Each test failed on
+the RTL of commit 39957c4, and each stays in as written.
+
+The loader must take one word per cycle while the chosen lane's ring has room
+(:doc:`interface`, Timing of the streams). The ``rate`` run of the top-level
+testbench offers the loader case with cb_valid high in every cycle. Its two
+code-blocks of 98 words fit the rings of an empty lane many times over, so
+cb_ready may be low for at most ``READY_GAP_MAX`` = 4 cycles in a row from the
+first word taken to the last. The lanes must keep two symbols per cycle per
+lane on sustained lossless data. The same run then plays the noisy case and
+fails below 2000 symbols per lane per 1000 cycles, measured as the workload
+run measures. ``tb_rate`` does the same on a top built with LANES = 3.
+
+The noisy slice comes from phantom seed 4 with 44 HU of noise. We tried seeds
+1 to 9 at 44 HU, which read 1986 to 2049 on two lanes of the old RTL, and
+seed 4 was the only one below the bar. At 25 HU, seeds 1 to 3 read 2003 to
+2053. The noisy case is therefore only 14 below 2000 on that RTL.
+
+Under rst_n alone the hclk registers keep their values (:doc:`interface`,
+Resets). ``tb_reset_skew`` builds core_regs and ahb_regs with the clk-domain
+reset reaching the CORE_RESET synchronizer 0.5 to 3 ns after the event
+counters. With BAD_COUNT at 5 or five BIST completions counted, the STATUS
+bit cleared and its IRQ_EN bit set, rst_n is asserted at 80 phases of hclk.
+BAD_COUNT and STATUS must not change and irq must stay low.
+
+Under hresetn an access handed to the clk domain completes there or not at
+all, and under trst_n a BIST start already handed over proceeds (:doc:`interface`,
+Resets). ``tb_handoff`` sweeps hresetn and trst_n in 0.25 ns steps over 35 ns
+from the rise of the request, and rst_n over the return of read data and of
+the status snapshot. Its monitors require the data of each four-phase
+crossing to hold from the request until the acknowledge that marks the take
+(core_sel, core_write, core_wdata, the TAP's start bits), and read data to
+hold until the other side has copied it (ahb_rdata, snap_data). Zero-delay
+simulation clears all bits of a register at once, so a second pass delays
+each data line into core_regs by its own 0.5 to 3 ns. A start of 0x01F must
+then start all five macros or none, and a write to BIST_FAIL must start none.
+A sweep also fails if no take follows its reset, since it then missed the
+window between the synchronizer and the take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - command
+     - RTL of commit 39957c4
+   * - ``rate``, loader case
+     - ``signoff run signoff/gander_t1d.toml --only lock,design,bench``
+     - fail, cb_ready low for up to 1,647 cycles in a row, 7,534 such
+       cycles in all
+   * - ``rate``, noisy case
+     - as above
+     - fail, 1986 symbols per lane per 1000 cycles over 85,922 cycles
+   * - ``tb_rate``
+     - ``tests/unit/top/run``
+     - fail, 1966 symbols per lane per 1000 cycles on three lanes (the
+       workload case reads 2010 there)
+   * - ``tb_reset_skew``
+     - ``tests/unit/top/run``
+     - fail at 2, 4, 8 and 12 of 80 phases for skews of 0.5, 1, 2 and 3 ns,
+       BAD_COUNT 5 to 16 or STATUS.BIST_DONE set, irq raised; no phase fails
+       without skew
+   * - ``tb_handoff``
+     - ``tests/unit/top/run``
+     - fail in all eight sweeps: 63 to 78 takes of moved request data and
+       70 of moved start bits per sweep, 10 or 11 partial starts per sweep
+       with the skew (0x010 to 0x01E, after writes to BIST_FAIL too), 68
+       reads of BIST_DONE ending OKAY with 0, 120 snapshots taken after
+       snap_data was cleared
+
+The sign-off allows twelve bench runs, so ``rate`` took the place of
+``passes``, and ``sizes`` now plays the passes case after its own. The twelve
+runs took 17.0 s of simulation in all, against 16.6 s before, inside the 40 s
+that design.json gives the bench.
 
 Top-level testbench
 -------------------
