@@ -348,7 +348,8 @@ Loader rate and reset crossings
 -------------------------------
 
 Four rules got tests ahead of the RTL changes for them. Each test failed on
-the RTL of commit 39957c4, and each stays in as written.
+the RTL of commit 39957c4 and passes on that of commit 98db8ab, which holds
+the changes.
 
 The loader must take one word per cycle while the chosen lane's ring has room
 (:doc:`interface`, Timing of the streams). The ``rate`` run of the top-level
@@ -392,22 +393,27 @@ window between the synchronizer and the take.
    * - test
      - command
      - RTL of commit 39957c4
+     - RTL of commit 98db8ab
    * - ``rate``, loader case
      - ``signoff run signoff/gander_t1d.toml --only lock,design,bench``
      - fail, cb_ready low for up to 1,647 cycles in a row, 7,534 such
        cycles in all
+     - pass, cb_ready never low with a word offered
    * - ``rate``, noisy case
      - as above
      - fail, 1986 symbols per lane per 1000 cycles over 85,922 cycles
+     - pass, 2133 over 79,979 cycles
    * - ``tb_rate``
      - ``tests/unit/top/run``
      - fail, 1966 symbols per lane per 1000 cycles on three lanes (the
        workload case reads 2010 there)
+     - pass, 2133 over 53,334 cycles
    * - ``tb_reset_skew``
      - ``tests/unit/top/run``
      - fail at 2, 4, 8 and 12 of 80 phases for skews of 0.5, 1, 2 and 3 ns,
        BAD_COUNT 5 to 16 or STATUS.BIST_DONE set, irq raised; no phase fails
        without skew
+     - pass, no phase fails
    * - ``tb_handoff``
      - ``tests/unit/top/run``
      - fail in all eight sweeps: 63 to 78 takes of moved request data and
@@ -415,11 +421,18 @@ window between the synchronizer and the take.
        with the skew (0x010 to 0x01E, after writes to BIST_FAIL too), 68
        reads of BIST_DONE ending OKAY with 0, 120 snapshots taken after
        snap_data was cleared
+     - pass, each sweep with takes after its reset; starts of 0x01F start
+       all five macros at 122 to 129 offsets and none at the rest
+
+The other eleven bench runs and the other unit tests of ``tests/unit/top/run``
+pass on both. On 98db8ab the workload run reads 2224 symbols per lane per
+1000 cycles, against 2115 on 39957c4.
 
 The sign-off allows twelve bench runs, so ``rate`` took the place of
 ``passes``, and ``sizes`` now plays the passes case after its own. The twelve
-runs took 17.0 s of simulation in all, against 16.6 s before, inside the 40 s
-that design.json gives the bench.
+runs took 17.0 to 21.1 s of simulation in all, as the load of the machine
+varied, against 16.6 s before. That is inside the 40 s that design.json gives
+the bench.
 
 Top-level testbench
 -------------------
