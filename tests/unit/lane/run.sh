@@ -220,19 +220,19 @@ check lane_model pass +cases=$LANE_CASES +verilator+seed+3 +bist_cycle=3000 +bis
 check lane_model pass +cases=$LANE_CASES +verilator+seed+4 +bist_cycle=3000 +bist_offset=0
 check lane_model pass +cases=$LANE_CASES +verilator+seed+5 +bist_cycle=3000 +bist_offset=1
 
-# Every workload code-block in one run, with the longest wait on the five handoff FIFOs.
+# Every workload code-block in one run, with the longest wait on each of the six links.
 WORKLOAD_CASES=$BUILD/lane_workload_cases.txt
 if [ -z "$ONLY" ] || [[ lane_workload == $ONLY* ]] || [[ $ONLY == lane_workload* ]]; then
   python3 $BENCH/lane_cases.py $WORKLOAD_CASES --all-workload || { echo "FAIL lane workload cases"; exit 1; }
 fi
 run lane_workload tb_lane "$STDCELL_MODELS" pass "+cases=$WORKLOAD_CASES +verilator+seed+1" $LANE
 if [ -z "$ONLY" ] || [[ lane_workload == $ONLY* ]]; then
-  figure=$(grep -h -e "^FIGURE handoff_wait_max_cycles [0-9]" -e "^handoff probe: [0-9]" \
+  figure=$(grep -h -e "^FIGURE handoff_wait_max_cycles_[a-z0-9_]* [0-9][0-9]*$" -e "^handoff probe: [0-9]" \
     $BUILD/lane_workload/sim.*.log 2>/dev/null || true)
-  if [ $(echo "$figure" | grep -c .) -eq 2 ]; then
+  if [ $(echo "$figure" | grep -c .) -eq 7 ]; then
     echo "$figure"
   else
-    echo "FAIL lane_workload: no handoff figure in its log"
+    echo "FAIL lane_workload: a handoff figure is missing from its log"
     failures=$((failures + 1))
   fi
 fi
@@ -243,6 +243,16 @@ run lane_workload_dead_probe tb_lane "$STDCELL_MODELS +define+HANDOFF_PROBE_DEAD
 if [ -z "$ONLY" ] || [[ lane_workload_dead_probe == $ONLY* ]]; then
   if ! grep -q "^ERROR no handoff seen on any link" $BUILD/lane_workload_dead_probe/sim.*.log 2>/dev/null; then
     echo "FAIL lane_workload_dead_probe: the run did not fail for want of a handoff"
+    failures=$((failures + 1))
+  fi
+fi
+
+# With the probe on a state link that takes CU1's words and delivers none, the run must fail on the bound.
+run lane_workload_dead_state tb_lane "$STDCELL_MODELS +define+STATE_LINK_DEAD" fail \
+  "+cases=$WORKLOAD_CASES +verilator+seed+1" $LANE
+if [ -z "$ONLY" ] || [[ lane_workload_dead_state == $ONLY* ]]; then
+  if ! grep -q "^ERROR link cu1_sp0 waited [0-9]* cycles, bound 5$" $BUILD/lane_workload_dead_state/sim.*.log 2>/dev/null; then
+    echo "FAIL lane_workload_dead_state: the run did not fail on the bound of the state link"
     failures=$((failures + 1))
   fi
 fi

@@ -333,11 +333,15 @@ module tb_lane;
   endtask
 
   // HANDOFF WAIT
-  // A wait on a handoff FIFO runs from the first cycle in which the upstream engine offers a word,
-  // or the FIFO holds one, while the downstream engine sees none, up to the cycle before it sees
-  // one. The words held are counted at the FIFO ports. The longest wait is taken in every cycle, so
-  // a wait that ends without a handoff, or is still open at the end, counts for the cycles it lasted.
-  localparam int LINKS = 5;
+  // A wait on a link runs from the first cycle in which the upstream engine offers a word, or the
+  // link holds one, while the downstream engine sees none, up to the cycle before it sees one. The
+  // words held are counted at the link's ports. The longest wait is taken in every cycle, so a wait
+  // that ends without a handoff, or is still open at the end, counts for the cycles it lasted.
+  localparam int LINKS         = 6;
+  localparam int STATE         = 5;             // CU1 to SP0 through the state SRAM
+  localparam int HANDOFF_BOUND = 5;
+
+  localparam string LINK_NAME [LINKS] = '{"sp0_mr0", "mr0_cu0", "cu0_sp1", "sp1_mr1", "mr1_cu1", "cu1_sp0"};
 
   logic [LINKS-1:0] link_offered;
   logic [LINKS-1:0] link_pushed;
@@ -354,26 +358,58 @@ module tb_lane;
     .clk (clk), .rst_n (rst_n), .in_valid (1'b0), .in_ready (dead_ready), .in_data ('0),
     .out_valid (dead_valid), .out_ready (1'b1), .out_data (dead_data)
   );
-`endif
 
   for (genvar e = 0; e < LINKS; e++) begin : g_probe
-`ifdef HANDOFF_PROBE_DEAD
     assign link_offered[e] = u_dead_link.in_valid;
     assign link_pushed[e]  = u_dead_link.in_valid && u_dead_link.in_ready;
     assign link_visible[e] = u_dead_link.out_valid;
     assign link_taken[e]   = u_dead_link.out_valid && u_dead_link.out_ready;
+  end
 `else
+  for (genvar e = 0; e < STATE; e++) begin : g_probe
     assign link_offered[e] = u_lane.g_handoff[e].u_fifo.in_valid;
     assign link_pushed[e]  = u_lane.g_handoff[e].u_fifo.in_valid && u_lane.g_handoff[e].u_fifo.in_ready;
     assign link_visible[e] = u_lane.g_handoff[e].u_fifo.out_valid;
     assign link_taken[e]   = u_lane.g_handoff[e].u_fifo.out_valid && u_lane.g_handoff[e].u_fifo.out_ready;
-`endif
   end
+
+`ifdef STATE_LINK_DEAD
+  // A second state link, offered every word that CU1 offers the lane's link and held in reset, so
+  // that it takes each word and delivers none. Reset also keeps its own assertions quiet.
+  logic        dead_ready;
+  logic        dead_valid;
+  logic [19:0] dead_word;
+  logic        dead_write_en;
+  logic [7:0]  dead_write_addr;
+  logic [15:0] dead_write_data;
+  logic        dead_read_en;
+  logic [7:0]  dead_read_addr;
+  logic        dead_idle;
+
+  state_link u_dead_state (
+    .clk (clk), .rst_n (1'b0),
+    .in_valid (u_lane.u_link.in_valid), .in_ready (dead_ready), .in_word (u_lane.u_link.in_word),
+    .out_valid (dead_valid), .out_ready (1'b1), .out_word (dead_word),
+    .write_en (dead_write_en), .write_addr (dead_write_addr), .write_data (dead_write_data),
+    .read_en (dead_read_en), .read_addr (dead_read_addr), .read_data (16'h0000), .idle (dead_idle)
+  );
+
+  assign link_offered[STATE] = u_dead_state.in_valid;
+  assign link_pushed[STATE]  = u_dead_state.in_valid && u_dead_state.in_ready;
+  assign link_visible[STATE] = u_dead_state.out_valid;
+  assign link_taken[STATE]   = u_dead_state.out_valid && u_dead_state.out_ready;
+`else
+  assign link_offered[STATE] = u_lane.u_link.in_valid;
+  assign link_pushed[STATE]  = u_lane.u_link.in_valid && u_lane.u_link.in_ready;
+  assign link_visible[STATE] = u_lane.u_link.out_valid;
+  assign link_taken[STATE]   = u_lane.u_link.out_valid && u_lane.u_link.out_ready;
+`endif
+`endif
 
   int link_words [LINKS];
   int link_wait [LINKS];
+  int wait_max [LINKS];
   int handoffs [LINKS];
-  int wait_max;
   int waits_dropped;                            // ended without the word becoming visible
   int probe_cycles;
 
@@ -383,8 +419,8 @@ module tb_lane;
       for (int e = 0; e < LINKS; e++) begin
         if ((link_offered[e] || link_words[e] != 0) && !link_visible[e]) begin
           link_wait[e]++;
-          if (link_wait[e] > wait_max) begin
-            wait_max = link_wait[e];
+          if (link_wait[e] > wait_max[e]) begin
+            wait_max[e] = link_wait[e];
           end
         end else begin
           if (link_wait[e] != 0 && !link_visible[e]) begin
@@ -405,8 +441,18 @@ module tb_lane;
     total = 0;
     for (int e = 0; e < LINKS; e++) begin
       total += handoffs[e];
+      $display("FIGURE handoff_wait_max_cycles_%s %0d", LINK_NAME[e], wait_max[e]);
+    end
+    $display("handoff probe: %0d cycles, %0d cases, %0d handoffs (%0d %0d %0d %0d %0d %0d), %0d waits ended without one",
+             probe_cycles, blocks, total, handoffs[0], handoffs[1], handoffs[2], handoffs[3], handoffs[4],
+             handoffs[5], waits_dropped);
+    for (int e = 0; e < LINKS; e++) begin
+      if (wait_max[e] > HANDOFF_BOUND) begin
+        $display("ERROR link %s waited %0d cycles, bound %0d", LINK_NAME[e], wait_max[e], HANDOFF_BOUND);
+        errors++;
+      end
       if (handoffs[e] == 0) begin
-        $display("ERROR no handoff on link %0d", e);
+        $display("ERROR no handoff on link %s", LINK_NAME[e]);
         errors++;
       end
     end
@@ -414,10 +460,6 @@ module tb_lane;
       $display("ERROR no handoff seen on any link");
       errors++;
     end
-    $display("FIGURE handoff_wait_max_cycles %0d", wait_max);
-    $display("handoff probe: %0d cycles, %0d cases, %0d handoffs (%0d %0d %0d %0d %0d), %0d waits ended without one",
-             probe_cycles, blocks, total, handoffs[0], handoffs[1], handoffs[2], handoffs[3], handoffs[4],
-             waits_dropped);
   endtask
 
   // BIST IN TRAFFIC
@@ -627,12 +669,12 @@ module tb_lane;
     expected_count = 0;
     first_cycle    = -1;
     last_cycle     = 0;
-    wait_max       = 0;
     waits_dropped  = 0;
     probe_cycles   = 0;
     for (int e = 0; e < LINKS; e++) begin
       link_words[e] = 0;
       link_wait[e]  = 0;
+      wait_max[e]   = 0;
       handoffs[e]   = 0;
     end
     loader         = L_IDLE;
