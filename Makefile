@@ -134,7 +134,7 @@ routed-image: finish
 # MODEL, BENCH AND SIGN-OFF
 SIGNOFF := signoff run signoff/gander_t1d.toml
 
-.PHONY: model model-check unit bench signoff-rtl signoff-early ci
+.PHONY: model model-check unit formal unit-checks bench signoff-rtl signoff-early ci
 
 model:
 	python3 model/run.py
@@ -142,11 +142,28 @@ model:
 model-check:
 	python3 model/run.py --check
 
+# The engines' script takes its folder from BUILD_DIR, which the layout stages export, so it is set here.
 unit:
-	tests/unit/engines/run.sh
+	BUILD_DIR=build/engines tests/unit/engines/run.sh
 	tests/unit/lane/run.sh
 	tests/unit/top/run
 	tests/unit/sram/run
+
+# The proof must pass and the open_gate task must find its counterexample. sby ends with rc=0 for both,
+# so the status file decides, and an undecided or missing result fails.
+FORMAL := build/formal
+formal:
+	@command -v sby >/dev/null || { echo "FAIL missing tool sby"; exit 1; }
+	@rm -rf $(FORMAL)/prove $(FORMAL)/open_gate; mkdir -p $(FORMAL)
+	@(cd tb/formal && sby -f -d ../../$(FORMAL)/prove bist_gate_idle.sby prove) > $(FORMAL)/prove.log 2>&1; \
+	  read status rest < $(FORMAL)/prove/status && test "$$status" = PASS \
+	  || { tail -5 $(FORMAL)/prove.log; echo "FAIL bist_gate_idle prove, see $(FORMAL)/prove.log"; exit 1; }
+	@(cd tb/formal && sby -f -d ../../$(FORMAL)/open_gate bist_gate_idle.sby open_gate) > $(FORMAL)/open_gate.log 2>&1; \
+	  read status rest < $(FORMAL)/open_gate/status && test "$$status" = FAIL \
+	  || { tail -5 $(FORMAL)/open_gate.log; echo "FAIL bist_gate_idle open_gate found no counterexample, see $(FORMAL)/open_gate.log"; exit 1; }
+	@grep -h "DONE\|failed assertion" $(FORMAL)/prove.log $(FORMAL)/open_gate.log | sed 's/^SBY *[0-9:]* //'
+
+unit-checks: unit formal
 
 bench:
 	$(SIGNOFF) --only lock,design,bench
@@ -157,7 +174,7 @@ signoff-rtl:
 signoff-early: global
 	$(SIGNOFF) --early $(BUILD)/3_1_global.odb
 
-ci: model-check signoff-rtl flow-ci signoff-early
+ci: model-check signoff-rtl unit-checks flow-ci signoff-early
 
 # METAL-ONLY CHANGE
 # Release 1.3 is release 1.2's finished database with the change of flow/metal_change.tcl made on its spare
@@ -253,10 +270,10 @@ digests:
 	@md5sum $(DIGEST_FILES) > build/checks/digests.txt && cat build/checks/digests.txt
 
 # FULL SIGN-OFF
-# Rebuilds every stage whose inputs changed, prints the databases' digests, then runs the sign-off command
-# and the own checks on the changed database.
+# Runs the unit testbenches and the proof, rebuilds every stage whose inputs changed, prints the databases'
+# digests, then runs the sign-off command and the own checks on the changed database.
 .PHONY: signoff
-signoff: metal-eco synth-new
+signoff: unit-checks metal-eco synth-new
 	@$(MAKE) --no-print-directory digests
 	$(MAKE) --no-print-directory own-checks OWN_DB=$(METAL)/6_final.odb
 
