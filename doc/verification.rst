@@ -18,6 +18,12 @@ vectors. Each check is also run once on spoilt input and must fail there.
 Unit testbenches
 ----------------
 
+``make unit`` runs the four scripts below, and ``make unit-checks`` runs them
+and then the proof in ``tb/formal`` (Surviving mutants). ``make signoff`` runs
+``make unit-checks`` before its layout stages, and ``make ci`` runs it after
+the RTL items of the sign-off command. Either stops on a failed case, a build
+that fails, a missing tool, or a proof that does not end as its task expects.
+
 .. list-table::
    :header-rows: 1
 
@@ -38,20 +44,81 @@ Unit testbenches
        must fail
    * - ``tests/unit/lane/run.sh lane_workload``
      - a whole lane on all 46 workload code-blocks (counts checked against
-       ``tests/cases/workload.meta.hex``), with the handoff wait of the five
-       handoff FIFOs probed from the testbench. A wait runs from the first
-       cycle in which the upstream engine offers a word, or the FIFO holds
-       one, while the downstream engine sees none. Case lane_workload (seed 1,
-       ``build/lane/unit/lane_workload/sim.34.log``) gave a longest wait of
-       1 cycle over 134703 cycles and 223232 handoffs. The run fails if a
-       link sees no handoff, which case lane_workload_dead_probe shows with
-       the probe on a FIFO that is never written
+       ``tests/cases/workload.meta.hex``), with the handoff wait of all six
+       links of the engine ring held to five cycles (Handoff wait, below)
    * - ``tests/unit/top/run``
      - the registers in two- and four-state simulation (the ERROR response
        and STATUS.ERR included), BIST completions close together, the TAP after trst_n, every bad code-block class in the
        loader, the lane choice against a model of the rule (rotation flags
        changing in every cycle included), the output unit, and the top with
        the real lanes
+
+Handoff wait
+------------
+
+State written by one engine must be visible to the next within five cycles
+(:doc:`plan`, Column words and the engine ring). ``tb_lane`` measures this on
+every link of the ring, the five handoff FIFOs and the state link from CU1
+to SP0 through the state SRAM. A wait runs from the first cycle in which the
+upstream engine offers a word, or the link holds one, while the downstream
+engine sees none, up to the cycle before it sees one. A word written in cycle
+t and seen at the next engine's input in cycle t+n is a wait of n cycles. The
+words held are counted at the link's ports, so a word that waits behind
+others that the next engine has not yet taken does not count.
+
+The testbench keeps the longest wait of each link, prints it as ``FIGURE
+handoff_wait_max_cycles_<link>`` and fails the run when any link waited more
+than 5 cycles. The bound applies to every run of ``tb_lane`` in
+``tests/unit/lane/run.sh``, and ``run.sh`` fails lane_workload when its log
+lacks one of the six figures.
+
+A FIFO word is seen in the cycle after its write. The state link writes the
+SRAM in cycle t, reads it in t+1 and registers the read data in t+3, and its
+output buffer presents the word to SP0 in t+4.
+
+Case lane_workload (seed 1) ran 134,703 cycles with 268,068 handoffs, and
+no wait ended without a handoff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - through
+     - handoffs
+     - longest wait, cycles
+   * - sp0_mr0
+     - handoff FIFO
+     - 47,592
+     - 1
+   * - mr0_cu0
+     - handoff FIFO
+     - 47,592
+     - 1
+   * - cu0_sp1
+     - handoff FIFO
+     - 38,376
+     - 1
+   * - sp1_mr1
+     - handoff FIFO
+     - 44,836
+     - 1
+   * - mr1_cu1
+     - handoff FIFO
+     - 44,836
+     - 1
+   * - cu1_sp0
+     - state SRAM
+     - 44,836
+     - 4
+
+Two cases of ``run.sh`` must fail:
+
+- lane_workload_dead_probe puts every probe on a FIFO that is never written.
+  The run fails for want of a handoff.
+- lane_workload_dead_state (``+define+STATE_LINK_DEAD``) puts the probe of
+  cu1_sp0 on a second ``state_link`` that is held in reset. It takes every
+  word that CU1 offers and delivers none, so its wait grows to 134,684
+  cycles and the run fails on the bound.
 
 Release 1.3 changes
 -------------------
@@ -379,7 +446,8 @@ testbench cannot have. The design check refuses a ``dut.`` reference or a
 netlist in which the RTL hierarchy does not exist. A faulty macro, a gated
 BIST clock and the handoff counter of ``state_link`` are therefore out of
 its reach, and the bench already has the twelve runs that the sign-off
-allows. These mutants are answered at unit level instead:
+allows. These mutants are answered at unit level instead, by cases that
+``make unit-checks`` runs in ``make signoff`` and ``make ci``:
 
 .. list-table::
    :header-rows: 1

@@ -69,7 +69,7 @@ none. Release 1.2, 1.1 and 1.0 are described below as history.
 | scan shift simulation, final netlist | no wrong bit | 31,814 bits, none wrong | scripts/sim_scan_shift |
 | BIST simulation, final netlist | every macro from AHB-Lite and TAP; a lane with a failed macro kept out | 20 of 20 runs pass, 5,893 and 12,805 cycles; with macro 7's data-out bit 5 stuck, lane 1 stays out of the rotation for 2,005 cycles after the failed run and comes back after a passing rerun | scripts/sim_bist |
 | four-state reset check, RTL and final netlist | no unknown after reset | none in 3,052 ns of each | scripts/sim_four_state |
-| five-cycle state handoff | under 5 cycles | longest wait 1 cycle over 46 workload code-blocks | tests/unit/lane/run.sh lane_workload |
+| five-cycle state handoff | at most 5 cycles from the write to the next engine's input, on every link | longest wait 4 cycles on the state link (CU1 to SP0) and 1 cycle on each of the five handoff FIFOs (SP0 to MR0, MR0 to CU0, CU0 to SP1, SP1 to MR1, MR1 to CU1), over 46 workload code-blocks | tests/unit/lane/run.sh lane_workload |
 | SP1 job end with its output held by MR1 | no early job done | 192 of 276 SP1 job ends held, none early; the `!out_full` mutant fails | tests/unit/lane/run.sh lane_drain, lane_drain_early |
 | hold buffers | under 8% of cell area | 1.31% (1,702 buffers) | scripts/check_hold_buffers |
 | power, decode workload | | 138.0 mW at the typical corner (clock network 50.7 mW) | signoff power |
