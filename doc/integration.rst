@@ -572,6 +572,15 @@ What the neighbours must balance
 Open points
 -----------
 
+- Release 1.4, in preparation on the main line, is a new layout of the whole
+  block from its RTL (:doc:`plan`, Release 1.4 layout) on release 1.2's
+  outline, pins and supply taps, with three repairs: the loader no longer
+  stops on one lane's descriptor queues, STATUS and BAD_COUNT take a clk-domain
+  event one hclk cycle later than before (so the CORE_RESET flag masks what
+  rst_n clears), and request and response data of the crossings keep their
+  values through the sender's reset. Every view and figure of this document
+  changes with it. Until its sign-off passes, release 1.3 is the block to
+  use, and the figures here are release 1.2's and 1.3's as marked.
 - Release 1.3 (commit d79937d) is signed off and replaces release 1.2. Against
   release 1.2 the chip sees the same outline, pins and abstract (the LEF's
   md5 is release 1.2's, 745bd9156bb4ef1f17355e18651add27) and base masks, a

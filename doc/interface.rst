@@ -265,7 +265,7 @@ AHB-Lite allows, and is then taken; the master may also cancel it and go IDLE.
      - bits 5L-1:0, a run is pending or in progress
 
 irq is STATUS[1:0] AND IRQ_EN[1:0], OR-reduced. The BAD and BIST_DONE events
-reach STATUS two to four hclk cycles after the event in the clk domain.
+reach STATUS three to five hclk cycles after the event in the clk domain.
 
 STATUS.ERR is set at the rising edge of hclk that starts an ERROR response,
 whatever its cause: an access at an unlisted address, or a clk-domain access

@@ -876,7 +876,7 @@ module gander_t1d_tb;
     #(HCLK_SKEW);
   endtask
 
-  // STATUS takes two to four hclk cycles to follow an event, so it is polled
+  // STATUS takes three to five hclk cycles to follow an event, so it is polled
   task automatic expect_status_bit(input int bit_index, input bit expected);
     logic [31:0] value;
     for (int i = 0; i < 8; i++) begin

@@ -82,6 +82,27 @@ none. Release 1.2, 1.1 and 1.0 are described below as history.
 | centre SRAM seam, flat DRC deck with the macros | no marker beyond the macros' own | none (3.0 um gap; 0 markers beyond the macros' own) | scripts/check_seam |
 | metal-only change on release 1.2's database | base layers, pins and outline unchanged | 35 gates and a flip-flop on spares, 0 of 361,365 instances changed, 3,266 nets routed again, 0 router and antenna violations; frozen passes; GDS differs from release 1.2's on Metal1 to TopMetal1 and their vias only | make metal-eco, signoff frozen, scripts/mask_list |
 
+## Release 1.3 and the metal-only change
+
+Release 1.3 is commit d79937d: release 1.2's database, rebuilt from committed
+files with release 1.2's digests, changed in Metal1 to TopMetal1 and their
+vias on its spare cells for two changes of function (RTL freeze, below). The
+change took 35 spare gates and spare_091_flop from 9 islands, added, moved,
+sized or removed no cell, and routed 3,266 nets again. `make signoff
+SIGNOFF_FLAGS=--record` gave SIGNOFF PASS with 30 checks passing, the frozen
+check among them (base layers, pins and outline kept against release 1.2's
+database), setup +0.010 ns at the slow corner, and every own check passed.
+The GDS layers that differ from release 1.2's are Metal1 to TopMetal1 and
+Via1 to TopVia1 (11 of 34). Its records are
+[runs/metal_eco.rst](runs/metal_eco.rst) and
+[runs/release.rst](runs/release.rst), Release 1.3.
+
+The scripts of that change and of the earlier trial on release 1.2's database
+(flow/metal_eco.tcl, flow/metal_change.tcl, flow/metal_antennas.tcl,
+flow/eco_trial.tcl, signoff/eco_trial.toml, scripts/mask_list, and release
+1.2's RTL in base/rtl) stay in the tree, outside the build and CI. They run at
+commit d79937d with `make metal-eco`, `make eco-trial` and `make views`.
+
 ## Release 1.2 and the spare cells
 
 Release 1.2 is commit 28d95f7: release
@@ -173,10 +194,27 @@ fault, and a wrong pointer into the window went unseen with OKAY. A lane whose
 BIST found a fault stays out of the loader's rotation until each failed macro
 has passed a new run, because in release 1.2 such a lane went back into the
 rotation and its faulty memory decoded image data. rst_n ends the hold, since it
-clears every FAIL and returns both lanes to the rotation untested. Release 1.2's
-RTL is kept unchanged in base/rtl, and rtl/ holds release 1.3's. The testbench
-items for the two changes fail on base/rtl and pass on rtl/
-(doc/verification.rst, Release 1.3 changes).
+clears every FAIL and returns both lanes to the rotation untested. The
+testbench items for the two changes fail on release 1.2's RTL (base/rtl) and
+pass on release 1.3's (doc/verification.rst, Release 1.3 changes).
+
+Release 1.4 repairs three faults found against the requirements and
+doc/interface.rst, each at its cause, and each with a test that fails on
+release 1.3's RTL and passes on release 1.4's (doc/verification.rst):
+
+- The loader stopped for hundreds of cycles on a lane's descriptor queues
+  (four per set of a pass type) while the rings had room, and with it the
+  whole stream, so lanes fell below 2 symbols per cycle on noisy lossless
+  slices. Descriptors now wait in one queue of 15 per pass type, a whole
+  code-block of 43 passes, and a code-block starts only on a lane with room
+  for its words, its segments and its block register, else it waits for one.
+- A clear of the clk-domain event counts under rst_n could reach the hclk
+  side one edge before the CORE_RESET flag that masks it, and post bad
+  code-blocks and a BIST completion that never happened. The counts are now
+  held one hclk stage more than the flag.
+- hresetn, trst_n or rst_n cleared request or response data of a four-phase
+  crossing while the other side could still take it, so part of a BIST start
+  could start. Those data registers have no reset now.
 
 ## Layout of the repository
 
@@ -208,12 +246,10 @@ counts as signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (below) |
-| `make finish` | release 1.2 from base/rtl: synthesis, floorplan with the spare cell islands, scan, placement, clock tree, routing, ECO in two rounds (TAP clock feed, buffers at the weak drivers of the last failing paths, launching registers' clocks earlier and capturing registers' later, clock pin slew, hold) and GDS in build/route, each stage rerun only when its inputs change |
-| `make metal-eco` | release 1.3's metal-only change on build/route/6_final.odb (flow/metal_change.tcl), written with its netlist, DEF and GDS to build/metal; no cell is added, moved, sized or removed |
-| `make synth-new` | synthesis of rtl/ (release 1.3) with the same script into build/synth_new, the reference of the equivalence check |
-| `make signoff` | `make metal-eco` and `make synth-new`, the databases' md5 (`make digests`, kept in build/checks/digests.txt), then `signoff run signoff/gander_t1d.toml` in full and the own checks in scripts/ on build/metal/6_final.odb; hours from a clean checkout |
-| `make views` | the hand-off views in build/views: GDS, LEF abstract, Liberty and SPEF for the typical, slow and fast corners, netlists with and without supply pins, SDC for every mode, the scan chain description, the BIST description, the spare cell list (used spares marked with their new nets) and the mask list (the GDS layers that differ from build/route/6_final.gds, by per-layer XOR in KLayout, scripts/mask_list) |
-| `make eco-trial` | a trial metal-only change on build/route/6_final.odb, never released: a spare NAND2 and flip-flop wired into ahb_wdata[0] in Metal1 to TopMetal1, written to build/trial, then `signoff run signoff/eco_trial.toml --only frozen` against the unchanged database ([runs/eco_trial.rst](runs/eco_trial.rst)) |
+| `make finish` | the block from rtl/: synthesis, floorplan with the spare cell islands, scan, placement, clock tree, routing, ECO in two rounds (TAP clock feed, buffers at the weak drivers of the last failing paths, launching registers' clocks earlier and capturing registers' later, clock pin slew, hold) and GDS in build/route, each stage rerun only when its inputs change |
+| `make unit-checks` | the unit testbenches (`make unit`) and the proofs in tb/formal (`make formal`) |
+| `make signoff` | `make unit-checks` and `make finish`, the databases' md5 (`make digests`, kept in build/checks/digests.txt), then `signoff run signoff/gander_t1d.toml` in full and the own checks in scripts/ on build/route/6_final.odb; hours from a clean checkout |
+| `make views` | the hand-off views in build/views: GDS, LEF abstract, Liberty and SPEF for the typical, slow and fast corners, netlists with and without supply pins, SDC for every mode, the scan chain description, the BIST description and the spare cell list |
 
 ## Test
 
@@ -222,6 +258,6 @@ make ci
 ```
 
 runs the model's self-checks, `signoff run signoff/gander_t1d.toml --only
-lock,design,bench,mutants,coverage`, the flow through global placement with
+lock,design,bench,mutants,coverage`, the unit testbenches and the proofs, the flow through global placement with
 its checks, the floorplan check and `signoff run --early` on the placed
 database.
