@@ -138,8 +138,9 @@ unit:
 	tests/unit/top/run
 	tests/unit/sram/run
 
-# The proof must pass and the open_gate task must find its counterexample. sby ends with rc=0 for both,
-# so the status file decides, and an undecided or missing result fails.
+# Each proof must pass and each broken variant (open_gate, any_end, given_lane) must find its
+# counterexample. sby ends with rc=0 for both, so the status file decides, and an undecided or missing
+# result fails.
 FORMAL := build/formal
 formal:
 	@command -v sby >/dev/null || { echo "FAIL missing tool sby"; exit 1; }
@@ -150,7 +151,13 @@ formal:
 	@(cd tb/formal && sby -f -d ../../$(FORMAL)/open_gate bist_gate_idle.sby open_gate) > $(FORMAL)/open_gate.log 2>&1; \
 	  read status rest < $(FORMAL)/open_gate/status && test "$$status" = FAIL \
 	  || { tail -5 $(FORMAL)/open_gate.log; echo "FAIL bist_gate_idle open_gate found no counterexample, see $(FORMAL)/open_gate.log"; exit 1; }
-	@grep -h "DONE\|failed assertion" $(FORMAL)/prove.log $(FORMAL)/open_gate.log | sed 's/^SBY *[0-9:]* //'
+	@for pair in start_first:PASS unread:PASS any_end:FAIL given_lane:FAIL; do task=$${pair%%:*}; expected=$${pair##*:}; \
+	  rm -rf $(FORMAL)/order_lane_$$task; \
+	  (cd tb/formal && sby -f -d ../../$(FORMAL)/order_lane_$$task order_lane.sby $$task) > $(FORMAL)/order_lane_$$task.log 2>&1; \
+	  read status rest < $(FORMAL)/order_lane_$$task/status && test "$$status" = $$expected \
+	  || { tail -5 $(FORMAL)/order_lane_$$task.log; echo "FAIL order_lane $$task did not end in $$expected, see $(FORMAL)/order_lane_$$task.log"; exit 1; }; \
+	  done
+	@grep -h "DONE\|failed assertion" $(FORMAL)/prove.log $(FORMAL)/open_gate.log $(FORMAL)/order_lane_*.log | sed 's/^SBY *[0-9:]* //'
 
 unit-checks: unit formal
 
