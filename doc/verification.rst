@@ -19,10 +19,10 @@ Unit testbenches
 ----------------
 
 ``make unit`` runs the four scripts below, and ``make unit-checks`` runs them
-and then the proof in ``tb/formal`` (Surviving mutants). ``make signoff`` runs
+and then the proofs in ``tb/formal`` (Surviving mutants). ``make signoff`` runs
 ``make unit-checks`` before its layout stages, and ``make ci`` runs it after
 the RTL items of the sign-off command. Either stops on a failed case, a build
-that fails, a missing tool, or a proof that does not end as its task expects.
+that fails, a missing tool, or a proof task that does not end as it expects.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +291,8 @@ repository (``make signoff-rtl``):
      - 17 of 20
      - 17 of 20
 
-The six survivors are those listed under Surviving mutants below. The fixed
+The six survivors of this draw are listed, each with its answer, under
+Surviving mutants below. The fixed
 draw puts no mutant on the lines that release 1.3 added (STATUS.ERR, the
 unlisted term, the FAIL term of in_rotation), so the mutants check says nothing
 about them, and the faults above stand in for it. The two
@@ -526,42 +527,64 @@ the commit that added this file.
 Surviving mutants
 -----------------
 
-The same six mutants of the fixed draw survive in
+Six mutants of the fixed draw survive in
 ``signoff run signoff/gander_t1d.toml --only lock,design,bench,mutants``,
-run on the RTL with the three-element port-B BIST step. The mutants check
-meets both of its bars. Two earlier survivors were answered with new vectors
-(an early cb_last one word short, and one-column LL code-blocks).
-
-Three of the survivors need a view inside the design, which the top-level
-testbench cannot have. The design check refuses a ``dut.`` reference or a
-``bind`` in the bench, and mutants and gate-level runs simulate a flat
-netlist in which the RTL hierarchy does not exist. A faulty macro, a gated
-BIST clock and the handoff counter of ``state_link`` are therefore out of
-its reach, and the bench already has the twelve runs that the sign-off
-allows. These mutants are answered at unit level instead, by cases that
-``make unit-checks`` runs in ``make signoff`` and ``make ci``:
+run on the RTL with the three-element port-B BIST step, and the mutants check
+meets both of its bars. The handoff counter of ``state_link`` is not among
+them in this draw. Two earlier survivors were answered with new vectors (an early cb_last
+one word short, and one-column LL code-blocks).
 
 .. list-table::
    :header-rows: 1
 
-   * - mutant
+   * - survivor
+     - mutant
      - effect
      - answer
-   * - ``mbist.sv``, ``state == S_RUN`` inverted where the BIST address,
+   * - 0 (all)
+     - ``mq_decoder.sv:166``, ``renormalise`` stuck at 1 in the decision
+       mux of lane 1's CU1
+     - none, both arms are equal when the mux would pick the MPS arm
+     - reading the RTL
+   * - 6 (all)
+     - ``column_window.sv:199``, ``width_one`` stuck at 0 in the right tap
+       of lane 1's MR0
+     - none during an MR pass
+     - reading the RTL
+   * - 29 (all)
+     - ``clock_gate.sv:9``, the gate enable of a BIST controller of lane 0
+       stuck at 1
+     - the controller is clocked while idle
+     - proved to change only port A's BIST write and read enables while the
+       macro takes no BIST access (``bist_gate_idle.sby``)
+   * - 97 (control)
+     - ``loader.sv:581``, ``cur_lane`` not reset
+     - the lane field of an order entry given to no lane, ahead of the first
+       start, is arbitrary
+     - proved not to reach the block's ports (``order_lane.sby``), with the
+       rest of the argument by reading
+   * - 98 (control)
+     - ``sp_engine.sv:420``, ``!out_full`` stuck at 1 in SP1's drain test
+     - the job ends while its last output word may still wait in the output
+       register
+     - caught by ``tb_lane`` with MR1 held back (``lane_drain_early``), not
+       by the top-level testbench
+   * - 102 (control)
+     - ``mbist.sv:291``, ``state == S_RUN`` inverted where the BIST address,
        data and mask registers load
      - the registers keep address 0, data 0 and mask 1 through the whole
        run, so every read expects 0 from address 0 and a good macro passes
      - caught by ``tb_mbist`` with a faulty macro, not by the top-level
        testbench
-   * - ``clock_gate.sv``, a BIST controller's gate enable stuck at 1
-     - the controller is clocked while idle
-     - proved to change only port A's BIST write and read enables while the
-       macro takes no BIST access
-   * - ``sp_engine.sv``, ``!out_full`` stuck at 1 in SP1's drain test
-     - the job ends while its last output word may still wait in the output
-       register
-     - caught by ``tb_lane`` with MR1 held back (``lane_drain_early``), not
-       by the top-level testbench
+
+Three of the survivors (29, 98 and 102) need a view inside the design, which
+the top-level testbench cannot have. The design check refuses a ``dut.``
+reference or a ``bind`` in the bench, and mutants and gate-level runs
+simulate a flat netlist in which the RTL hierarchy does not exist. A faulty
+macro, a gated BIST clock and an output word held in SP1's register are
+therefore out of its reach, and the bench already has the twelve runs that
+the sign-off allows. These are answered at unit level instead, by cases and
+proofs that ``make unit-checks`` runs in ``make signoff`` and ``make ci``.
 
 For the BIST mutant the inversion was applied to a copy of ``mbist.sv``, and
 the run built ``tb_mbist`` with the ``mbist_port_b`` fault of
@@ -613,17 +636,75 @@ bit-plane halves free, which cannot happen while SP1 still holds a word for
 MR1, so no run of the mutant is known to reach that assertion; it stands as
 a guard, not as a test that has been seen to fail.
 
-The other three rest on reading the RTL, not on a proof:
+The loader's ``cur_lane`` holds the lane of the code-block in flight and is
+loaded from the lane choice at every start. The choice itself starts from
+``last_lane``, which keeps its reset, so the mutant gives every code-block the
+same lane as the RTL. Without the reset, ``cur_lane`` holds an arbitrary value
+from reset to the first start (after a later reset, the lane it held before).
+In ``loader.sv`` it is read by ``sdesc_free``, ``room``, ``cur_ptr`` and the
+per-lane write, descriptor and closing strobes, all of which act only on a
+segment word or an empty pass, and by the lane field of an order entry that is
+not written at a start. ``output_unit.sv`` reads that field only with the given
+bit (bit 15) set. ``tb/formal/order_lane.sby`` proves both halves:
 
-- ``mq_decoder.sv``, ``renormalise`` stuck at 1 in the decision mux. Without
-  renormalization the MPS path was taken with ``use_lps`` low, so both arms of
-  the mux are equal.
+- ``start_first`` (the loader, two lanes) proves that from reset to the first
+  start the operation at the head of the loader's queue is never a segment
+  word, an empty pass or the verdict of a code-block given to a lane. Reset may
+  return at any time.
+- ``unread`` (the order FIFO and the output unit as in ``gander_t1d``, twice)
+  proves that the two copies drive the same in_ready, beat_ready, cf_valid,
+  cf_data, cf_last and bad_event when one of them takes the lane field of every
+  entry with the given bit clear from a free input. The beats are free inputs
+  shared by both copies.
+
+The only value of ``cur_lane`` that can leave the loader before the first
+start is therefore the lane field of an entry with the given bit clear (a bad
+header or bad length words ahead of the first good code-block), and the output
+unit ignores it. From the first start on, the mutant's registers equal those
+of the RTL. Three steps stay argued by reading: the list of readers of
+``cur_lane`` above, that ``gander_t1d`` connects the order entry only to
+``u_order`` and ``u_output``, and that the lanes see the same inputs in both
+cases, so their beats are the same.
+
+Both proofs use abc pdr. Each has a broken variant that must fail, and
+``make formal`` requires both outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - property
+     - result
+   * - ``start_first``
+     - as above
+     - PASS in 11 s
+   * - ``any_end``
+     - no verdict at all before the first start
+     - FAIL at step 5, a bad header
+   * - ``unread``
+     - as above
+     - PASS in 102 s
+   * - ``given_lane``
+     - the lane field replaced in every entry
+     - FAIL at step 4
+
+A single proof over both loaders (the RTL and a copy without the reset), the
+two order FIFOs and the two output units was tried first. abc pdr had not
+decided it after 25 minutes of wall time on a loaded machine, so it was split
+into the two proofs above.
+
+The last two survivors rest on reading the RTL, not on a proof:
+
+- ``mq_decoder.sv``, ``renormalise`` stuck at 1 in the decision mux. The mux
+  picks ``state_mps`` only when the MPS path is taken (``lps_path`` low) and
+  A - Qe keeps bit 15 set. A is at least 0x8000 and every Qe of the table is
+  below 0x8000, so A - Qe cannot wrap and, with bit 15 set, exceeds Qe.
+  ``interval_small`` and ``use_lps`` are then low, and both arms of the mux
+  are equal.
 - ``column_window.sv``, ``width_one`` stuck at 0 in lane 1's MR0. For a
   one-column block the right tap then comes from the held register instead of
   the centre word's row 3. MR never changes significance, so both hold the same
   bits during an MR pass. The same mutant in SP or CU would show.
-- ``loader.sv``, ``cur_lane`` not reset. The first lane after reset differs,
-  but code-blocks still leave in arrival order with the same data.
 
 BIST on the final netlist
 -------------------------

@@ -1,4 +1,4 @@
-// Between reset and the first start the loader queues no operation that reads its current lane.
+// Between reset and the first start no operation that reads the loader's current lane reaches its queue head.
 module loader_start_first
   import gander_pkg::*;
 #(

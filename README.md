@@ -52,7 +52,7 @@ none. Release 1.2, 1.1 and 1.0 are described below as history.
 | throughput, symbols per lane per 1000 cycles | at least 2000 | 2115 | signoff bench, workload run |
 | bench runs on the RTL | all pass | 17 of 17 items | signoff bench |
 | coverage, lines and branches | 90% | 99.1% lines, 97.9% branches | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20; 6 survivors, listed in doc/verification.rst; two are caught by unit testbenches and one is proved harmless | signoff mutants |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20; 6 survivors, listed in doc/verification.rst; two are caught by unit testbenches and two are proved harmless | signoff mutants |
 | cells, synthesized / placed | planned 91,000, at most 136,500 | 97,501 synthesized from the changed RTL (90,080 logic; release 1.2's base 97,336), 118,081 placed at the end, 1,504 of them spares, 36 in use; the size check passes | signoff size and placement |
 | setup, func, capture, mbist and jtag | met | 0.010 ns slow, 2.031 ns typical, 2.295 ns fast | signoff slack |
 | setup, shift | met | 16.372 ns slow (release 1.2: 17.712), on hready to hrdata[2] through the STATUS read mux | signoff slack |
@@ -184,7 +184,7 @@ items for the two changes fail on base/rtl and pass on rtl/
 |---|---|
 | doc/ | specification (plan.rst), interface.rst, design_review.rst, verification.rst, integration.rst (for chip integration), test.rst (scan and BIST for the test engineer) |
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | top-level testbench, and a SymbiYosys proof of the BIST clock gate in tb/formal |
+| tb/ | top-level testbench, and SymbiYosys proofs of the BIST clock gate and of the loader's lane in tb/formal |
 | model/ | Python reference model, cycle model and vector generator |
 | tests/cases/ | vectors written by the model |
 | tests/unit/ | unit testbenches of the engines, lane and top units |
@@ -197,7 +197,7 @@ items for the two changes fail on base/rtl and pass on rtl/
 ## Tools
 
 The project needs Yosys (with read_slang), Verilator 5, Icarus Verilog,
-OpenROAD and OpenSTA, KLayout, SymbiYosys for the proof in tb/formal, Python 3
+OpenROAD and OpenSTA, KLayout, SymbiYosys for the proofs in tb/formal, Python 3
 with NumPy, the IHP SG13G2 PDK in
 `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`, and the
 `signoff` command, which is the project's sign-off. Only its `SIGNOFF PASS`
