@@ -615,9 +615,14 @@ outside the register skew.
 On the routed database, the ECO stage gives a register that launches a failing
 path its clock from ahead of its leaf buffer, where its own inputs have the
 room, and a capturing register with room at its output a clock one
-sg13g2_buf_4 later. Both stay within the domain's spread of arrivals, so the
-insertion and skew limits above still hold, and the hold repair that follows
-covers the paths out of an earlier register.
+sg13g2_buf_4 later. The hold repair that follows covers the paths out of an
+earlier register. The tree stage lengthens gated branches that lag the free
+registers but not those that lead them, and the BIST gates' small branches
+lead by up to 0.5 ns. With the later capture clocks that took clk's register
+skew past 0.6 ns, so the ECO stage also puts sg13g2_buf_8 buffers in series at
+the output of every clock gate whose earliest register leads the register mean
+by more than 0.25 ns. The stage runs three rounds, each on the wires that the
+one before left.
 
 hclk and tck enter near their own logic and need short trees, about 0.6 ns.
 In shift mode the tester runs every clock in phase, and the paths between the

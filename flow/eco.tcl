@@ -55,11 +55,39 @@ foreach pin [all_registers -clock_pins] {
   if {[lsearch -exact $clock_upsizes [$driver getName]] < 0} { lappend clock_upsizes [$driver getName] }
 }
 
-# A routed database that meets timing, needs no feed move and no clock buffer sized goes through unchanged.
+# EARLY GATED BRANCHES
+# The tree stage lengthens gated branches that lag the free registers, not those that lead them. In the first
+# layout of release 1.4 the registers behind the BIST clock gates led the clk register mean by up to 0.47 ns,
+# and with this stage's later clocks the register skew came to 0.726 ns against the 0.6 ns limit. A gate
+# whose earliest register leads the mean by more than $early_limit ns gets sg13g2_buf_8 buffers in series at
+# its output, one for each $buffer_delay ns of the excess, so that its whole branch moves later together.
+set early_limit 0.25
+set buffer_delay 0.09                   ;# one sg13g2_buf_8 of the chain, slow corner
+set clk_arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+  lappend clk_arrivals [get_property $pin arrival_max_rise]
+}
+set clk_mean [expr {[tcl::mathop::+ {*}$clk_arrivals] / [llength $clk_arrivals]}]
+set gate_delays {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+  set pins [tap_clock_pins_behind [[$inst findITerm GCLK] getNet]]
+  if {![llength $pins]} continue
+  set earliest [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+  set lead [expr {$clk_mean - $earliest}]
+  if {$lead <= $early_limit} continue
+  set count [expr {int(ceil(($lead - $early_limit) / $buffer_delay))}]
+  lappend gate_delays [$inst getName] $count
+  puts "FLOW eco_early_gate [$inst getName] registers [llength $pins] earliest_ns [format %.3f $earliest] lead_ns [format %.3f $lead] buffers $count"
+}
+puts "FLOW eco_early_gates [expr {[llength $gate_delays] / 2}] clk_mean_ns [format %.3f $clk_mean]"
+
+# A routed database that meets timing, needs no feed move, no clock buffer sized and no gate delayed goes through unchanged.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-puts "FLOW eco_needed setup_wns_ns [format %.3f $setup] hold_wns_ns [format %.3f $hold] feed_moves [expr {[llength $feed_moves] / 3}] clock_upsizes [llength $clock_upsizes]"
-if {$setup >= 0.0 && $hold >= 0.0 && ![llength $feed_moves] && ![llength $clock_upsizes]} {
+puts "FLOW eco_needed setup_wns_ns [format %.3f $setup] hold_wns_ns [format %.3f $hold] feed_moves [expr {[llength $feed_moves] / 3}] clock_upsizes [llength $clock_upsizes] early_gates [expr {[llength $gate_delays] / 2}]"
+if {$setup >= 0.0 && $hold >= 0.0 && ![llength $feed_moves] && ![llength $clock_upsizes] && ![llength $gate_delays]} {
   write_db $build/$eco_out.odb
   file copy -force $build/reports/${eco_in}_drc.rpt $build/reports/${eco_out}_drc.rpt
   exit
@@ -90,6 +118,7 @@ set setup_window 0.02                   ;# paths within this of failing are look
 set buffer_moves {}
 set buffer_inserts {}
 set buffer_splits {}
+set weak_pins {}
 set moved {}
 foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 10 -slack_max $setup_window] {
   # The path's pins run from its endpoint back to its clock's source (propagated clocks): the data pins end
@@ -100,6 +129,7 @@ foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_c
     if {$iterm eq "NULL"} continue
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} break
+    if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf_(1|2)$} [[[$iterm getInst] getMaster] getName]]} { lappend weak_pins $pin }
     if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] < 2} continue
     if {[dict exists $moved [$net getName]]} continue
     set driver [$iterm getInst]
@@ -148,6 +178,22 @@ foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_c
   }
 }
 puts "FLOW eco_buffer_moves [expr {[llength $buffer_moves] / 2}] inserts [expr {[llength $buffer_inserts] / 2}] splits [expr {[llength $buffer_splits] / 3}]"
+
+# WEAK BUFFERS
+# A buffer of drive 1 or 2 on such a path whose output slews over $weak_slew ns is sized to sg13g2_buf_8 in
+# place. The first layout of release 1.4 missed recovery by 0.018 ns at the slow corner on the reset from
+# u_rst_sync.released to lane 1's BIST controllers, through a chain of sg13g2_buf_2 fanout buffers at 0.5 to
+# 0.8 ns of slew, which none of the rules above takes.
+set weak_slew 0.4
+set weak_upsizes {}
+foreach pin $weak_pins {
+  set slew [get_property $pin slew_max]
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {$slew <= $weak_slew || [$inst isFixed] || [lsearch -exact $weak_upsizes [$inst getName]] >= 0} continue
+  lappend weak_upsizes [$inst getName]
+  puts "FLOW eco_weak_buffer [$inst getName] [[$inst getMaster] getName] slow_slew_ns [format %.3f $slew]"
+}
+puts "FLOW eco_weak_buffers [llength $weak_upsizes]"
 
 # USEFUL SKEW
 # A failing path's launching register whose own inputs have room takes its clock one buffer earlier: its
@@ -256,7 +302,7 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# The feed move, the clock buffers sized up, the buffer moves and the new buffers, then hold at both corners, with the test controls free for the repair as
+# The feed move, the clock and weak buffers sized up, the delayed gates, the buffer moves and the new buffers, then hold at both corners, with the test controls free for the repair as
 # at the earlier stages, so that shift paths keep their margin.
 remove_fillers
 global_route -start_incremental
@@ -271,6 +317,34 @@ foreach {buffer_name driver_name} $buffer_moves {
   $buffer setLocation [expr {[lindex [$driver getLocation] 0] + [[$driver getMaster] getWidth]}] [lindex [$driver getLocation] 1]
 }
 foreach name $clock_upsizes { [$block findInst $name] swapMaster [[ord::get_db] findMaster sg13g2_buf_16] }
+foreach name $weak_upsizes { [$block findInst $name] swapMaster [[ord::get_db] findMaster sg13g2_buf_8] }
+set gate_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set chains 0
+foreach {name count} $gate_delays {
+  set gate [$block findInst $name]
+  set gclk [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gclk getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+  lassign [$gate getLocation] x y
+  set x [expr {$x + [[$gate getMaster] getWidth]}]
+  set from $gclk
+  for {set index 0} {$index < $count} {incr index} {
+    set net [odb::dbNet_create $block ${eco_prefix}_gate_delay_net_${chains}_$index]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $gate_buffer ${eco_prefix}_gate_delay_${chains}_$index]
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm X] connect $net
+    $buffer setOrient [$gate getOrient]
+    $buffer setLocation [expr {$x + $index * [$gate_buffer getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    set from $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $from
+  }
+  incr chains
+}
 foreach {name leaf upper} $skew_moves {
   set iterm [[$block findInst $name] findITerm CLK]
   set net [$block findNet $upper]

@@ -12,28 +12,31 @@ in IHP SG13G2 at 115 MHz with ten SRAM macros.
 
 ![routed layout](runs/layout.png)
 
-**Status: release 1.3, SIGNOFF PASS, is the block for the chip.** Release
-1.3 is commit d79937d: release 1.2's database, rebuilt from committed files
-with release 1.2's digests, changed in Metal1 to TopMetal1 and their vias on
-its spare cells (`make metal-eco`, flow/metal_eco.tcl, with the change written
-as data in flow/metal_change.tcl), for two changes of function (RTL freeze,
-below). The change took 35 spare gates (11 NAND2, 8 NOR2, 8 inverters, 2
-OAI21, 4 MUX2, 2 sg13g2_buf_8) and spare_091_flop, from 9 islands; no cell
-was added, moved, sized or removed, 3,266 nets were routed again, and the
-first route left no router or antenna violation. In a clean clone, `make
-signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS with 30 checks passing,
-the frozen check among them (base layers, pins and outline kept against
-release 1.2's database), and every own check passed; `make own-checks-fault`
-on the changed database saw each of its 15 faults fail. The clone's base
-stages were built from an empty build folder at commit 544870a and kept by
-content for the release run, which ran the metal-only stage and sign-off
-([runs/release.rst](runs/release.rst), Release 1.3). Every figure in the
-table comes from the release 1.3 run, except the state handoff wait and the
-SP1 drain case, which the lane's unit testbench measures. The record of the
-change is [runs/metal_eco.rst](runs/metal_eco.rst). The GDS layers that
-differ from release 1.2's are Metal1 to TopMetal1 and Via1 to TopVia1 (11 of
-34 layers; build/views/gander_t1d_masks.txt), and every base layer shows
-none. Release 1.2, 1.1 and 1.0 are described below as history.
+**Status: release 1.3 (commit d79937d, SIGNOFF PASS) is still the block for
+the chip. Release 1.4 is open: laid out, not yet signed off.**
+
+@@RELEASE14@@
+
+## Release 1.3 and the metal-only change
+
+Release 1.3 is commit d79937d: release 1.2's database, rebuilt from committed
+files with release 1.2's digests, changed in Metal1 to TopMetal1 and their
+vias on its spare cells for two changes of function (RTL freeze, below). The
+change took 35 spare gates and spare_091_flop from 9 islands, added, moved,
+sized or removed no cell, and routed 3,266 nets again. `make signoff
+SIGNOFF_FLAGS=--record` gave SIGNOFF PASS with 30 checks passing, the frozen
+check among them (base layers, pins and outline kept against release 1.2's
+database), setup +0.010 ns at the slow corner, and every own check passed.
+The GDS layers that differ from release 1.2's are Metal1 to TopMetal1 and
+Via1 to TopVia1 (11 of 34). Its records are
+[runs/metal_eco.rst](runs/metal_eco.rst) and
+[runs/release.rst](runs/release.rst), Release 1.3.
+
+The scripts of that change and of the earlier trial on release 1.2's database
+(flow/metal_eco.tcl, flow/metal_change.tcl, flow/metal_antennas.tcl,
+flow/eco_trial.tcl, signoff/eco_trial.toml, scripts/mask_list, and release
+1.2's RTL in base/rtl) stay in the tree, outside the build and CI. They run at
+commit d79937d with `make metal-eco`, `make eco-trial` and `make views`.
 
 | database | md5, release 1.3 run | release 1.2 |
 |---|---|---|
@@ -81,27 +84,6 @@ none. Release 1.2, 1.1 and 1.0 are described below as history.
 | router violations, DRC, LVS | none | 0 router violations; DRC and LVS pass (SRAMs as black boxes, density not checked) | signoff routing, drc, lvs |
 | centre SRAM seam, flat DRC deck with the macros | no marker beyond the macros' own | none (3.0 um gap; 0 markers beyond the macros' own) | scripts/check_seam |
 | metal-only change on release 1.2's database | base layers, pins and outline unchanged | 35 gates and a flip-flop on spares, 0 of 361,365 instances changed, 3,266 nets routed again, 0 router and antenna violations; frozen passes; GDS differs from release 1.2's on Metal1 to TopMetal1 and their vias only | make metal-eco, signoff frozen, scripts/mask_list |
-
-## Release 1.3 and the metal-only change
-
-Release 1.3 is commit d79937d: release 1.2's database, rebuilt from committed
-files with release 1.2's digests, changed in Metal1 to TopMetal1 and their
-vias on its spare cells for two changes of function (RTL freeze, below). The
-change took 35 spare gates and spare_091_flop from 9 islands, added, moved,
-sized or removed no cell, and routed 3,266 nets again. `make signoff
-SIGNOFF_FLAGS=--record` gave SIGNOFF PASS with 30 checks passing, the frozen
-check among them (base layers, pins and outline kept against release 1.2's
-database), setup +0.010 ns at the slow corner, and every own check passed.
-The GDS layers that differ from release 1.2's are Metal1 to TopMetal1 and
-Via1 to TopVia1 (11 of 34). Its records are
-[runs/metal_eco.rst](runs/metal_eco.rst) and
-[runs/release.rst](runs/release.rst), Release 1.3.
-
-The scripts of that change and of the earlier trial on release 1.2's database
-(flow/metal_eco.tcl, flow/metal_change.tcl, flow/metal_antennas.tcl,
-flow/eco_trial.tcl, signoff/eco_trial.toml, scripts/mask_list, and release
-1.2's RTL in base/rtl) stay in the tree, outside the build and CI. They run at
-commit d79937d with `make metal-eco`, `make eco-trial` and `make views`.
 
 ## Release 1.2 and the spare cells
 
@@ -246,7 +228,7 @@ counts as signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (below) |
-| `make finish` | the block from rtl/: synthesis, floorplan with the spare cell islands, scan, placement, clock tree, routing, ECO in two rounds (TAP clock feed, buffers at the weak drivers of the last failing paths, launching registers' clocks earlier and capturing registers' later, clock pin slew, hold) and GDS in build/route, each stage rerun only when its inputs change |
+| `make finish` | the block from rtl/: synthesis, floorplan with the spare cell islands, scan, placement, clock tree, routing, ECO in three rounds (TAP clock feed, buffers at the weak drivers of the last failing paths, launching registers' clocks earlier and capturing registers' later, early clock gate branches delayed, clock pin slew, hold) and GDS in build/route, each stage rerun only when its inputs change |
 | `make unit-checks` | the unit testbenches (`make unit`) and the proofs in tb/formal (`make formal`) |
 | `make signoff` | `make unit-checks` and `make finish`, the databases' md5 (`make digests`, kept in build/checks/digests.txt), then `signoff run signoff/gander_t1d.toml` in full and the own checks in scripts/ on build/route/6_final.odb; hours from a clean checkout |
 | `make views` | the hand-off views in build/views: GDS, LEF abstract, Liberty and SPEF for the typical, slow and fast corners, netlists with and without supply pins, SDC for every mode, the scan chain description, the BIST description and the spare cell list |
