@@ -181,9 +181,7 @@ puts "FLOW eco_buffer_moves [expr {[llength $buffer_moves] / 2}] inserts [expr {
 
 # WEAK BUFFERS
 # A buffer of drive 1 or 2 on such a path whose output slews over $weak_slew ns is sized to sg13g2_buf_8 in
-# place. The first layout of release 1.4 missed recovery by 0.018 ns at the slow corner on the reset from
-# u_rst_sync.released to lane 1's BIST controllers, through a chain of sg13g2_buf_2 fanout buffers at 0.5 to
-# 0.8 ns of slew, which none of the rules above takes.
+# place, since none of the rules above takes a chain of weak buffers. In release 1.4's layout it found none.
 set weak_slew 0.4
 set weak_upsizes {}
 foreach pin $weak_pins {

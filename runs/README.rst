@@ -276,9 +276,28 @@ cells and SRAMs, with the utilization of the core.
      - 0
      - 0 router and antenna violations, 0 cells changed; DRC and LVS pass
      - unchanged (53.03%)
+   * - release 1.4 layout, first pass (:doc:`release`, Release 1.4 layout)
+     - RTL of 98db8ab from an empty build folder, ECO in two rounds
+     - make finish; scripts/check_clock on the final database
+     - -0.018 (flow, slow)
+     - -0.0
+     - 0.155 slow, 0.050 fast
+     - 0
+     - 0 router violations; check_clock fails, clk register skew 0.726 ns (BIST branches early)
+     - 3.14 mm2, 53.45%
+   * - release 1.4 layout, ECO rounds 1 to 4 (:doc:`release`, Release 1.4 layout)
+     - eb6d7fc: early gate branches delayed, third and fourth ECO rounds; earlier stages kept
+     - make signoff SIGNOFF_FLAGS=--record, stopped in DRC
+     - +0.020 (flow), slack 99 of 99 items
+     - 0
+     - 0.142 slow, 0.050 fast
+     - 0
+     - electrical fails (one SRAM pin slew); check_clock fails (clk insertion 3.047 ns, tck skew 0.703 ns); LVS
+       passes; DRC not finished
+     - 3.14 mm2, 53.46%
 
 .. image:: layout.png
    :alt: routed gander_t1d, SRAMs labelled, signal wiring over the cells
 
-The picture is release 1.2's final database; release 1.3 changes only its wiring. runs/signoff.csv holds the
+The picture is release 1.4's final database as laid out at eb6d7fc, not signed off; release 1.3's is release 1.2's with new wiring. runs/signoff.csv holds the
 main figures of the last full sign-off run, as `signoff run --record` wrote them in the release 1.3 run. The record check compares later runs with it.

@@ -15,7 +15,43 @@ in IHP SG13G2 at 115 MHz with ten SRAM macros.
 **Status: release 1.3 (commit d79937d, SIGNOFF PASS) is still the block for
 the chip. Release 1.4 is open: laid out, not yet signed off.**
 
-@@RELEASE14@@
+Release 1.4 repairs three faults of release 1.3's RTL (RTL freeze, below)
+and needs new flip-flops, so it is a new layout of the whole block from rtl/
+on release 1.2's outline, floorplan and supply taps, with every spare unused.
+On this machine the flow built it from an empty folder at commit 98db8ab's
+RTL, the ECO stage was then changed twice and rerun (early BIST clock branches
+delayed, third and fourth rounds), and `make signoff SIGNOFF_FLAGS=--record`
+ran at commit eb6d7fc ([runs/release.rst](runs/release.rst), Release 1.4
+layout). The sign-off command passed every check it had finished except
+electrical, where one SRAM address pin is 0.10 ns over its slew limit, and
+two of the own checks' clock limits fail, both from the ECO stage's clock
+edits. Release 1.4 is therefore not signed off, and the stages after the
+detailed route need another round before the full run. The figures below are
+from that run, and the picture above is its final database.
+
+| target | limit | measured, release 1.4 layout | from |
+|---|---|---|---|
+| throughput, symbols per lane per 1000 cycles | at least 2000 | 2224 on the workload slice (release 1.3: 2115); 2133 on a 44 HU noisy slice (release 1.3: 1986), also with three lanes (release 1.3: 1966) | signoff bench, workload and rate runs; tests/unit/top tb_rate |
+| loader takes a word every cycle while a lane has room | no cb_ready gap over 4 cycles | none on two 32 x 32 code-blocks of 43 passes (release 1.3: 1,647 cycles) | signoff bench, rate run |
+| bench runs on the RTL | all pass | 17 of 17 items | signoff bench |
+| coverage, lines and branches | 90% | pass, 3 of 3 items | signoff coverage |
+| mutants caught | 26 of 30, 14 of 20 | pass; 6 survivors, listed in doc/verification.rst; two are caught by unit testbenches and two are proved harmless | signoff mutants |
+| five-cycle state handoff | at most 5 cycles from the write to the next engine's input, on every link | longest wait 4 cycles on the state link (CU1 to SP0) and 1 cycle on each of the five handoff FIFOs (SP0 to MR0, MR0 to CU0, CU0 to SP1, SP1 to MR1, MR1 to CU1), over 46 workload code-blocks | tests/unit/lane/run.sh lane_workload, in make unit-checks |
+| cells, synthesized | at most 136,500 | 98,059 (release 1.3's base 97,336), 117,088 placed at the end | signoff size, flow |
+| setup and hold, every mode and corner | met | pass, 99 of 99 items; flow figures +0.020 ns setup and 0.142 ns hold slow, 0.050 ns hold fast | signoff slack, flow/eco.tcl |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | **fail**, 41 of 46 items: g_lane[1].u_lane.u_seg_mr.u_mem/B_ADDR[6] at 0.695 ns against 0.595 ns, slow corner, in every mode | signoff electrical |
+| clock checks of sign-off | | pass, 52 of 52 items | signoff clocks |
+| clk insertion / register skew | 3.0 / 0.6 ns | **3.047** / 0.522 ns | scripts/check_clock |
+| hclk insertion / register skew | 3.0 / 0.6 ns | 2.804 / 0.014 ns | scripts/check_clock |
+| tck insertion / register skew | 3.0 / 0.6 ns | 2.614 / **0.703** ns | scripts/check_clock |
+| scan chains | 16, lengths within 1%, hops up to 250 um | 16 of 1,000 and 1,001 flops, 0.10%, 2 lockup latches, longest hop 233.9 um | scripts/check_chains |
+| scan shift simulation, BIST simulation, four-state check | pass | pass (32,052 bits, none wrong) | scripts/sim_scan_shift, sim_bist, sim_four_state |
+| utilization, final database | 53% within 1% | 53.46% | scripts/check_outline |
+| equivalence, crossings, gate-level simulation, LVS, routing, antenna, IR, power grid | pass | pass | signoff equiv, rtl, crossings, gatesim, lvs, routing, antenna, ir, grid |
+| DRC | none | not finished when the run was stopped | signoff drc |
+
+Release 1.3's figures below stay those of the block for the chip, measured on
+its own RTL and database.
 
 ## Release 1.3 and the metal-only change
 
@@ -55,7 +91,7 @@ commit d79937d with `make metal-eco`, `make eco-trial` and `make views`.
 | throughput, symbols per lane per 1000 cycles | at least 2000 | 2115 | signoff bench, workload run |
 | bench runs on the RTL | all pass | 17 of 17 items | signoff bench |
 | coverage, lines and branches | 90% | 99.1% lines, 97.9% branches | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20; 6 survivors, listed in doc/verification.rst; two are caught by unit testbenches and two are proved harmless | signoff mutants |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20; 6 survivors, listed in doc/verification.rst of commit d79937d; two are caught by unit testbenches and one is proved harmless | signoff mutants |
 | cells, synthesized / placed | planned 91,000, at most 136,500 | 97,501 synthesized from the changed RTL (90,080 logic; release 1.2's base 97,336), 118,081 placed at the end, 1,504 of them spares, 36 in use; the size check passes | signoff size and placement |
 | setup, func, capture, mbist and jtag | met | 0.010 ns slow, 2.031 ns typical, 2.295 ns fast | signoff slack |
 | setup, shift | met | 16.372 ns slow (release 1.2: 17.712), on hready to hrdata[2] through the STATUS read mux | signoff slack |
@@ -72,7 +108,7 @@ commit d79937d with `make metal-eco`, `make eco-trial` and `make views`.
 | scan shift simulation, final netlist | no wrong bit | 31,814 bits, none wrong | scripts/sim_scan_shift |
 | BIST simulation, final netlist | every macro from AHB-Lite and TAP; a lane with a failed macro kept out | 20 of 20 runs pass, 5,893 and 12,805 cycles; with macro 7's data-out bit 5 stuck, lane 1 stays out of the rotation for 2,005 cycles after the failed run and comes back after a passing rerun | scripts/sim_bist |
 | four-state reset check, RTL and final netlist | no unknown after reset | none in 3,052 ns of each | scripts/sim_four_state |
-| five-cycle state handoff | at most 5 cycles from the write to the next engine's input, on every link | longest wait 4 cycles on the state link (CU1 to SP0) and 1 cycle on each of the five handoff FIFOs (SP0 to MR0, MR0 to CU0, CU0 to SP1, SP1 to MR1, MR1 to CU1), over 46 workload code-blocks | tests/unit/lane/run.sh lane_workload |
+| five-cycle state handoff | under 5 cycles | longest wait 1 cycle over 46 workload code-blocks, on the five handoff FIFOs only (the state link was not measured) | tests/unit/lane/run.sh lane_workload |
 | SP1 job end with its output held by MR1 | no early job done | 192 of 276 SP1 job ends held, none early; the `!out_full` mutant fails | tests/unit/lane/run.sh lane_drain, lane_drain_early |
 | hold buffers | under 8% of cell area | 1.31% (1,702 buffers) | scripts/check_hold_buffers |
 | power, decode workload | | 138.0 mW at the typical corner (clock network 50.7 mW) | signoff power |
