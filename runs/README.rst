@@ -287,13 +287,13 @@ cells and SRAMs, with the utilization of the core.
      - 3.14 mm2, 53.45%
    * - release 1.4 layout, ECO rounds 1 to 4 (:doc:`release`, Release 1.4 layout)
      - eb6d7fc: early gate branches delayed, third and fourth ECO rounds; earlier stages kept
-     - make signoff SIGNOFF_FLAGS=--record, stopped in DRC
+     - make signoff SIGNOFF_FLAGS=--record; SIGNOFF FAIL, 28 checks pass
      - +0.020 (flow), slack 99 of 99 items
      - 0
      - 0.142 slow, 0.050 fast
      - 0
      - electrical fails (one SRAM pin slew); check_clock fails (clk insertion 3.047 ns, tck skew 0.703 ns); LVS
-       passes; DRC not finished
+       passes; DRC passes (4,856 s)
      - 3.14 mm2, 53.46%
 
 .. image:: layout.png

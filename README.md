@@ -22,8 +22,8 @@ On this machine the flow built it from an empty folder at commit 98db8ab's
 RTL, the ECO stage was then changed twice and rerun (early BIST clock branches
 delayed, third and fourth rounds), and `make signoff SIGNOFF_FLAGS=--record`
 ran at commit eb6d7fc ([runs/release.rst](runs/release.rst), Release 1.4
-layout). The sign-off command passed every check it had finished except
-electrical, where one SRAM address pin is 0.10 ns over its slew limit, and
+layout). The sign-off command ended in SIGNOFF FAIL with 28 checks passing,
+DRC among them. It failed electrical, where one SRAM address pin is 0.10 ns over its slew limit, and
 two of the own checks' clock limits fail, both from the ECO stage's clock
 edits. Release 1.4 is therefore not signed off, and the stages after the
 detailed route need another round before the full run. The figures below are
@@ -48,7 +48,7 @@ from that run, and the picture above is its final database.
 | scan shift simulation, BIST simulation, four-state check | pass | pass (32,052 bits, none wrong) | scripts/sim_scan_shift, sim_bist, sim_four_state |
 | utilization, final database | 53% within 1% | 53.46% | scripts/check_outline |
 | equivalence, crossings, gate-level simulation, LVS, routing, antenna, IR, power grid | pass | pass | signoff equiv, rtl, crossings, gatesim, lvs, routing, antenna, ir, grid |
-| DRC | none | not finished when the run was stopped | signoff drc |
+| DRC | none | pass, 3 of 3 items (0 violations, 4,856 s) | signoff drc |
 
 Release 1.3's figures below stay those of the block for the chip, measured on
 its own RTL and database.
