@@ -2,7 +2,12 @@
 package gander_pkg;
 
   localparam int LANES_MAX     = 3;
-  localparam int SEGMENT_QUEUE = 15;    // segment descriptors a lane holds per pass type, (43 + 2) / 3
+
+  // Segment descriptors a lane holds per pass type. One code-block of 43 passes has (43 + 2) / 3 of a
+  // type. Three lanes share the loader's word per cycle, so each also holds its next such code-block.
+  function automatic int segment_queue(int lanes);
+    return (lanes > 2) ? 30 : 15;
+  endfunction
 
   typedef enum logic [1:0] {
     MODE_DECODE  = 2'd0,

@@ -171,7 +171,9 @@ module gander_t1d
       assign ring_free_len[i][t] = lane_free_len[t];
     end
 
-    lane u_lane (
+    lane #(
+      .SEGMENT_QUEUE (segment_queue(LANES))
+    ) u_lane (
       .clk              (clk),
       .rst_n            (core_rst_n),
       .test_mode        (test_mode),

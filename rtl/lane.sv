@@ -2,7 +2,8 @@
 module lane
   import gander_pkg::*;
 #(
-  parameter int FIFO_DEPTH = 4
+  parameter int FIFO_DEPTH    = 4,
+  parameter int SEGMENT_QUEUE = 15
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -393,7 +394,9 @@ module lane
     logic [1:0]       set_seg_valid;
     logic [1:0][31:0] set_seg_word;
 
-    seg_reader u_reader (
+    seg_reader #(
+      .SEGMENT_QUEUE (SEGMENT_QUEUE)
+    ) u_reader (
       .clk         (clk),
       .rst_n       (rst_n),
       .desc_valid  (sdesc_valid && sdesc_type == pass_e'(t)),

@@ -41,6 +41,8 @@ module loader
   localparam int          LENGTH_SLOTS = 44;          // 11 length words, N is at most 43
   localparam logic [31:0] PAD_WORD     = 32'hFFFF_FFFF;
   localparam logic [8:0]  RING_WORDS   = 9'd256;
+  localparam int          SEGMENT_QUEUE = segment_queue(LANES);
+  localparam int          SEGMENT_BITS  = $clog2(SEGMENT_QUEUE + 1);
 
   typedef enum logic [1:0] {
     PARSE_HEADER,
@@ -475,7 +477,7 @@ module loader
   logic [LANES-1:0]     rotation;
   logic [8:0]           free_words [LANES][3];
   logic [8:0]           write_ptr [LANES][3];
-  logic [3:0]           free_segments [LANES][3];
+  logic [SEGMENT_BITS-1:0] free_segments [LANES][3];
   logic [10:0]          block_words [3];
   logic [3:0]           block_segments [3];
   logic                 block_oversize;
@@ -511,9 +513,9 @@ module loader
     block_segments[PASS_MR] = 4'(7'(op_data[23:18]) / 7'd3);
     for (int l = 0; l < LANES; l++) begin
       lane_open[l]       = rotation[l] && (!blk_valid[l] || blk_ready[l])
-                        && free_segments[l][PASS_SP] >= block_segments[PASS_SP]
-                        && free_segments[l][PASS_MR] >= block_segments[PASS_MR]
-                        && free_segments[l][PASS_CU] >= block_segments[PASS_CU];
+                        && free_segments[l][PASS_SP] >= SEGMENT_BITS'(block_segments[PASS_SP])
+                        && free_segments[l][PASS_MR] >= SEGMENT_BITS'(block_segments[PASS_MR])
+                        && free_segments[l][PASS_CU] >= SEGMENT_BITS'(block_segments[PASS_CU]);
       lane_room[l]       = lane_open[l]
                         && 11'(free_words[l][PASS_SP]) >= block_words[PASS_SP]
                         && 11'(free_words[l][PASS_MR]) >= block_words[PASS_MR]
@@ -673,13 +675,14 @@ module loader
         if (!rst_n) begin
           free_words[l][t]    <= RING_WORDS;
           write_ptr[l][t]     <= '0;
-          free_segments[l][t] <= 4'(SEGMENT_QUEUE);
+          free_segments[l][t] <= SEGMENT_BITS'(SEGMENT_QUEUE);
         end else begin
           free_words[l][t]    <= free_words[l][t]
                                + (ring_free_valid[l][t] ? 9'(ring_free_len[l][t]) : 9'd0)
                                - 9'(spend);
           write_ptr[l][t]     <= write_ptr[l][t] + 9'(spend);
-          free_segments[l][t] <= free_segments[l][t] + 4'(ring_free_valid[l][t]) - 4'(segment_sent);
+          free_segments[l][t] <= free_segments[l][t] + SEGMENT_BITS'(ring_free_valid[l][t])
+                               - SEGMENT_BITS'(segment_sent);
         end
       end
 

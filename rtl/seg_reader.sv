@@ -1,7 +1,9 @@
 // Segment reader of one pass type, serving the engines of both sets from one ring.
 module seg_reader
   import gander_pkg::*;
-(
+#(
+  parameter int SEGMENT_QUEUE = 15
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             desc_valid,      // segment descriptors in stream order
