@@ -55,12 +55,36 @@ foreach pin [all_registers -clock_pins] {
   if {[lsearch -exact $clock_upsizes [$driver getName]] < 0} { lappend clock_upsizes [$driver getName] }
 }
 
+# SRAM INPUT SLEW
+# The SRAMs' Liberty allows 0.595 ns of slew on their inputs at the slow corner. In release 1.4's first
+# layout lane 1's MR segment SRAM read address bits 6 and 7 came out of the first route at 0.693 and 0.597 ns,
+# each driven by an sg13g2_inv_1, and no later stage sizes a driver. A buffer or inverter of drive 1 or 2
+# whose SRAM pin slews over $sram_slew_limit ns is sized to drive 4.
+set sram_slew_limit 0.54
+set sram_upsizes {}
+foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $sram_slew_limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    set master [expr {$driver eq "" ? "-" : [[$driver getMaster] getName]}]
+    puts "FLOW eco_sram_slew [get_full_name $pin] slow_ns [format %.3f $slew] driver [expr {$driver eq "" ? "-" : [$driver getName]}] $master"
+    if {![regexp {^sg13g2_(buf|inv)_(1|2)$} $master -> kind]} { error "eco.tcl: SRAM pin [get_full_name $pin] over $sram_slew_limit ns has no buffer or inverter to size up" }
+    if {![dict exists $sram_upsizes [$driver getName]]} { dict set sram_upsizes [$driver getName] sg13g2_${kind}_4 }
+  }
+}
+
 # EARLY GATED BRANCHES
 # The tree stage lengthens gated branches that lag the free registers, not those that lead them. In the first
 # layout of release 1.4 the registers behind the BIST clock gates led the clk register mean by up to 0.47 ns,
 # and with this stage's later clocks the register skew came to 0.726 ns against the 0.6 ns limit. A gate
 # whose earliest register leads the mean by more than $early_limit ns gets sg13g2_buf_8 buffers in series at
 # its output, one for each $buffer_delay ns of the excess, so that its whole branch moves later together.
+# The TAP's inverted branch (tdo and tdo_en) is treated the same way against tck's mean: in that layout its
+# feed at the tck port left it 0.751 ns ahead, a tck register skew of 0.703 ns, and the next point of the
+# port delay chain gave 3.026 ns of insertion.
 set early_limit 0.25
 set buffer_delay 0.09                   ;# one sg13g2_buf_8 of the chain, slow corner
 set clk_arrivals {}
@@ -78,16 +102,29 @@ foreach inst [$block getInsts] {
   set lead [expr {$clk_mean - $earliest}]
   if {$lead <= $early_limit} continue
   set count [expr {int(ceil(($lead - $early_limit) / $buffer_delay))}]
-  lappend gate_delays [$inst getName] $count
+  lappend gate_delays [$inst getName] GCLK $count
   puts "FLOW eco_early_gate [$inst getName] registers [llength $pins] earliest_ns [format %.3f $earliest] lead_ns [format %.3f $lead] buffers $count"
 }
-puts "FLOW eco_early_gates [expr {[llength $gate_delays] / 2}] clk_mean_ns [format %.3f $clk_mean]"
+foreach feed [tap_clock_feeds] {
+  lassign [tap_branch_pins $feed] branch others
+  if {![llength $branch]} continue
+  set tck_mean [tap_mean_arrival [concat $branch $others]]
+  set earliest [tcl::mathfunc::min {*}[lmap pin $branch { expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])} }]]
+  set lead [expr {$tck_mean - $earliest}]
+  set inverter [string range [$feed getName] 0 end-[string length _clock_feed]]
+  puts "FLOW eco_early_feed $inverter registers [llength $branch] earliest_ns [format %.3f $earliest] lead_ns [format %.3f $lead] tck_mean_ns [format %.3f $tck_mean]"
+  if {$lead <= $early_limit} continue
+  set count [expr {int(ceil(($lead - $early_limit) / $buffer_delay))}]
+  lappend gate_delays $inverter Y $count
+  puts "FLOW eco_early_gate $inverter registers [llength $branch] earliest_ns [format %.3f $earliest] lead_ns [format %.3f $lead] buffers $count"
+}
+puts "FLOW eco_early_gates [expr {[llength $gate_delays] / 3}] clk_mean_ns [format %.3f $clk_mean]"
 
-# A routed database that meets timing, needs no feed move, no clock buffer sized and no gate delayed goes through unchanged.
+# A routed database that meets timing, needs no feed move, no clock or SRAM driver sized and no gate delayed goes through unchanged.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-puts "FLOW eco_needed setup_wns_ns [format %.3f $setup] hold_wns_ns [format %.3f $hold] feed_moves [expr {[llength $feed_moves] / 3}] clock_upsizes [llength $clock_upsizes] early_gates [expr {[llength $gate_delays] / 2}]"
-if {$setup >= 0.0 && $hold >= 0.0 && ![llength $feed_moves] && ![llength $clock_upsizes] && ![llength $gate_delays]} {
+puts "FLOW eco_needed setup_wns_ns [format %.3f $setup] hold_wns_ns [format %.3f $hold] feed_moves [expr {[llength $feed_moves] / 3}] clock_upsizes [llength $clock_upsizes] sram_upsizes [dict size $sram_upsizes] early_gates [expr {[llength $gate_delays] / 3}]"
+if {$setup >= 0.0 && $hold >= 0.0 && ![llength $feed_moves] && ![llength $clock_upsizes] && ![dict size $sram_upsizes] && ![llength $gate_delays]} {
   write_db $build/$eco_out.odb
   file copy -force $build/reports/${eco_in}_drc.rpt $build/reports/${eco_out}_drc.rpt
   exit
@@ -208,6 +245,7 @@ puts "FLOW eco_weak_buffers [llength $weak_upsizes]"
 # insertion, and hold after the moves is repaired below with the rest.
 set skew_margin 0.05                    ;# setup slack kept at a moved register's own inputs or outputs
 set capture_delay 0.10                  ;# what an sg13g2_buf_4 on a few clock pins is taken to add, slow corner
+set capture_latest 2.95                 ;# clk insertion a capture move may reach, 0.05 ns inside the 3.0 ns limit
 set skew_moves {}
 set capture_moves {}
 # The paths are read first and the pins queried after: with pin queries inside the loop over
@@ -275,8 +313,9 @@ dict for {name paths} $endpoints {
   if {$clock_pin eq "NULL" || $output eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
   if {[dict exists $savings $name]} continue
   set room [get_property [sta::find_pin $name/Q] slack_max]
-  if {$room - $capture_delay < $skew_margin} {
-    puts "FLOW eco_capture_refused $name left_ns [format %.3f $left] output_slack_ns [format %.3f $room]"
+  set arrival [get_property [sta::find_pin $name/CLK] arrival_max_rise]
+  if {$room - $capture_delay < $skew_margin || $arrival + $capture_delay > $capture_latest} {
+    puts "FLOW eco_capture_refused $name left_ns [format %.3f $left] output_slack_ns [format %.3f $room] clock_ns [format %.3f $arrival]"
     continue
   }
   dict lappend capture_moves [[$clock_pin getNet] getName] $name
@@ -300,7 +339,7 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# The feed move, the clock and weak buffers sized up, the delayed gates, the buffer moves and the new buffers, then hold at both corners, with the test controls free for the repair as
+# The feed move, the clock, SRAM-driving and weak buffers sized up, the delayed gates, the buffer moves and the new buffers, then hold at both corners, with the test controls free for the repair as
 # at the earlier stages, so that shift paths keep their margin.
 remove_fillers
 global_route -start_incremental
@@ -316,11 +355,12 @@ foreach {buffer_name driver_name} $buffer_moves {
 }
 foreach name $clock_upsizes { [$block findInst $name] swapMaster [[ord::get_db] findMaster sg13g2_buf_16] }
 foreach name $weak_upsizes { [$block findInst $name] swapMaster [[ord::get_db] findMaster sg13g2_buf_8] }
+dict for {name master} $sram_upsizes { [$block findInst $name] swapMaster [[ord::get_db] findMaster $master] }
 set gate_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set chains 0
-foreach {name count} $gate_delays {
+foreach {name pin count} $gate_delays {
   set gate [$block findInst $name]
-  set gclk [[$gate findITerm GCLK] getNet]
+  set gclk [[$gate findITerm $pin] getNet]
   set loads {}
   foreach iterm [$gclk getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
   lassign [$gate getLocation] x y
