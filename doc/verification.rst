@@ -53,7 +53,8 @@ that fails, a missing tool, or a proof task that does not end as it expects.
        changing in every cycle included), the output unit, the top with
        the real lanes, rst_n reaching the CORE_RESET flag later than the
        event counters, the data of the four-phase crossings across hresetn,
-       trst_n and rst_n, and the noisy slice on a top with three lanes
+       trst_n and rst_n, and the noisy slice and the queue case on a top
+       with three lanes
 
 Handoff wait
 ------------

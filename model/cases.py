@@ -6,11 +6,17 @@ import random
 from . import dwt, images, stream, t1
 from .t1 import LL, HL, LH, HH
 
-CASE_NAMES = ('workload', 'sizes', 'passes', 'bad', 'mixed', 'loader', 'noisy')
+CASE_NAMES = ('workload', 'sizes', 'passes', 'bad', 'mixed', 'loader', 'noisy', 'queue')
 
 # The noisy slice: detector noise in HU, and the phantom's seed
 NOISY_HU = 44.0
 NOISY_SEED = 4
+
+# The queue stream: many-pass code-blocks of two sizes in turn
+QUEUE_BLOCKS = 60
+QUEUE_SIZES = (32, 20)
+QUEUE_DENSITY = 0.2
+QUEUE_SEED = 1000
 
 
 def slice_blocks(seed, noise):
@@ -211,10 +217,26 @@ def loader_blocks():
     return [_two_word_block(1), _two_word_block(2)]
 
 
+def _queue_block(index):
+    """Sparse coefficients up to 255 and one of 32767, so that all 43 passes are coded."""
+    rng = random.Random(QUEUE_SEED + index)
+    size = QUEUE_SIZES[index % len(QUEUE_SIZES)]
+    coeffs = [[(rng.randrange(1, 256) * rng.choice((-1, 1)) if rng.random() < QUEUE_DENSITY else 0)
+               for _ in range(size)] for _ in range(size)]
+    coeffs[0][0] = 32767
+    block = stream.make_block(coeffs, LL, name='queue_%d' % index)
+    assert block['first_plane'] == 14 and block['passes'] == 43
+    return block
+
+
+def queue_blocks():
+    return [_queue_block(index) for index in range(QUEUE_BLOCKS)]
+
+
 def build_all():
     return dict(workload=workload_blocks(), sizes=sizes_blocks(), passes=passes_blocks(),
                 bad=bad_blocks(), mixed=mixed_blocks(), loader=loader_blocks(),
-                noisy=noisy_blocks())
+                noisy=noisy_blocks(), queue=queue_blocks())
 
 
 def write_all(directory, sets):

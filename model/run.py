@@ -115,6 +115,11 @@ and its synthetic images. Each case NAME has three files read with
      - a 192 x 192 synthetic CT slice like the workload's, from phantom seed 4
        with Gaussian noise of 44 HU instead of 6, coded and sent in the same
        way (the throughput run on noisy data)
+   * - queue
+     - 60 LL blocks of P = 14 and N = 43 with all their passes, alternately
+       32x32 and 20x20, one sample in five nonzero up to 255 and one sample
+       of 32767, so that a lane holds the segments of two such blocks at
+       once (the three-lane throughput run on the descriptor queues)
 """
 
 
