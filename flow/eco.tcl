@@ -230,6 +230,64 @@ foreach pin $weak_pins {
 }
 puts "FLOW eco_weak_buffers [llength $weak_upsizes]"
 
+# HOLD CHAINS
+# A hold chain that the repair put at a driver delays every load behind it. In release 1.4's layout the worst
+# path at the first route, lane 1's state_read_addr[7] to u_cu1.u_feed.tail_byte[4] (-0.459 ns), passed two
+# sg13g2_dlygate4sd3_1 (1.31 ns), of which the logic behind them needs less than half for its own hold. On a
+# failing path, the first logic pin behind such a chain and its buffers moves up the chain to the earliest
+# net where its own hold slack still covers the delay taken out with $hold_keep ns to spare; the paths
+# through it then drop from the capture moves below, which are chosen on the timing as read.
+set hold_keep 0.15
+set bypass_candidates {}
+set bypass_endpoints {}
+foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 10 -slack_max 0.0] {
+  set chain {}
+  set endpoint ""
+  set forward {}
+  foreach pin [[$path_end path] pins] { set forward [linsert $forward 0 $pin] }
+  set last [sta::sta_to_db_pin [lindex $forward end]]
+  if {$last ne "NULL" && [[$last getMTerm] getName] eq "D"} { set endpoint [[$last getInst] getName] }
+  foreach pin $forward {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set delay_cell [expr {[string match hold* [$inst getName]] && [string match sg13g2_dlygate* $master]}]
+    if {![llength $chain] && !$delay_cell} continue
+    if {$delay_cell || [string match sg13g2_buf_* $master]} {
+      lappend chain [list $pin [[$iterm getNet] getName]]
+      continue
+    }
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} break
+    set name [get_full_name $pin]
+    if {![dict exists $bypass_candidates $name]} { dict set bypass_candidates $name $chain }
+    if {$endpoint ne ""} { dict lappend bypass_endpoints $name $endpoint }
+    break
+  }
+}
+set bypasses {}
+set bypassed_endpoints {}
+dict for {name chain} $bypass_candidates {
+  set pin [sta::find_pin $name]
+  set arrival [get_property $pin arrival_max_rise]
+  set hold_slack [get_property $pin slack_min]
+  set chosen ""
+  foreach point $chain {
+    lassign $point chain_pin chain_net
+    set gain [expr {$arrival - [get_property $chain_pin arrival_max_rise]}]
+    if {$hold_slack - $gain >= $hold_keep && $gain > 0.1} { set chosen [list $chain_net $gain]; break }
+  }
+  if {$chosen eq ""} {
+    puts "FLOW eco_hold_bypass_refused $name chain [llength $chain] hold_slack_ns [format %.3f $hold_slack]"
+    continue
+  }
+  lassign $chosen chain_net gain
+  lappend bypasses $name $chain_net
+  if {[dict exists $bypass_endpoints $name]} { foreach endpoint [dict get $bypass_endpoints $name] { dict set bypassed_endpoints $endpoint 1 } }
+  puts "FLOW eco_hold_bypass $name to $chain_net gain_ns [format %.3f $gain] hold_slack_ns [format %.3f $hold_slack]"
+}
+puts "FLOW eco_hold_bypasses [expr {[llength $bypasses] / 2}]"
+
 # USEFUL SKEW
 # A failing path's launching register whose own inputs have room takes its clock one buffer earlier: its
 # clock pin moves from its leaf net to the net ahead of the leaf buffer, where that net keeps at most 8
@@ -244,8 +302,9 @@ puts "FLOW eco_weak_buffers [llength $weak_upsizes]"
 # were 0.15 to 0.45 ns from the latest and earliest clk arrivals); scripts/check_clock holds skew and
 # insertion, and hold after the moves is repaired below with the rest.
 set skew_margin 0.05                    ;# setup slack kept at a moved register's own inputs or outputs
-set capture_delay 0.10                  ;# what an sg13g2_buf_4 on a few clock pins is taken to add, slow corner
-set capture_latest 2.95                 ;# clk insertion a capture move may reach, 0.05 ns inside the 3.0 ns limit
+set capture_delay 0.15                  ;# an sg13g2_buf_4 on one to four clock pins, slow corner (0.144 to 0.147 measured)
+set capture_group 4                     ;# clock pins on one capture buffer (seven took 0.170 ns)
+set capture_latest 2.98                 ;# clk insertion a capture move may reach, inside the 3.0 ns limit
 set skew_moves {}
 set capture_moves {}
 # The paths are read first and the pins queried after: with pin queries inside the loop over
@@ -311,14 +370,17 @@ dict for {name paths} $endpoints {
   set clock_pin [$register findITerm CLK]
   set output [$register findITerm Q]
   if {$clock_pin eq "NULL" || $output eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-  if {[dict exists $savings $name]} continue
+  if {[dict exists $savings $name] || [dict exists $bypassed_endpoints $name]} continue
   set room [get_property [sta::find_pin $name/Q] slack_max]
   set arrival [get_property [sta::find_pin $name/CLK] arrival_max_rise]
   if {$room - $capture_delay < $skew_margin || $arrival + $capture_delay > $capture_latest} {
     puts "FLOW eco_capture_refused $name left_ns [format %.3f $left] output_slack_ns [format %.3f $room] clock_ns [format %.3f $arrival]"
     continue
   }
-  dict lappend capture_moves [[$clock_pin getNet] getName] $name
+  set leaf [[$clock_pin getNet] getName]
+  set group 0
+  while {[dict exists $capture_moves [list $leaf $group]] && [llength [dict get $capture_moves [list $leaf $group]]] >= $capture_group} { incr group }
+  dict lappend capture_moves [list $leaf $group] $name
   puts "FLOW eco_capture $name left_ns [format %.3f $left] output_slack_ns [format %.3f $room] leaf [[$clock_pin getNet] getName]"
 }
 puts "FLOW eco_skew_moves [expr {[llength $skew_moves] / 3}] capture_leaves [dict size $capture_moves]"
@@ -383,6 +445,11 @@ foreach {name pin count} $gate_delays {
   }
   incr chains
 }
+foreach {name net_name} $bypasses {
+  set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+  $iterm disconnect
+  $iterm connect [$block findNet $net_name]
+}
 foreach {name leaf upper} $skew_moves {
   set iterm [[$block findInst $name] findITerm CLK]
   set net [$block findNet $upper]
@@ -391,7 +458,8 @@ foreach {name leaf upper} $skew_moves {
 }
 set delay_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set delays 0
-dict for {leaf names} $capture_moves {
+dict for {group names} $capture_moves {
+  set leaf [lindex $group 0]
   set first [$block findInst [lindex $names 0]]
   set new_net [odb::dbNet_create $block ${eco_prefix}_clock_delay_net_$delays]
   $new_net setSigType CLOCK
