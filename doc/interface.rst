@@ -195,8 +195,9 @@ cb_ready is low while rst_n is asserted and until the loader has left reset,
 and cf_valid is low while rst_n is asserted. The loader takes one word per
 cycle while the chosen lane has room, where room is a free block register and,
 for each pass type, the code-block's declared words in the 256-word ring and
-its segments in the 15-entry descriptor queue (a segment counts until the lane
-frees it), and it spends one cycle more on each segment of length 0. A
+its segments in the descriptor queue (a segment counts until the lane frees
+it). The queue holds 15 segments per type in a block of two lanes and 30 in a
+block of three. The loader spends one cycle more on each segment of length 0. A
 code-block waits after its length words until some lane has room for all of
 it. Only a code-block that declares more than 256 words of one type starts
 without ring room, on the lane with the most free words, and the loader then

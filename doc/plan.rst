@@ -240,15 +240,22 @@ segment is at most 80 words, so three always fit. The reader serves the
 engines of both sets, each through a two-word buffer, one read per cycle.
 
 Descriptors wait in one queue per type, in stream order, as a set bit and a
-length. The queue holds 15, the CU segments of a code-block with P = 14 and 43
-passes, so a lane always has room for the largest code-block once its earlier
-ones are freed. Each start is the previous start plus its length, so the
-reader adds it back as it moves a descriptor on to its set's register, which
-holds the segment being read. Leaving the start out of the queue halves its
-flip-flops.
-Reads never pass the loader's written pointer, which is a 9-bit position with
-a wrap bit. Past its declared length a segment reads as 0xFFFFFFFF without an
-SRAM access.
+length. With two lanes the queue holds 15, the CU segments of a code-block with
+P = 14 and 43 passes, so a lane always has room for the largest code-block once
+its earlier ones are freed. With three lanes it holds 30, so that a lane can
+load its next such code-block while it decodes the current one. Three lanes
+share the loader's one word per cycle, and a lane that has to free its last
+code-block's segments before it takes the next one then sits idle while that
+one loads. The queue is sized by lane count because the two-lane block meets
+its rate with 15 (:doc:`verification`, Loader rate and reset crossings). At 30
+the two-lane block synthesized to 64,000 um2 more cells (720 flip-flops and
+their read multiplexers), more than one point of utilization over the 53%
+target on the outline fixed at RTL freeze. Each start is the previous start
+plus its length, so the reader adds it back as it moves a descriptor on to its
+set's register, which holds the segment being read. Leaving the start out of
+the queue halves its flip-flops. Reads never pass the loader's written pointer,
+which is a 9-bit position with a wrap bit. Past its declared length a segment
+reads as 0xFFFFFFFF without an SRAM access.
 
 A segment's words are freed when its engine ends the pass. Within a
 code-block, passes of one type end in ring order, since SP(p-1) is always
@@ -301,17 +308,17 @@ took the last code-block, that has room for all of it:
   type;
 - in each of its three descriptor queues, the segments of that type.
 
-The loader counts each lane's free descriptors per type and adds one back with
-every free. If no lane has room, the code-block waits until one has, so a busy
-lane never holds up the stream while the other drains. Only a code-block that
-declares more than 256 words of one type can never have ring room. It goes to
-the lane with the most free ring words in total among those with a free block
-register and descriptor room, lower index first on a tie, and the loader waits
-for ring words segment by segment. A lane with a BIST run pending
-or running, or with a macro whose last run failed, is out of the rotation and
-is skipped. The loader registers the lanes' rotation flags,
-because they come from the far side of the block, so it sees a lane leave the
-rotation one cycle late.
+The loader counts each lane's free descriptors per type, from 15 or 30 as the
+queue holds, and adds one back with every free. If no lane has room, the
+code-block waits until one has, so a busy lane never holds up the stream while
+the other drains. Only a code-block that declares more than 256 words of one
+type can never have ring room. It goes to the lane with the most free ring
+words in total among those with a free block register and descriptor room,
+lower index first on a tie, and the loader waits for ring words segment by
+segment. A lane with a BIST run pending or running, or with a macro whose last
+run failed, is out of the rotation and is skipped. The loader registers the
+lanes' rotation flags, because they come from the far side of the block, so it
+sees a lane leave the rotation one cycle late.
 
 A code-block is bad if any of these holds:
 

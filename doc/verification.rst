@@ -503,6 +503,60 @@ runs took 17.0 to 21.1 s of simulation in all, as the load of the machine
 varied, against 16.6 s before. That is inside the 40 s that design.json gives
 the bench.
 
+Three-lane descriptor queues
+----------------------------
+
+With three lanes each segment reader queues 30 descriptors per pass type, and
+with two it keeps 15 (:doc:`plan`, Segment rings and readers). The two-lane
+netlist that synthesis gives is the same file as before the change (md5
+75619a7cd9842fa58f27bb4dd9c8de5e), so the layout of the block is not affected.
+
+A lossless slice that reads below 2000 on three lanes with 15 descriptors
+could not be found with the model. The phantom of ``model/images.py`` at seeds
+0 to 40 with 25 and 44 HU of noise read 2091 to 2162 on the old RTL with
+three lanes. A second phantom with a fat layer and a vessel of +350 HU, at
+seeds 0 to 199 and both noise levels, read 2030 and above (it is not
+committed, since no case uses it). These slices have 25 to 34 passes per
+code-block, because a 12-bit component after four levels of the 5/3
+transform never reaches P = 14.
+
+The ``queue`` case therefore shows the cause directly. It holds 60 LL
+code-blocks of P = 14 and N = 43, alternately 32 x 32 and 20 x 20, and a lane
+can hold one of each only with 30 descriptors. ``tests/unit/top/run`` plays it
+on ``tb_rate`` with LANES = 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case, three lanes
+     - RTL of commit 3fcf16d (15 descriptors)
+     - this RTL (30 descriptors)
+   * - ``queue``
+     - fail, 1834 symbols per lane per 1000 cycles over 73,606 cycles
+     - pass, 2088 over 64,642 cycles
+   * - ``noisy``
+     - pass, 2133
+     - pass, 2114
+   * - ``workload``
+     - 2215
+     - 2213
+
+On two lanes the queue case reads 2245. We chose the 60-block stream at seed
+1000 among variants that pass, partly for its margin. The same stream at
+seeds 2000 and 3000 reads 2069 and 2044.
+
+The three-lane figure depends on the length of the stream. Streams of 24
+such code-blocks read 1941 to 2000 on this RTL (1825 to 1835 on the old one),
+and a stream of 32, 32 and 16 code-blocks in turn reads 2086 against 2274
+before. With 30 descriptors the loader gives code-blocks to lanes well ahead
+of their decoding, so one lane is still decoding its last ones when the others
+have drained. A probe counted up to 4,314 idle cycles per lane after the last
+word on such a stream, and almost none while a lane waited for work during the
+stream. We tried two other lane choices for three lanes, the lane with the most
+free descriptors and the lane with the most free ring words, with turn order
+breaking ties. Neither was better overall (the phantom slices read lower on 31
+to 38 of 40), so the loader keeps its turn order.
+
 Top-level testbench
 -------------------
 
@@ -559,7 +613,7 @@ one word short, and one-column LL code-blocks).
      - proved to change only port A's BIST write and read enables while the
        macro takes no BIST access (``bist_gate_idle.sby``)
    * - 97 (control)
-     - ``loader.sv:581``, ``cur_lane`` not reset
+     - ``loader.sv:583``, ``cur_lane`` not reset
      - the lane field of an order entry given to no lane, ahead of the first
        start, is arbitrary
      - proved not to reach the block's ports (``order_lane.sby``), with the

@@ -223,9 +223,13 @@ release 1.3's RTL and passes on release 1.4's (doc/verification.rst):
 - The loader stopped for hundreds of cycles on a lane's descriptor queues
   (four per set of a pass type) while the rings had room, and with it the
   whole stream, so lanes fell below 2 symbols per cycle on noisy lossless
-  slices. Descriptors now wait in one queue of 15 per pass type, a whole
-  code-block of 43 passes, and a code-block starts only on a lane with room
-  for its words, its segments and its block register, else it waits for one.
+  slices. Descriptors now wait in one queue per pass type, and a code-block
+  starts only on a lane with room for its words, its segments and its block
+  register, else it waits for one. The queue holds 15, a whole code-block of
+  43 passes, in the two-lane block, and 30 with three lanes, so that a lane
+  can load its next such code-block while it decodes the current one. The
+  two-lane netlist is the same with either depth rule, so the layout is not
+  affected by the second.
 - A clear of the clk-domain event counts under rst_n could reach the hclk
   side one edge before the CORE_RESET flag that masks it, and post bad
   code-blocks and a BIST completion that never happened. The counts are now
