@@ -112,11 +112,11 @@ eco: detail-route
 	  --outputs $(ROUTE)/5_2_eco.odb -- sh -c "ECO_IN=5_route ECO_OUT=5_2_eco_1 ECO_PREFIX=eco $(OPENROAD) flow/eco.tcl && \
 	  ECO_IN=5_2_eco_1 ECO_OUT=5_2_eco ECO_PREFIX=eco2 $(OPENROAD) flow/eco.tcl"
 
-# Third and fourth rounds, each a stage of its own on the wires of the round before, for paths that the
+# Third to fifth rounds, each a stage of its own on the wires of the round before, for paths that the
 # edits and hold repair of the round before left failing.
 ECO_STAGE_INPUTS := flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/antennas.tcl flow/extract.tcl flow/extract_spef.tcl \
   flow/clock_branch.tcl flow/tap_feed.tcl flow/eco.tcl $(SDC)
-.PHONY: eco-last eco-final
+.PHONY: eco-last eco-final eco-fifth
 eco-last: eco
 	@BUILD_DIR=$(ROUTE) $(STAGE) eco_last $(ROUTE) --inputs $(ROUTE)/5_2_eco.odb $(ECO_STAGE_INPUTS) \
 	  --outputs $(ROUTE)/5_2_eco_3.odb -- sh -c "ECO_IN=5_2_eco ECO_OUT=5_2_eco_3 ECO_PREFIX=eco3 $(OPENROAD) flow/eco.tcl"
@@ -125,8 +125,12 @@ eco-final: eco-last
 	@BUILD_DIR=$(ROUTE) $(STAGE) eco_final $(ROUTE) --inputs $(ROUTE)/5_2_eco_3.odb $(ECO_STAGE_INPUTS) \
 	  --outputs $(ROUTE)/5_2_eco_4.odb -- sh -c "ECO_IN=5_2_eco_3 ECO_OUT=5_2_eco_4 ECO_PREFIX=eco4 $(OPENROAD) flow/eco.tcl"
 
-finish: eco-final
-	@BUILD_DIR=$(ROUTE) QT_QPA_PLATFORM=offscreen $(STAGE) finish $(ROUTE) --inputs $(ROUTE)/5_2_eco_4.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/extract.tcl flow/extract_spef.tcl flow/finish.tcl $(SDC) \
+eco-fifth: eco-final
+	@BUILD_DIR=$(ROUTE) $(STAGE) eco_fifth $(ROUTE) --inputs $(ROUTE)/5_2_eco_4.odb $(ECO_STAGE_INPUTS) \
+	  --outputs $(ROUTE)/5_2_eco_5.odb -- sh -c "ECO_IN=5_2_eco_4 ECO_OUT=5_2_eco_5 ECO_PREFIX=eco5 $(OPENROAD) flow/eco.tcl"
+
+finish: eco-fifth
+	@BUILD_DIR=$(ROUTE) QT_QPA_PLATFORM=offscreen $(STAGE) finish $(ROUTE) --inputs $(ROUTE)/5_2_eco_5.odb flow/setup.tcl flow/scan.tcl flow/figures.tcl flow/extract.tcl flow/extract_spef.tcl flow/finish.tcl $(SDC) \
 	  --outputs $(ROUTE)/6_final.odb $(ROUTE)/6_final.gds -- $(OPENROAD) flow/finish.tcl
 
 # The committed picture of the routed block, shrunk from the one that finish writes.

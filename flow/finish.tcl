@@ -4,7 +4,7 @@ source $flow_dir/figures.tcl
 source $flow_dir/extract.tcl
 
 set ::clock_tree_built 1
-read_stage $build/5_2_eco_4.odb
+read_stage $build/5_2_eco_5.odb
 set started [clock seconds]
 
 # FINAL VIEWS
@@ -35,7 +35,7 @@ puts "FLOW gds_s [expr {[clock seconds] - $started}]"
 extract_routed $build/6_final.odb $build/6_final.spef
 report_figures 6_final
 set markers 0
-set handle [open $build/reports/5_2_eco_4_drc.rpt]
+set handle [open $build/reports/5_2_eco_5_drc.rpt]
 while {[gets $handle line] >= 0} { if {[string match "violation type*" $line]} { incr markers } }
 close $handle
 puts "FLOW router_violations $markers"
