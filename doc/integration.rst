@@ -183,27 +183,29 @@ means balancing its own tree against the block's insertion delay below.
      - insertion / skew, slow, ns
      - run
    * - clk
-     - 2.688
-     - 2.876 / 0.544
-     - release 1.2
+     - 2.773
+     - 2.980 / 0.441
+     - release 1.4
    * - hclk
-     - 2.594
-     - 2.601 / 0.015
-     - release 1.2
+     - 2.798
+     - 2.804 / 0.014
+     - release 1.4
    * - tck
-     - 2.673
-     - 2.686 / 0.109
-     - release 1.2
+     - 2.607
+     - 2.614 / 0.160
+     - release 1.4
 
 All three are scripts/check_clock's figures on the extracted final database
 at the slow corner. hclk and tck are delayed at their pins so that their
 registers see the edge with clk's, which the chip must allow for when it
-balances its own sinks of hclk and tck. In release 1.2 the SRAM clock pins
-lead the clk register mean by 0.303 to 0.396 ns, inside the planned window of
+balances its own sinks of hclk and tck. In release 1.4 the SRAM clock pins
+lead the clk register mean by 0.286 to 0.392 ns, inside the planned window of
 0.35 +/- 0.1 ns (the plan's Clock tree section). This lead stays inside the
-block. The ECO stage takes the clock of 8 registers from ahead of their leaf
-buffers and gives 15 groups of registers a clock one sg13g2_buf_4 later
-(useful skew, the plan's Clock tree section); the figures above include them.
+block. The ECO stage takes the clock of 9 registers from ahead of their leaf
+buffers (two of them two levels ahead), as useful skew (the plan's Clock tree
+section), and delays the branches of nine of the ten BIST clock gates, which the tree
+left early, by 20 sg13g2_buf_8 in all. The figures above include both. clk's
+latest register is 0.020 ns inside the 3.0 ns limit.
 
 The two falling-edge TAP registers (tdo and tdo_en) are clocked through the
 TAP's inverted branch, which runs about 3,500 um from the tck pin in the
@@ -211,9 +213,10 @@ southwest corner to the TAP with 8 sg13g2_buf_16 repeaters. Its feed takes
 tck from the point of the pin's delay chain that brings those two registers
 nearest tck's register mean, chosen again on the extracted wires at the
 ECO stage (flow/tap_feed.tcl, and :doc:`../runs/release`, TAP clock branch).
-In release 1.2 it takes tck after three of the pin's five delay cells. In run 10 the
-feed hung behind the whole chain, and tck missed both its limits (3.396 /
-0.924 ns).
+In release 1.4 it takes tck at the pin, ahead of the delay chain, and six
+sg13g2_buf_8 after the branch inverter bring the two registers to 0.136 ns
+ahead of tck's mean. In run 10 the feed hung behind the whole chain, and tck
+missed both its limits (3.396 / 0.924 ns).
 
 Port timing
 -----------

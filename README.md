@@ -31,7 +31,7 @@ from that run, and the picture above is its final database.
 
 | target | limit | measured, release 1.4 layout | from |
 |---|---|---|---|
-| throughput, symbols per lane per 1000 cycles | at least 2000 | 2224 on the workload slice (release 1.3: 2115); 2133 on a 44 HU noisy slice (release 1.3: 1986), also with three lanes (release 1.3: 1966) | signoff bench, workload and rate runs; tests/unit/top tb_rate |
+| throughput, symbols per lane per 1000 cycles | at least 2000 | 2224 on the workload slice (release 1.3: 2115); 2133 on a 44 HU noisy slice (release 1.3: 1986); with three lanes 2114 on the noisy slice (release 1.3: 1966) and 2088 on 60 code-blocks of 43 passes (15 descriptors: 1834) | signoff bench, workload and rate runs; tests/unit/top tb_rate |
 | loader takes a word every cycle while a lane has room | no cb_ready gap over 4 cycles | none on two 32 x 32 code-blocks of 43 passes (release 1.3: 1,647 cycles) | signoff bench, rate run |
 | bench runs on the RTL | all pass | 17 of 17 items | signoff bench |
 | coverage, lines and branches | 90% | pass, 3 of 3 items | signoff coverage |
@@ -268,7 +268,7 @@ counts as signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (below) |
-| `make finish` | the block from rtl/: synthesis, floorplan with the spare cell islands, scan, placement, clock tree, routing, ECO in three rounds (TAP clock feed, buffers at the weak drivers of the last failing paths, launching registers' clocks earlier and capturing registers' later, early clock gate branches delayed, clock pin slew, hold) and GDS in build/route, each stage rerun only when its inputs change |
+| `make finish` | the block from rtl/: synthesis, floorplan with the spare cell islands, scan, placement, clock tree, routing, ECO in five rounds on the routed database (TAP clock feed, buffers at the weak drivers of the last failing paths, logic taken off hold chains it does not need, launching registers' clocks earlier and capturing registers' later within the insertion limit, early clock gate branches and the TAP's inverted branch delayed, clock pin slew, drivers of SRAM inputs over their slew, hold) and GDS in build/route, each stage rerun only when its inputs change |
 | `make unit-checks` | the unit testbenches (`make unit`) and the proofs in tb/formal (`make formal`) |
 | `make signoff` | `make unit-checks` and `make finish`, the databases' md5 (`make digests`, kept in build/checks/digests.txt), then `signoff run signoff/gander_t1d.toml` in full and the own checks in scripts/ on build/route/6_final.odb; hours from a clean checkout |
 | `make views` | the hand-off views in build/views: GDS, LEF abstract, Liberty and SPEF for the typical, slow and fast corners, netlists with and without supply pins, SDC for every mode, the scan chain description, the BIST description and the spare cell list |
