@@ -50,17 +50,14 @@ leaves scan_out after as many shift cycles as the chain has flip-flops, and no
 chain inverts.
 
 Chains are stitched after placement, so their order and lengths change with
-every layout run. The table is that of release 1.3, written from the chain
-description that ``make views`` wrote from its final database in the release
-run (build/views/gander_t1d_chains.txt), by reading each chain's header and
-its first and last elements. Release 1.3's metal-only change threads
-spare_091_flop into chain 0 as element 474, so chain 0 holds 993 flip-flops
-against release 1.2's 992; every other chain, and every chain's first and last
-element, is release 1.2's. Release 1.1's chains, on the outline before the
-spare cells, had release 1.2's lengths and lockup latch count, with other
-elements at the ends.
+every layout run. Release 1.4 is a new layout of the whole block from
+``rtl/``, so its chains are new and patterns must be generated again. The
+table was written from the chain description that scripts/check_chains wrote
+from release 1.4's final database (build/route/6_final.odb at commit c45faf9,
+build/checks/chains.txt in that run), not from ``make views``, by reading each
+chain's header and its first and last elements.
 
-.. list-table:: Chains of release 1.3, scan_in[k] to scan_out[k]
+.. list-table:: Chains of release 1.4, scan_in[k] to scan_out[k]
    :header-rows: 1
 
    * - chain
@@ -69,102 +66,104 @@ elements at the ends.
      - first element (next to scan_in)
      - last element (next to scan_out)
    * - 0
-     - 993
+     - 1,001
      - 2
-     - ``g_lane\[1\].u_lane.u_sp1.first_bits\[3\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[35\]$_DFFE_PN0P_``
-   * - 1
-     - 992
-     - 0
-     - ``g_lane\[1\].u_lane.u_sp1.first_bits\[0\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.g_ring\[0\].u_reader.buffer_second\[38\]$_DFFE_PN0P_``
-   * - 2
-     - 992
-     - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.head_count\[0\]$_DFF_PN0_``
-     - ``g_lane\[1\].u_lane.g_ring\[0\].u_reader.buffer_second\[49\]$_DFFE_PN0P_``
-   * - 3
-     - 992
-     - 0
-     - ``g_lane\[1\].u_lane.u_sp1.first_bits\[4\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[46\]$_DFFE_PN0P_``
-   * - 4
-     - 992
-     - 0
-     - ``g_lane\[1\].u_lane.u_sp1.first_bits\[2\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[35\]$_DFFE_PN0P_``
-   * - 5
-     - 992
-     - 0
-     - ``g_lane\[1\].u_lane.u_sp1.first_bits\[6\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[29\]$_DFFE_PN0P_``
-   * - 6
-     - 992
-     - 0
-     - ``g_lane\[1\].u_lane.u_sp1.second_bits\[5\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[51\]$_DFFE_PN0P_``
-   * - 7
-     - 992
-     - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.tail_byte\[6\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[38\]$_DFFE_PN0P_``
-   * - 8
-     - 992
-     - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.byte_count\[0\]$_DFF_PN0_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[3\]$_DFFE_PN0P_``
-   * - 9
-     - 991
-     - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.tail_byte\[2\]$_DFFE_PN0P_``
      - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[19\]$_DFFE_PN0P_``
-   * - 10
-     - 991
+     - ``g_lane\[1\].u_lane.g_bist_seg\[0\].u_bist.bist_dout_a\[6\]$_DFF_PN0_``
+   * - 1
+     - 1,001
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[0\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[35\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_bist_seg\[0\].u_bist.bist_dout_a\[7\]$_DFF_PN0_``
+   * - 2
+     - 1,001
+     - 0
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[27\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_bist_seg\[0\].u_bist.bist_dout_b\[31\]$_DFF_PN0_``
+   * - 3
+     - 1,001
+     - 0
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[3\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_bist_seg\[0\].u_bist.bist_dout_b\[20\]$_DFF_PN0_``
+   * - 4
+     - 1,001
+     - 0
+     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[51\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_bist_seg\[0\].u_bist.bist_dout_b\[22\]$_DFF_PN0_``
+   * - 5
+     - 1,001
+     - 0
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[23\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_bist_seg\[0\].u_bist.bist_dout_b\[21\]$_DFF_PN0_``
+   * - 6
+     - 1,001
+     - 0
      - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[43\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_bist_seg\[0\].u_bist.bist_dout_b\[3\]$_DFF_PN0_``
+   * - 7
+     - 1,001
+     - 0
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[38\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_bist_seg\[0\].u_bist.bist_dout_b\[30\]$_DFF_PN0_``
+   * - 8
+     - 1,001
+     - 0
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[6\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_bist_seg\[0\].u_bist.bist_dout_b\[2\]$_DFF_PN0_``
+   * - 9
+     - 1,001
+     - 0
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[45\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].u_reader.buffer_second\[38\]$_DFFE_PN0P_``
+   * - 10
+     - 1,001
+     - 0
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[44\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_bist_seg\[0\].u_bist.bist_dout_b\[17\]$_DFF_PN0_``
    * - 11
-     - 991
+     - 1,001
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.tail_byte\[3\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[41\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[47\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].u_reader.buffer_second\[62\]$_DFFE_PN0P_``
    * - 12
-     - 991
+     - 1,000
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.tail_byte\[1\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[49\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[54\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[46\]$_DFFE_PN0P_``
    * - 13
-     - 991
+     - 1,000
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.read_pointer\[0\]$_DFF_PN0_``
-     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[43\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[30\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].u_reader.buffer_second\[59\]$_DFFE_PN0P_``
    * - 14
-     - 991
+     - 1,000
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.read_pointer\[1\]$_DFF_PN0_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[51\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].set_seg_word\[59\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].u_reader.buffer_second\[53\]$_DFFE_PN0P_``
    * - 15
-     - 991
+     - 1,000
      - 0
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[33\]$_DFFE_PN0P_``
-     - ``g_lane\[1\].u_lane.u_sp1.u_feed.buffer\[11\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_ring\[0\].u_reader.buffer_second\[46\]$_DFFE_PN0P_``
+     - ``g_lane\[1\].u_lane.g_bist_seg\[0\].u_bist.bist_dout_b\[25\]$_DFF_PN0_``
 
 The names are those of the netlist, with the brackets escaped as in the chain
-description. In release 1.3 the chains hold 15,866 flip-flops (release 1.2:
-15,865) and the lengths spread by 0.20% (0.10%). The new flip-flop's hops are
-48.2 and 63.5 um. The longest hop is 247.0 um (chain 0, from lane 1's SP1 MQ decoder to
-the reset synchronizer in the southwest corner), which meets the 250 um limit
-of the plan's Test section; release 1.1's was 232.5 um.
+description. Chains 0 to 11 hold 1,001 flip-flops and chains 12 to 15 hold
+1,000, so the chains hold 16,012 flip-flops (release 1.3: 15,866) and the
+lengths spread by 0.10% (release 1.3: 0.20%). The longest hop is 233.9 um, in
+chain 5, which meets the 250 um limit of the plan's Test section (release 1.3:
+247.0 um). The chain description gives each chain's longest hop but not the
+two elements it joins.
 
 Lockup latches
 ~~~~~~~~~~~~~~
 
-In release 1.3 the 93 hclk flip-flops (release 1.2: 92) form one block inside
-chain 0, between two lockup latches (sg13g2_dllrq_1, transparent while its clock is low). Each
-latch is clocked by the domain of the flip-flop before it, so the bit it passes
-on is held through the next rising edge. No other chain changes clock domain.
+The 101 hclk flip-flops (release 1.3: 93) form one block inside chain 0,
+elements 529 to 629, between two lockup latches (sg13g2_dllrq_1, transparent
+while its clock is low). Each latch is clocked by the domain of the flip-flop
+before it, so the bit it passes on is held through the next rising edge. No
+other chain changes clock domain.
 
-.. list-table:: Lockup latches of release 1.3
+.. list-table:: Lockup latches of release 1.4
    :header-rows: 1
 
    * - latch
@@ -172,15 +171,16 @@ on is held through the next rising edge. No other chain changes clock domain.
      - from
      - to
    * - ``scan_lockup_0_1``
-     - 469
+     - 528
      - clk
      - hclk
    * - ``scan_lockup_0_2``
-     - 563 (release 1.2: 562)
+     - 630
      - hclk
      - clk
 
-Element numbers count the latches with the flip-flops, from scan_in.
+Element numbers count the latches with the flip-flops, from scan_in, so chain 0
+has 1,003 elements.
 
 Flops off the chains
 ~~~~~~~~~~~~~~~~~~~~
@@ -194,27 +194,25 @@ Flops off the chains
 - The 94 spare flip-flops (spare_NNN_flop, sg13g2_sdfrbpq_1), one in each
   island of spare cells (:doc:`plan`, Spare cells). Their D, SCD, SCE, CLK and
   RESET_B are tied low, so they hold 0 and never shift. Like the other 1,410
-  spare gates and ties, they have constant inputs and open outputs, and carry
-  no fault that a pattern can detect: a fault list should leave out every
-  spare_* instance. The views list them in gander_t1d_spares.txt.
+  spare gates and ties, they have constant inputs and open outputs and carry
+  no fault that a pattern can detect. In release 1.4 every spare_* instance is
+  unused, so a fault list can leave them all out. The views list them in
+  gander_t1d_spares.txt.
 
-In release 1.3 the metal-only change uses spare_091_flop for STATUS.ERR (its
-output net is u_ahb.status_err) and 35 spare gates (the list of used
-spares in gander_t1d_spares.txt). Those cells are now part of the logic and
-carry faults that patterns must cover, so release 1.3's fault list leaves out
-only the unused spare_* instances. spare_091_flop is clocked by an hclk leaf,
-reset by hresetn and shifted by scan_en like every other
-hclk flip-flop, and it sits in chain 0's hclk block between
-u_ahb.g_done_sync[1].u_sync.q and u_ahb.done_last[1], so the block holds 93
-hclk flip-flops and the second lockup latch moves one element on.
+STATUS.ERR is an ordinary hclk flip-flop from the RTL in release 1.4
+(``u_ahb.status_err$_DFF_PN0_``, element 593 of chain 0, inside the hclk
+block). Release 1.3's metal-only change had built it from spare_091_flop and
+35 spare gates, and those cells are unused again, with tied inputs and open
+outputs.
 
 A later metal-only fix that uses a spare flip-flop threads it into a chain
 between two flip-flops of its own clock domain, by rewiring SCD and the next
 element's scan input, and ties its SCE to scan_en. The nearest chain at one hop
 is not enough: where the nearest segment belongs to another domain, the hop
 would need a lockup latch, and the spares hold none. That chain is then one
-flop longer (992 or 993, still within 1%), and the fix's release comes with a
-new gander_t1d_chains.txt, from which the patterns must be generated again.
+flop longer (1,001 or 1,002, still within 1%), and the fix's release comes
+with a new gander_t1d_chains.txt, from which the patterns must be generated
+again.
 
 Shift
 ~~~~~
