@@ -10,14 +10,12 @@ are in :doc:`interface`, and the design behind the numbers here is in
 :doc:`plan`.
 
 Figures that come from a layout run are given in tables with the run that made
-them. The block is handed over as release 1.2 (commit 28d95f7,
-:doc:`../runs/release`, Release 1.2), which built the flow from a clean
-checkout and ran ``make signoff`` on the outline grown for the spare cells;
-its sign-off verdict stands in the README. Release 1.1 (commit 7161626) is the
-same block without the spare cells, on a smaller outline, and release 1.0
-missed the utilization target; neither is to be used. Where release 1.2 did not
-measure a figure, the figure of an earlier run is given and marked with that
-run.
+them. The block is handed over as release 1.4 (commit c45faf9,
+:doc:`../runs/release`, Release 1.4 layout), a new layout of the whole block
+from rtl/ on release 1.2's outline, floorplan and supply taps, signed off with
+``make signoff``; its verdict stands in the README. Releases 1.0 to 1.3 are
+earlier databases and are not to be used. Where release 1.4 did not measure a
+figure, the figure of an earlier run is given and marked with that run.
 
 Hand-off views
 --------------
@@ -575,15 +573,19 @@ What the neighbours must balance
 Open points
 -----------
 
-- Release 1.4, in preparation on the main line, is a new layout of the whole
-  block from its RTL (:doc:`plan`, Release 1.4 layout) on release 1.2's
-  outline, pins and supply taps, with three repairs: the loader no longer
-  stops on one lane's descriptor queues, STATUS and BAD_COUNT take a clk-domain
-  event one hclk cycle later than before (so the CORE_RESET flag masks what
-  rst_n clears), and request and response data of the crossings keep their
-  values through the sender's reset. Every view and figure of this document
-  changes with it. Until its sign-off passes, release 1.3 is the block to
-  use, and the figures here are release 1.2's and 1.3's as marked.
+- Release 1.4 (commit c45faf9) is signed off (SIGNOFF PASS, every own check
+  passing) and replaces release 1.3. It is a new layout of the whole block
+  from its RTL (:doc:`plan`, Release 1.4 layout) on release 1.2's outline,
+  pins and supply taps, with three repairs: the loader no longer stops on one
+  lane's descriptor queues, STATUS and BAD_COUNT take a clk-domain event one
+  hclk cycle later than before (so the CORE_RESET flag masks what rst_n
+  clears), and request and response data of the crossings keep their values
+  through the sender's reset. The chip sees the same outline, pins and LEF
+  abstract (md5 745bd9156bb4ef1f17355e18651add27), new netlist, SPEF and
+  Liberty views and new scan chains, and every spare unused again. Figures and
+  the release record are in :doc:`../runs/release`, Release 1.4 layout. The
+  power and IR tables below are still release 1.2's, as marked, since
+  release 1.4's own checks were not written into them.
 - Release 1.3 (commit d79937d) is signed off and replaces release 1.2. Against
   release 1.2 the chip sees the same outline, pins and abstract (the LEF's
   md5 is release 1.2's, 745bd9156bb4ef1f17355e18651add27) and base masks, a
@@ -599,15 +601,16 @@ Open points
   the three north supply taps of each rail moved with the outline (the taps
   keep their x positions), clk insertion 2.876 ns against 2.856 ns, and new
   views, among them the spare cell list.
-- DRC of release 1.2 passes with the SRAMs read as black boxes and
+- DRC of release 1.4 passes with the SRAMs read as black boxes and
   without the density rules. A flat run of the kit's deck with the macros'
   layouts on the centre SRAM rows finds nothing beyond the macros' own
   markers (scripts/check_seam).
-- Setup at the slow corner is met by 0.010 ns and hold at the fast corner by
-  0.041 ns, and clk's register skew is 0.544 ns against 0.6 ns. The chip's
+- In release 1.4 setup at the slow corner is met by 0.010 ns and hold at the
+  fast corner by 0.039 ns, and clk's insertion delay is 2.980 ns against
+  3.0 ns. The chip's
   own derates and budgets must not assume more margin inside the block. The
   setup margin comes from the ECO stage's useful skew on the MQ state
-  registers' paths (:doc:`../runs/spare_cells`).
+  registers' paths (:doc:`../runs/release`, Second ECO pass).
 - A metal-only fix on the spares was first tried on a copy of release 1.2's
   database (:doc:`../runs/eco_trial`); release 1.3 is the first made
   (:doc:`../runs/metal_eco`). The spares it used were the nearest to the

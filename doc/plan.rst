@@ -780,7 +780,7 @@ they are not on the scan chains, for these reasons:
   domain. The nearest chain at one hop is not enough where its segment there
   belongs to another domain, since that hop would need a lockup latch and the
   spares hold none. One flip-flop more
-  in a chain of 991 or 992 keeps the lengths within 1%. The added load moves
+  in a chain of 1,000 or 1,001 keeps the lengths within 1%. The added load moves
   that leaf's arrival by a few picoseconds, which the fix's timing run must
   show within the 0.6 ns skew limit.
 - Until then the spares carry no testable fault, since every input is

@@ -527,19 +527,19 @@ Results on the final netlist
      - result
      - run
    * - scripts/sim_scan_shift, shift through all 16 chains
-     - release 1.2 final netlist
-     - 31,767 bits in 2,976 shift cycles, none wrong
-     - release 1.2
+     - release 1.4 final netlist
+     - 32,052 bits in 3,003 shift cycles, none wrong
+     - release 1.4
    * - scripts/check_chains, chains read back from the database
-     - release 1.2 final database
-     - 16 chains of 991 and 992, 2 lockup latches, no flip-flop left out
-       and no spare on a chain, longest hop 247.0 um
-     - release 1.2
+     - release 1.4 final database
+     - 16 chains of 1,000 and 1,001, 2 lockup latches, no flip-flop left out
+       and no spare on a chain, longest hop 233.9 um
+     - release 1.4
    * - scripts/sim_bist, BIST of every macro from AHB-Lite and the TAP
-     - release 1.2 final netlist
+     - release 1.4 final netlist
      - 20 of 20 runs pass, with 5,893 cycles on the two-port macros and
        12,805 on the bit-plane macros
-     - release 1.2
+     - release 1.4
    * - scripts/sim_bist with CHECK_FAULT=stuck_b (B_DOUT[5] of macro 1 stuck
        at 1)
      - run 9 final netlist

@@ -295,6 +295,24 @@ cells and SRAMs, with the utilization of the core.
      - electrical fails (one SRAM pin slew); check_clock fails (clk insertion 3.047 ns, tck skew 0.703 ns); LVS
        passes; DRC passes (4,856 s)
      - 3.14 mm2, 53.46%
+   * - release 1.4 layout, first rerun of the ECO rounds (:doc:`release`, Second ECO pass)
+     - 479b9fc: SRAM drivers sized, TAP inverted branch delayed, capture moves within 2.95 ns at 0.10 ns each
+     - ECO rounds 1 to 3, stopped in round 4
+     - -0.017 (flow)
+     - -0.1
+     - 0.166 slow, 0.050 fast
+     - 0
+     - clk insertion 3.001 ns from one capture buffer on seven registers (0.170 ns, not 0.10)
+     - 3.14 mm2, 53.46%
+   * - release 1.4 layout, second ECO pass (:doc:`release`, Second ECO pass and Sign-off run)
+     - c45faf9: capture moves at 0.15 ns and four registers a buffer, logic off a hold chain, fifth round
+     - make signoff SIGNOFF_FLAGS=--record; SIGNOFF PASS, 29 checks pass
+     - +0.010, slack 99 of 99 items
+     - 0.0
+     - 0.115 slow, 0.039 fast
+     - 0
+     - 0 router violations; DRC passes (5,347 s), LVS passes; every own check passes
+     - 3.14 mm2, 53.46%
 
 .. image:: layout.png
    :alt: routed gander_t1d, SRAMs labelled, signal wiring over the cells

@@ -12,46 +12,52 @@ in IHP SG13G2 at 115 MHz with ten SRAM macros.
 
 ![routed layout](runs/layout.png)
 
-**Status: release 1.3 (commit d79937d, SIGNOFF PASS) is still the block for
-the chip. Release 1.4 is open: laid out, not yet signed off.**
+**Status: release 1.4 (commit c45faf9, SIGNOFF PASS, every own check
+passing) is the block for the chip.**
 
 Release 1.4 repairs three faults of release 1.3's RTL (RTL freeze, below)
 and needs new flip-flops, so it is a new layout of the whole block from rtl/
 on release 1.2's outline, floorplan and supply taps, with every spare unused.
 On this machine the flow built it from an empty folder at commit 98db8ab's
-RTL, the ECO stage was then changed twice and rerun (early BIST clock branches
-delayed, third and fourth rounds), and `make signoff SIGNOFF_FLAGS=--record`
-ran at commit eb6d7fc ([runs/release.rst](runs/release.rst), Release 1.4
-layout). The sign-off command ended in SIGNOFF FAIL with 28 checks passing,
-DRC among them. It failed electrical, where one SRAM address pin is 0.10 ns over its slew limit, and
-two of the own checks' clock limits fail, both from the ECO stage's clock
-edits. Release 1.4 is therefore not signed off, and the stages after the
-detailed route need another round before the full run. The figures below are
-from that run, and the picture above is its final database.
+RTL. Sizing the descriptor queue by lane count (three lanes, below) left the
+two-lane netlist unchanged, so every stage up to the detailed route was kept
+by content. The ECO stage was then changed for the misses of the first
+sign-off run (a slow SRAM address pin, clk insertion and tck skew) and for a
+hold chain on the worst path, and gained a fifth round. `make signoff
+SIGNOFF_FLAGS=--record` ran at commit c45faf9 from 17:57 to 20:00 UTC and gave
+SIGNOFF PASS with 29 checks passing ([runs/release.rst](runs/release.rst),
+Release 1.4 layout). The figures below are from that run, and the picture
+above is its final database. Later commits change documents, the run records
+and scripts/write_bist_description only.
 
 | target | limit | measured, release 1.4 layout | from |
 |---|---|---|---|
 | throughput, symbols per lane per 1000 cycles | at least 2000 | 2224 on the workload slice (release 1.3: 2115); 2133 on a 44 HU noisy slice (release 1.3: 1986); with three lanes 2114 on the noisy slice (release 1.3: 1966) and 2088 on 60 code-blocks of 43 passes (15 descriptors: 1834) | signoff bench, workload and rate runs; tests/unit/top tb_rate |
 | loader takes a word every cycle while a lane has room | no cb_ready gap over 4 cycles | none on two 32 x 32 code-blocks of 43 passes (release 1.3: 1,647 cycles) | signoff bench, rate run |
 | bench runs on the RTL | all pass | 17 of 17 items | signoff bench |
-| coverage, lines and branches | 90% | pass, 3 of 3 items | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 | pass; 6 survivors, listed in doc/verification.rst; two are caught by unit testbenches and two are proved harmless | signoff mutants |
+| coverage, lines and branches | 90% | 99.0% lines, 97.7% branches | signoff coverage |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20; 6 survivors, listed in doc/verification.rst; two are caught by unit testbenches and two are proved harmless | signoff mutants |
 | five-cycle state handoff | at most 5 cycles from the write to the next engine's input, on every link | longest wait 4 cycles on the state link (CU1 to SP0) and 1 cycle on each of the five handoff FIFOs (SP0 to MR0, MR0 to CU0, CU0 to SP1, SP1 to MR1, MR1 to CU1), over 46 workload code-blocks | tests/unit/lane/run.sh lane_workload, in make unit-checks |
-| cells, synthesized | at most 136,500 | 98,059 (release 1.3's base 97,336), 117,088 placed at the end | signoff size, flow |
-| setup and hold, every mode and corner | met | pass, 99 of 99 items; flow figures +0.020 ns setup and 0.142 ns hold slow, 0.050 ns hold fast | signoff slack, flow/eco.tcl |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | **fail**, 41 of 46 items: g_lane[1].u_lane.u_seg_mr.u_mem/B_ADDR[6] at 0.695 ns against 0.595 ns, slow corner, in every mode | signoff electrical |
-| clock checks of sign-off | | pass, 52 of 52 items | signoff clocks |
-| clk insertion / register skew | 3.0 / 0.6 ns | **3.047** / 0.522 ns | scripts/check_clock |
+| cells, synthesized | at most 136,500 | 98,049 (90,549 without buffers and ties; release 1.3's base 97,336), 117,084 placed at the end | signoff size, flow |
+| setup, func, capture, mbist and jtag | met | 0.010 ns slow (lane 0's u_cu1.state_qe[2] to u_window.queue[4]), 1.970 ns typical, 2.875 ns fast | signoff slack |
+| setup, shift | met | 17.641 ns slow, 18.155 ns typical, 18.332 ns fast | signoff slack |
+| hold, every mode | met | 0.115 ns slow, 0.070 ns typical, 0.039 ns fast | signoff slack |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass, 46 of 46 items; worst SRAM input slew 0.525 ns against 0.595 ns at the slow corner (release 1.4's first sign-off: 0.695 ns) | signoff electrical |
+| clock checks of sign-off | port registers near their clock's mean, clock pin slew 150 ps at typical | pass, 52 of 52 items; port skew at most 0.146 ns (tck), clock pin slew 110.3 ps | signoff clocks |
+| clk insertion / register skew | 3.0 / 0.6 ns | 2.980 / 0.441 ns | scripts/check_clock |
 | hclk insertion / register skew | 3.0 / 0.6 ns | 2.804 / 0.014 ns | scripts/check_clock |
-| tck insertion / register skew | 3.0 / 0.6 ns | 2.614 / **0.703** ns | scripts/check_clock |
+| tck insertion / register skew | 3.0 / 0.6 ns | 2.614 / 0.160 ns | scripts/check_clock |
+| SRAM clock pins ahead of the clk register mean | 0.35 +/- 0.1 ns | 0.286 to 0.392 ns | scripts/check_clock |
 | scan chains | 16, lengths within 1%, hops up to 250 um | 16 of 1,000 and 1,001 flops, 0.10%, 2 lockup latches, longest hop 233.9 um | scripts/check_chains |
-| scan shift simulation, BIST simulation, four-state check | pass | pass (32,052 bits, none wrong) | scripts/sim_scan_shift, sim_bist, sim_four_state |
-| utilization, final database | 53% within 1% | 53.46% | scripts/check_outline |
-| equivalence, crossings, gate-level simulation, LVS, routing, antenna, IR, power grid | pass | pass | signoff equiv, rtl, crossings, gatesim, lvs, routing, antenna, ir, grid |
-| DRC | none | pass, 3 of 3 items (0 violations, 4,856 s) | signoff drc |
+| scan shift simulation, BIST simulation, four-state check | pass | pass (32,052 bits, none wrong; 20 of 20 BIST runs; no unknown in 3,052 ns) | scripts/sim_scan_shift, sim_bist, sim_four_state |
+| utilization, final database | 53% within 1% | 53.46% (cells 2.151 mm2, SRAMs 0.993 mm2) | scripts/check_outline |
+| equivalence, crossings, gate-level simulation, LVS, routing, antenna, IR, power grid, spare cells, SRAM seam | pass | pass; sign-off IR 0.41% worst rail (VSS, 4.94 mV) | signoff equiv, rtl, crossings, gatesim, lvs, routing, antenna, ir, grid; scripts/check_spares, check_seam |
+| DRC | none | pass, 3 of 3 items (0 violations, 5,347 s; SRAMs as black boxes, density not checked) | signoff drc |
+| power, decode workload | | 148.2 mW at the typical corner | signoff power |
+| hold buffers | under 8% of cell area | 1.41% (1,859 buffers) | scripts/check_hold_buffers |
 
-Release 1.3's figures below stay those of the block for the chip, measured on
-its own RTL and database.
+Release 1.3's figures below are those of the block before release 1.4,
+measured on its own RTL and database.
 
 ## Release 1.3 and the metal-only change
 
@@ -228,8 +234,11 @@ release 1.3's RTL and passes on release 1.4's (doc/verification.rst):
   register, else it waits for one. The queue holds 15, a whole code-block of
   43 passes, in the two-lane block, and 30 with three lanes, so that a lane
   can load its next such code-block while it decodes the current one. The
-  two-lane netlist is the same with either depth rule, so the layout is not
-  affected by the second.
+  two-lane netlist is the same as with 15 for every lane count. With three
+  lanes, short streams of such code-blocks still read below 2 symbols per
+  cycle per lane (1941 to 2000 on 24 of them), because the lanes drain
+  unevenly at the end of the stream (doc/verification.rst, Three-lane
+  descriptor queues).
 - A clear of the clk-domain event counts under rst_n could reach the hclk
   side one edge before the CORE_RESET flag that masks it, and post bad
   code-blocks and a BIST completion that never happened. The counts are now
