@@ -24,7 +24,7 @@ two-lane netlist unchanged, so every stage up to the detailed route was kept
 by content. The ECO stage was then changed for the misses of the first
 sign-off run (a slow SRAM address pin, clk insertion and tck skew) and for a
 hold chain on the worst path, and gained a fifth round. `make signoff
-SIGNOFF_FLAGS=--record` ran at commit c45faf9 from 17:57 to 20:00 UTC and gave
+SIGNOFF_FLAGS=--record` ran at commit c45faf9 from 17:57 to 20:07 UTC and gave
 SIGNOFF PASS with 29 checks passing ([runs/release.rst](runs/release.rst),
 Release 1.4 layout). The figures below are from that run, and the picture
 above is its final database. Later commits change documents, the run records
@@ -51,9 +51,10 @@ and scripts/write_bist_description only.
 | scan chains | 16, lengths within 1%, hops up to 250 um | 16 of 1,000 and 1,001 flops, 0.10%, 2 lockup latches, longest hop 233.9 um | scripts/check_chains |
 | scan shift simulation, BIST simulation, four-state check | pass | pass (32,052 bits, none wrong; 20 of 20 BIST runs; no unknown in 3,052 ns) | scripts/sim_scan_shift, sim_bist, sim_four_state |
 | utilization, final database | 53% within 1% | 53.46% (cells 2.151 mm2, SRAMs 0.993 mm2) | scripts/check_outline |
-| equivalence, crossings, gate-level simulation, LVS, routing, antenna, IR, power grid, spare cells, SRAM seam | pass | pass; sign-off IR 0.41% worst rail (VSS, 4.94 mV) | signoff equiv, rtl, crossings, gatesim, lvs, routing, antenna, ir, grid; scripts/check_spares, check_seam |
+| equivalence, crossings, gate-level simulation, LVS, routing, antenna, IR, power grid, spare cells, SRAM seam | pass | pass | signoff equiv, rtl, crossings, gatesim, lvs, routing, antenna, ir, grid; scripts/check_spares, check_seam |
 | DRC | none | pass, 3 of 3 items (0 violations, 5,347 s; SRAMs as black boxes, density not checked) | signoff drc |
 | power, decode workload | | 148.2 mW at the typical corner | signoff power |
+| static IR drop per rail | 2% at 1.25 x peak | typical, share of 1.2 V at 1.39 times each case's power: decode 0.63% VDD / 0.65% VSS, BIST on every macro 0.47% / 0.59%; slow, share of 1.08 V: decode 0.76% / 0.75%, BIST 0.56% / 0.66%; sign-off 0.41% worst rail (VSS, 4.94 mV) | scripts/check_ir, signoff ir |
 | hold buffers | under 8% of cell area | 1.41% (1,859 buffers) | scripts/check_hold_buffers |
 
 Release 1.3's figures below are those of the block before release 1.4,
